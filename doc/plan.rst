@@ -1,0 +1,495 @@
+Valemount-DES specification
+===========================
+
+Valemount-DES is the camera-link deserializer of the hardware-in-the-loop camera test
+chip. It takes the recovered 32-bit word stream of one SerDes PHY, finds the frame
+markers, moves the words to the core clock, corrects them with a shortened
+Reed-Solomon code, splits the packets onto four video channels, buffers one line per
+channel and sends the lines out on a 64-bit AXI4-Stream port. In the back direction
+it queues I2C commands from software, samples eight GPIO inputs and sends CRC-16
+frames to the PHY, one in each slot that a forward frame grants. An AHB-Lite slave on
+the fabric clock holds configuration, clock-gate permissions and counters.
+
+The block is hardened flat on sky130hd (top module ``valemount_des``) with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The chip carries two copies, each
+beside its own PHY. Ports and registers are given in the interface specification
+(``doc/interface.rst``).
+
+Clocks
+------
+
+=========== ========== ============ ===========================================
+clock       period     frequency    source
+=========== ========== ============ ===========================================
+core_clk    13.333 ns  75 MHz       chip clock generator
+fwd_clk     16 ns      62.5 MHz     recovered by the PHY
+bc_clk      40 ns      25 MHz       back-channel word clock of the PHY
+hclk        20 ns      50 MHz       fabric clock
+test_clk    40 ns      25 MHz       scan clock
+=========== ========== ============ ===========================================
+
+fwd_clk, bc_clk and hclk are asynchronous to core_clk and to each other. Every
+domain's clock passes a clock mux at its root that selects ``test_clk`` while
+``scan_mode`` is 1.
+
+Forward link framing
+--------------------
+
+The PHY presents one raw 32-bit word on ``phy_rx_data`` in each fwd_clk cycle in
+which ``phy_rx_valid`` is 1. Cycles with ``phy_rx_valid`` at 0 carry nothing and are
+skipped. The raw words form a bit stream, most significant bit first, and the frame
+structure can start at any of the 32 bit offsets within a raw word.
+
+A forward frame is 134 aligned words (2,144 ns at the full word rate):
+
+======== ============== =====================================================
+word     content        notes
+======== ============== =====================================================
+0        marker         0x1ACFFC1D
+1        header         uncoded, protected by its own check byte
+2..34    codeword 0     33 words: 32 payload words, then the parity word
+35..67   codeword 1
+68..100  codeword 2
+101..133 codeword 3
+======== ============== =====================================================
+
+The 128 payload words of a frame are numbered 0 to 127 in order (codeword 0 carries
+payload words 0 to 31, and so on).
+
+Header word
+~~~~~~~~~~~
+
+====== ========================= ===============================================
+bits   field                     meaning
+====== ========================= ===============================================
+31     grant                     1: this frame grants one back-channel slot
+30:16  sequence                  frame number, increments by 1 modulo 2^15
+15:8   first_header              payload word (0 to 127) at which the first
+                                 packet header of this frame starts, 255 if none
+7:0    check                     CRC-8 over bits 31:8
+====== ========================= ===============================================
+
+The check is CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07), initial value 0, no
+reflection and no final XOR, computed over bits 31:8 taken most significant bit
+first. A header whose check fails is ignored as a whole: it grants no slot and its
+fields are not used.
+
+Reed-Solomon code
+~~~~~~~~~~~~~~~~~
+
+Each codeword is RS(132,128) over GF(2^8), shortened from RS(255,251).
+
+* Field polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D), primitive element alpha = 0x02.
+* Generator g(x) = (x + alpha^0)(x + alpha^1)(x + alpha^2)(x + alpha^3).
+* Systematic encoding: the 128 data symbols are the coefficients of x^131 down to
+  x^4, and the parity symbols are the remainder of the data polynomial times x^4
+  divided by g(x), as the coefficients of x^3 down to x^0.
+* Symbols are sent highest degree first. Word w (0 to 32) of a codeword holds
+  symbols 4w to 4w+3, the first in bits 31:24 and the last in bits 7:0.
+
+The decoder computes the syndromes S_j = r(alpha^j) for j = 0 to 3 and corrects up to
+two symbol errors in any of the 132 positions, parity included. A codeword is
+flagged uncorrectable when the syndromes are not those of zero, one or two errors, or
+when the error locator does not have as many distinct roots within the 132 sent
+positions as its degree. Note that about 12.7% of three-symbol errors decode to a
+different valid codeword without a flag. The framing rules below recover from that.
+
+Packets
+~~~~~~~
+
+The payload words of successive frames form one packet stream, and packets may span
+codewords and frames. Every packet starts with a packet header word:
+
+====== =============== ==========================================================
+bits   field           meaning
+====== =============== ==========================================================
+31:28  type            0 fill, 1 video, 2 I2C read response, 3 GPIO status,
+                       4 to 15 reserved
+27:26  channel         virtual channel of a video packet (0 to 3)
+25     line_start      this video packet starts a line
+24     line_end        this video packet ends a line
+23     frame_start     the line starting here is the first of a video frame
+22:12  reserved        sent as 0, ignored
+11:0   length          number of payload words that follow the header (0 to 4095)
+====== =============== ==========================================================
+
+The sender fills every frame completely, with fill packets where it has nothing
+else to send. The payload of fill and reserved packets is skipped. Each payload word
+of an I2C read response packet is one response entry. Each payload word of a GPIO
+status packet replaces the camera GPIO status register.
+
+Video lines
+~~~~~~~~~~~
+
+A video payload word carries two 16-bit pixels, the first in bits 15:0. A line is the
+sequence of video packets of one channel from a packet with ``line_start`` to a
+packet with ``line_end`` (one packet may carry both). A line holds 1 to 1,024 words
+(2 to 2,048 pixels).
+
+A line is sent whole. Once a channel's line has started, the sender sends no video
+packet of another channel until it ends, while I2C response, GPIO status and fill
+packets may come between its packets. Lines sent interleaved are allowed, but a line
+that then finds no room in its buffer is dropped and counted.
+
+After a line of 2,048 pixels, the next line of the same channel must start at least
+16 link words after its last word (the least line gap). The buffer is full until the
+output port's first read of the committed line, and the gap covers that latency
+(derived under Line buffers).
+
+Synchronization and restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The demux keeps the position of the next packet header. When a frame header arrives
+with a good check while the demux is in step, the expected pointer is the payload
+word of this frame at which the next packet header falls, or 255 if the open packet
+runs beyond the frame. Every one of the following events is a restart:
+
+1. the first header after the aligner gains lock,
+2. a header whose check fails,
+3. a good header whose sequence number is not the previous good header's plus 1,
+4. an uncorrectable codeword (its 33 words are discarded),
+5. a good header whose first_header differs from the expected pointer (pointer
+   mismatch).
+
+On a restart the demux drops the open packet, drops every open video line of every
+channel (each counted in ``lines_dropped_error``), and ignores video packets without
+``line_start`` on a channel until that channel's next line start. Parsing resumes at
+the first_header word of the restarting frame for events 1, 3 and 5, and of the next
+frame with a good header for events 2 and 4. A first_header of 255 leaves the demux
+waiting for a later frame.
+
+Back-channel framing
+--------------------
+
+The framer sends one frame in every granted slot: the head of the command queue if
+one is queued, otherwise the GPIO status. A frame is 12 bytes sent in 12
+consecutive bc_clk cycles with ``phy_tx_valid`` at 1:
+
+======= ============== ==========================================================
+byte    content        notes
+======= ============== ==========================================================
+0       start          0x7E
+1       type           0x01 I2C command, 0x02 GPIO status
+2..9    payload        bits 63:56 first
+10..11  check          CRC-16 over bytes 1 to 9, high byte first
+======= ============== ==========================================================
+
+The check is CRC-16/CCITT: polynomial 0x1021, initial value 0xFFFF, no reflection, no
+final XOR. Between frames ``phy_tx_valid`` is 0 and ``phy_tx_data`` is 0x00. The
+payload of a command frame is the 64-bit queue entry. The payload of a GPIO status
+frame is the synchronized ``gpio_in`` value in bits 63:56, the mask of inputs that
+changed since the previous GPIO status frame in bits 55:48, and zeros below.
+
+A frame takes 480 ns, well inside the 2,144 ns between forward frames.
+
+Pipeline
+--------
+
+Forward path
+~~~~~~~~~~~~
+
+=================== ======== ===============================================================
+unit                clock    function
+=================== ======== ===============================================================
+rx aligner          fwd      input register, 64-bit window of two raw words, marker search
+                             at all 32 offsets, lock and loss, header check, slot toggle
+forward FIFO        fwd/core asynchronous FIFO of 16 x 34 bits in flops, Gray pointers
+RS decoder          core     syndromes, key equation, Chien search and Forney, delay buffer
+packet demux        core     packet headers, restart, channel split, responses, GPIO status
+line buffer x4      core     512 x 64 bits on two SRAMs per channel, committed-line queue
+output port         core     round-robin arbiter, SRAM read pipeline, skid buffer, AXI
+=================== ======== ===============================================================
+
+The aligner keeps a window of the previous and the current raw word (previous in
+bits 63:32) and compares the 32 candidates ``window[63-k:32-k]`` (offset k = 0 to 31)
+with the marker. Its states are:
+
+* Hunt: on a match at offset k (the lowest k if several), go to verify with one
+  marker seen and expect the next marker 134 aligned words later at offset k.
+* Verify: a match at the expected position counts one more marker, and the third
+  gives lock. A miss returns to hunt.
+* Lock: frames are delivered at the expected positions. A match clears the miss
+  count. A miss is counted, and the fourth consecutive miss returns to hunt without
+  delivering that frame.
+
+In lock the aligner writes the header and the 132 codeword words of each frame into
+the forward FIFO, never the marker. Each entry holds the word, a header flag and a
+lock-start flag, which is set on the first header after lock is gained. A header
+with a good check and grant at 1 flips the slot toggle, which crosses to the core.
+
+The FIFO never fills, because the core reads one word in every cycle in which it is
+not empty (75 MHz against at most 62.5 MHz). The decoder never stalls it.
+
+The decoder computes syndromes at four symbols a cycle, solves the key equation for
+up to two errors in closed form in a pipeline of at most 8 cycles, and runs the Chien
+search and Forney's formula at four positions a cycle. Each codeword is held in a
+delay buffer of flops until its search has ended, so that the uncorrectable flag
+accompanies its first word and the demux can discard the whole codeword. Header words
+pass through in order. The delay is about 74 words.
+
+The demux parses the packet stream as given under Packets, applies the restart
+rules, and writes the video words of each channel into its line buffer with line
+start, line end and abort indications. Video packets of a channel whose enable bit is
+0 (``CONFIG.channel_enable``) are skipped.
+
+Line buffers
+~~~~~~~~~~~~
+
+Each channel has a circular buffer of 512 entries of 64 bits on two SRAMs. Word 2e of
+the buffer is in the even SRAM and word 2e+1 in the odd SRAM, both at address e, so a
+read of one address gives one AXI beat. Every line starts on an entry boundary. A
+line of odd length leaves the upper half of its last entry unused.
+
+A line is committed at its end into a queue of four line descriptors (first entry,
+length in words, frame start). A word that finds all 512 entries in use, or a line
+end that finds four descriptors queued, drops the line, which is counted once in
+``lines_dropped_overflow``. The rest of a dropped line is discarded.
+
+The least line gap follows from the latency between a commit and the first read of
+that line, when the output port is idle: the commit (1 cycle), the arbiter (1), the
+SRAM read (1) and the release of the entry (1) take 4 core cycles, plus the demux
+and decoder stages that separate a word's arrival from its write (the same for both
+lines, so they cancel). With margin for the gate enable of an idle region (1 cycle)
+and a skid buffer that is still full, 8 core cycles (107 ns) cover it. 16 link words
+take at least 256 ns, so the least gap holds a margin of more than 2.
+
+Output port
+~~~~~~~~~~~
+
+The output port grants committed lines round-robin, starting with channel 0 after
+reset and with the channel after the last granted one from then on. One grant sends
+one whole line. Beat k of a line carries buffer words 2k (TDATA bits 31:0) and 2k+1
+(bits 63:32). TKEEP is 0xFF, except on the last beat of a line of odd length, where it
+is 0x0F and TDATA bits 63:32 are 0. TLAST marks the last beat, TUSER the first beat of
+a line that starts a video frame, and TDEST the channel. A 2-entry skid buffer takes
+the SRAM read latency, so the port sends one beat in every cycle in which TREADY is
+1.
+
+Back path and control
+~~~~~~~~~~~~~~~~~~~~~
+
+=================== ======== ===============================================================
+unit                clock    function
+=================== ======== ===============================================================
+command queue       core     ``CMD_QUEUE_DEPTH`` x 64 bits in flops, pushed from hclk
+response FIFO       core/hclk asynchronous FIFO of 8 x 32 bits, Gray pointers
+GPIO sampler        core     ``gpio_in`` synchronizers, change mask
+slot control        core     slot decision in one core cycle, 72-bit frame register
+framer              bc       start, type, payload, CRC-16, idle
+AHB slave           hclk     registers, command staging, snapshot, configuration
+counters            core     event counters and their snapshot
+clock, reset, test  all      clock muxes, regional clock gates, reset synchronizers
+=================== ======== ===============================================================
+
+``CMD_QUEUE_DEPTH`` is 32 (any integer from 16 to 64 is accepted). A command is
+pushed by a write of ``CMD_HIGH`` (interface specification) and popped by a slot
+decision.
+
+The slot toggle reaches the core through a 2-stage synchronizer. In the core cycle
+after the synchronized edge, the slot control makes the decision: if the previous
+back-channel transfer is still open or the bc domain is in reset, the slot is missed
+and counted. Otherwise it loads the 72-bit frame register (type and payload) with the
+queue head, which it pops, or with the GPIO status, and raises the request to the bc
+domain. The framer loads the whole frame into its own register when it takes the
+request, so it starts on the bc_clk cycle after the synchronized request, and a frame
+that has started always finishes.
+
+Clocking and clock gating
+-------------------------
+
+Each core region has its own clock gate (``sky130_fd_sc_hd__sdlclkp_4`` behind the
+``clock_gate`` wrapper):
+
+====== ======================================== =============================================
+region contents                                 busy when
+====== ======================================== =============================================
+0      forward FIFO read side, RS decoder       the FIFO is not empty or a word is in flight
+1      packet demux                             region 0 is busy or a word is in flight
+2..5   line buffer of channel 0..3              a word is in flight, a line is open, or a
+                                                line is queued or being read
+6      output port                              a line is queued in any channel, or a beat
+                                                is in flight or waiting
+7      command queue and slot control           a push or slot toggle is pending, a transfer
+                                                to bc is open, or the GPIO mask changes
+8      counters                                 an event is pending or a snapshot is requested
+====== ======================================== =============================================
+
+A region's clock runs while its ``CLOCK_GATE`` bit is 0, and while the region is busy
+when the bit is 1. A set bit therefore only permits gating of an idle region, and
+traffic seen at the ports is the same with any setting. The gate enables are
+registered by flops on the ungated root in the gate bank near the core_clk pin, so
+the enable path does not lose the downstream insertion delay. Only synchronizers,
+reset synchronizers, the enable flops and the raw clock muxes stay ungated. At least
+90% of core flops are behind a regional gate.
+
+In scan shift (``scan_mode`` and ``scan_en`` at 1) every clock mux selects test_clk
+and every gate is transparent through its scan enable.
+
+The core_clk tree is a planned trunk. The pin is on the left edge at about
+y = 1,200 um, and the gate bank lies within 300 um of it. Each gated net gets a
+pre-placed buffered trunk (``sky130_fd_sc_hd__clkbuf_16`` stages on met3 and met4
+with a double-width, double-spacing rule) to a tap in its region, and the clock tree
+builder makes only the leaf trees below the taps. The far leg's trunks round the
+inner corner of the notch, about 2,950 um of route against about 930 um for the
+nearest regions. Trunks are matched by delay at the slow corner, not by stage
+count: every stage drives the same wire length, near trunks detour or carry padding
+load, and each tap is placed so that trunk delay plus leaf delay is equal in every
+region. The match is checked at the fast corner too.
+
+============================================== ==========
+core_clk target                                limit
+============================================== ==========
+insertion delay                                3.5 ns
+skew over both legs                            0.6 ns
+clock arrival at every regional gate           1.2 ns
+share of core flops behind a regional gate     90% or more
+============================================== ==========
+
+The skew budget of 0.6 ns is split into 0.25 ns of trunk mismatch between the legs
+(equal stage counts alone would leave 0.32 to 0.50 ns at the slow corner), 0.25 ns
+for the leaf trees and 0.1 ns for the difference between corners.
+
+fwd_clk (insertion delay at most 3.0 ns, skew at most 0.5 ns) and bc_clk have small
+local trees at their pins on the notch edges, and hclk has one at the left edge.
+
+Resets
+------
+
+================ ============================ ===========================================
+reset            assertion                    release
+================ ============================ ===========================================
+core_rst_n       asynchronous                 2-stage reset synchronizer on core_clk
+fwd_rst_n        asynchronous                 2-stage reset synchronizer on fwd_clk
+bc_rst_n         asynchronous                 2-stage reset synchronizer on bc_clk
+hresetn          synchronous to hclk          taken directly by the hclk logic
+================ ============================ ===========================================
+
+``scan_mode`` bypasses the reset synchronizers. ``hresetn`` is released by the
+fabric on an hclk edge, as AHB-Lite requires, so the slave takes it directly and it is
+timed as an hclk input. A synchronizer would keep the slave in reset during the first
+address phase after release.
+
+A reset of one domain also resets both sides of every crossing that it touches. The
+far side uses its own copy of the reset, synchronized by a 2-stage synchronizer on
+both assertion and release, and applied as a synchronous clear. Requests between
+domains are levels of a four-phase handshake (request, acknowledge, request low,
+acknowledge low), so a cleared request reads as idle and never as a new transfer.
+Source data is held while its request is high and is not reset by the copy. The
+outcome of each reset alone is given in the interface specification.
+
+Every reset must be held asserted for at least 1.0 us. The longest sequence that a
+reset must clear is a reset copy into the bc domain (3 bc_clk cycles, 120 ns) followed
+by a handshake round trip between core and bc (3 bc_clk and 3 core_clk cycles,
+160 ns), 280 ns in all, and 1.0 us covers it with a margin of more than 3. All four
+resets are asserted together at power-up.
+
+Crossings
+---------
+
+============================== ============ ======================================================
+crossing                       direction    scheme
+============================== ============ ======================================================
+forward FIFO                   fwd to core  Gray pointers through 2-stage synchronizers, words
+                                            read by the synchronized pointer
+slot toggle                    fwd to core  2-stage synchronizer, edge detect in core
+slot request and frame         core to bc   four-phase handshake, 72-bit frame held
+command push                   hclk to core four-phase handshake, 64-bit entry held, result held
+configuration                  hclk to core four-phase handshake, held fields
+counter snapshot               core to hclk four-phase handshake, held shadow registers
+response FIFO                  core to hclk Gray pointers, 8 x 32 bits
+gpio_in                        pins to core 2-stage synchronizers
+reset copies                   all          2-stage synchronizers, synchronous clear
+============================== ============ ======================================================
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of one
+core_clk period (13.333 ns) with ``set_false_path -hold``.
+
+A configuration write waits while the previous update is not yet acknowledged, so
+the held fields never change while they cross.
+
+Slot latency
+------------
+
+The time from a granting header at the ``phy_rx_`` pins to the first back-channel
+word at the ``phy_tx_`` pins must not exceed 360 ns.
+
+=============================================================== ==================
+step                                                            worst case
+=============================================================== ==================
+header word at the pins to slot toggle (3 fwd_clk cycles)       48 ns
+next raw word needed at a non-zero bit offset                   16 ns
+toggle to core: path bound, one missed edge, 2 stages           13.3 + 13.3 + 26.7 ns
+slot decision and frame register (1 core_clk cycle)             13.3 ns
+request to bc: path bound, one missed edge, 2 stages            13.3 + 40 + 80 ns
+first frame byte register and clock-to-output                   40 + 3 ns
+launch-side insertion of fwd_clk and bc_clk                     7 ns
+total                                                           314 ns
+=============================================================== ==================
+
+The margin is 46 ns. The testbench measures ``slot_latency_ns`` in its workload run
+with fwd_clk (16.00 to 16.08 ns) and bc_clk (40.0 to 40.2 ns) detuned and random start
+phases, since the three periods are otherwise commensurate and would repeat one phase
+relation. Clocks are only ever slowed, because the power check allows no clock faster
+than its constrained period.
+
+Throughput
+----------
+
+The link carries at most 128 payload words in 134 word times, 59.7 million words a
+second. A line of 1,920 pixels is 960 words and arrives in 16.1 us. The output port
+sends it in 480 beats (6.4 us at 75 MHz). ``drain_cycles`` counts the cycles from the
+first beat to the TLAST beat of such a line with TREADY held at 1, both included, and
+must not exceed 480. Because a line of one channel arrives in at least 2.5 times the
+time that its drain takes, the link at full rate with four channels of 1,920-pixel
+lines drops no line.
+
+Floorplan
+---------
+
+The outline is an L. The PHY takes the upper right corner.
+
+============================ ================================================
+item                         value
+============================ ================================================
+die bounding box             3,100 x 2,600 um (first outline)
+notch                        x > 1,550 um, y > 1,350 um
+L area                       6.12 mm2
+SRAM area                    8 x 683.1 x 416.54 um = 2.28 mm2
+standard-cell area (est.)    0.45 mm2
+utilization at floorplan     (cells, taps and macros) over the L core, 45%
+============================ ================================================
+
+The lower leg holds the line buffers, as two groups of four SRAMs: channels 0 and 1 in
+the near (left) leg and channels 2 and 3 in the far (right) leg. No macro is flush with
+the core edge, because every SRAM edge carries pins in use and met1 to met4 are
+blocked over the macro. Each keeps 40 um to the core edge and 60 um to its
+neighbours. A group is then 40 + 683.1 + 60 + 683.1 = 1,466 um wide, which leaves a
+central channel of about 168 um for the output port, and 40 + 416.5 + 60 + 416.5 + 40
+= 973 um high, which leaves a decoder band of about 370 um under the rx edge. The
+lower row is placed R0 and the upper row MX, so that both rows' dout1 and clk1 face
+the channel between the rows. Top edges sit about 1.5 um above a multiple of 6.9 um.
+The decoder band gets a partial placement blockage so that its XOR cones do not
+crowd the rx edge.
+
+============================== =========================================================
+edge                           pins
+============================== =========================================================
+left                           AHB-Lite, core_clk (about y = 1,200 um), core_rst_n,
+                               hclk, hresetn, test, gpio_in
+notch, horizontal inner edge   phy_rx_data, phy_rx_valid, fwd_clk, fwd_rst_n
+notch, vertical inner edge     phy_tx_data, phy_tx_valid, bc_clk, bc_rst_n
+bottom                         m_axis_*
+============================== =========================================================
+
+Signals and clocks route on met1 to met4. The grid has met1 rails, met4 vertical
+straps and met5 horizontal straps at the chip grid's pitch over the whole L, which are
+the block's supply pins. The SRAM supplies (``vccd1``, ``vssd1`` on met4) join the met5
+straps through a macro grid. The static drop must not exceed 3% per rail with 8 mW
+for each SRAM.
+
+Scan
+----
+
+Eight scan chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are stitched by location
+after placement. A chain never mixes clock domains except through a lockup latch
+(``sky130_fd_sc_hd__dlxtn_1``), and no chain ends on a synchronizer's first stage.
