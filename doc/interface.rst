@@ -226,7 +226,7 @@ bc_rst_n     The framer returns to idle at once: ``phy_tx_valid`` falls and a fr
              for that transfer is lost. Slots that arrive while bc is in reset are missed.
 hresetn      Every AHB register returns to its reset value and an access in progress is
              abandoned. In the core, the configuration returns to its reset value, a command
-             push in flight is dropped (the queue is not changed by half an entry), the response
+             push in flight is either pushed whole or not at all (never half an entry), the response
              FIFO is emptied on both sides, and a snapshot in flight is abandoned. Queued
              commands, counters, the line buffers and the forward path are not affected.
 ============ ========================================================================================

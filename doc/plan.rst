@@ -292,7 +292,13 @@ and counted. Otherwise it loads the 72-bit frame register (type and payload) wit
 queue head, which it pops, or with the GPIO status, and raises the request to the bc
 domain. The framer loads the whole frame into its own register when it takes the
 request, so it starts on the bc_clk cycle after the synchronized request, and a frame
-that has started always finishes.
+that has started always finishes. When region 7 is idle with its clock gate
+permitted, the synchronized edge first wakes the region, and the decision comes one
+core cycle later (13.3 ns, inside the slot latency margin).
+
+After a core reset the slot control and the GPIO sampler take the current toggle and
+``gpio_in`` levels as their starting point, so the first GPIO status frame flags only
+changes after the release.
 
 Clocking and clock gating
 -------------------------

@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it. Each row gives the failing case, its severity, the fix
+taken into the specification (or the reason for none) and the test or run that
+covers it. Rows R1 to R10 come from the first review of the plan, and rows S1 to S6
+from a second reading of the plan and the requirements. Bench runs are named by
+their plusargs (``doc/verification.rst`` lists them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Lock is gained in mid-stream, or an uncorrectable codeword holds a packet
+       header. Nothing marks where the next packet starts, so the demux reads pixel
+       words as headers and every channel stays lost.
+     - First-header pointer in the uncoded header word, under the header check. The
+       header word crosses the forward FIFO with a flag, and the demux restarts at the
+       pointer after lock, an uncorrectable codeword, a failed header check or a
+       sequence gap.
+     - ``test=errors``: lock in mid-packet, uncorrectable codeword holding a header,
+       corrupted header word, sequence gap, each resuming on the next frame with the
+       dropped line counted.
+   * - R2
+     - high
+     - Channels interleave line packets. A line that waits behind another drain
+       overflows its buffer with TREADY high, and a 2,048-pixel line leaves nothing
+       free.
+     - A line is sent whole, the least line gap is specified (16 link words), and
+       interleaved lines are a listed overflow case.
+     - ``test=workload`` (no drop, counter read back as 0), ``test=overflow``
+       (interleaved lines dropped and counted, 2,048-pixel lines at the least gap).
+   * - R3
+     - high
+     - Macros flush with the core edge bury used SRAM pins under the blocked metal,
+       and one facing rule cannot suit both rows.
+     - No macro flush (40 um to the core edge, 60 um between macros), lower row R0 and
+       upper row MX, outline re-budgeted.
+     - Floorplan check in CI (keep-outs, orientation, channels). Global route with no
+       overflow at the SRAM pins and no routing opens are judged at the first routed
+       run.
+   * - R4
+     - high
+     - hresetn through a synchronizer leaves the slave in reset during the first
+       address phase after release, so that transfer is lost.
+     - The hclk logic takes hresetn directly, timed as an hclk input with recovery and
+       removal checks. Only its copies in other domains are synchronized.
+     - ``test=resets``: a write and a read in the first address phase after hresetn
+       rises, checked by read-back.
+   * - R5
+     - medium
+     - hresetn alone: its core copy clears a synchronizer stage and an edge register
+       at slightly different times, and a glitching push strobe pushes half an entry
+       into a queue that is not reset.
+     - Every crossing ends in single registers cleared to idle, and (with S2) every
+       foreign copy is synchronized on both edges and applied as a synchronous clear.
+     - ``test=resets``: each reset alone with every crossing idle and with a
+       transfer in flight, checking for no spurious push, slot, valid or counter step.
+   * - R6
+     - medium
+     - Back-to-back configuration writes change the held fields while the core copies
+       them, so a value that was never written is applied.
+     - Configuration crosses by request and acknowledge, and a write waits while the
+       previous update is unacknowledged.
+     - ``test=registers``: back-to-back writes of CONFIG and CLOCK_GATE, read-back
+       and the effect in the core.
+   * - R7
+     - medium
+     - The workload detunes clocks faster than their constrained periods, which the
+       power check refuses.
+     - Clocks are only slowed (fwd_clk 16.00 to 16.08 ns, bc_clk 40.0 to 40.2 ns).
+     - The bench checks its own periods. The power check on the workload is judged
+       at the first routed run.
+   * - R8
+     - medium
+     - Trunks matched by stage count leave 0.32 to 0.50 ns of skew between the legs
+       at the slow corner, and the leaf trees are not balanced against each other.
+     - Trunks matched by delay at the slow corner with equal stage wire lengths and
+       taps placed for equal trunk plus leaf delay, checked at the fast corner
+       (specification, Clocking and clock gating).
+     - The project clock script on the routed database at every corner (first routed
+       run).
+   * - R9
+     - medium
+     - The unit estimates sum to about 30,200 cells, so ``CMD_QUEUE_DEPTH`` alone
+       cannot reach 37,000.
+     - The count is measured per unit at the first synthesis, the depth is set within
+       16 to 64, and the planned size is corrected if still off. Nothing is padded
+       or cut.
+     - Cell count report of the first synthesis (``runs/``).
+   * - R10
+     - none
+     - The locked ``cells`` is 74,000, twice the planned 37,000.
+     - None. The figure sets only the size check's ceiling, and synthesis settings
+       move the count by up to 1.8 times. The planned size stays 37,000.
+     - none
+   * - S1
+     - high
+     - A three-symbol error decodes to a different valid codeword (about 12.7% of
+       them) and shortens a video packet. The demux then reads pixels as headers on a
+       clean link, and none of the restart events occurs.
+     - The demux compares its expected next header position with the first-header
+       pointer in every frame and restarts on a mismatch (restart event 5).
+     - ``test=errors``: a packet length changed in a codeword that still decodes,
+       with recovery at the next frame and ``pointer_mismatches`` counted.
+   * - S2
+     - high
+     - A foreign reset copy clears an active push strobe asynchronously just before
+       a core edge, so the queue's write pointer moves and its count does not.
+     - Foreign copies are synchronized on both edges and applied as synchronous
+       clears. Requests are four-phase levels, so a cleared request reads as idle.
+     - ``test=resets``: hresetn alone swept over each cycle of a push handshake, the
+       queue checked by the frames that follow.
+   * - S3
+     - medium
+     - Software clears a region's clock while a command waits for the queue's
+       acknowledge, and the AHB write hangs. A cleared output-port clock would repeat a
+       beat.
+     - A set ``CLOCK_GATE`` bit only permits gating of an idle region. Pending
+       transfers keep the clock on, and any synchronized request restarts it.
+     - ``test=registers``: permits set and cleared in mid-traffic with port traffic
+       compared against the ungated run.
+   * - S4
+     - medium
+     - The uncorrectable flag arrives after the bad codeword's words have been
+       released, so corrupt pixels are already sent.
+     - Each codeword is held until its Chien search has ended, and the flag
+       accompanies its first word. The delay buffer is sized for it (about 74 words).
+     - ``test=errors``: a line ending inside an uncorrectable codeword is dropped.
+   * - S5
+     - medium
+     - An uncorrectable codeword covers an I2C packet between video packets of a line.
+       The demux drops the I2C packet, keeps the line open and commits it without the
+       lost pixels.
+     - Every restart drops every open video line whatever packet is open, and video
+       is ignored until a line start. Line start and line end are header flags.
+     - ``test=errors``: the line is dropped and counted, the next line is sent whole.
+   * - S6
+     - medium
+     - Nine I2C responses arrive while software reads none, and the 8-entry FIFO has no
+       defined outcome.
+     - The demux never stalls. A response that finds the FIFO full is dropped,
+       counted, and flagged in ``CORE_STATUS`` until the next snapshot.
+     - ``test=registers``: nine responses unread, the ninth dropped and counted.
