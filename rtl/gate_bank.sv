@@ -1,0 +1,56 @@
+// Regional clock gates
+
+module gate_bank (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+  input  logic [8:0] permit,
+  input  logic       busy_decoder,
+  input  logic       busy_demux,
+  input  logic [3:0] busy_line,
+  input  logic [3:0] line_reading,
+  input  logic       busy_output,
+  input  logic [3:0] desc_valid,
+  input  logic       line_end,
+  input  logic       busy_control,
+  input  logic       busy_counters,
+  output logic [8:0] region_clk
+);
+
+  logic [8:0] busy_region;
+  logic [8:0] enable_q;
+
+  // collect the busy terms of each region
+  assign busy_region[0] = busy_decoder;
+  assign busy_region[1] = busy_decoder | busy_demux;
+
+  for (genvar c = 0; c < 4; c++) begin : g_line
+    assign busy_region[2+c] = busy_demux | busy_line[c] | line_reading[c];
+  end
+
+  // A line end on the demux bus commits a line in the next edge, and the port must see that edge to grant it at once.
+  assign busy_region[6] = busy_output | (|desc_valid) | line_end;
+  assign busy_region[7] = busy_control;
+  assign busy_region[8] = busy_counters | busy_decoder | busy_demux | (|busy_line) | busy_output | busy_control;
+
+  // register the enables on the ungated root
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= '1;
+    end else begin
+      enable_q <= ~permit | busy_region;
+    end
+  end
+
+  // gate each region
+  clock_gate u_gate0 (.clk(clk), .enable(enable_q[0]), .scan_en(scan_en), .gclk(region_clk[0]));
+  clock_gate u_gate1 (.clk(clk), .enable(enable_q[1]), .scan_en(scan_en), .gclk(region_clk[1]));
+  clock_gate u_gate2 (.clk(clk), .enable(enable_q[2]), .scan_en(scan_en), .gclk(region_clk[2]));
+  clock_gate u_gate3 (.clk(clk), .enable(enable_q[3]), .scan_en(scan_en), .gclk(region_clk[3]));
+  clock_gate u_gate4 (.clk(clk), .enable(enable_q[4]), .scan_en(scan_en), .gclk(region_clk[4]));
+  clock_gate u_gate5 (.clk(clk), .enable(enable_q[5]), .scan_en(scan_en), .gclk(region_clk[5]));
+  clock_gate u_gate6 (.clk(clk), .enable(enable_q[6]), .scan_en(scan_en), .gclk(region_clk[6]));
+  clock_gate u_gate7 (.clk(clk), .enable(enable_q[7]), .scan_en(scan_en), .gclk(region_clk[7]));
+  clock_gate u_gate8 (.clk(clk), .enable(enable_q[8]), .scan_en(scan_en), .gclk(region_clk[8]));
+
+endmodule
