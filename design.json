@@ -84,17 +84,33 @@
   "bench": {
     "top": "valemount_des_tb",
     "files": [
+      "tb/ahb_master.sv",
+      "tb/axi_sink.sv",
+      "tb/back_channel_receiver.sv",
+      "tb/link_transmitter.sv",
       "tb/valemount_des_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=errors +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=registers +seed=4",
+      "+test=slots +seed=5",
+      "+test=reset_alone +seed=6",
+      "+test=reset_sweep +seed=7",
+      "+test=reset_all +seed=8",
+      "+test=workload +seed=9",
+      "+test=errors +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/valemount_model.py",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8"
   ],

@@ -125,6 +125,17 @@ frame = vm.back_frame(vm.BACK_TYPE_GPIO, vm.gpio_payload(0xA5, 0x0F))
 check("GPIO frame layout", frame[:4] == [0x7E, 0x02, 0xA5, 0x0F] and frame[4:10] == [0] * 6 and len(frame) == 12)
 check("frame check over bytes 1 to 9", vm.crc16(frame[1:10]) == (frame[10] << 8 | frame[11]))
 
+# register outcomes
+check("register ERROR rules", vm.register_response(0x004, 2, True) == "OKAY" and
+      vm.register_response(0x000, 2, True) == "ERROR" and vm.register_response(0x020, 2, False) == "ERROR" and
+      vm.register_response(0x004, 1, False) == "ERROR" and vm.register_response(0x006, 2, False) == "ERROR" and
+      vm.register_response(0x014, 2, True, core_in_reset=True) == "ERROR" and
+      vm.register_response(0x010, 2, True, core_in_reset=True) == "OKAY" and
+      vm.register_response(0x018, 2, False, core_in_reset=True) == "ERROR")
+entry = vm.command_entry(0x01234567, 0x89ABCDEF)
+check("command frame carries CMD_HIGH first", vm.back_frame(vm.BACK_TYPE_COMMAND, entry)[2:10] ==
+      [0x01, 0x23, 0x45, 0x67, 0x89, 0xAB, 0xCD, 0xEF])
+
 # AXI beats of an odd line
 beats = vm.line_beats(2, 1, [1, 2, 3])
 check("odd line beats", beats[1]["tkeep"] == 0x0F and beats[1]["tdata"] == 3 and beats[0]["tuser"] == 1 and
