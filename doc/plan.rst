@@ -132,7 +132,8 @@ packets may come between its packets. Lines sent interleaved are allowed, but a 
 that then finds no room in its buffer is dropped and counted.
 
 After a line of 2,048 pixels, the next line of the same channel must start at least
-16 link words after its last word (the least line gap). The buffer is full until the
+16 link words after its last word (the least line gap). The gap counts every link
+word between the two, markers, headers and parity words included. The buffer is full until the
 output port's first read of the committed line, and the gap covers that latency
 (derived under Line buffers).
 
@@ -156,7 +157,17 @@ channel (each counted in ``lines_dropped_error``), and ignores video packets wit
 ``line_start`` on a channel until that channel's next line start. Parsing resumes at
 the first_header word of the restarting frame for events 1, 3 and 5, and of the next
 frame with a good header for events 2 and 4. A first_header of 255 leaves the demux
-waiting for a later frame.
+waiting for a later frame, and values from 128 to 254 are read as 255.
+
+A header raises at most one restart, the first that applies in the order lock start,
+failed check, sequence gap, pointer mismatch. The sequence number is compared with
+that of the previous good header, so the good header after a failed one also counts a
+sequence gap, and a lock-start header starts the sequence afresh. The pointer is
+compared only while the demux is in step. A video packet of a disabled channel drops
+that channel's open line, which counts in ``lines_dropped_error``.
+
+After a core reset the decoder frames codewords from the next header, so a reset that
+catches the link inside a frame counts no codeword errors.
 
 Back-channel framing
 --------------------
@@ -180,7 +191,11 @@ payload of a command frame is the 64-bit queue entry. The payload of a GPIO stat
 frame is the synchronized ``gpio_in`` value in bits 63:56, the mask of inputs that
 changed since the previous GPIO status frame in bits 55:48, and zeros below.
 
-A frame takes 480 ns, well inside the 2,144 ns between forward frames.
+A frame takes 480 ns, well inside the 2,144 ns between forward frames, so at the
+specified clocks a slot never finds a frame going out or a transfer still open.
+These cases arise only with a slower back-channel clock, and their outcomes are given
+in the interface specification. Slots and command frames are counted at the slot
+decision, so a frame that bc_rst_n cuts short still counts.
 
 Pipeline
 --------
@@ -208,6 +223,7 @@ with the marker. Its states are:
   marker seen and expect the next marker 134 aligned words later at offset k.
 * Verify: a match at the expected position counts one more marker, and the third
   gives lock. A miss returns to hunt.
+  The frame of the third marker is the first one delivered.
 * Lock: frames are delivered at the expected positions. A match clears the miss
   count. A miss is counted, and the fourth consecutive miss returns to hunt without
   delivering that frame.
