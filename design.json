@@ -106,7 +106,8 @@
       "+test=reset_sweep +seed=7",
       "+test=reset_all +seed=8",
       "+test=workload +seed=9",
-      "+test=errors +seed=11"
+      "+test=errors +seed=11",
+      "+test=scan_capture +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -205,6 +205,9 @@ Resets
 Each reset must be held asserted for at least 1.0 us. ``STATUS.core_reset`` falls at
 most 5 hclk cycles (100 ns) after ``core_rst_n`` rises, and an access that needs the
 core gets ERROR until then. The first address phase after ``hresetn`` rises is served.
+core_clk may stop while ``core_rst_n`` is asserted. From the fourth hclk cycle of the
+reset on, ``STATUS`` reads ``core_reset`` = 1 and ``response_level`` = 0 whether or not
+core_clk runs.
 
 ============ ========================================================================================
 reset alone  outcome

@@ -43,24 +43,33 @@ plusargs                         what the run checks
 ``+test=errors +seed=2``         every restart rule, uncorrectable and miscorrected
                                  codewords, header and sequence faults, pointer mismatch,
                                  marker loss, relock in mid-packet, bit-offset shift, fwd
-                                 reset inside a frame with a line open
+                                 reset inside a frame with a line open, a line ended by a
+                                 packet of zero words
 ``+test=backpressure +seed=3``   TREADY patterns, held TREADY with room and descriptor
                                  overflow, interleaved lines, round robin, 2,048-pixel lines
                                  at the least gap
 ``+test=registers +seed=4``      register map and ERROR rules, full queue, pushes against
                                  pops, unread responses, back-to-back configuration writes,
-                                 gate permits changed under traffic, core-bound accesses in
+                                 gate permits changed under traffic, STATUS polled from the
+                                 cycle in which a core reset asserts, core-bound accesses in
                                  reset
 ``+test=slots +seed=5``          slots against a slow back channel (missed slots, frames that
-                                 follow directly), slots during bc reset, a cut command frame
+                                 follow directly), slots during bc reset, a cut command frame,
+                                 GPIO pulses across a single core_clk edge from both levels
+                                 with region 7 gated
 ``+test=reset_alone +seed=6``    each reset alone with idle crossings and in mid-traffic with
-                                 a transfer in flight
+                                 a transfer in flight, a core reset with core_clk stopped and
+                                 a RESPONSE read waiting, a lone marker pattern after a fwd
+                                 reset
 ``+test=reset_sweep +seed=7``    reset starts swept over the cycles of every handshake
 ``+test=reset_all +seed=8``      first transfers after hresetn, core-bound access after
                                  core_rst_n, all resets together, single resets of minimum
                                  length from random states
 ``+test=workload +seed=9``       workload at another bit offset and clock phase
 ``+test=errors +seed=11``        errors with valid gaps and every region permitted to gate
+``+test=scan_capture +seed=12``  scan_mode at 1 and scan_en at 0, every domain and the bench
+                                 on test_clk, looped traffic, commands and GPIO, AXI, phy_tx
+                                 and AHB outputs changing only at rising test_clk edges
 ================================ ============================================================
 
 Together the runs take about 4 s on the RTL. The bench entry of ``design.json`` is::
@@ -73,7 +82,8 @@ Together the runs take about 4 s on the RTL. The bench entry of ``design.json`` 
                            "+test=backpressure +seed=3", "+test=registers +seed=4",
                            "+test=slots +seed=5", "+test=reset_alone +seed=6",
                            "+test=reset_sweep +seed=7", "+test=reset_all +seed=8",
-                           "+test=workload +seed=9", "+test=errors +seed=11"]}
+                           "+test=workload +seed=9", "+test=errors +seed=11",
+                           "+test=scan_capture +seed=12"]}
 
 Building by hand
 ----------------
@@ -114,3 +124,16 @@ Where the specification leaves a choice, the bench holds the design to these rea
   ``slots_granted`` is not checked.
 * A slot can meet an open transfer or a frame in progress only with a back-channel clock
   far slower than 40 ns, so the slots run slows bc_clk to about 200 ns for that part.
+* A ``gpio_in`` pulse that spans one core_clk rising edge is sampled, so it must appear in
+  the change mask of the next GPIO status frame, also while region 7 is gated.
+* The core reset asserts asynchronously, so its outcome must not need core_clk. The
+  reset_alone run stops core_clk as core_rst_n falls, and from the fourth hclk cycle after
+  that STATUS must read ``core_reset`` at 1 and ``response_level`` at 0. A RESPONSE read
+  that the core reset meets in its data phase may end with ERROR or with a word of the link.
+* In scan capture the port outputs of every domain are judged against test_clk. The bench
+  releases the resets after a falling test_clk edge, since scan bypasses the reset
+  synchronizers.
+* Every AHB output changes only at a rising hclk edge or when hresetn asserts.
+* A core reset empties the response FIFO and never adds entries, so once every response
+  has been read, ``STATUS.response_level`` must read 0 in every cycle around the reset,
+  including the cycles in which the hclk side takes it.

@@ -241,6 +241,12 @@ def build_errors(seed):
         payload.video_line(rng.randrange(4), 16)
     check_here()
 
+    # line ended by a packet of zero words
+    payload.packet(vm.TYPE_VIDEO, payload.line_words(0, 25), 0, line_start=1)
+    payload.response(1)
+    payload.packet(vm.TYPE_VIDEO, [], 0, line_end=1)
+    check_here()
+
     # clean lines at the end
     for channel in range(4):
         payload.video_line(channel, 64 + channel, frame_start=1)

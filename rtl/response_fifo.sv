@@ -76,7 +76,8 @@ module response_fifo (
   end
 
   // read side
-  assign empty            = (read_gray_q == write_gray_synced);
+  // The write side is cleared a cycle before the read pointer, so the clear itself reads as empty.
+  assign empty            = rd_clear | (read_gray_q == write_gray_synced);
   assign read_taken       = read & !empty;
   assign read_binary_next = read_binary_q + 4'd1;
 
@@ -101,6 +102,6 @@ module response_fifo (
   assign write_binary_synced[1] = write_binary_synced[2] ^ write_gray_synced[1];
   assign write_binary_synced[0] = write_binary_synced[1] ^ write_gray_synced[0];
 
-  assign level = write_binary_synced - read_binary_q;
+  assign level = rd_clear ? 4'd0 : write_binary_synced - read_binary_q;
 
 endmodule
