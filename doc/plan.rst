@@ -297,7 +297,9 @@ counters            core     event counters and their snapshot
 clock, reset, test  all      clock muxes, regional clock gates, reset synchronizers
 =================== ======== ===============================================================
 
-``CMD_QUEUE_DEPTH`` is 32 (any integer from 16 to 64 is accepted). A command is
+``CMD_QUEUE_DEPTH`` is 31 (any integer from 16 to 64 is accepted). The first
+synthesis set it: each entry costs about 260 to 370 logic cells, and 31 entries bring
+the block to 37,015 logic cells, nearest the planned 37,000 (32 entries give 37,276). A command is
 pushed by a write of ``CMD_HIGH`` (interface specification) and popped by a slot
 decision.
 

@@ -1,7 +1,7 @@
 // Valemount-DES top level
 
 module valemount_des #(
-  parameter int unsigned CMD_QUEUE_DEPTH = 32
+  parameter int unsigned CMD_QUEUE_DEPTH = 31
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
