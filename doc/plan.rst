@@ -470,17 +470,19 @@ lines drops no line.
 Floorplan
 ---------
 
-The outline is an L. The PHY takes the upper right corner.
+The outline is an L. The PHY takes the upper right corner. The first outline of
+3,100 x 2,600 um was raised to 2,655 um after the first synthesis, so that the
+utilization at the floorplan is 45%.
 
 ============================ ================================================
 item                         value
 ============================ ================================================
-die bounding box             3,100 x 2,600 um (first outline)
+die bounding box             3,100 x 2,655 um
 notch                        x > 1,550 um, y > 1,350 um
-L area                       6.12 mm2
+L area                       6.208 mm2 (core polygon 6.181 mm2)
 SRAM area                    8 x 683.1 x 416.54 um = 2.28 mm2
-standard-cell area (est.)    0.45 mm2
-utilization at floorplan     (cells, taps and macros) over the L core, 45%
+standard-cell area           0.442 mm2 after the scan swap (first synthesis)
+utilization at floorplan     (cells, taps and macros) over the L core, 45.0%
 ============================ ================================================
 
 The lower leg holds the line buffers, as two groups of four SRAMs: channels 0 and 1 in
@@ -491,7 +493,9 @@ neighbours. A group is then 40 + 683.1 + 60 + 683.1 = 1,466 um wide, which leave
 central channel of about 168 um for the output port, and 40 + 416.5 + 60 + 416.5 + 40
 = 973 um high, which leaves a decoder band of about 370 um under the rx edge. The
 lower row is placed R0 and the upper row MX, so that both rows' dout1 and clk1 face
-the channel between the rows. Top edges sit about 1.5 um above a multiple of 6.9 um.
+the channel between the rows. Top edges sit 0.8 um above a multiple of 6.9 um. A trial
+global route with 1.5 um found no vertical track in the routing cell over the lower
+row's dout1 pins.
 The decoder band gets a partial placement blockage so that its XOR cones do not
 crowd the rx edge.
 

@@ -2,9 +2,9 @@ include = "signoff/valemount_des.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/valemount_des/synth.v"
-odb = "build/valemount_des/final.odb"
-gds = "build/valemount_des/final.gds"
+synth = "build/flow/results/sky130hd/valemount_des/rtl/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/valemount_des/rtl/6_final.odb"
+gds = "build/flow/results/sky130hd/valemount_des/rtl/6_final.gds"
 
 [[mode]]
 name = "func"

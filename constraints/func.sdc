@@ -1,0 +1,86 @@
+# Valemount-DES functional mode
+
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core_clk -period 13.333 [get_ports core_clk]
+create_clock -name fwd_clk -period 16.000 [get_ports fwd_clk]
+create_clock -name bc_clk -period 40.000 [get_ports bc_clk]
+create_clock -name hclk -period 20.000 [get_ports hclk]
+
+set_clock_uncertainty -setup 0.400 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.480 [get_clocks fwd_clk]
+set_clock_uncertainty -setup 1.200 [get_clocks bc_clk]
+set_clock_uncertainty -setup 0.600 [get_clocks hclk]
+set_clock_uncertainty -hold 0.050 [all_clocks]
+
+# The root muxes pass the functional clocks and the reset synchronizers are in use.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Scan flops take their functional input. The flow leaves scan_en free (scan_enable_free) so that repair also times the shift paths.
+if {![info exists scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source constraints/common.sdc
+
+# forward PHY, at the fwd_clk pin
+set phy_rx [get_ports {phy_rx_data[*] phy_rx_valid}]
+set_input_delay -clock fwd_clk -max 5.6 $phy_rx
+set_input_delay -clock fwd_clk -min 1.0 $phy_rx
+
+# back-channel PHY, at the bc_clk pin
+set phy_tx [get_ports {phy_tx_data[*] phy_tx_valid}]
+set_output_delay -clock bc_clk -max 16.0 $phy_tx
+set_output_delay -clock bc_clk -min -1.5 $phy_tx
+
+# AXI4-Stream
+set axi_clock [at_mean_arrival core_clk]
+set axi_out [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser m_axis_tdest[*] m_axis_tvalid}]
+set_output_delay {*}$axi_clock -max 6.0 $axi_out
+set_output_delay {*}$axi_clock -min 0.0 $axi_out
+set_input_delay {*}$axi_clock -max 6.0 [get_ports m_axis_tready]
+set_input_delay {*}$axi_clock -min 0.0 [get_ports m_axis_tready]
+
+# AHB-Lite, with hresetn as an hclk input
+set ahb_clock [at_mean_arrival hclk]
+set ahb_in [get_ports -filter "direction == input" {ahb_* hresetn}]
+set ahb_out [get_ports -filter "direction == output" ahb_*]
+set_input_delay {*}$ahb_clock -max 10.0 $ahb_in
+set_input_delay {*}$ahb_clock -min 0.0 $ahb_in
+set_output_delay {*}$ahb_clock -max 10.0 $ahb_out
+set_output_delay {*}$ahb_clock -min 0.0 $ahb_out
+
+# gpio_in and the reset pins have no clock. Each path from them is bounded to one core_clk period and has no hold check.
+set asynchronous_in [get_ports {gpio_in[*] core_rst_n fwd_rst_n bc_rst_n}]
+set_max_delay 13.333 -ignore_clock_latency -from $asynchronous_in
+set_false_path -hold -from $asynchronous_in
+
+# Forward FIFO (Gray pointers, words read by the synchronized pointer) and slot toggle: bounded to one core_clk period, no hold check.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks fwd_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fwd_clk] -to [get_clocks core_clk]
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fwd_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fwd_clk]
+
+# Slot request with its held frame and the acknowledge: bounded to one core_clk period, no hold check.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks bc_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks bc_clk]
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks bc_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks bc_clk] -to [get_clocks core_clk]
+
+# Command push, configuration, snapshot, response FIFO and the hresetn copy: bounded to one core_clk period, no hold check.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# scan ports
+# They carry nothing in this mode, since scan_en holds every flop on its functional input and scan_mode
+# holds scan_out low. A virtual test_clk gives them the tester's delays.
+create_clock -name test_clk -period 40.000
+set_clock_uncertainty -setup 1.200 [get_clocks test_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks test_clk]
+set_input_delay -clock test_clk -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay -clock test_clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock test_clk -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay -clock test_clk -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,885 @@
+# Core clock trunk
+
+# ORFS sources a hook inside a procedure, so the trunk keeps its state in a namespace of its own.
+namespace eval clock_trunk {
+
+variable buffer_name sky130_fd_sc_hd__clkbuf_16
+variable padding_name sky130_fd_sc_hd__clkinv_8
+# A stage drives at most this much wire, which keeps its output slew under 0.45 ns at the slow corner.
+variable stage_limit 1300.0
+variable grid 10.0
+variable macro_halo 12.0
+# Padding load on one trunk net is capped so that its slew stays under the SDC limit.
+variable padding_cap_limit 0.20
+variable padding_nets 3
+variable padding_cell_cap 0.0204
+variable padding_step 0.021
+
+# The flow builds the leaf trees below these taps, and the trunk is balanced against the same trees.
+variable tree_regions {0 1 2 3 4 5 6 7 8 ungated}
+variable tap_nets {}
+foreach region [concat $tree_regions fwd bc hclk] {
+  lappend tap_nets clock_tap_$region
+}
+variable cts_args [list -clk_nets $tap_nets -apply_ndr none -no_insertion_delay]
+if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} {
+  set cts_args $::env(CTS_ARGS)
+}
+
+foreach name {free columns lines hop gates stage_nets sram_pins starts taps trunk_buffers padding_cells bank_insts
+  regions first_arrivals leaves distances stage_delay present} {
+  variable $name
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [microns $x] [microns $y]]
+}
+
+proc term_location {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+# Place a cell with its centre at x, y (um), for legalization to finish.
+proc place_centered {inst x y} {
+  set master [$inst getMaster]
+  $inst setOrient R0
+  $inst setLocation [to_dbu [expr {$x - [microns [$master getWidth]] / 2.0}]] \
+    [to_dbu [expr {$y - [microns [$master getHeight]] / 2.0}]]
+  $inst setPlacementStatus PLACED
+}
+
+# Add a clock buffer at x, y between a net and the loads given, which move to a new net of the given name.
+proc add_buffer {name x y input loads net_name} {
+  variable buffer_name
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_name] $name]
+  place_centered $buffer $x $y
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  return $buffer
+}
+
+# Late arrival of the rising clock at a pin, which is that of the slow corner when several are loaded.
+proc late_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Grid of free space for trunk buffers: rows, less macros with their halo and hard blockages.
+proc free_grid {} {
+  variable grid
+  variable macro_halo
+  variable free
+  variable columns
+  variable lines
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set columns [expr {int(ceil([microns [$die xMax]] / $grid))}]
+  set lines [expr {int(ceil([microns [$die yMax]] / $grid))}]
+  set free [lrepeat [expr {$columns * $lines}] 0]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set first_line [expr {int(ceil([microns [$box yMin]] / $grid - 0.5))}]
+    set last_line [expr {int(floor([microns [$box yMax]] / $grid - 0.5))}]
+    set first_column [expr {int(ceil([microns [$box xMin]] / $grid - 0.5))}]
+    set last_column [expr {int(floor([microns [$box xMax]] / $grid - 0.5))}]
+    for {set j $first_line} {$j <= $last_line} {incr j} {
+      for {set i $first_column} {$i <= $last_column} {incr i} {
+        lset free [expr {$j * $columns + $i}] 1
+      }
+    }
+  }
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend obstacles [list [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+        [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    set box [$blockage getBBox]
+    lappend obstacles [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+  foreach box $obstacles {
+    lassign $box left bottom right top
+    set top_line [expr {min($lines - 1, int(floor($top / $grid)))}]
+    set right_column [expr {min($columns - 1, int(floor($right / $grid)))}]
+    for {set j [expr {max(0, int(floor($bottom / $grid)))}]} {$j <= $top_line} {incr j} {
+      for {set i [expr {max(0, int(floor($left / $grid)))}]} {$i <= $right_column} {incr i} {
+        lset free [expr {$j * $columns + $i}] 0
+      }
+    }
+  }
+}
+
+# Breadth-first distances over free cells from the given cells, up to a limit (grid steps).
+proc grid_distances {sources {limit 1000000}} {
+  variable free
+  variable columns
+  variable lines
+  set distance [lrepeat [expr {$columns * $lines}] -1]
+  set queue {}
+  foreach cell $sources {
+    lset distance $cell 0
+    lappend queue $cell
+  }
+  set head 0
+  while {$head < [llength $queue]} {
+    set cell [lindex $queue $head]
+    incr head
+    set step [expr {[lindex $distance $cell] + 1}]
+    if {$step > $limit} continue
+    set i [expr {$cell % $columns}]
+    set neighbours {}
+    if {$i > 0} { lappend neighbours [expr {$cell - 1}] }
+    if {$i < $columns - 1} { lappend neighbours [expr {$cell + 1}] }
+    if {$cell >= $columns} { lappend neighbours [expr {$cell - $columns}] }
+    if {$cell < ($lines - 1) * $columns} { lappend neighbours [expr {$cell + $columns}] }
+    foreach next $neighbours {
+      if {[lindex $free $next] && [lindex $distance $next] < 0} {
+        lset distance $next $step
+        lappend queue $next
+      }
+    }
+  }
+  return $distance
+}
+
+proc cell_of {x y} {
+  variable grid
+  variable columns
+  return [expr {int(floor($y / $grid)) * $columns + int(floor($x / $grid))}]
+}
+
+proc cell_centre {cell} {
+  variable grid
+  variable columns
+  return [list [expr {($cell % $columns + 0.5) * $grid}] [expr {($cell / $columns + 0.5) * $grid}]]
+}
+
+# Nearest free cell to a point.
+proc free_cell_near {x y} {
+  variable free
+  variable columns
+  variable lines
+  set start [cell_of [expr {max(0.0, $x)}] [expr {max(0.0, $y)}]]
+  if {[lindex $free $start]} { return $start }
+  set seen [dict create $start 1]
+  set queue [list $start]
+  set head 0
+  while {$head < [llength $queue]} {
+    set cell [lindex $queue $head]
+    incr head
+    foreach next [list [expr {$cell - 1}] [expr {$cell + 1}] [expr {$cell - $columns}] [expr {$cell + $columns}]] {
+      if {$next < 0 || $next >= $columns * $lines || [dict exists $seen $next]} continue
+      if {[lindex $free $next]} { return $next }
+      dict set seen $next 1
+      lappend queue $next
+    }
+  }
+  error "clock_trunk: no free space near ($x, $y)"
+}
+
+# Choose stage points between two cells: every hop is one stage length of Manhattan wire over free space, progress
+# is spread evenly, and the last hop ends on the far cell, exactly one stage length from the one before. Among
+# points that serve equally, the one nearest the spine (a shortest path) is taken.
+proc stage_points {start tap stages hop} {
+  variable columns
+  set to_tap [grid_distances [list $tap]]
+
+  set spine [list $start]
+  set cell $start
+  while {$cell != $tap} {
+    set here [lindex $to_tap $cell]
+    foreach next [list [expr {$cell + 1}] [expr {$cell - 1}] [expr {$cell + $columns}] [expr {$cell - $columns}]] {
+      if {$next >= 0 && $next < [llength $to_tap] && [lindex $to_tap $next] == $here - 1} break
+    }
+    set cell $next
+    lappend spine $cell
+  }
+  set from_spine [grid_distances $spine]
+
+  set points {}
+  set cell $start
+  set tap_i [expr {$tap % $columns}]
+  set tap_j [expr {$tap / $columns}]
+  for {set left $stages} {$left > 1} {incr left -1} {
+    set here [lindex $to_tap $cell]
+    set target [expr {$left == 2 ? $hop : $here * ($left - 1) / double($left)}]
+    set reach [grid_distances [list $cell] $hop]
+    set i0 [expr {$cell % $columns}]
+    set j0 [expr {$cell / $columns}]
+    set best ""
+    set best_score 1e9
+    for {set dx [expr {-$hop}]} {$dx <= $hop} {incr dx} {
+      set rest [expr {$hop - abs($dx)}]
+      foreach dy [lsort -unique [list $rest [expr {-$rest}]]] {
+        set i [expr {$i0 + $dx}]
+        set j [expr {$j0 + $dy}]
+        if {$i < 0 || $i >= $columns || $j < 0 || $j * $columns >= [llength $to_tap]} continue
+        set next [expr {$j * $columns + $i}]
+        if {[lindex $reach $next] != $hop} continue
+        set remaining [lindex $to_tap $next]
+        if {$remaining < 0 || $remaining > ($left - 1) * $hop} continue
+        if {$left == 2 && $remaining != abs($tap_i - $i) + abs($tap_j - $j)} continue
+        set score [expr {($left == 2 ? 100.0 : 4.0) * abs($remaining - $target) + [lindex $from_spine $next]}]
+        if {$score < $best_score} {
+          set best_score $score
+          set best $next
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "clock_trunk: no stage point at [cell_centre $cell] with $left stages left"
+    }
+    lappend points $best
+    set cell $best
+  }
+  lappend points $tap
+  return $points
+}
+
+# Build stages 1 to N-1 of one region from its stage 0. The last stage drives the tap net, whose far end is the tap,
+# where the tree builder puts the root of the leaf tree. The trunk is laid out from the tap back to the bank, where
+# open space lets the first hop come out exactly one stage length.
+proc build_trunk {region stages} {
+  variable stage_nets
+  variable starts
+  variable taps
+  variable trunk_buffers
+  set net [dict get $stage_nets $region]
+  set buffers [list [[$net getFirstOutput] getInst]]
+  if {$stages == 1} {
+    $net rename clock_tap_$region
+  }
+  variable hop
+  set points [lreverse [lrange [stage_points [dict get $taps $region] [dict get $starts $region] $stages $hop] 0 end-1]]
+  set stage 0
+  foreach point $points {
+    incr stage
+    set name [expr {$stage == [llength $points] ? "clock_tap_$region" : "clock_trunk_${region}_$stage"}]
+    lassign [cell_centre $point] x y
+    set buffer [add_buffer clock_trunk_${region}_$stage $x $y $net [loads_of $net] $name]
+    set net [[$buffer findITerm X] getNet]
+    lappend buffers $buffer
+  }
+  dict set trunk_buffers $region $buffers
+}
+
+# Take out stages 1 to N-1 of one region and their padding, and give the sinks back to stage 0.
+proc remove_trunk {region} {
+  variable stage_nets
+  variable trunk_buffers
+  variable padding_cells
+  set block [ord::get_db_block]
+  set start_net [dict get $stage_nets $region]
+  set tap_net [$block findNet clock_tap_$region]
+  foreach iterm [loads_of $tap_net] {
+    $iterm disconnect
+    $iterm connect $start_net
+  }
+  set buffers [lrange [dict get $trunk_buffers $region] 1 end]
+  set nets [lmap buffer $buffers {[$buffer findITerm X] getNet}]
+  foreach inst [concat $buffers [dict get $padding_cells $region]] {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  $start_net rename clock_trunk_${region}_0
+  dict set trunk_buffers $region [lrange [dict get $trunk_buffers $region] 0 0]
+  dict set padding_cells $region {}
+}
+
+# Hops for a trunk: one where the tap lies a stage length away (within 5%), else as many as reach it, at least two.
+proc hops_for {distance hop} {
+  set hops [expr {int(ceil($distance / double($hop)))}]
+  if {$hops <= 1 && $distance < 0.95 * $hop} {
+    set hops 2
+  }
+  return [expr {max(1, $hops)}]
+}
+
+proc tap_input {region} {
+  variable trunk_buffers
+  return "[[lindex [dict get $trunk_buffers $region] end] getName]/A"
+}
+
+proc tap_arrivals {} {
+  variable regions
+  estimate_parasitics -placement
+  set times {}
+  foreach region $regions {
+    dict set times $region [late_arrival [tap_input $region]]
+  }
+  return $times
+}
+
+# The SRAM branches have no tree below them, so their leaf delay is read here, from the last stage's input to the
+# middle of the SRAM clock pins' arrivals.
+proc sram_leaves {} {
+  variable sram_pins
+  set delays {}
+  set spreads {}
+  dict for {region pins} $sram_pins {
+    set times [lmap iterm $pins {late_arrival [pin_name $iterm]}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    dict set delays $region [expr {($low + $high) / 2.0 - [late_arrival [tap_input $region]]}]
+    dict set spreads $region [expr {$high - $low}]
+  }
+  return [list $delays $spreads]
+}
+
+# Padding cells sit beside the stage whose input they load, and their outputs stay open. The stages nearest the
+# tap are loaded first. The gate may take half as much, and only where it drives nothing else.
+proc add_padding {region count} {
+  variable trunk_buffers
+  variable padding_cells
+  variable padding_name
+  variable padding_cap_limit
+  variable padding_nets
+  variable padding_cell_cap
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $padding_name]
+  set buffers [dict get $trunk_buffers $region]
+  set per_net [expr {int($padding_cap_limit / $padding_cell_cap)}]
+  set slots {}
+  foreach buffer [lrange [lreverse [lrange $buffers 1 end]] 0 [expr {$padding_nets - 1}]] {
+    lappend slots $buffer $per_net
+  }
+  set first [lindex $buffers 0]
+  set first_net [[$first findITerm A] getNet]
+  if {[llength $slots] < 2 * $padding_nets && [llength [loads_of $first_net]] == 1
+      && [string match *dlclkp* [[[[$first_net getFirstOutput] getInst] getMaster] getName]]} {
+    lappend slots $first [expr {$per_net / 2}]
+  }
+  set placed [llength [dict get $padding_cells $region]]
+  for {set k $placed} {$k < $placed + $count} {incr k} {
+    set index $k
+    set receiver ""
+    foreach {buffer room} $slots {
+      if {$index < $room} {
+        set receiver $buffer
+        break
+      }
+      set index [expr {$index - $room}]
+    }
+    if {$receiver eq ""} break
+    set cell [odb::dbInst_create $block $master clock_padding_${region}_$k]
+    lassign [pin_location [$receiver findITerm A]] x y
+    place_centered $cell [expr {$x + 12.0 * (1 + $index % 3)}] [expr {$y + 2.72 * ($index / 3 - 2)}]
+    [$cell findITerm A] connect [[$receiver findITerm A] getNet]
+    dict lappend padding_cells $region $cell
+  }
+  return [expr {$k - $placed}]
+}
+
+proc remove_padding {region count} {
+  variable padding_cells
+  for {set k 0} {$k < $count && [llength [dict get $padding_cells $region]] > 0} {incr k} {
+    odb::dbInst_destroy [lindex [dict get $padding_cells $region] end]
+    dict set padding_cells $region [lrange [dict get $padding_cells $region] 0 end-1]
+  }
+  return [expr {-$k}]
+}
+
+# Build the leaf trees on a copy of the database in a session of its own (the tree builder runs only once in a
+# session) and read each region's leaf delay, from its last stage's input to the middle of its sinks' arrivals.
+proc leaf_delays {} {
+  variable cts_args
+  set folder [file join [expr {[info exists ::env(OBJECTS_DIR)] ? $::env(OBJECTS_DIR) : [pwd]}] clock_trunk]
+  file mkdir $folder
+  write_db $folder/trial.odb
+  write_sdc $folder/trial.sdc
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set log $folder/trial.log
+  set ::env(CLOCK_TRUNK_TRIAL) $folder
+  set failed [catch {exec $openroad -exit -no_init -threads 4 [info script] >& $log} message]
+  unset ::env(CLOCK_TRUNK_TRIAL)
+  set delays {}
+  set spreads {}
+  set channel [open $log]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^clock_trunk_trial: (\S+) ([-0-9.]+) ([-0-9.]+)$} $line -> region delay spread]} {
+      dict set delays $region $delay
+      dict set spreads $region $spread
+    }
+  }
+  close $channel
+  if {$failed || [dict size $delays] == 0} {
+    error "clock_trunk: the trial tree session failed, see $log"
+  }
+  return [list $delays $spreads]
+}
+
+# The trial session itself: the given database, the slow corner, the flow's tree step, and the leaf delays.
+proc trial {folder} {
+  variable tree_regions
+  variable cts_args
+  foreach library $::env(LIB_FILES) {
+    read_liberty $library
+  }
+  read_db $folder/trial.odb
+  read_sdc $folder/trial.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach region $tree_regions {
+    set tap [$block findNet clock_tap_$region]
+    dict set sinks $region [lmap iterm [loads_of $tap] {pin_name $iterm}]
+    dict set inputs $region "[[[$tap getFirstOutput] getInst] getName]/A"
+  }
+  clock_tree_synthesis {*}$cts_args
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach region $tree_regions {
+    set times [lmap pin [dict get $sinks $region] {late_arrival $pin}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "clock_trunk_trial: %s %.4f %.4f" $region \
+      [expr {($low + $high) / 2.0 - [late_arrival [dict get $inputs $region]]}] [expr {$high - $low}]]
+  }
+}
+
+}
+
+if {[info exists ::env(CLOCK_TRUNK_TRIAL)]} {
+  clock_trunk::trial $::env(CLOCK_TRUNK_TRIAL)
+  exit
+}
+
+namespace eval clock_trunk {
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $buffer_name]
+set listed [lindex $cts_args [expr {[lsearch -exact $cts_args -clk_nets] + 1}]]
+if {[lsort $listed] ne [lsort $tap_nets]} {
+  error "clock_trunk: the tree step must take -clk_nets {$tap_nets}"
+}
+
+# find the core_clk root and the gate bank
+set core_port [$block findBTerm core_clk]
+lassign [term_location $core_port] pin_x pin_y
+set root_mux [[lindex [[$core_port getNet] getITerms] 0] getInst]
+set root_net [[$root_mux getFirstOutput] getNet]
+puts "clock_trunk: core_clk pin at ([format %.1f $pin_x], [format %.1f $pin_y]), root [$root_mux getName] drives [$root_net getName]"
+
+set gates {}
+foreach iterm [loads_of $root_net] {
+  set inst [$iterm getInst]
+  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    if {![regexp {u_gate([0-9]+)/} [$inst getName] -> region]} {
+      error "clock_trunk: clock gate [$inst getName] names no region"
+    }
+    dict set gates $region $inst
+  }
+}
+set enable_flops {}
+foreach region [dict keys $gates] {
+  set driver [[[[dict get $gates $region] findITerm GATE] getNet] getFirstOutput]
+  dict set enable_flops $region [$driver getInst]
+}
+set bank_insts [concat [dict values $gates] [dict values $enable_flops]]
+set bank_loads {}
+set ungated_sinks {}
+foreach iterm [loads_of $root_net] {
+  if {[$iterm getInst] in $bank_insts} {
+    lappend bank_loads $iterm
+  } else {
+    lappend ungated_sinks $iterm
+  }
+}
+puts "clock_trunk: [dict size $gates] regional gates, [dict size $enable_flops] enable flops, [llength $ungated_sinks] ungated sinks"
+if {[lsort [dict keys $gates]] ne [lsort [lrange $tree_regions 0 end-1]] || [dict size $enable_flops] != [dict size $gates]} {
+  error "clock_trunk: expected gates [lrange $tree_regions 0 end-1], each with its enable flop"
+}
+
+# Put the root mux at the pin and the gate bank beside it, a gate, its enable flop and the first stage of its
+# trunk to a row. A buffer after the mux drives the bank, since the mux alone gives the gates 0.7 ns of slew.
+set core_left [microns [[$block getCoreArea] xMin]]
+set row_height [microns [$buffer_master getHeight]]
+place_centered $root_mux [expr {$core_left + 3.0}] $pin_y
+set bank_buffer [add_buffer clock_bank [expr {$core_left + 9.0}] $pin_y $root_net $bank_loads clock_bank]
+set bank_net [[$bank_buffer findITerm X] getNet]
+lappend bank_insts $root_mux $bank_buffer
+set bank_x [expr {$core_left + 18.0}]
+free_grid
+set stage_nets {}
+set sram_pins {}
+set sram_regions {}
+foreach region $tree_regions {
+  if {$region eq "ungated"} continue
+  set row_y [expr {$pin_y + ($region - 4) * 2 * $row_height}]
+  set gate [dict get $gates $region]
+  place_centered $gate $bank_x $row_y
+  place_centered [dict get $enable_flops $region] [expr {$bank_x + 13.0}] $row_y
+  set gate_net [[$gate getFirstOutput] getNet]
+  set macro_pins {}
+  set other_pins {}
+  foreach iterm [loads_of $gate_net] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend macro_pins [$iterm getInst] $iterm
+    } else {
+      lappend other_pins $iterm
+    }
+  }
+  set first [add_buffer clock_trunk_${region}_0 [expr {$bank_x + 27.0}] $row_y $gate_net $other_pins \
+    clock_trunk_${region}_0]
+  dict set stage_nets $region [[$first findITerm X] getNet]
+  lappend bank_insts $first
+
+  # A region's SRAMs get a branch of their own, which ends in one buffer beside each SRAM's clock pins, since
+  # the tree builder drives them over long wires with more slew than the SDC allows.
+  if {[dict size $macro_pins] == 0} continue
+  set branch sram$region
+  set first [add_buffer clock_trunk_${branch}_0 [expr {$bank_x + 37.0}] $row_y $gate_net {} clock_trunk_${branch}_0]
+  set branch_net [[$first findITerm X] getNet]
+  dict set stage_nets $branch $branch_net
+  lappend bank_insts $first
+  set count 0
+  dict for {macro pins} $macro_pins {
+    set xs [lmap iterm $pins {lindex [pin_location $iterm] 0}]
+    set ys [lmap iterm $pins {lindex [pin_location $iterm] 1}]
+    lassign [cell_centre [free_cell_near [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]] x y
+    set buffer [add_buffer clock_sram_${region}_$count $x $y $branch_net $pins clock_sram_${region}_$count]
+    lappend bank_insts $buffer
+    dict lappend sram_pins $branch {*}$pins
+    incr count
+  }
+  lappend sram_regions $branch
+}
+
+# The ungated sinks get a trunk of their own, so that they are clocked with the regions and their paths into the
+# regions keep their hold margin.
+set first [add_buffer clock_trunk_ungated_0 [expr {$bank_x + 27.0}] [expr {$pin_y + 10 * $row_height}] $bank_net \
+  $ungated_sinks clock_trunk_ungated_0]
+dict set stage_nets ungated [[$first findITerm X] getNet]
+lappend bank_insts $first
+set regions [concat $tree_regions $sram_regions]
+
+# Move the other roots to their pins, each with a buffer that starts its local tree.
+set test_nets {}
+foreach {clock name} {fwd_clk fwd bc_clk bc hclk hclk} {
+  set port [$block findBTerm $clock]
+  set mux [[lindex [[$port getNet] getITerms] 0] getInst]
+  set mux_net [[$mux getFirstOutput] getNet]
+  lassign [cell_centre [free_cell_near {*}[term_location $port]]] x y
+  place_centered $mux $x $y
+  set buffer [add_buffer clock_root_$name $x [expr {$y > $pin_y ? $y - $row_height : $y + $row_height}] $mux_net \
+    [loads_of $mux_net] clock_tap_$name]
+  lappend bank_insts $mux $buffer
+  puts "clock_trunk: [$mux getName] and clock_root_$name placed at ([format %.0f $x], [format %.0f $y]) beside the $clock pin"
+
+  # Bring test_clk to the moved mux through stages of its own, each no longer than the stage limit.
+  set test_pin [$mux findITerm A1]
+  set test_net [$test_pin getNet]
+  set test_driver [$test_net getFirstOutput]
+  set start [free_cell_near {*}[pin_location $test_driver]]
+  set end [free_cell_near {*}[pin_location $test_pin]]
+  set distance [lindex [grid_distances [list $end]] $start]
+  if {$distance * $grid > 200.0} {
+    set count [expr {int(ceil($distance * $grid / $stage_limit))}]
+    set points [lreverse [lrange [stage_points $end $start $count [expr {int(ceil($distance / double($count)))}]] 0 end-1]]
+    lassign [pin_location $test_driver] x y
+    set points [concat [list [free_cell_near [expr {$x + 10.0}] $y]] $points]
+    set net $test_net
+    set stage 0
+    foreach point $points {
+      lassign [cell_centre $point] x y
+      set buffer [add_buffer clock_test_${name}_$stage $x $y $net [list $test_pin] clock_test_${name}_$stage]
+      set net [[$buffer findITerm X] getNet]
+      lappend bank_insts $buffer
+      lappend test_nets $net
+      incr stage
+    }
+    puts "clock_trunk: test_clk reaches [$mux getName] through $stage stages over [format %.0f [expr {$distance * $grid}]] um"
+  }
+}
+
+# Each tap lies at the middle of its region's sinks (the centre of their bounding box, where the tree builder puts
+# the root of its tree), or the nearest free place to it.
+foreach region $regions {
+  set loads [loads_of [dict get $stage_nets $region]]
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  dict set taps $region [free_cell_near $middle_x $middle_y]
+  lassign [cell_centre [dict get $taps $region]] tap_x tap_y
+  set first [[[dict get $stage_nets $region] getFirstOutput] getInst]
+  dict set starts $region [free_cell_near {*}[pin_location [$first findITerm X]]]
+  set distance [lindex [grid_distances [list [dict get $taps $region]]] [dict get $starts $region]]
+  if {$distance < 0} {
+    error "clock_trunk: region $region has no free path from its gate to its tap"
+  }
+  dict set distances $region $distance
+  puts [format "clock_trunk: region %-7s %5d sinks, tap at (%.0f, %.0f), %.0f um from the bank" \
+    $region [llength $loads] $tap_x $tap_y [expr {$distance * $grid}]]
+}
+
+# The first stage length lays out the longest trunk in as few equal stages as the limit allows.
+set longest [tcl::mathfunc::max {*}[dict values $distances]]
+set hop [expr {int(ceil($longest / ceil($longest * $grid / $stage_limit)))}]
+puts "clock_trunk: stage length [format %.0f [expr {$hop * $grid}]] um, [format %.0f [expr {$longest * $grid}]] um to the farthest tap"
+
+# Legalize the new cells and hold every trunk cell, so that neither the tree builder nor later steps move them.
+source [file join [file dirname [info script]] padding.tcl]
+proc hold_trunk {} {
+  variable trunk_buffers
+  variable padding_cells
+  variable bank_insts
+  detailed_placement
+  foreach inst [concat $bank_insts {*}[dict values $trunk_buffers] {*}[dict values $padding_cells]] {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+proc target_of {arrivals leaves} {
+  set target 0.0
+  dict for {region arrival} $arrivals {
+    set target [expr {max($target, $arrival + [dict get $leaves $region])}]
+  }
+  return $target
+}
+
+# Leaf delays of every region, with the spread of its sinks' arrivals.
+proc region_leaves {} {
+  lassign [leaf_delays] leaves spreads
+  lassign [sram_leaves] sram_delays sram_spreads
+  return [list [dict merge $leaves $sram_delays] [dict merge $spreads $sram_spreads]]
+}
+
+# The slowest stage seen on the trunks of two stages or more.
+proc slowest_stage {arrivals} {
+  variable regions
+  variable trunk_buffers
+  set delays {}
+  foreach region $regions {
+    set buffers [dict get $trunk_buffers $region]
+    if {[llength $buffers] > 1} {
+      set first [late_arrival [[lindex $buffers 0] getName]/A]
+      lappend delays [expr {([dict get $arrivals $region] - $first) / ([llength $buffers] - 1)}]
+    }
+  }
+  return [tcl::mathfunc::max {*}$delays]
+}
+
+# Measure with propagated clocks, as after the tree step.
+set ideal_clocks {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_propagated]} { lappend ideal_clocks $clock }
+}
+set_propagated_clock [all_clocks]
+
+# first trunks: the fewest stages that reach each tap
+set trunk_buffers {}
+set padding_cells {}
+foreach region $regions {
+  dict set stage_counts $region [hops_for [dict get $distances $region] $hop]
+  dict set padding_cells $region {}
+  build_trunk $region [dict get $stage_counts $region]
+}
+hold_trunk
+set arrivals [tap_arrivals]
+lassign [region_leaves] leaves spreads
+
+# Choose the stage length that gives the earliest latest region. A stage's delay is taken to grow with 465 um plus
+# its wire (a fit to clkbuf_16 chains at the slow corner), and each leaf delay holds one stage of the present length.
+set first_arrivals {}
+foreach region $regions {
+  dict set first_arrivals $region [late_arrival [[lindex [dict get $trunk_buffers $region] 0] getName]/A]
+}
+set stage_delay [slowest_stage $arrivals]
+proc latest_for {hop} {
+  foreach name {first_arrivals leaves distances stage_delay present regions grid} {
+    variable $name
+  }
+  set stage [expr {$stage_delay * (465.0 + $hop * $grid) / (465.0 + $present * $grid)}]
+  set latest 0.0
+  foreach region $regions {
+    set hops [hops_for [dict get $distances $region] $hop]
+    set below [expr {[dict get $leaves $region] - $stage_delay}]
+    set latest [expr {max($latest, [dict get $first_arrivals $region] + $hops * $stage + $below)}]
+  }
+  return $latest
+}
+set present $hop
+set best $hop
+set best_latest [latest_for $hop]
+foreach region $regions {
+  for {set parts 1} {$parts <= 4} {incr parts} {
+    set candidate [expr {int(ceil([dict get $distances $region] / double($parts)))}]
+    if {$candidate * $grid > $stage_limit || $candidate * $grid < 0.4 * $stage_limit} continue
+    set latest [latest_for $candidate]
+    if {$latest < $best_latest - 0.005} {
+      set best $candidate
+      set best_latest $latest
+    }
+  }
+}
+puts [format "clock_trunk: %.0f um stages give %.3f ns at the latest sinks, %.0f um stages about %.3f ns" \
+  [expr {$hop * $grid}] [latest_for $hop] [expr {$best * $grid}] $best_latest]
+if {$best != $hop} {
+  foreach region $regions {
+    remove_trunk $region
+  }
+  set hop $best
+  foreach region $regions {
+    dict set stage_counts $region [hops_for [dict get $distances $region] $hop]
+    build_trunk $region [dict get $stage_counts $region]
+  }
+  hold_trunk
+  set arrivals [tap_arrivals]
+  lassign [region_leaves] leaves spreads
+}
+
+# Bring every region up to the latest one: whole stages first, then load on the last trunk nets.
+set target [target_of $arrivals $leaves]
+set stage_delay [slowest_stage $arrivals]
+puts "clock_trunk: [format %.3f $stage_delay] ns a stage, latest region [format %.3f $target] ns at its sinks"
+foreach region $regions {
+  set short [expr {$target - [dict get $arrivals $region] - [dict get $leaves $region]}]
+  set extra [expr {int(floor($short / $stage_delay))}]
+  if {$extra > 0} {
+    remove_trunk $region
+    dict incr stage_counts $region $extra
+    build_trunk $region [dict get $stage_counts $region]
+  }
+}
+hold_trunk
+set arrivals [tap_arrivals]
+lassign [sram_leaves] sram_delays sram_spreads
+set leaves [dict merge $leaves $sram_delays]
+set target [target_of $arrivals $leaves]
+
+# Each round corrects the padding by the delay that one cell was seen to add in that region.
+set sensitivities [dict create]
+foreach region $regions {
+  dict set sensitivities $region $padding_step
+}
+for {set round 0} {$round < 6} {incr round} {
+  set before $arrivals
+  set changes {}
+  foreach region $regions {
+    set short [expr {$target - [dict get $arrivals $region] - [dict get $leaves $region]}]
+    set change [expr {int(round(0.8 * $short / [dict get $sensitivities $region]))}]
+    if {$change == 0 && abs($short) > 0.6 * [dict get $sensitivities $region]} {
+      set change [expr {$short > 0 ? 1 : -1}]
+    }
+    if {$change > 0} {
+      set change [add_padding $region $change]
+    } elseif {$change < 0} {
+      set change [remove_padding $region [expr {-$change}]]
+    }
+    dict set changes $region $change
+  }
+  if {[lsearch -not -exact [dict values $changes] 0] < 0} break
+  hold_trunk
+  set arrivals [tap_arrivals]
+  foreach region $regions {
+    set change [dict get $changes $region]
+    set moved [expr {[dict get $arrivals $region] - [dict get $before $region]}]
+    if {$change != 0 && $moved / $change > 0.002} {
+      dict set sensitivities $region [expr {$moved / $change}]
+    }
+  }
+}
+foreach region $regions {
+  puts [format "clock_trunk: region %-7s %d stages, %2d padding cells, last stage %.3f ns, leaf %.3f ns, spread %.3f ns, sinks %.3f ns" \
+    $region [dict get $stage_counts $region] [llength [dict get $padding_cells $region]] [dict get $arrivals $region] \
+    [dict get $leaves $region] [dict get $spreads $region] [expr {[dict get $arrivals $region] + [dict get $leaves $region]}]]
+}
+if {[llength $ideal_clocks] > 0} {
+  unset_propagated_clock $ideal_clocks
+}
+
+# Trunk nets take twice the width and spacing on met3 and met4.
+set trunk_nets [concat [list $root_net $bank_net] $test_nets]
+foreach region $regions {
+  set first [lindex [dict get $trunk_buffers $region] 0]
+  lappend trunk_nets [[$first findITerm A] getNet]
+  foreach buffer [dict get $trunk_buffers $region] {
+    lappend trunk_nets [[$buffer findITerm X] getNet]
+  }
+}
+set trunk_nets [lsort -unique $trunk_nets]
+create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
+foreach net $trunk_nets {
+  $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+}
+
+# Keep repair away from the trunk. The tap nets stay free, since the tree builder connects its roots to them.
+foreach net $trunk_nets {
+  if {![string match clock_tap_* [$net getName]]} { $net setDoNotTouch 1 }
+}
+foreach inst [concat $bank_insts {*}[dict values $trunk_buffers] {*}[dict values $padding_cells]] {
+  if {[[$inst getMaster] getName] in [list $buffer_name $padding_name]} { $inst setDoNotTouch 1 }
+}
+global_connect
+
+# report the stage wire, the last hop to its tap included
+set lengths {}
+foreach region $regions {
+  set buffers [dict get $trunk_buffers $region]
+  set hops {}
+  for {set k 0} {$k < [llength $buffers]} {incr k} {
+    lassign [pin_location [[lindex $buffers $k] findITerm X]] x0 y0
+    if {$k + 1 < [llength $buffers]} {
+      lassign [pin_location [[lindex $buffers [expr {$k + 1}]] findITerm A]] x1 y1
+    } else {
+      lassign [cell_centre [dict get $taps $region]] x1 y1
+    }
+    lappend hops [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  if {abs([tcl::mathfunc::min {*}$hops] - $hop * $grid) > 0.05 * $hop * $grid ||
+      abs([tcl::mathfunc::max {*}$hops] - $hop * $grid) > 0.05 * $hop * $grid} {
+    puts "clock_trunk: region $region stage wire [lmap length $hops {format %.0f $length}] um"
+  }
+  set lengths [concat $lengths $hops]
+}
+set cells [llength [concat $bank_insts {*}[dict values $trunk_buffers] {*}[dict values $padding_cells]]]
+puts [format "clock_trunk: %d trunk cells, %d trunk nets, stage wire %.0f to %.0f um after legalization" \
+  $cells [llength $trunk_nets] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
+
+}

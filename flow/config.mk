@@ -1,0 +1,75 @@
+# Valemount-DES flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+KIT_VIEWS   := $(PROJECT_DIR)/build/flow/kit
+SC_LIB_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM        := sky130_sram_2kbyte_1rw1r_32x512_8
+
+# design
+export DESIGN_NAME     = valemount_des
+export DESIGN_NICKNAME = valemount_des
+export PLATFORM        = sky130hd
+export SDC_FILE        = $(PROJECT_DIR)/constraints/flow.sdc
+export FLOW_SDC        = $(SDC_FILE)
+export VERILOG_FILES   = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+
+# SRAM views with the flow's changes (made by scripts/kit_views.sh)
+export ADDITIONAL_LEFS = $(KIT_VIEWS)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(KIT_VIEWS)/$(SRAM).lib
+
+# corners (LIB_FILES is set to the slow list on make's command line, since the platform overwrites it)
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# run
+export NUM_CORES          = 8
+export SKIP_REPORT_METRICS = 1
+
+# synthesis
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+# Keep every module, so that instance names keep their units (u_lb0/u_sram_even/u_macro).
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 1
+export ADDER_MAP_FILE          =
+# The codeword delay buffer and the command queue are flop arrays by design.
+export SYNTH_MEMORY_MAX_BITS   = 16384
+# ABC reads this figure in ps. A target below any reachable delay makes it map for speed.
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+
+# floorplan: the L outline, the PHY in the upper right notch
+export DIE_AREA  = 0 0 3100 0 3100 1350 1550 1350 1550 2655 0 2655
+export CORE_AREA = 1.38 2.72 3098.56 2.72 3098.56 1346.4 1548.34 1346.4 1548.34 2652.0 1.38 2652.0
+export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL         = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+# routing layers (met5 carries only the grid)
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# placement
+export PLACE_DENSITY          = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN      = 1
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_ports.tcl
+export SCAN_STITCH_TCL        = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/padding.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN  = 0.05
+export TNS_END_PERCENT    = 100
+
+# clock tree (a later stage: the SDC is read again once the tree is built)
+export SKIP_CTS_REPAIR_TIMING = 1
+# The trunk hook places the gate bank and the core_clk trunks, then sources padding.tcl itself.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_trunk.tcl
+export CTS_ARGS               = -clk_nets {clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 clock_tap_4 clock_tap_5 clock_tap_6 clock_tap_7 clock_tap_8 clock_tap_ungated clock_tap_fwd clock_tap_bc clock_tap_hclk} -apply_ndr none -no_insertion_delay
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/padding.tcl

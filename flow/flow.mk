@@ -1,0 +1,90 @@
+# Valemount-DES flow targets
+
+FLOW_DIR     := $(CURDIR)/build/flow
+FLOW_VARIANT ?= rtl
+FLOW_RESULTS := $(FLOW_DIR)/results/sky130hd/valemount_des/$(FLOW_VARIANT)
+FLOW_LOGS    := $(FLOW_DIR)/logs/sky130hd/valemount_des/$(FLOW_VARIANT)
+KIT_VIEWS    := $(FLOW_DIR)/kit
+SC_LIB_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=$(FLOW_VARIANT) \
+	LIB_FILES="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
+
+FLOW_RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+SYNTH_INPUTS   := $(FLOW_RTL) \
+                  constraints/flow.sdc constraints/func.sdc constraints/common.sdc flow/config.mk
+FLOOR_INPUTS   := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS   := flow/place_ports.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl
+
+.PHONY: kit-views synth floorplan place ci-place check-floorplan early timing-report layout-picture
+
+# kit views for the flow
+KIT_FILES := $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+kit-views: $(KIT_FILES)
+
+$(KIT_VIEWS)/%.lib $(KIT_VIEWS)/%.lef:
+	bash scripts/kit_views.sh $(KIT_VIEWS)
+
+# input stamps: a stamp is rewritten only when the content of its inputs changes, so a
+# fresh checkout (new file dates) reuses the stages that a kept build folder already has
+STAMPS := $(FLOW_DIR)/stamps
+STAMP_INPUTS_synth     = $(SYNTH_INPUTS)
+STAMP_INPUTS_floorplan = $(STAMPS)/synth.sha $(FLOOR_INPUTS)
+STAMP_INPUTS_place     = $(STAMPS)/floorplan.sha $(PLACE_INPUTS)
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(STAMP_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
+# stages, each rerun when the content of its own inputs changes
+$(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/synth.sha | $(KIT_FILES)
+	rm -f $(FLOW_RESULTS)/1_*
+	$(ORFS) synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	$(ORFS) do-place
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# CI: through global placement, then the flow's own checks
+CI_LOG := $(FLOW_LOGS)/ci_place_check.log
+ci-place: $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	CI_DB=3_3_place_gp.odb FLOW_RESULTS=$(FLOW_RESULTS) KIT_VIEWS=$(KIT_VIEWS) DIE_AREA="$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)" \
+		openroad -exit -no_init -threads 8 -log $(CI_LOG) scripts/ci_place_check.tcl > /dev/null
+	grep '^ci_place_check:' $(CI_LOG)
+	@if grep -E 'STA-03[6-9][0-9]|not found|no valid objects' $(CI_LOG); then \
+		echo "ci_place_check: constraints: FAIL names above match nothing"; exit 1; \
+	else echo "ci_place_check: constraints: PASS every name matches"; fi
+	@grep -q '^ci_place_check: PASS' $(CI_LOG)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+# the newest placed database: after placement, else after global placement (as CI leaves it)
+PLACED_DB := $(or $(shell ls -t $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_3_place_gp.odb 2>/dev/null | head -1),$(FLOW_RESULTS)/3_place.odb)
+
+CHECK_DB ?= $(PLACED_DB)
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py $(CHECK_DB) flow/config.mk
+
+# sign-off's early checks (constraints and taps) on the placed database
+early:
+	signoff run signoff/valemount_des.toml --early $(PLACED_DB) -j $(or $(THREADS),8) --out build/signoff/early
+
+TIMING_DB  ?= 3_place.odb
+TIMING_SDC ?= constraints/func.sdc
+timing-report: $(FLOW_RESULTS)/3_place.odb
+	TIMING_DB=$(TIMING_DB) TIMING_SDC=$(TIMING_SDC) FLOW_RESULTS=$(FLOW_RESULTS) KIT_VIEWS=$(KIT_VIEWS) \
+		openroad -exit -no_init -threads 8 scripts/timing_report.tcl | tee $(FLOW_DIR)/timing_report.txt
+
+layout-picture: $(FLOW_RESULTS)/3_place.odb
+	bash scripts/layout_picture.sh $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/valemount_des_place.png
