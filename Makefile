@@ -6,7 +6,7 @@ SIGNOFF      ?= signoff
 CONFIG       := signoff/valemount_des.toml
 THREADS      ?= 8
 
-.PHONY: all model cases bench ci signoff clean
+.PHONY: all model cases bench ci signoff clean xcheck scan-sim
 
 all: place
 
@@ -29,3 +29,14 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# four-state reset check on the synthesized netlist
+xcheck: $(FLOW_RESULTS)/1_synth.odb
+	bash scripts/xcheck.sh $(FLOW_RESULTS)/1_2_yosys.v
+
+# scan shift through every chain on the newest placed netlist
+scan-sim:
+	mkdir -p build/scan
+	openroad -exit -no_init -threads 1 -log build/scan/write_netlist.log \
+		<(printf 'read_db %s\nwrite_verilog build/scan/placed.v\n' $(PLACED_DB)) > /dev/null
+	bash scripts/scan_shift_sim.sh build/scan/placed.v $(FLOW_RESULTS)/scan_chains.json

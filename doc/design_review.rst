@@ -36,7 +36,7 @@ their plusargs (``doc/verification.rst`` lists them).
        free.
      - A line is sent whole, the least line gap is specified (16 link words), and
        interleaved lines are a listed overflow case.
-     - ``test=workload`` (no drop, counter read back as 0), ``test=overflow``
+     - ``test=workload`` (no drop, counter read back as 0), ``test=backpressure``
        (interleaved lines dropped and counted, 2,048-pixel lines at the least gap).
    * - R3
      - high
@@ -44,17 +44,18 @@ their plusargs (``doc/verification.rst`` lists them).
        and one facing rule cannot suit both rows.
      - No macro flush (40 um to the core edge, 60 um between macros), lower row R0 and
        upper row MX, outline re-budgeted.
-     - Floorplan check in CI (keep-outs, orientation, channels). Global route with no
-       overflow at the SRAM pins and no routing opens are judged at the first routed
-       run.
+     - Floorplan check in CI (keep-outs, orientation, channels). Trial global route
+       grt-1 overflowed over the lower row's read pins with top edges 1.5 um above the
+       6.9 um grid, so they now sit 0.8 um above it. No overflow and no routing opens
+       are still to be shown.
    * - R4
      - high
      - hresetn through a synchronizer leaves the slave in reset during the first
        address phase after release, so that transfer is lost.
      - The hclk logic takes hresetn directly, timed as an hclk input with recovery and
        removal checks. Only its copies in other domains are synchronized.
-     - ``test=resets``: a write and a read in the first address phase after hresetn
-       rises, checked by read-back.
+     - ``test=reset_all``: a write and a read in the first address phase after
+       hresetn rises, checked by read-back.
    * - R5
      - medium
      - hresetn alone: its core copy clears a synchronizer stage and an edge register
@@ -62,8 +63,9 @@ their plusargs (``doc/verification.rst`` lists them).
        into a queue that is not reset.
      - Every crossing ends in single registers cleared to idle, and (with S2) every
        foreign copy is synchronized on both edges and applied as a synchronous clear.
-     - ``test=resets``: each reset alone with every crossing idle and with a
-       transfer in flight, checking for no spurious push, slot, valid or counter step.
+     - ``test=reset_alone`` and ``test=reset_sweep``: each reset alone with every
+       crossing idle, with a transfer in flight, and swept over every handshake,
+       checking for no spurious push, slot, valid or counter step.
    * - R6
      - medium
      - Back-to-back configuration writes change the held fields while the core copies
@@ -77,8 +79,8 @@ their plusargs (``doc/verification.rst`` lists them).
      - The workload detunes clocks faster than their constrained periods, which the
        power check refuses.
      - Clocks are only slowed (fwd_clk 16.00 to 16.08 ns, bc_clk 40.0 to 40.2 ns).
-     - The bench checks its own periods. The power check on the workload is judged
-       at the first routed run.
+     - The bench checks its own periods edge by edge in every run. The power check
+       on the workload is judged at the first routed run.
    * - R8
      - medium
      - Trunks matched by stage count leave 0.32 to 0.50 ns of skew between the legs
@@ -86,8 +88,9 @@ their plusargs (``doc/verification.rst`` lists them).
      - Trunks matched by delay at the slow corner with equal stage wire lengths and
        taps placed for equal trunk plus leaf delay, checked at the fast corner
        (specification, Clocking and clock gating).
-     - The project clock script on the routed database at every corner (first routed
-       run).
+     - ``scripts/clock_report.tcl`` at every corner. Run cts-1 (placement
+       parasitics) gave 0.29 ns of skew over both legs at ss and 0.18 ns at ff. The
+       routed database is still to be judged.
    * - R9
      - medium
      - The unit estimates sum to about 30,200 cells, so ``CMD_QUEUE_DEPTH`` alone
@@ -109,16 +112,17 @@ their plusargs (``doc/verification.rst`` lists them).
        clean link, and none of the restart events occurs.
      - The demux compares its expected next header position with the first-header
        pointer in every frame and restarts on a mismatch (restart event 5).
-     - ``test=errors``: a packet length changed in a codeword that still decodes,
-       with recovery at the next frame and ``pointer_mismatches`` counted.
+     - ``test=errors``: three-symbol errors that decode to another codeword, and a
+       first-header pointer that disagrees with the parsed stream, with recovery at
+       the next frame and ``pointer_mismatches`` counted.
    * - S2
      - high
      - A foreign reset copy clears an active push strobe asynchronously just before
        a core edge, so the queue's write pointer moves and its count does not.
      - Foreign copies are synchronized on both edges and applied as synchronous
        clears. Requests are four-phase levels, so a cleared request reads as idle.
-     - ``test=resets``: hresetn alone swept over each cycle of a push handshake, the
-       queue checked by the frames that follow.
+     - ``test=reset_sweep``: hresetn alone swept over each cycle of a push handshake,
+       the queue checked by the frames that follow.
    * - S3
      - medium
      - Software clears a region's clock while a command waits for the queue's
@@ -126,15 +130,16 @@ their plusargs (``doc/verification.rst`` lists them).
        beat.
      - A set ``CLOCK_GATE`` bit only permits gating of an idle region. Pending
        transfers keep the clock on, and any synchronized request restarts it.
-     - ``test=registers``: permits set and cleared in mid-traffic with port traffic
-       compared against the ungated run.
+     - ``test=registers`` and ``test=workload``: permits set and cleared in
+       mid-traffic, with port traffic checked against the model.
    * - S4
      - medium
      - The uncorrectable flag arrives after the bad codeword's words have been
        released, so corrupt pixels are already sent.
      - Each codeword is held until its Chien search has ended, and the flag
        accompanies its first word. The delay buffer is sized for it (about 74 words).
-     - ``test=errors``: a line ending inside an uncorrectable codeword is dropped.
+     - ``test=errors``: an uncorrectable codeword inside an open line drops the line
+       before any of its beats is sent.
    * - S5
      - medium
      - An uncorrectable codeword covers an I2C packet between video packets of a line.
@@ -149,4 +154,5 @@ their plusargs (``doc/verification.rst`` lists them).
        defined outcome.
      - The demux never stalls. A response that finds the FIFO full is dropped,
        counted, and flagged in ``CORE_STATUS`` until the next snapshot.
-     - ``test=registers``: nine responses unread, the ninth dropped and counted.
+     - ``test=errors`` and ``test=registers``: ten responses between two snapshots,
+       the ninth and tenth dropped, counted and flagged.

@@ -17,7 +17,7 @@ SYNTH_INPUTS   := $(FLOW_RTL) \
 FLOOR_INPUTS   := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS   := flow/place_ports.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl
 
-.PHONY: kit-views synth floorplan place ci-place check-floorplan early timing-report layout-picture
+.PHONY: kit-views synth floorplan place ci-place check-floorplan early timing-report layout-picture readme-picture
 
 # kit views for the flow
 KIT_FILES := $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -88,3 +88,8 @@ timing-report: $(FLOW_RESULTS)/3_place.odb
 
 layout-picture: $(FLOW_RESULTS)/3_place.odb
 	bash scripts/layout_picture.sh $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/valemount_des_place.png
+
+# the small picture of the README, from the newest placed database
+readme-picture:
+	bash scripts/layout_picture.sh $(PLACED_DB) $(FLOW_DIR)/readme/valemount_des_place.png 800
+	cp $(FLOW_DIR)/readme/valemount_des_place.png doc/valemount_des_place.png

@@ -45,5 +45,7 @@ view.set_config("grid-visible", "false")
 view.set_config("inst-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 view.zoom_fit()
-view.save_image(png, 2400, 2040)
+# The optional -rd width sets the picture's width in pixels; the height follows the die's aspect.
+pixels = int(globals().get("width", "2400"))
+view.save_image(png, pixels, pixels * 17 // 20)
 print(f"layout_picture: wrote {png}")

@@ -6,6 +6,7 @@ database=$1
 picture=$2
 def=$(realpath -m "${picture%.png}.def")
 database=$(realpath "$database")
+mkdir -p "$(dirname "$picture")"
 lefs="$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(realpath "$(dirname "$0")/../build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef")"
 
 # Write the DEF beside the picture, without the well taps, which would hide where the logic sits.
@@ -20,5 +21,5 @@ TCL
 openroad -exit -no_init "${def%.def}.tcl" > "${def%.def}.log"
 
 # draw the picture
-klayout -zz -r "$(dirname "$0")/layout_picture.py" -rd def="$def" -rd png="$picture" -rd lefs="$lefs"
+klayout -zz -r "$(dirname "$0")/layout_picture.py" -rd def="$def" -rd png="$picture" -rd lefs="$lefs" -rd width="${3:-2400}"
 test -s "$picture"

@@ -40,6 +40,10 @@ step place make ci-place THREADS="$threads"
 # floorplan and scan targets on the placed database
 step floorplan make check-floorplan
 
+# scan shift through every chain, four-state reset check
+step scan_shift make scan-sim
+step xcheck make xcheck
+
 # constraints and taps before routing
 step early make early THREADS="$threads"
 

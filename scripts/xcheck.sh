@@ -8,6 +8,18 @@ sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1r
 out=build/xcheck
 mkdir -p $out
 
+# Icarus needs the SRAM array declared before its first use, and the access messages are dropped.
+python3 - "$sram" $out/sram_model.v <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+array = re.search(r"^reg \[DATA_WIDTH-1:0\]\s+mem \[0:RAM_DEPTH-1\];\n", text, re.M).group(0)
+text = text.replace(array, "")
+text = text.replace("  reg  csb0_reg;", array + "  reg  csb0_reg;", 1)
+text = re.sub(r"\$display\(.*?\);", ";", text)
+open(sys.argv[2], "w").write(text)
+PY
+sram=$out/sram_model.v
+
 # pick the design files
 if [ $# -gt 0 ]; then
   sources=("$@")

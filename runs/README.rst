@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. Timing is the
+worst setup slack of core_clk at ss_100C_1v60 (ideal clocks and placement parasitics
+until the clock tree is built) and the worst hold slack at ff_n40C_1v95, both with 5%
+derates and the specification's uncertainty. Area is the placed standard-cell area
+without the SRAMs. The records below the table give the cause and the fix.
+
+========= ================ ============ ======== ====== ======== ========== ===== ==========
+run       RTL commit       stage        WNS (ns) TNS    hold     overflow   DRC   cell area
+========= ================ ============ ======== ====== ======== ========== ===== ==========
+syn-1     faced84          synthesis    n/a      n/a    n/a      n/a        n/a   0.387 mm2
+syn-depth 913cbe6 + depth  synthesis    n/a      n/a    n/a      n/a        n/a   n/a
+pl-1      faced84          placement    +0.799   0      +0.178   n/a        n/a   n/a
+pl-2      913cbe6 (work)   placement    +1.214   0      +0.178   n/a        n/a   0.492 mm2
+grt-1     faced84 (pl-1b)  global route n/a      n/a    n/a      13         n/a   n/a
+cts-1     faced84 (pl-1b)  clock tree   n/a      n/a    n/a      n/a        n/a   n/a
+========= ================ ============ ======== ====== ======== ========== ===== ==========
+
+Records:
+
+* ``runs/syn-1.rst``: first synthesis, cells per unit, and the queue depth sweep (syn-depth).
+* ``runs/pl-2.rst``: placement on the L outline (pl-1 and pl-2).
+* ``runs/grt-1.rst``: trial clock tree and global route, overflow at the SRAM read pins.
+* ``runs/cts-1.rst``: first core_clk trunk, insertion delay over its limit.
