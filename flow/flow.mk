@@ -16,8 +16,10 @@ SYNTH_INPUTS   := $(FLOW_RTL) \
                   constraints/flow.sdc constraints/func.sdc constraints/common.sdc flow/config.mk
 FLOOR_INPUTS   := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS   := flow/place_ports.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl
+CTS_INPUTS     := flow/clock_trunk.tcl flow/post_cts.tcl
+ROUTE_INPUTS   := flow/padding.tcl
 
-.PHONY: kit-views synth floorplan place ci-place check-floorplan early timing-report layout-picture readme-picture
+.PHONY: kit-views synth floorplan place cts grt route ci-place check-floorplan early timing-report layout-picture readme-picture
 
 # kit views for the flow
 KIT_FILES := $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -32,6 +34,9 @@ STAMPS := $(FLOW_DIR)/stamps
 STAMP_INPUTS_synth     = $(SYNTH_INPUTS)
 STAMP_INPUTS_floorplan = $(STAMPS)/synth.sha $(FLOOR_INPUTS)
 STAMP_INPUTS_place     = $(STAMPS)/floorplan.sha $(PLACE_INPUTS)
+STAMP_INPUTS_cts       = $(STAMPS)/place.sha $(CTS_INPUTS)
+STAMP_INPUTS_grt       = $(STAMPS)/cts.sha $(ROUTE_INPUTS)
+STAMP_INPUTS_route     = $(STAMPS)/grt.sha
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
@@ -52,9 +57,22 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/floorplan
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) do-place
 
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-finish do-gds
+
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/6_final.odb
 
 # CI: through global placement, then the flow's own checks
 CI_LOG := $(FLOW_LOGS)/ci_place_check.log

@@ -14,6 +14,7 @@ syn-1     faced84          synthesis    n/a      n/a    n/a      n/a        n/a 
 syn-depth 913cbe6 + depth  synthesis    n/a      n/a    n/a      n/a        n/a   n/a
 pl-1      faced84          placement    +0.799   0      +0.178   n/a        n/a   n/a
 pl-2      913cbe6 (work)   placement    +1.214   0      +0.178   n/a        n/a   0.492 mm2
+pl-3      6680c4d          placement    +0.928   0      +0.125   n/a        n/a   0.493 mm2
 grt-1     faced84 (pl-1b)  global route n/a      n/a    n/a      13         n/a   n/a
 cts-1     faced84 (pl-1b)  clock tree   n/a      n/a    n/a      n/a        n/a   n/a
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
@@ -21,6 +22,6 @@ cts-1     faced84 (pl-1b)  clock tree   n/a      n/a    n/a      n/a        n/a 
 Records:
 
 * ``runs/syn-1.rst``: first synthesis, cells per unit, and the queue depth sweep (syn-depth).
-* ``runs/pl-2.rst``: placement on the L outline (pl-1 and pl-2).
+* ``runs/pl-2.rst``: placement on the L outline (pl-1, pl-2 and pl-3).
 * ``runs/grt-1.rst``: trial clock tree and global route, overflow at the SRAM read pins.
 * ``runs/cts-1.rst``: first core_clk trunk, insertion delay over its limit.

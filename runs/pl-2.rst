@@ -53,3 +53,31 @@ line-buffer logic where the data flow puts them is open.
 The power grid reported 82 ``PDN-0110`` warnings (no met4 to met5 via) along the top
 edge of the lower SRAM row, and ``check_power_grid`` still found the grid connected.
 IR drop was not analysed.
+
+Run pl-3
+--------
+
+pl-3 is the flow of commit 391a63c on the RTL of 6680c4d (``CMD_QUEUE_DEPTH`` 31): the
+scan chains are stitched after global placement (8 chains, 8,721 cells, three lockup
+latches) and the SRAM top edges sit 0.8 um above the 6.9 um grid. Utilization is
+45.0% at the floorplan and 45.8% placed, with 44,338 cells in 0.493 mm2.
+
+::
+
+    clock      corner check     WNS_ns     TNS_ns  failing
+    core_clk   slow   setup      0.928      0.000        0
+    core_clk   fast   hold       0.173      0.000        0
+    fwd_clk    slow   setup      1.220      0.000        0
+    bc_clk     slow   setup     16.263      0.000        0
+    bc_clk     fast   hold       0.125      0.000        0
+    hclk       slow   setup      4.580      0.000        0
+
+The two worst paths are now scan paths that the functional constraints still time:
+``scan_in[7]`` into a scan data pin of the output port (+0.93 ns, from the virtual
+test_clk, with the warning ``STA-1010 No common period was found between clocks
+test_clk and core_clk``), and a lockup latch into the scan data pin of a forward
+FIFO synchronizer (+1.22 ns). Neither is a functional path, since scan_en is 0 in this
+mode. The worst functional core_clk path is the far SRAM read into the output port
+(+0.96 ns). Shift mode gives +13.496 ns setup and +0.173 ns hold on test_clk with the
+chains stitched, and the scan shift simulation passes on all eight chains of the
+placed netlist.

@@ -24,14 +24,16 @@ Liberty view only, so every figure on a path through them is an estimate too.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup slack, ss, 5% OCV, 3% uncertainty | >= 0 | +1.214 ns (placed) | pl-2 |
-| fwd_clk, bc_clk, hclk setup slack, ss | >= 0 | +5.910, +16.233, +4.623 ns (placed) | pl-2 |
-| hold slack, ff, 50 ps uncertainty | >= 0 | +0.119 ns (placed) | pl-2 |
-| shift mode (test_clk) setup / hold | >= 0 | +13.46 / +0.178 ns (placed) | pl-2 |
+| core_clk setup slack, ss, 5% OCV, 3% uncertainty | >= 0 | +0.928 ns (placed) | pl-3 |
+| fwd_clk, bc_clk, hclk setup slack, ss | >= 0 | +1.220, +16.263, +4.580 ns (placed) | pl-3 |
+| hold slack, ff, 50 ps uncertainty | >= 0 | +0.125 ns (placed) | pl-3 |
+| shift mode (test_clk) setup / hold | >= 0 | +13.496 / +0.173 ns (placed) | pl-3 |
+| scan chains, shift through every chain | 8 chains | 8 of 8 pass, 8,721 cells, 3 lockup latches | pl-3, `make scan-sim` |
+| no control output unknown after reset (four-state) | none | none (synthesized netlist) | `make xcheck` |
 | drain of a 1,920-pixel line | <= 480 cycles | 480 cycles (RTL) | bench, workload |
 | forward slot marker to first back-channel word | <= 360 ns | 230.9 ns (RTL, worst 235.9 over runs) | bench, workload |
 | logic cells (planned size 37,000; ceiling 111,000) | 37,000 | 37,015 at `CMD_QUEUE_DEPTH` 31 | syn-depth |
-| utilization of the L at floorplan | 45% | 45.0% (45.8% placed) | pl-2 |
+| utilization of the L at floorplan | 45% | 45.0% (45.8% placed) | pl-3 |
 | core_clk insertion delay | <= 3.5 ns | **4.134 ns at ss** (2.401 tt, 1.684 ff) | cts-1 |
 | core_clk skew over both legs | <= 0.6 ns | 0.290 ns at ss | cts-1 |
 | clock arrival at every regional gate | <= 1.2 ns | 0.643 ns at ss | cts-1 |
