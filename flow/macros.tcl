@@ -16,10 +16,12 @@ set site 0.46
 set edge_gap 40.0
 set macro_gap 60.0
 
-# Top edges sit 0.8 um above a multiple of 6.9 um. At 1.5 um the global router found no vertical
-# track in the routing cell over the lower row's dout1 pins and overflowed there.
-proc sram_row_bottom {lowest height} {
-  set top [expr {6.9 * ceil(($lowest + $height - 0.8) / 6.9) + 0.8}]
+# Top edges sit at a set offset above a multiple of 6.9 um, the global routing cell. With the read
+# pins on top (R0) 0.8 um routes; 1.5 um left no vertical track over the dout1 pins. With the write
+# pins on top (MX) 0.8 um overflowed over din0, and 1.74 um, the distance of the lower row's bottom
+# edge below its line, routes.
+proc sram_row_bottom {lowest height offset} {
+  set top [expr {6.9 * ceil(($lowest + $height - $offset) / 6.9) + $offset}]
   return [expr {round(($top - $height) * 1000) / 1000.0}]
 }
 
@@ -59,8 +61,9 @@ set far_outer [expr {$core_left + $site * floor(($core_right - $edge_gap - $widt
 set far_inner [expr {$core_left + $site * floor(($far_outer - $macro_gap - $width - $core_left) / $site)}]
 
 # rows
-set lower_row [sram_row_bottom [expr {$core_bottom + $edge_gap}] $height]
-set upper_row [sram_row_bottom [expr {$lower_row + $height + $macro_gap}] $height]
+set top_offset [dict create R0 0.8 MX 1.74]
+set lower_row [sram_row_bottom [expr {$core_bottom + $edge_gap}] $height [dict get $top_offset $lower_orientation]]
+set upper_row [sram_row_bottom [expr {$lower_row + $height + $macro_gap}] $height [dict get $top_offset $upper_orientation]]
 
 set taken {}
 foreach inst $srams {

@@ -6,3 +6,17 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Put the tree's buffers on the supply nets. global_connect skips cells marked dont_touch, so the
+# trunk cells are released for it and marked again.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}

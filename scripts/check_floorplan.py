@@ -11,7 +11,9 @@ SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 EDGE_GAP = 40.0
 MACRO_GAP = 60.0
 TOP_EDGE_PITCH = 6.9
-TOP_EDGE_OFFSET = (0.75, 1.55)
+# offset of the top edge above a 6.9 um line: read pins on top (R0) or write pins on top (MX)
+TOP_EDGE_OFFSET = {"R0": 0.8, "MX": 1.74}
+TOP_EDGE_TOLERANCE = 0.05
 FLOORPLAN_UTILIZATION = (43.0, 47.0)
 PLACED_UTILIZATION_MAX = 52.0
 CORE_CLOCK_Y = (1150.0, 1250.0)
@@ -146,8 +148,10 @@ def main():
         report(f"keep-out to core edge {name}", centre_inside and edge >= EDGE_GAP - 1e-6,
                f"{edge:.2f} um (at least {EDGE_GAP:.0f})")
         offset = (box[3] % TOP_EDGE_PITCH)
-        report(f"top edge {name}", TOP_EDGE_OFFSET[0] <= offset <= TOP_EDGE_OFFSET[1],
-               f"top at {box[3]:.3f} um, {offset:.2f} um above a multiple of {TOP_EDGE_PITCH}")
+        wanted = TOP_EDGE_OFFSET.get(inst.getOrient())
+        report(f"top edge {name}", wanted is not None and abs(offset - wanted) <= TOP_EDGE_TOLERANCE,
+               f"top at {box[3]:.3f} um, {offset:.2f} um above a multiple of {TOP_EDGE_PITCH} "
+               f"({wanted} wanted for {inst.getOrient()})")
         report(f"placement status {name}", inst.getPlacementStatus() in ("FIRM", "LOCKED", "FIXED", "COVER"),
                f"{inst.getPlacementStatus()}")
     names = sorted(boxes)
