@@ -44,10 +44,10 @@ their plusargs (``doc/verification.rst`` lists them).
        and one facing rule cannot suit both rows.
      - No macro flush (40 um to the core edge, 60 um between macros), lower row R0 and
        upper row MX, outline re-budgeted.
-     - Floorplan check in CI (keep-outs, orientation, channels). Trial global route
-       grt-1 overflowed over the lower row's read pins with top edges 1.5 um above the
-       6.9 um grid, so they now sit 0.8 um above it. No overflow and no routing opens
-       are still to be shown.
+     - Floorplan check in CI (keep-outs, orientation, channels, top-edge offsets).
+       Global routes grt-1 and grt-2 overflowed over the SRAM pins facing up until each
+       row got its own offset (0.8 um for R0, 1.74 um for MX), with which the upper row
+       routed with no overflow. No routing opens are still to be shown.
    * - R4
      - high
      - hresetn through a synchronizer leaves the slave in reset during the first

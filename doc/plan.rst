@@ -493,9 +493,11 @@ neighbours. A group is then 40 + 683.1 + 60 + 683.1 = 1,466 um wide, which leave
 central channel of about 168 um for the output port, and 40 + 416.5 + 60 + 416.5 + 40
 = 973 um high, which leaves a decoder band of about 370 um under the rx edge. The
 lower row is placed R0 and the upper row MX, so that both rows' dout1 and clk1 face
-the channel between the rows. Top edges sit 0.8 um above a multiple of 6.9 um. A trial
-global route with 1.5 um found no vertical track in the routing cell over the lower
-row's dout1 pins.
+the channel between the rows. Each top edge sits at a set offset above a multiple of
+6.9 um, the global routing cell: 0.8 um for the lower row, whose read pins face up, and
+1.74 um for the mirrored upper row, whose write pins face up. Trial global routes with
+1.5 um on the lower row and 0.8 um on the upper row found no vertical track over those
+pins.
 The decoder band gets a partial placement blockage so that its XOR cones do not
 crowd the rx edge.
 

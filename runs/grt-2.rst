@@ -52,3 +52,21 @@ above the 6.9 um grid. All 16 congested routing cells now lie at y = 945.3 to 95
 um, over the top edge of the upper row (946.1 um), on the write data nets that leave
 the din0 pins of the mirrored macros. The same offset does not suit both edges,
 because the mirrored row brings its write pins to the top edge.
+
+Upper-row offset
+----------------
+
+The upper row was then moved on a copy of the tree database, legalized and routed
+globally again with the same layer adjustment (0.2 on met1 to met4):
+
+===================================== ========== ==============
+upper-row top edge above a 6.9 um line usage      total overflow
+===================================== ========== ==============
+0.8 um (grt-2)                        14.82%     20
+1.74 um                               14.05%     0
+6.1 um                                14.00%     0
+===================================== ========== ==============
+
+1.74 um is the distance of the lower row's bottom edge (which carries the same write
+pins in R0) below its line, and it keeps the rows 60.5 um apart, so the flow now places
+the mirrored row there (commit 50f02cd). The next run must confirm it in the flow.

@@ -34,15 +34,16 @@ Liberty view only, so every figure on a path through them is an estimate too.
 | forward slot marker to first back-channel word | <= 360 ns | 230.9 ns (RTL, worst 235.9 over runs) | bench, workload |
 | logic cells (planned size 37,000; ceiling 111,000) | 37,000 | 37,015 at `CMD_QUEUE_DEPTH` 31 | syn-depth |
 | utilization of the L at floorplan | 45% | 45.0% (45.8% placed) | pl-3 |
-| core_clk insertion delay | <= 3.5 ns | **4.134 ns at ss** (2.401 tt, 1.684 ff) | cts-1 |
-| core_clk skew over both legs | <= 0.6 ns | 0.290 ns at ss | cts-1 |
-| clock arrival at every regional gate | <= 1.2 ns | 0.643 ns at ss | cts-1 |
-| core flops behind a regional gate | >= 90% | 99.05% | cts-1 |
-| fwd_clk insertion / skew | <= 3.0 / 0.5 ns | 2.196 / 0.047 ns at ss | cts-1 |
+| core_clk insertion delay | <= 3.5 ns | **4.139 ns at ss** (1.658 ff) | cts-2 |
+| core_clk skew over both legs | <= 0.6 ns | 0.391 ns at ss, 0.189 at ff | cts-2 |
+| clock arrival at every regional gate | <= 1.2 ns | 0.644 ns at ss | cts-2 |
+| core flops behind a regional gate | >= 90% | 99.04% | cts-2 |
+| fwd_clk insertion / skew | <= 3.0 / 0.5 ns | 2.206 / 0.061 ns at ss | cts-2 |
 | RTL coverage, lines / branches | >= 90% | 100% / 100% (one listed exclusion) | signoff coverage |
 | mutants caught, general / control | >= 85% / 70% | 90% / 90% | signoff mutants |
 | static IR drop per rail (8 mW per SRAM) | <= 3% | not measured | |
-| DRC, LVS, antenna, routing | clean | not run | |
+| global route overflow | 0 | 20 in the flow (grt-2); 0 with the upper-row offset now in the flow, on a copy | grt-2 |
+| DRC, LVS, antenna, detailed routing | clean | not run | |
 | setup and hold with extracted parasitics, every mode and corner | >= 0 | not run | |
 | power | | not measured | |
 
@@ -61,12 +62,15 @@ What is closed:
 What is open (each miss is listed in `signoff/pending` once a whole sign-off run has
 judged it):
 
-* core_clk insertion delay is 4.134 ns at ss against 3.5 ns (cts-1). The placer
+* core_clk insertion delay is 4.139 ns at ss against 3.5 ns (cts-2). The placer
   spreads the decoder and the far line-buffer logic away from where the data flow puts
   them (the decoder band under the rx edge is empty), so trunks and leaf trees are
-  long. Holding those regions in place is the next fix (`runs/cts-1.rst`).
-* Clock tree with the planned trunk in the full flow, global and detailed routing,
-  antenna repair, fill, GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC).
+  long. Holding those regions in place is the next fix (`runs/cts-1.rst`). Clock
+  figures so far use placement parasitics.
+* The flow runs the planned trunk and the clock tree (`make cts`). Global route
+  (`make grt`) overflowed over the mirrored SRAM row in grt-2; the fix is in the flow
+  and not yet confirmed by a flow run. Detailed routing, antenna repair, fill, GDS and
+  the hand-off views (LEF, Liberty, netlist, SPEF, SDC) are not done.
 * The whole sign-off run (`make signoff`) in both modes at every corner, and the
   project scripts that need the routed database: clock figures
   (`scripts/clock_report.tcl`), slot latency with routed path delays, IR drop, and the
