@@ -46,8 +46,8 @@ their plusargs (``doc/verification.rst`` lists them).
        upper row MX, outline re-budgeted.
      - Floorplan check in CI (keep-outs, orientation, channels, top-edge offsets).
        Global routes grt-1 and grt-2 overflowed over the SRAM pins facing up until each
-       row got its own offset (0.8 um for R0, 1.74 um for MX), with which the upper row
-       routed with no overflow. No routing opens are still to be shown.
+       row got its own offset (0.8 um for R0, 1.74 um for MX). Global route grt-3 of the
+       flow then had no overflow. No routing opens are still to be shown.
    * - R4
      - high
      - hresetn through a synchronizer leaves the slave in reset during the first

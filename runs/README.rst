@@ -16,9 +16,11 @@ pl-1      faced84          placement    +0.799   0      +0.178   n/a        n/a 
 pl-2      913cbe6 (work)   placement    +1.214   0      +0.178   n/a        n/a   0.492 mm2
 pl-3      6680c4d          placement    +0.928   0      +0.125   n/a        n/a   0.493 mm2
 grt-1     faced84 (pl-1b)  global route n/a      n/a    n/a      13         n/a   n/a
+pl-4e     6680c4d          placement    +0.543   0      +0.173   n/a        n/a   n/a
 cts-1     faced84 (pl-1b)  clock tree   n/a      n/a    n/a      n/a        n/a   n/a
 cts-2     6680c4d (pl-3)   clock tree   n/a      n/a    n/a      n/a        n/a   n/a
 grt-2     6680c4d (pl-3)   global route n/a      n/a    n/a      20         n/a   n/a
+grt-3     6680c4d          global route >= 0     0      n/a      0          n/a   n/a
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -27,4 +29,6 @@ Records:
 * ``runs/pl-2.rst``: placement on the L outline (pl-1, pl-2 and pl-3).
 * ``runs/grt-1.rst``: trial clock tree and global route, overflow at the SRAM read pins.
 * ``runs/cts-1.rst``: first core_clk trunk, insertion delay over its limit.
+* ``runs/pl-4.rst``: a fence for the decoder band, not adopted.
 * ``runs/grt-2.rst``: trunk in the flow and global route on pl-3 (cts-2, grt-2).
+* ``runs/grt-3.rst``: global route with no overflow, stopped in antenna repair.
