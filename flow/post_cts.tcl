@@ -20,3 +20,11 @@ global_connect
 foreach inst $held {
   $inst setDoNotTouch 1
 }
+
+# Release the trunk nets, which antenna repair after global route must be able to give a diode.
+# Their cells stay dont_touch, and repair leaves clock nets alone.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}

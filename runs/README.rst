@@ -21,6 +21,7 @@ cts-1     faced84 (pl-1b)  clock tree   n/a      n/a    n/a      n/a        n/a 
 cts-2     6680c4d (pl-3)   clock tree   n/a      n/a    n/a      n/a        n/a   n/a
 grt-2     6680c4d (pl-3)   global route n/a      n/a    n/a      20         n/a   n/a
 grt-3     6680c4d          global route >= 0     0      n/a      0          n/a   n/a
+grt-4     6680c4d          global route >= 0     0      n/a      0          n/a   n/a
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -31,4 +32,5 @@ Records:
 * ``runs/cts-1.rst``: first core_clk trunk, insertion delay over its limit.
 * ``runs/pl-4.rst``: a fence for the decoder band, not adopted.
 * ``runs/grt-2.rst``: trunk in the flow and global route on pl-3 (cts-2, grt-2).
-* ``runs/grt-3.rst``: global route with no overflow, stopped in antenna repair.
+* ``runs/grt-3.rst``: global route with no overflow, antenna repair stopped (grt-3) and
+  then converged (grt-4).

@@ -32,3 +32,21 @@ The step then stopped in antenna repair:
 The trunk hook marks its nets dont_touch, so repair cannot put a diode on them. The
 next step is to release the nets (not the cells) ahead of global route, as
 ``post_cts.tcl`` already does for the supplies, and then run detailed routing.
+
+Run grt-4
+---------
+
+``flow/post_cts.tcl`` now releases the trunk nets after the tree (their cells stay
+dont_touch). Only the tree step and global route ran again, since the stamps of the
+earlier stages were unchanged. Global route again had no overflow, the repair after
+it found no setup violation and added 3 hold buffers, and antenna repair converged:
+
+::
+
+    [INFO GRT-0012] Found 366 antenna violations.
+    [INFO GRT-0302] Inserted 169 jumpers for 156 nets.
+    ...
+    [INFO GRT-0012] Found 0 antenna violations.
+
+The step took 4 min 43 s at 8 threads and 1.9 GB. Detailed routing was started from
+this database at the end of the session and is not recorded here.

@@ -42,7 +42,7 @@ Liberty view only, so every figure on a path through them is an estimate too.
 | RTL coverage, lines / branches | >= 90% | 100% / 100% (one listed exclusion) | signoff coverage |
 | mutants caught, general / control | >= 85% / 70% | 90% / 90% | signoff mutants |
 | static IR drop per rail (8 mW per SRAM) | <= 3% | not measured | |
-| global route overflow | 0 | 0 | grt-3 |
+| global route overflow, antenna violations after repair | 0 | 0, 0 | grt-4 |
 | DRC, LVS, antenna, detailed routing | clean | not run | |
 | setup and hold with extracted parasitics, every mode and corner | >= 0 | not run | |
 | power | | not measured | |
@@ -68,9 +68,9 @@ judged it):
   long. Holding those regions in place is the next fix (`runs/cts-1.rst`). Clock
   figures so far use placement parasitics.
 * The flow runs the planned trunk, the clock tree and global route with no overflow
-  (grt-3). Antenna repair then stops on the trunk's dont_touch nets (`runs/grt-3.rst`).
-  Detailed routing, fill, GDS and the hand-off views (LEF, Liberty, netlist, SPEF,
-  SDC) are not done.
+  and no antenna violation left after repair (grt-4, `runs/grt-3.rst`). Detailed
+  routing (`make route`), fill, GDS and the hand-off views (LEF, Liberty, netlist,
+  SPEF, SDC) are not done.
 * The whole sign-off run (`make signoff`) in both modes at every corner, and the
   project scripts that need the routed database: clock figures
   (`scripts/clock_report.tcl`), slot latency with routed path delays, IR drop, and the
