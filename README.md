@@ -14,11 +14,12 @@ closing at 75 MHz at ss, 1.60 V, 100 C.
 
 ## Status
 
-The design is **not signed off**. It is built and checked through placement. Clock
-tree, routing, GDS and the whole sign-off run are the next stage of work.
+The design is **not signed off**. It is built and checked through global route.
+Detailed routing, GDS and the whole sign-off run are the next stage of work.
 
-Figures come from the runs named in the last column (`runs/README.rst` gives the
-commit of each). Timing before the clock tree uses ideal clocks and placement
+The table reflects the runs up to commit a31cdfa of the flow, on the RTL of commit
+6680c4d. Each figure names its run in the last column, and `runs/README.rst` gives the
+commit of each run. Timing before the clock tree uses ideal clocks and placement
 parasitics, so it is an estimate of the signed-off figure. The SRAMs have a typical
 Liberty view only, so every figure on a path through them is an estimate too.
 
@@ -54,13 +55,15 @@ What is closed:
 * Reference model with its self-test, RTL of every unit at full size, and the
   self-checking testbench. All eleven bench runs pass on the RTL. Coverage and the
   mutant bars are met.
-* Synthesis, floorplan on the L outline, power grid and placement with timing repair
-  at the slow and fast corners. Placed timing is met at the slow corner in both modes.
+* Synthesis, floorplan on the L outline, power grid, scan flop swap and stitching, and
+  placement with timing repair at the slow and fast corners. Placed timing is met at
+  the slow corner in both modes, and hold at the fast corner.
+* The planned core_clk trunk with leaf trees below its taps, and global route with no
+  overflow and no antenna violation after repair.
 * The sign-off command's early checks (constraints, exceptions, taps) on the placed
   database.
 
-What is open (each miss is listed in `signoff/pending` once a whole sign-off run has
-judged it):
+What is open (`signoff/pending` lists each sign-off item that cannot pass yet):
 
 * core_clk insertion delay is 4.139 ns at ss against 3.5 ns (cts-2). The placer
   spreads the decoder and the far line-buffer logic away from where the data flow puts
@@ -71,14 +74,15 @@ judged it):
   and no antenna violation left after repair (grt-4, `runs/grt-3.rst`). Detailed
   routing (`make route`), fill, GDS and the hand-off views (LEF, Liberty, netlist,
   SPEF, SDC) are not done.
-* The whole sign-off run (`make signoff`) in both modes at every corner, and the
+* The whole sign-off run in both modes at every corner (its `make signoff` target is
+  still to be written), and the
   project scripts that need the routed database: clock figures
   (`scripts/clock_report.tcl`), slot latency with routed path delays, IR drop, and the
   scan shift simulation on the final netlist (`scripts/scan_shift_sim.sh`, which
   passes on the stitched placed netlist).
 * The four-state reset check (`scripts/xcheck.sh`) runs on a netlist only, since
-  Icarus cannot read some of the RTL's constructs. It has not yet been run on the final
-  netlist.
+  Icarus cannot read some of the RTL's constructs. CI runs it on the synthesized
+  netlist, and the final netlist is still to come.
 * The SRAM simulation model prints every access, so bench logs are large.
 * RTL freeze has not been declared.
 
@@ -91,7 +95,8 @@ The project needs the machine's installed tools, used where they lie:
 | tool | use |
 |---|---|
 | `signoff` | the project's sign-off command (configuration in `signoff/`) |
-| OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang` | synthesis, floorplan, placement |
+| OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang` | synthesis, floorplan, placement, clock tree, routing |
+| KLayout | layout picture |
 | Verilator | testbench (through `signoff`) and scan shift simulation |
 | Icarus Verilog | four-state reset check |
 | Python 3 | reference model and case generator |
@@ -103,8 +108,9 @@ The project needs the machine's installed tools, used where they lie:
 
 `.ci/run` calls it. It runs the model self-test, `signoff run --only
 lock,design,bench,mutants`, the flow through global placement with its checks, the
-floorplan and scan check, and `signoff run --early` on the placed database, and ends
-with a line `ci: N passed, M failed`.
+floorplan and scan check, the scan shift simulation, the four-state reset check and
+`signoff run --early` on the placed database, and ends with a line `ci: N passed, M
+failed`. It takes about 19 minutes at 8 threads.
 
 ## Layout of the repository
 
@@ -126,7 +132,10 @@ with a line `ci: N passed, M failed`.
 
 | target | result |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | flow stages under `build/flow/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` | flow stages under `build/flow/`, each rerun when the content of its inputs changes |
+| `make timing-report`, `make check-floorplan`, `make early` | placed timing by clock, floorplan and scan check, sign-off's early checks |
+| `make scan-sim`, `make xcheck` | scan shift through every chain, four-state reset check |
+| `make readme-picture` | the picture of this page |
 | `make ci` | the landing checks |
 | `make bench` | the testbench through `signoff` |
 | `make model`, `make cases` | model self-test, regenerated cases |
