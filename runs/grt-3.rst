@@ -48,5 +48,7 @@ it found no setup violation and added 3 hold buffers, and antenna repair converg
     ...
     [INFO GRT-0012] Found 0 antenna violations.
 
-The step took 4 min 43 s at 8 threads and 1.9 GB. Detailed routing was started from
-this database at the end of the session and is not recorded here.
+The step took 4 min 43 s at 8 threads and 1.9 GB. Detailed routing was then started
+from this database (``make route``) and stopped unfinished with the session. Its first
+passes left 39,263 and then 20,485 violations, which is the usual start of the
+router's search and says nothing yet about the end.
