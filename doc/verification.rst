@@ -137,3 +137,27 @@ Where the specification leaves a choice, the bench holds the design to these rea
 * A core reset empties the response FIFO and never adds entries, so once every response
   has been read, ``STATUS.response_level`` must read 0 in every cycle around the reset,
   including the cycles in which the hclk side takes it.
+
+Mutants that survive
+--------------------
+
+The sign-off mutant run of commit 913cbe6 caught 27 of 30 mutants in the general draw
+and 18 of 20 in control logic, which meets both bars. The five survivors still want a
+better test, and stand here until they have one:
+
+========= ===================================================== =========================================
+mutant    change                                                why no run fails
+========= ===================================================== =========================================
+12        ``fwd_fifo`` busy term inverted                       the forward FIFO then keeps regions 0, 1
+                                                                and 8 clocked, which the ports cannot see
+15        response FIFO write pointer never reset               caught only when a core reset finds the
+                                                                pointer off a multiple of 16, which
+                                                                depends on the seed
+25        line-buffer busy left out of region 8's enable        a pending count is added one or two cycles
+                                                                later, and only a snapshot in exactly that
+                                                                cycle would show it
+101       forward FIFO ``full`` stuck at 0                      the FIFO cannot fill within the specified
+                                                                clocks (75 MHz reads against 62.5 MHz writes)
+107       Chien search flush ignored                            needs a one-cycle decoder clear, which no
+                                                                specified input sequence gives
+========= ===================================================== =========================================
