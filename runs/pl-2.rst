@@ -57,7 +57,7 @@ IR drop was not analysed.
 Run pl-3
 --------
 
-pl-3 is the flow of commit 391a63c on the RTL of 6680c4d (``CMD_QUEUE_DEPTH`` 31): the
+pl-3 is the flow of commit 53ef5d6 on the RTL of 6680c4d (``CMD_QUEUE_DEPTH`` 31): the
 scan chains are stitched after global placement (8 chains, 8,721 cells, three lockup
 latches) and the SRAM top edges sit 0.8 um above the 6.9 um grid. Utilization is
 45.0% at the floorplan and 45.8% placed, with 44,338 cells in 0.493 mm2.
