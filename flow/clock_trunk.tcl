@@ -5,8 +5,9 @@ namespace eval clock_trunk {
 
 variable buffer_name sky130_fd_sc_hd__clkbuf_16
 variable padding_name sky130_fd_sc_hd__clkinv_8
-# A stage drives at most this much wire, which keeps its output slew under 0.45 ns at the slow corner.
-variable stage_limit 1300.0
+# A stage drives at most this much wire, which keeps its output slew under 0.6 ns at the slow corner. Long
+# stages are the fast ones, since a clkbuf_16 takes about 0.22 ns before any load at ss.
+variable stage_limit 1500.0
 variable grid 10.0
 variable macro_halo 12.0
 # Padding load on one trunk net is capped so that its slew stays under the SDC limit.
@@ -27,7 +28,7 @@ if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} {
 }
 
 foreach name {free columns lines hop gates stage_nets sram_pins starts taps trunk_buffers padding_cells bank_insts
-  regions first_arrivals leaves distances stage_delay present} {
+  regions leaves distances sensitivities trunk_nets} {
   variable $name
 }
 
@@ -81,6 +82,10 @@ proc add_buffer {name x y input loads net_name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_name] $name]
   place_centered $buffer $x $y
+  # Net and instance names must differ, or the written netlist cannot be read back.
+  if {$net_name eq $name} {
+    set net_name ${name}_out
+  }
   set output [odb::dbNet_create $block $net_name]
   $output setSigType CLOCK
   foreach iterm $loads {
@@ -286,8 +291,9 @@ proc build_trunk {region stages} {
   if {$stages == 1} {
     $net rename clock_tap_$region
   }
-  variable hop
-  set points [lreverse [lrange [stage_points [dict get $taps $region] [dict get $starts $region] $stages $hop] 0 end-1]]
+  variable distances
+  set length [expr {int(ceil([dict get $distances $region] / double($stages)))}]
+  set points [lreverse [lrange [stage_points [dict get $taps $region] [dict get $starts $region] $stages $length] 0 end-1]]
   set stage 0
   foreach point $points {
     incr stage
@@ -320,18 +326,14 @@ proc remove_trunk {region} {
   foreach net $nets {
     odb::dbNet_destroy $net
   }
-  $start_net rename clock_trunk_${region}_0
+  $start_net rename clock_trunk_${region}_0_out
   dict set trunk_buffers $region [lrange [dict get $trunk_buffers $region] 0 0]
   dict set padding_cells $region {}
 }
 
-# Hops for a trunk: one where the tap lies a stage length away (within 5%), else as many as reach it, at least two.
+# Stages for a trunk: as few as reach its tap within the stage length.
 proc hops_for {distance hop} {
-  set hops [expr {int(ceil($distance / double($hop)))}]
-  if {$hops <= 1 && $distance < 0.95 * $hop} {
-    set hops 2
-  }
-  return [expr {max(1, $hops)}]
+  return [expr {max(1, int(ceil($distance / double($hop))))}]
 }
 
 proc tap_input {region} {
@@ -382,12 +384,6 @@ proc add_padding {region count} {
   foreach buffer [lrange [lreverse [lrange $buffers 1 end]] 0 [expr {$padding_nets - 1}]] {
     lappend slots $buffer $per_net
   }
-  set first [lindex $buffers 0]
-  set first_net [[$first findITerm A] getNet]
-  if {[llength $slots] < 2 * $padding_nets && [llength [loads_of $first_net]] == 1
-      && [string match *dlclkp* [[[[$first_net getFirstOutput] getInst] getMaster] getName]]} {
-    lappend slots $first [expr {$per_net / 2}]
-  }
   set placed [llength [dict get $padding_cells $region]]
   for {set k $placed} {$k < $placed + $count} {incr k} {
     set index $k
@@ -412,7 +408,9 @@ proc add_padding {region count} {
 proc remove_padding {region count} {
   variable padding_cells
   for {set k 0} {$k < $count && [llength [dict get $padding_cells $region]] > 0} {incr k} {
-    odb::dbInst_destroy [lindex [dict get $padding_cells $region] end]
+    set cell [lindex [dict get $padding_cells $region] end]
+    $cell setDoNotTouch 0
+    odb::dbInst_destroy $cell
     dict set padding_cells $region [lrange [dict get $padding_cells $region] 0 end-1]
   }
   return [expr {-$k}]
@@ -445,6 +443,102 @@ proc leaf_delays {} {
     error "clock_trunk: the trial tree session failed, see $log"
   }
   return [list $delays $spreads]
+}
+
+# Register and macro clock pins below a net, through the tree builder's buffers.
+proc tree_sinks {net} {
+  set pins {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *clkbuf* $master] || [string match *clkinv* $master] || [string match *__buf_* $master]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set pins [concat $pins [tree_sinks [$output getNet]]]
+      }
+    } else {
+      lappend pins [pin_name $iterm]
+    }
+  }
+  return $pins
+}
+
+proc latest_sink {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set time [late_arrival $pin]
+    if {$time ne "" && $time < 1e6 && $time > $latest} { set latest $time }
+  }
+  return $latest
+}
+
+# After the tree step, the padding is set again from the built trees: every region's latest sink is brought to
+# the latest one of the regions that carry no padding. The trial trees differ from the built ones by up to 0.3 ns
+# in the small, spread regions.
+proc trim {} {
+  variable regions
+  variable padding_cells
+  variable sensitivities
+  variable sram_pins
+  variable trunk_buffers
+  variable padding_name
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach region $regions {
+    if {[dict exists $sram_pins $region]} {
+      dict set sinks $region [lmap iterm [dict get $sram_pins $region] {pin_name $iterm}]
+    } else {
+      dict set sinks $region [tree_sinks [$block findNet clock_tap_$region]]
+    }
+  }
+  variable trunk_nets
+  foreach net $trunk_nets {
+    $net setDoNotTouch 0
+  }
+  set_propagated_clock [all_clocks]
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set latest {}
+    foreach region $regions {
+      dict set latest $region [latest_sink [dict get $sinks $region]]
+    }
+    set target 0.0
+    foreach region $regions {
+      if {[llength [dict get $padding_cells $region]] == 0} {
+        set target [expr {max($target, [dict get $latest $region])}]
+      }
+    }
+    set changes {}
+    foreach region $regions {
+      set short [expr {$target - [dict get $latest $region]}]
+      set change [expr {int(round(0.8 * $short / [dict get $sensitivities $region]))}]
+      if {$change == 0 && $short < -0.6 * [dict get $sensitivities $region]} {
+        set change -1
+      }
+      if {$change > 0} {
+        set change [add_padding $region $change]
+      } elseif {$change < 0} {
+        set change [remove_padding $region [expr {-$change}]]
+      }
+      if {$change != 0} { dict set changes $region $change }
+    }
+    puts "clock_trunk: trim round $round, target [format %.3f $target] ns, changes $changes"
+    if {[dict size $changes] == 0} break
+    detailed_placement
+    foreach region [dict keys $changes] {
+      foreach cell [dict get $padding_cells $region] {
+        $cell setPlacementStatus FIRM
+        $cell setDoNotTouch 1
+      }
+    }
+  }
+  foreach net $trunk_nets {
+    if {![string match clock_tap_* [$net getName]]} { $net setDoNotTouch 1 }
+  }
+  foreach region $regions {
+    puts [format "clock_trunk: trimmed region %-7s %2d padding cells, latest sink %.3f ns" $region \
+      [llength [dict get $padding_cells $region]] [dict get $latest $region]]
+  }
 }
 
 # The trial session itself: the given database, the slow corner, the flow's tree step, and the leaf delays.
@@ -534,9 +628,9 @@ if {[lsort [dict keys $gates]] ne [lsort [lrange $tree_regions 0 end-1]] || [dic
 set core_left [microns [[$block getCoreArea] xMin]]
 set row_height [microns [$buffer_master getHeight]]
 place_centered $root_mux [expr {$core_left + 3.0}] $pin_y
-set bank_buffer [add_buffer clock_bank [expr {$core_left + 9.0}] $pin_y $root_net $bank_loads clock_bank]
-set bank_net [[$bank_buffer findITerm X] getNet]
-lappend bank_insts $root_mux $bank_buffer
+$root_mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+set bank_net $root_net
+lappend bank_insts $root_mux
 set bank_x [expr {$core_left + 18.0}]
 free_grid
 set stage_nets {}
@@ -658,7 +752,8 @@ foreach region $regions {
     $region [llength $loads] $tap_x $tap_y [expr {$distance * $grid}]]
 }
 
-# The first stage length lays out the longest trunk in as few equal stages as the limit allows.
+# The stage length lays out the longest trunk in as few equal stages as the limit allows. Shorter trunks take as
+# few stages as reach their taps, split evenly, and are brought up to the latest region afterwards.
 set longest [tcl::mathfunc::max {*}[dict values $distances]]
 set hop [expr {int(ceil($longest / ceil($longest * $grid / $stage_limit)))}]
 puts "clock_trunk: stage length [format %.0f [expr {$hop * $grid}]] um, [format %.0f [expr {$longest * $grid}]] um to the farthest tap"
@@ -724,63 +819,14 @@ hold_trunk
 set arrivals [tap_arrivals]
 lassign [region_leaves] leaves spreads
 
-# Choose the stage length that gives the earliest latest region. A stage's delay is taken to grow with 465 um plus
-# its wire (a fit to clkbuf_16 chains at the slow corner), and each leaf delay holds one stage of the present length.
-set first_arrivals {}
-foreach region $regions {
-  dict set first_arrivals $region [late_arrival [[lindex [dict get $trunk_buffers $region] 0] getName]/A]
-}
-set stage_delay [slowest_stage $arrivals]
-proc latest_for {hop} {
-  foreach name {first_arrivals leaves distances stage_delay present regions grid} {
-    variable $name
-  }
-  set stage [expr {$stage_delay * (465.0 + $hop * $grid) / (465.0 + $present * $grid)}]
-  set latest 0.0
-  foreach region $regions {
-    set hops [hops_for [dict get $distances $region] $hop]
-    set below [expr {[dict get $leaves $region] - $stage_delay}]
-    set latest [expr {max($latest, [dict get $first_arrivals $region] + $hops * $stage + $below)}]
-  }
-  return $latest
-}
-set present $hop
-set best $hop
-set best_latest [latest_for $hop]
-foreach region $regions {
-  for {set parts 1} {$parts <= 4} {incr parts} {
-    set candidate [expr {int(ceil([dict get $distances $region] / double($parts)))}]
-    if {$candidate * $grid > $stage_limit || $candidate * $grid < 0.4 * $stage_limit} continue
-    set latest [latest_for $candidate]
-    if {$latest < $best_latest - 0.005} {
-      set best $candidate
-      set best_latest $latest
-    }
-  }
-}
-puts [format "clock_trunk: %.0f um stages give %.3f ns at the latest sinks, %.0f um stages about %.3f ns" \
-  [expr {$hop * $grid}] [latest_for $hop] [expr {$best * $grid}] $best_latest]
-if {$best != $hop} {
-  foreach region $regions {
-    remove_trunk $region
-  }
-  set hop $best
-  foreach region $regions {
-    dict set stage_counts $region [hops_for [dict get $distances $region] $hop]
-    build_trunk $region [dict get $stage_counts $region]
-  }
-  hold_trunk
-  set arrivals [tap_arrivals]
-  lassign [region_leaves] leaves spreads
-}
-
-# Bring every region up to the latest one: whole stages first, then load on the last trunk nets.
+# Bring every region up to the latest one: whole stages first, each worth about the 0.3 ns that a clkbuf_16 adds
+# at ss without its wire, then load on the last trunk nets.
 set target [target_of $arrivals $leaves]
-set stage_delay [slowest_stage $arrivals]
-puts "clock_trunk: [format %.3f $stage_delay] ns a stage, latest region [format %.3f $target] ns at its sinks"
+set stage_step 0.3
+puts "clock_trunk: [format %.3f [slowest_stage $arrivals]] ns a stage, latest region [format %.3f $target] ns at its sinks"
 foreach region $regions {
   set short [expr {$target - [dict get $arrivals $region] - [dict get $leaves $region]}]
-  set extra [expr {int(floor($short / $stage_delay))}]
+  set extra [expr {int(floor($short / $stage_step))}]
   if {$extra > 0} {
     remove_trunk $region
     dict incr stage_counts $region $extra
@@ -793,35 +839,56 @@ lassign [sram_leaves] sram_delays sram_spreads
 set leaves [dict merge $leaves $sram_delays]
 set target [target_of $arrivals $leaves]
 
-# Each round corrects the padding by the delay that one cell was seen to add in that region.
+# The target is the latest region that carries no padding, so that padding can also come off.
+proc padded_target {arrivals leaves} {
+  variable padding_cells
+  set target ""
+  dict for {region arrival} $arrivals {
+    if {[llength [dict get $padding_cells $region]] > 0} continue
+    set sinks [expr {$arrival + [dict get $leaves $region]}]
+    if {$target eq "" || $sinks > $target} { set target $sinks }
+  }
+  return [expr {$target eq "" ? [target_of $arrivals $leaves] : $target}]
+}
+
+# Each round corrects the padding by the delay that one cell was seen to add in that region. The second pass
+# reads the leaf trees again on the padded trunk, since padding slows the last stage's input edge.
 set sensitivities [dict create]
 foreach region $regions {
   dict set sensitivities $region $padding_step
 }
-for {set round 0} {$round < 6} {incr round} {
-  set before $arrivals
-  set changes {}
-  foreach region $regions {
-    set short [expr {$target - [dict get $arrivals $region] - [dict get $leaves $region]}]
-    set change [expr {int(round(0.8 * $short / [dict get $sensitivities $region]))}]
-    if {$change == 0 && abs($short) > 0.6 * [dict get $sensitivities $region]} {
-      set change [expr {$short > 0 ? 1 : -1}]
-    }
-    if {$change > 0} {
-      set change [add_padding $region $change]
-    } elseif {$change < 0} {
-      set change [remove_padding $region [expr {-$change}]]
-    }
-    dict set changes $region $change
+foreach pass {1 2} {
+  if {$pass == 2} {
+    lassign [region_leaves] leaves spreads
+    set arrivals [tap_arrivals]
   }
-  if {[lsearch -not -exact [dict values $changes] 0] < 0} break
-  hold_trunk
-  set arrivals [tap_arrivals]
-  foreach region $regions {
-    set change [dict get $changes $region]
-    set moved [expr {[dict get $arrivals $region] - [dict get $before $region]}]
-    if {$change != 0 && $moved / $change > 0.002} {
-      dict set sensitivities $region [expr {$moved / $change}]
+  set target [padded_target $arrivals $leaves]
+  puts "clock_trunk: pass $pass, target [format %.3f $target] ns at the sinks"
+  for {set round 0} {$round < 6} {incr round} {
+    set before $arrivals
+    set changes {}
+    foreach region $regions {
+      set short [expr {$target - [dict get $arrivals $region] - [dict get $leaves $region]}]
+      set change [expr {int(round(0.8 * $short / [dict get $sensitivities $region]))}]
+      if {$change == 0 && abs($short) > 0.6 * [dict get $sensitivities $region]} {
+        set change [expr {$short > 0 ? 1 : -1}]
+      }
+      if {$change > 0} {
+        set change [add_padding $region $change]
+      } elseif {$change < 0} {
+        set change [remove_padding $region [expr {-$change}]]
+      }
+      dict set changes $region $change
+    }
+    if {[lsearch -not -exact [dict values $changes] 0] < 0} break
+    hold_trunk
+    set arrivals [tap_arrivals]
+    foreach region $regions {
+      set change [dict get $changes $region]
+      set moved [expr {[dict get $arrivals $region] - [dict get $before $region]}]
+      if {$change != 0 && $moved / $change > 0.002} {
+        dict set sensitivities $region [expr {$moved / $change}]
+      }
     }
   }
 }
@@ -835,7 +902,7 @@ if {[llength $ideal_clocks] > 0} {
 }
 
 # Trunk nets take twice the width and spacing on met3 and met4.
-set trunk_nets [concat [list $root_net $bank_net] $test_nets]
+set trunk_nets [concat [list $root_net] $test_nets]
 foreach region $regions {
   set first [lindex [dict get $trunk_buffers $region] 0]
   lappend trunk_nets [[$first findITerm A] getNet]

@@ -72,4 +72,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_trunk.tcl
 export CTS_ARGS               = -clk_nets {clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 clock_tap_4 clock_tap_5 clock_tap_6 clock_tap_7 clock_tap_8 clock_tap_ungated clock_tap_fwd clock_tap_bc clock_tap_hclk} -apply_ndr none -no_insertion_delay
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/padding.tcl
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/padding.tcl
+
+# finish
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl
+export ADDITIONAL_GDS       = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds

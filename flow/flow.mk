@@ -13,11 +13,22 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 SYNTH_INPUTS   := $(FLOW_RTL) \
-                  constraints/flow.sdc constraints/func.sdc constraints/common.sdc flow/config.mk
+                  constraints/flow.sdc constraints/func.sdc constraints/common.sdc
 FLOOR_INPUTS   := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS   := flow/place_ports.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl
 CTS_INPUTS     := flow/clock_trunk.tcl flow/post_cts.tcl
-ROUTE_INPUTS   := flow/padding.tcl
+GRT_INPUTS     := flow/padding.tcl
+ROUTE_INPUTS   := flow/final_report.tcl
+
+# Each stage's stamp takes the sections of flow/config.mk that no earlier stage reads, named by the first
+# word of their heading (a comment after a blank line), so that a late setting reruns only the later stages.
+CONFIG_SECTIONS_synth     := preamble design SRAM corners run synthesis
+CONFIG_SECTIONS_floorplan := floorplan routing
+CONFIG_SECTIONS_place     := placement timing
+CONFIG_SECTIONS_cts       := clock
+CONFIG_SECTIONS_grt       := global
+CONFIG_SECTIONS_route     := detailed finish
+CONFIG_SECTIONS := $(foreach stage,synth floorplan place cts grt route,$(CONFIG_SECTIONS_$(stage)))
 
 .PHONY: kit-views synth floorplan place cts grt route ci-place check-floorplan early timing-report layout-picture readme-picture
 
@@ -31,15 +42,21 @@ $(KIT_VIEWS)/%.lib $(KIT_VIEWS)/%.lef:
 # input stamps: a stamp is rewritten only when the content of its inputs changes, so a
 # fresh checkout (new file dates) reuses the stages that a kept build folder already has
 STAMPS := $(FLOW_DIR)/stamps
-STAMP_INPUTS_synth     = $(SYNTH_INPUTS)
-STAMP_INPUTS_floorplan = $(STAMPS)/synth.sha $(FLOOR_INPUTS)
-STAMP_INPUTS_place     = $(STAMPS)/floorplan.sha $(PLACE_INPUTS)
-STAMP_INPUTS_cts       = $(STAMPS)/place.sha $(CTS_INPUTS)
-STAMP_INPUTS_grt       = $(STAMPS)/cts.sha $(ROUTE_INPUTS)
-STAMP_INPUTS_route     = $(STAMPS)/grt.sha
+STAMP_INPUTS_synth     = $(SYNTH_INPUTS) $(STAMPS)/config.synth
+STAMP_INPUTS_floorplan = $(STAMPS)/synth.sha $(FLOOR_INPUTS) $(STAMPS)/config.floorplan
+STAMP_INPUTS_place     = $(STAMPS)/floorplan.sha $(PLACE_INPUTS) $(STAMPS)/config.place
+STAMP_INPUTS_cts       = $(STAMPS)/place.sha $(CTS_INPUTS) $(STAMPS)/config.cts
+STAMP_INPUTS_grt       = $(STAMPS)/cts.sha $(GRT_INPUTS) $(STAMPS)/config.grt
+STAMP_INPUTS_route     = $(STAMPS)/grt.sha $(ROUTE_INPUTS) $(STAMPS)/config.route
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
+	@awk -v known=" $(CONFIG_SECTIONS) " '/^# / && NR > 1 && previous == "" { name = $$2; sub(/:$$/, "", name); \
+		if (!index(known, " " name " ")) { print "stamp: flow/config.mk section " name " belongs to no stage"; bad = 1 } } \
+		{ previous = $$0 } END { exit bad }' flow/config.mk
+	@awk -v want=" $(CONFIG_SECTIONS_$*) " 'BEGIN { keep = index(want, " preamble ") > 0 } \
+		/^# / && NR > 1 && previous == "" { name = $$2; sub(/:$$/, "", name); keep = index(want, " " name " ") > 0 } keep { print } { previous = $$0 }' \
+		flow/config.mk > $(STAMPS)/config.$*
 	@sha256sum $(STAMP_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
 

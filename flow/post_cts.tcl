@@ -3,10 +3,13 @@
 # Read the constraints again with the tree built, so that the port budgets count from the mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# Set the trunk padding again on the built trees.
+clock_trunk::trim
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
-
 # Put the tree's buffers on the supply nets. global_connect skips cells marked dont_touch, so the
 # trunk cells are released for it and marked again.
 set held {}

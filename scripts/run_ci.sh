@@ -4,27 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-passed=0
-failed=0
-failures=()
-
-# run one named step and keep its log
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  echo "== $name: $*"
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "== $name: pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "== $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 30 "$log"
-  fi
-}
+step_logs=build/ci
+source scripts/steps.sh
 
 mkdir -p build/ci
 
@@ -47,6 +28,4 @@ step xcheck make xcheck
 # constraints and taps before routing
 step early make early THREADS="$threads"
 
-echo "failed steps: ${failures[*]:-none}"
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+step_summary ci
