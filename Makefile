@@ -11,6 +11,7 @@ THREADS      ?= 8
 all: place
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # reference model and generated cases
 model:
@@ -26,6 +27,10 @@ bench:
 # checks of every landing
 ci:
 	bash scripts/run_ci.sh
+
+# flow to GDS, hand-off views, the whole sign-off run and the project's own checks on the routed design
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff.sh
 
 clean:
 	rm -rf build/*

@@ -76,11 +76,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # scan ports
 # They carry nothing in this mode, since scan_en holds every flop on its functional input and scan_mode
-# holds scan_out low. A virtual test_clk gives them the tester's delays.
-create_clock -name test_clk -period 40.000
-set_clock_uncertainty -setup 1.200 [get_clocks test_clk]
-set_clock_uncertainty -hold 0.050 [get_clocks test_clk]
-set_input_delay -clock test_clk -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay -clock test_clk -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock test_clk -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay -clock test_clk -min 0.0 [get_ports {scan_out[*]}]
+# holds scan_out low. They take the tester's budgets against core_clk's mean arrival.
+set scan_clock [at_mean_arrival core_clk]
+set_input_delay {*}$scan_clock -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_clock -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_clock -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_clock -min 0.0 [get_ports {scan_out[*]}]

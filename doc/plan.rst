@@ -355,10 +355,17 @@ pre-placed buffered trunk (``sky130_fd_sc_hd__clkbuf_16`` stages on met3 and met
 with a double-width, double-spacing rule) to a tap in its region, and the clock tree
 builder makes only the leaf trees below the taps. The far leg's trunks round the
 inner corner of the notch, about 2,950 um of route against about 930 um for the
-nearest regions. Trunks are matched by delay at the slow corner, not by stage
-count: every stage drives the same wire length, near trunks detour or carry padding
-load, and each tap is placed so that trunk delay plus leaf delay is equal in every
-region. The match is checked at the fast corner too.
+nearest regions. Each tap lies at the middle of its region's sinks, and each trunk
+takes as few stages of at most 1,500 um as reach it, split evenly, because a
+clkbuf_16 costs about 0.22 ns at the slow corner before any load. The root mux is
+sized to ``sky130_fd_sc_hd__mux2_8`` so that it drives the bank without a buffer.
+Trunks are matched by delay at the slow corner, not by stage count: the latest region
+sets the target, and the others get whole stages and then padding load (inverters
+with open outputs beside a stage's input, never on a gate's output) until trunk
+delay plus leaf delay is equal. The padding is set again once the leaf trees are
+built, from their real arrivals, because the trial trees that the trunk is first
+balanced against differ from the built ones by up to 0.3 ns. The match is checked at
+the fast corner too.
 
 ============================================== ==========
 core_clk target                                limit

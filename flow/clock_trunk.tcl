@@ -472,6 +472,86 @@ proc latest_sink {pins} {
   return $latest
 }
 
+# Nets of the tree builder below a net that drive register or macro clock pins.
+proc leaf_nets {net} {
+  set leaves {}
+  set drives_sinks 0
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]] && [$inst getFirstOutput] ne "NULL"} {
+      set leaves [concat $leaves [leaf_nets [[$inst getFirstOutput] getNet]]]
+    } else {
+      set drives_sinks 1
+    }
+  }
+  if {$drives_sinks} { lappend leaves $net }
+  return $leaves
+}
+
+# Split every leaf net of the tree builder whose clock pins see more slew than the limit (ns, at the slow
+# corner): its buffer gets clones on the same input, and each drives one part of the sinks, cut along the
+# longer side of their bounding box. The sinks keep their depth in the tree, so only the net above gets
+# slower, by the clones' input load.
+proc split_leaves {limit} {
+  variable tree_regions
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set split 0
+  foreach region $tree_regions {
+    foreach net [leaf_nets [$block findNet clock_tap_$region]] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+      set sinks [loads_of $net]
+      set slew 0.0
+      foreach iterm $sinks {
+        set value [get_property [get_pins [pin_name $iterm]] slew_max]
+        if {$value ne "" && $value > $slew} { set slew $value }
+      }
+      set parts [expr {min(4, int(ceil($slew / $limit)))}]
+      if {$parts < 2 || [llength $sinks] < 2 * $parts} continue
+
+      # cut the sinks into equal parts along the longer side
+      set points [lmap iterm $sinks {concat [pin_location $iterm] [list $iterm]}]
+      set xs [lmap point $points {lindex $point 0}]
+      set ys [lmap point $points {lindex $point 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set points [lsort -real -index $axis $points]
+      set size [expr {int(ceil([llength $points] / double($parts)))}]
+      set buffer [$driver getInst]
+      set input [[$buffer findITerm A] getNet]
+      for {set part 0} {$part < $parts} {incr part} {
+        set group [lrange $points [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        if {[llength $group] == 0} continue
+        set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+        lassign [cell_centre [free_cell_near $x $y]] x y
+        if {$part == 0} {
+          place_centered $buffer $x $y
+          continue
+        }
+        set clone [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_part$part]
+        place_centered $clone $x $y
+        set output [odb::dbNet_create $block [$net getName]_part$part]
+        $output setSigType CLOCK
+        foreach point $group {
+          set iterm [lindex $point 2]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        [$clone findITerm A] connect $input
+        [$clone findITerm X] connect $output
+      }
+      puts [format "clock_trunk: split %s (%d sinks, %.3f ns) into %d" [$net getName] [llength $sinks] $slew $parts]
+      incr split
+    }
+  }
+  if {$split > 0} {
+    detailed_placement
+  }
+  puts "clock_trunk: $split leaf nets split"
+}
+
 # After the tree step, the padding is set again from the built trees: every region's latest sink is brought to
 # the latest one of the regions that carry no padding. The trial trees differ from the built ones by up to 0.3 ns
 # in the small, spread regions.
@@ -603,9 +683,13 @@ foreach iterm [loads_of $root_net] {
     dict set gates $region $inst
   }
 }
+# Each gate's enable flop drives its GATE pin, through the buffers that repair may have put in between.
 set enable_flops {}
 foreach region [dict keys $gates] {
   set driver [[[[dict get $gates $region] findITerm GATE] getNet] getFirstOutput]
+  while {[string match *__buf_* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
   dict set enable_flops $region [$driver getInst]
 }
 set bank_insts [concat [dict values $gates] [dict values $enable_flops]]
@@ -624,13 +708,22 @@ if {[lsort [dict keys $gates]] ne [lsort [lrange $tree_regions 0 end-1]] || [dic
 }
 
 # Put the root mux at the pin and the gate bank beside it, a gate, its enable flop and the first stage of its
-# trunk to a row. A buffer after the mux drives the bank, since the mux alone gives the gates 0.7 ns of slew.
+# trunk to a row. The mux is sized up to mux2_8 and drives the gates itself, which saves a buffer stage of
+# 0.3 ns at ss (a mux2_2 alone gave the gates 0.7 ns of slew).
 set core_left [microns [[$block getCoreArea] xMin]]
 set row_height [microns [$buffer_master getHeight]]
 place_centered $root_mux [expr {$core_left + 3.0}] $pin_y
 $root_mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
 set bank_net $root_net
 lappend bank_insts $root_mux
+
+# The enable flops take a buffer of their own, which keeps the slew at their clock pins low.
+set enable_pins {}
+foreach iterm $bank_loads {
+  if {[$iterm getInst] in [dict values $enable_flops]} { lappend enable_pins $iterm }
+}
+set enable_buffer [add_buffer clock_enable [expr {$core_left + 9.0}] $pin_y $root_net $enable_pins clock_enable]
+lappend bank_insts $enable_buffer
 set bank_x [expr {$core_left + 18.0}]
 free_grid
 set stage_nets {}
@@ -902,7 +995,7 @@ if {[llength $ideal_clocks] > 0} {
 }
 
 # Trunk nets take twice the width and spacing on met3 and met4.
-set trunk_nets [concat [list $root_net] $test_nets]
+set trunk_nets [concat [list $root_net [[$enable_buffer findITerm X] getNet]] $test_nets]
 foreach region $regions {
   set first [lindex [dict get $trunk_buffers $region] 0]
   lappend trunk_nets [[$first findITerm A] getNet]

@@ -74,7 +74,7 @@ export CTS_ARGS               = -clk_nets {clock_tap_0 clock_tap_1 clock_tap_2 c
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl

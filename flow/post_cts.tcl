@@ -4,7 +4,10 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# Set the trunk padding again on the built trees.
+# Split the leaf nets whose clock pins see slow edges (twice, for parts that are still slow), then set the trunk padding again on the built trees.
+# 0.2 ns at ss keeps the clock pins within 150 ps at the typical corner.
+clock_trunk::split_leaves 0.20
+clock_trunk::split_leaves 0.20
 clock_trunk::trim
 
 estimate_parasitics -placement

@@ -84,7 +84,7 @@ proc walk_tree {net gate} {
         walk_tree [$output getNet] $inst
       }
     } elseif {[get_property $pin is_register_clock]} {
-      dict lappend tree sinks [list $pin $gate [get_property $cell is_macro] [$net getName]]
+      dict lappend tree sinks [list $pin $gate [get_property $cell is_macro] [$net getName] [$inst getName]]
     } else {
       dict lappend tree others $pin
     }
@@ -152,7 +152,7 @@ if {[catch {
   set fwd [clock_tree fwd_clk]
   puts "clock_report: core_clk tree has [llength [dict get $core sinks]] sinks behind [llength [dict get $core gates]] gates"
   if {[llength [dict get $core others]] > 0} {
-    puts "clock_report: core_clk reaches non-clock pins: [lrange [get_full_name [dict get $core others]] 0 9]"
+    puts "clock_report: core_clk reaches non-clock pins: [lrange [lmap pin [dict get $core others] {get_full_name $pin}] 0 9]"
   }
 
   # share of core flops behind a regional gate
@@ -173,14 +173,22 @@ if {[catch {
   }
 
   if {$mode eq "func"} {
-    # core_clk insertion and skew. The enable flops share the gates' clock net at the root by design, so they
-    # count for insertion but not for skew.
+    # core_clk insertion and skew. The enable flops are clocked at the root by design, so they count for
+    # insertion but not for skew. Each drives its gate's GATE pin, through buffers that repair may have added.
     set root_nets [lsort -unique [lmap gate [dict get $core gates] {[[$gate findITerm CLK] getNet] getName}]]
+    set enable_flops {}
+    foreach gate [dict get $core gates] {
+      set driver [[[$gate findITerm GATE] getNet] getFirstOutput]
+      while {[string match *__buf_* [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+      }
+      lappend enable_flops [[$driver getInst] getName]
+    }
     set latest ""
     set earliest ""
     set insertion ""
     foreach sink [dict get $core sinks] {
-      lassign $sink pin gate macro net
+      lassign $sink pin gate macro net instance
       set time [arrival $pin]
       if {$time eq ""} {
         set insertion ""
@@ -189,7 +197,7 @@ if {[catch {
         break
       }
       if {$insertion eq "" || $time > $insertion} { set insertion $time; set latest_pin $pin }
-      if {$net in $root_nets} continue
+      if {$net in $root_nets || $instance in $enable_flops} continue
       if {$latest eq "" || $time > $latest} { set latest $time }
       if {$earliest eq "" || $time < $earliest} { set earliest $time; set earliest_pin $pin }
     }

@@ -1,0 +1,59 @@
+# Valemount-DES hand-off views
+
+# The routed database is read, never built, from here: make route builds it.
+HANDOFF_DB         ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS        ?= $(FLOW_RESULTS)/6_final.gds
+HANDOFF_DIR        ?= $(CURDIR)/build/handoff
+HANDOFF_PARASITICS ?= extract
+HANDOFF_THREADS    ?= 4
+HANDOFF_CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES      := func shift
+HANDOFF_SLOW       := ss_100C_1v60
+BENCH_LOGS         ?= build/signoff/bench/bench/run.test=workload,seed=*.log
+CLOCK_REPORT       ?= scripts/clock_report.tcl
+
+HANDOFF_OPENROAD = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
+	KIT_VIEWS=$(KIT_VIEWS) openroad -exit -no_init -threads $(HANDOFF_THREADS)
+
+.PHONY: handoff handoff-views slot-latency
+
+# GDS, abstract, netlists, SPEF and Liberty at each corner, SDC for each mode, and the trunk latency
+handoff: handoff-views
+	@test -f $(HANDOFF_GDS) || { echo "handoff: FAIL $(HANDOFF_GDS) is missing"; exit 1; }
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/valemount_des.gds
+	cd $(HANDOFF_DIR) && sha256sum valemount_des.gds valemount_des.lef valemount_des.v valemount_des.pg.v \
+		$(foreach corner,$(HANDOFF_CORNERS),valemount_des_$(corner).lib valemount_des_$(corner).spef) \
+		$(foreach mode,$(HANDOFF_MODES),valemount_des_$(mode).sdc) trunk_latency_$(HANDOFF_SLOW).txt clock_report_$(HANDOFF_SLOW).txt > SHA256SUMS
+	@echo "handoff: PASS views in $(HANDOFF_DIR), listed in SHA256SUMS"
+
+# everything but the GDS, so that early views can be written from an unrouted database too
+handoff-views: | $(KIT_FILES)
+	@test -f $(HANDOFF_DB) || { echo "handoff: FAIL $(HANDOFF_DB) is missing"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/valemount_des*
+	set -o pipefail; HANDOFF_STEP=database $(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/database.log \
+		scripts/handoff_views.tcl | grep --line-buffered -E '^(handoff_views:|Error)'
+	set -o pipefail; for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_STEP=corner HANDOFF_CORNER=$$corner $(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/corner_$$corner.log \
+			scripts/handoff_views.tcl | grep --line-buffered -E '^(handoff_views:|Error)' || exit 1; \
+	done
+	set -o pipefail; for mode in $(HANDOFF_MODES); do \
+		HANDOFF_STEP=mode HANDOFF_CORNER=$(HANDOFF_SLOW) HANDOFF_MODE=$$mode $(HANDOFF_OPENROAD) \
+			-log $(HANDOFF_DIR)/mode_$$mode.log scripts/handoff_views.tcl | grep --line-buffered -E '^(handoff_views:|Error)' || exit 1; \
+	done
+# The clock report judges its own targets and may fail, and the latencies are handed over either way.
+	-CLOCK_DB=$(HANDOFF_DIR)/valemount_des.odb CLOCK_CORNER=$(HANDOFF_SLOW) CLOCK_MODE=func \
+		CLOCK_PARASITICS=$(HANDOFF_DIR)/valemount_des_$(HANDOFF_SLOW).spef KIT_VIEWS=$(KIT_VIEWS) \
+		openroad -exit -no_init -threads $(HANDOFF_THREADS) $(CLOCK_REPORT) > $(HANDOFF_DIR)/clock_report_$(HANDOFF_SLOW).txt 2>&1
+	grep '^clock_report: trunk latency' $(HANDOFF_DIR)/clock_report_$(HANDOFF_SLOW).txt | sed 's/^clock_report: //' \
+		> $(HANDOFF_DIR)/trunk_latency_$(HANDOFF_SLOW).txt
+	@cat $(HANDOFF_DIR)/trunk_latency_$(HANDOFF_SLOW).txt
+	@if ! grep -q 'region' $(HANDOFF_DIR)/trunk_latency_$(HANDOFF_SLOW).txt || grep -q 'FAIL' $(HANDOFF_DIR)/trunk_latency_$(HANDOFF_SLOW).txt; then \
+		echo "handoff: FAIL no trunk latency for every region, see $(HANDOFF_DIR)/clock_report_$(HANDOFF_SLOW).txt"; exit 1; fi
+
+# slot latency pin to pin: the bench's worst figure with the routed delays at the slow corner
+slot-latency:
+	set -o pipefail; SLOT_DB=$(HANDOFF_DIR)/valemount_des.odb SLOT_SPEF=$(HANDOFF_DIR)/valemount_des_$(HANDOFF_SLOW).spef \
+		SLOT_BENCH_LOGS='$(BENCH_LOGS)' KIT_VIEWS=$(KIT_VIEWS) \
+		openroad -exit -no_init -threads $(HANDOFF_THREADS) -log $(HANDOFF_DIR)/slot_latency.log scripts/slot_latency.tcl \
+		| grep --line-buffered -E '^(slot_latency:|FIGURE |Error)'

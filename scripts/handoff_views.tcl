@@ -1,0 +1,220 @@
+# Hand-off views
+
+# Each session runs one step: database, then corner for each corner, then mode for each mode.
+set step $::env(HANDOFF_STEP)
+set folder $::env(HANDOFF_DIR)
+set parasitics [expr {[info exists ::env(HANDOFF_PARASITICS)] ? $::env(HANDOFF_PARASITICS) : "extract"}]
+set kit [expr {[info exists ::env(KIT_VIEWS)] ? $::env(KIT_VIEWS) : "build/flow/kit"}]
+set design valemount_des
+set copy $folder/$design.odb
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+
+proc fail {message} {
+  puts "handoff_views: FAIL $message"
+  exit 1
+}
+
+proc read_parasitics {file} {
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+  read_spef $file
+  sta::set_path_divider /
+}
+
+proc load_corner {corner database} {
+  global cells kit
+  if {![file exists $database]} {
+    fail "$database is missing"
+  }
+  read_liberty $cells/lib/sky130_fd_sc_hd__$corner.lib
+  read_liberty $kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+  read_db $database
+}
+
+if {$step eq "database"} {
+  set database $::env(HANDOFF_DB)
+  if {![file exists $database]} {
+    fail "$database is missing"
+  }
+  puts "handoff_views: database from $database"
+  read_db $database
+  set block [ord::get_db_block]
+
+  # check for routing
+  set routed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr routed }
+  }
+  puts "handoff_views: $routed routed signal nets"
+  if {$routed == 0 && $parasitics eq "extract"} {
+    fail "$database has no routed signal net to extract"
+  }
+
+  # Rename every net that has the name of an instance. A SPEF reader takes the node NAME:N for pin N of the instance
+  # NAME, so such a net would lose its wire parasitics. The trunk stages name their output nets after themselves.
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} { append new _ }
+    $net rename $new
+    incr renamed
+  }
+  puts "handoff_views: $renamed nets renamed from their driver's instance name to NAME_net"
+  write_db $copy
+
+  write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+
+  # Give each obstruction the L outline. write_abstract_lef blocks the whole bounding box on every layer, notch
+  # included, and the kit's LEF has no OVERLAP layer, so the outline is carried by the obstructions alone.
+  set scale [$block getDbUnitsPerMicron]
+  set points [[$block getDieAreaPolygon] getPoints]
+  set outline {}
+  for {set i 0} {$i < [$points size] - 1} {incr i} {
+    set point [$points get $i]
+    lappend outline [format %g [expr {double([$point getX]) / $scale}]] [format %g [expr {double([$point getY]) / $scale}]]
+  }
+  set box [$block getDieArea]
+  set whole [format {RECT +%g +%g +%g +%g ;} [expr {double([$box xMin]) / $scale}] [expr {double([$box yMin]) / $scale}] \
+    [expr {double([$box xMax]) / $scale}] [expr {double([$box yMax]) / $scale}]]
+  set text [read [set channel [open $folder/$design.lef]]]
+  close $channel
+  set start [string first "\n  OBS" $text]
+  set replaced [regsub -all -line "^(\\s*)$whole\$" [string range $text $start end] "\\1POLYGON $outline ;" obstructions]
+  if {[llength $outline] < 8 || $start < 0 || $replaced == 0} {
+    fail "the abstract has no whole-box obstruction to replace by the outline ($outline)"
+  }
+  set channel [open $folder/$design.lef w]
+  puts -nonewline $channel "[string range $text 0 [expr {$start - 1}]]$obstructions"
+  close $channel
+  puts "handoff_views: $replaced obstruction layers take the outline $outline"
+
+  # write the netlists, without the cells that have only supply pins (taps, fill, decap) in the plain one
+  set supply_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set kinds [lsort -unique [lmap term [$master getMTerms] {$term getSigType}]]
+      if {[llength [lsearch -all -inline -not -regexp $kinds {^(POWER|GROUND)$}]] == 0} {
+        lappend supply_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $supply_only $folder/$design.v
+  write_verilog -include_pwr_gnd $folder/$design.pg.v
+  puts "handoff_views: wrote $design.odb, $design.lef, $design.v and $design.pg.v"
+  exit 0
+}
+
+set corner $::env(HANDOFF_CORNER)
+set spef $folder/${design}_$corner.spef
+if {![dict exists {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]} {
+  fail "unknown corner $corner"
+}
+
+if {$step eq "mode"} {
+  set mode $::env(HANDOFF_MODE)
+  puts "handoff_views: $mode SDC at $corner"
+  load_corner $corner $copy
+  if {![file exists $spef]} {
+    fail "$spef is missing, so the port delays cannot be placed on the clock arrivals"
+  }
+  read_parasitics $spef
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $folder/${design}_$mode.sdc
+  puts "handoff_views: wrote ${design}_$mode.sdc"
+  exit 0
+}
+
+if {$step ne "corner"} {
+  fail "HANDOFF_STEP must be database, corner or mode, not $step"
+}
+puts "handoff_views: corner $corner, parasitics $parasitics"
+load_corner $corner $copy
+set block [ord::get_db_block]
+
+# extract the corner's parasitics
+if {$parasitics eq "extract"} {
+  # Set the cut resistances from the kit's nominal LEF. The rules hold none, and the database's LEF has none either,
+  # so the vias would count as shorts. Sign-off takes the same values at every corner.
+  set technology [ord::get_db_tech]
+  set channel [open $cells/techlef/sky130_fd_sc_hd__nom.tlef]
+  set cuts {}
+  set name ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set cut 0
+    } elseif {$name ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$name ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      set layer [$technology findLayer $name]
+      if {$layer ne "NULL"} {
+        $layer setResistance $ohms
+        lappend cuts "$name $ohms"
+      }
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $name} {
+      set name ""
+    }
+  }
+  close $channel
+  if {[llength $cuts] == 0} {
+    fail "no cut resistance found in the kit's nominal LEF"
+  }
+  puts "handoff_views: cut resistances (ohm) [join $cuts {, }]"
+
+  set rules [glob -nocomplain $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner].calibre]
+  if {[llength $rules] != 1} {
+    fail "no RC rules for $corner"
+  }
+  puts "handoff_views: rules [file tail $rules]"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef.raw
+} elseif {$parasitics eq "global_routing" || $parasitics eq "placement"} {
+  # Early views only: the parasitics are estimates from the platform's layer RC.
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -$parasitics -spef_file $spef.raw
+} else {
+  fail "HANDOFF_PARASITICS must be extract, global_routing or placement, not $parasitics"
+}
+
+# Name the divider '|' in the SPEF. The layout is flat, so a slash inside an instance name would otherwise be read
+# as a level of hierarchy.
+set text [read [set channel [open $spef.raw]]]
+close $channel
+file delete $spef.raw
+set nets [regexp -all -line {^\*D_NET } $text]
+if {$nets == 0 || ![regexp -line {^\*C_UNIT 1 PF} $text]} {
+  fail "the SPEF holds no net or no capacitance unit"
+}
+regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text
+set channel [open $spef w]
+puts -nonewline $channel $text
+close $channel
+puts "handoff_views: wrote [file tail $spef], $nets nets"
+
+# read the parasitics back ahead of the SDC, whose port delays follow the propagated clocks
+read_parasitics $spef
+
+# check that every loaded net has its parasitics
+source [file join [file dirname [info script]] annotation.tcl]
+lassign [unannotated_nets] missing loaded
+if {[llength $missing] > 0} {
+  fail "[llength $missing] of $loaded loaded nets lack parasitics: [lrange $missing 0 9]"
+}
+puts "handoff_views: all $loaded loaded nets annotated"
+
+# Drop the port drivers in this session. write_timing_model counts the clock port's driving cell into every
+# arc, so a top would read its hold through the block about 25 ps too well.
+proc ::sta::set_driving_cell {args} {}
+proc ::set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+puts [format "handoff_views: worst setup slack %.3f ns, hold %.3f ns (func, no port drivers)" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# write the timing model
+write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
+puts "handoff_views: wrote ${design}_$corner.lib"
