@@ -530,9 +530,13 @@ proc split_leaves {limit} {
           place_centered $buffer $x $y
           continue
         }
-        set clone [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_part$part]
+        set index $part
+        while {[$block findInst [$buffer getName]_part$index] ne "NULL" || [$block findNet [$net getName]_part$index] ne "NULL"} {
+          incr index
+        }
+        set clone [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_part$index]
         place_centered $clone $x $y
-        set output [odb::dbNet_create $block [$net getName]_part$part]
+        set output [odb::dbNet_create $block [$net getName]_part$index]
         $output setSigType CLOCK
         foreach point $group {
           set iterm [lindex $point 2]

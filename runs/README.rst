@@ -22,6 +22,9 @@ cts-2     6680c4d (pl-3)   clock tree   n/a      n/a    n/a      n/a        n/a 
 grt-2     6680c4d (pl-3)   global route n/a      n/a    n/a      20         n/a   n/a
 grt-3     6680c4d          global route >= 0     0      n/a      0          n/a   n/a
 grt-4     6680c4d          global route >= 0     0      n/a      0          n/a   n/a
+cts-3e    6680c4d (pl-3)   clock tree   n/a      n/a    n/a      n/a        n/a   n/a
+rt-1      6680c4d (grt-4)  detailed rt. n/a      n/a    n/a      0          0     n/a
+so-1      6680c4d (rt-1)   sign-off     +0.148   0      -3.06    0          0     n/a
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -34,3 +37,7 @@ Records:
 * ``runs/grt-2.rst``: trunk in the flow and global route on pl-3 (cts-2, grt-2).
 * ``runs/grt-3.rst``: global route with no overflow, antenna repair stopped (grt-3) and
   then converged (grt-4).
+* ``runs/cts-3.rst``: a shorter core_clk trunk, insertion 3.437 ns at ss with placement
+  parasitics (cts-3a to cts-3e).
+* ``runs/rt-1.rst``: first detailed route, GDS and whole sign-off run (so-1, hold in
+  the functional mode, DRC and LVS clean).
