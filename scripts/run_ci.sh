@@ -12,8 +12,8 @@ mkdir -p build/ci
 # reference model
 step model python3 model/selftest.py
 
-# lock, design and bench (with mutants once the bench passes)
-step signoff_function signoff run signoff/valemount_des.toml --only lock,design,bench,mutants --out build/signoff/ci -j "$threads"
+# lock, design and bench, with mutants and, since RTL freeze, coverage
+step signoff_function signoff run signoff/valemount_des.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j "$threads"
 
 # flow through global placement
 step place make ci-place THREADS="$threads"
