@@ -11,6 +11,7 @@ set ::env(HOLD_SLACK_MARGIN) 0.12
 # bypasses and the scan_out gates, and nothing repairs it. It is left free for the repair after global route.
 unset_case_analysis [get_ports scan_mode]
 
-# A few routing cells on the SRAMs' top edges overflow by one track (runs/rt-2.rst). Global route finishes
-# with them, and the detailed router resolves them.
-set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+# Keep 10% of each layer's tracks in reserve, not the platform's 20%: with 20% a few routing cells at the
+# SRAMs' top edges and in the output port's channel overflow by one track (runs/rt-2.rst), at 14% usage
+# overall.
+set_global_routing_layer_adjustment met1-met4 0.1
