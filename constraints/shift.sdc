@@ -22,9 +22,9 @@ set_output_delay {*}$tester -max 10.0 [all_outputs]
 set_output_delay {*}$tester -min 0.0 [all_outputs]
 
 # The reset pins are held inactive through a shift. Like the functional mode's asynchronous inputs, each path
-# from them is bounded to one test_clk period and has no removal or hold check.
+# from them is bounded to one core_clk period and has no removal or hold check.
 set held_in [get_ports {core_rst_n fwd_rst_n bc_rst_n hresetn}]
-set_max_delay 40.0 -ignore_clock_latency -from $held_in
+set_max_delay 13.333 -ignore_clock_latency -from $held_in
 set_false_path -hold -from $held_in
 
 # While scan_en is 1 every scan flop loads SCD, so no path into a D or DE pin is real in this mode. The shift
