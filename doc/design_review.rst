@@ -85,8 +85,10 @@ their plusargs (``doc/verification.rst`` lists them).
      - medium
      - Trunks matched by stage count leave 0.32 to 0.50 ns of skew between the legs
        at the slow corner, and the leaf trees are not balanced against each other.
-     - Trunks matched by delay at the slow corner with equal stage wire lengths and
-       taps placed for equal trunk plus leaf delay, checked at the fast corner
+     - Trunks matched by delay at the slow corner: each region's trunk takes as few
+       stages as reach its tap, the latest region sets the target, and the others get
+       stages and padding load until trunk plus leaf delay is equal. The padding is
+       set again on the built leaf trees, and the match is checked at the fast corner
        (specification, Clocking and clock gating).
      - ``scripts/clock_report.tcl`` at every corner. Run cts-1 (placement
        parasitics) gave 0.29 ns of skew over both legs at ss and 0.18 ns at ff. The

@@ -161,3 +161,14 @@ mutant    change                                                why no run fails
 107       Chien search flush ignored                            needs a one-cycle decoder clear, which no
                                                                 specified input sequence gives
 ========= ===================================================== =========================================
+
+False paths inside one clock
+----------------------------
+
+The shift constraints cut every path into the D and DE pins of the scan flops
+(``constraints/shift.sdc``), inside test_clk. The proof is the cells' function: a
+``sky130_fd_sc_hd__sdfrtp``, ``sdfstp`` or ``sdfxtp`` loads ``SCE ? SCD : D`` and a
+``sedfxtp`` loads ``SCE ? SCD : (DE ? D : Q)``, so with ``scan_en`` held at 1 the next
+state depends on SCD alone. ``scripts/scan_shift_sim.sh`` shows it on the final
+netlist: it shifts patterns through all eight chains with the functional inputs
+driven and checks every bit at ``scan_out``.

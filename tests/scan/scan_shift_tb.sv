@@ -13,20 +13,24 @@ module scan_shift_tb;
   logic [7:0] scan_in;
   wire  [7:0] scan_out;
 
+  // Functional inputs change every cycle. Scan flops load SCD while scan_en is 1, so nothing they carry may
+  // reach a chain.
+  logic [31:0] noise;
+
   valemount_des dut (
     .core_clk      (1'b0),
     .core_rst_n    (1'b1),
     .hclk          (1'b0),
     .hresetn       (1'b1),
-    .ahb_hsel      (1'b0),
-    .ahb_haddr     (12'd0),
-    .ahb_htrans    (2'd0),
-    .ahb_hwrite    (1'b0),
-    .ahb_hsize     (3'd0),
+    .ahb_hsel      (noise[0]),
+    .ahb_haddr     (noise[13:2]),
+    .ahb_htrans    (noise[15:14]),
+    .ahb_hwrite    (noise[16]),
+    .ahb_hsize     (noise[19:17]),
     .ahb_hburst    (3'd0),
     .ahb_hprot     (4'd0),
-    .ahb_hwdata    (32'd0),
-    .ahb_hready    (1'b1),
+    .ahb_hwdata    (~noise),
+    .ahb_hready    (noise[20]),
     .ahb_hreadyout (),
     .ahb_hresp     (),
     .ahb_hrdata    (),
@@ -35,11 +39,11 @@ module scan_shift_tb;
     .scan_en       (1'b1),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
-    .gpio_in       (8'd0),
+    .gpio_in       (noise[31:24]),
     .fwd_clk       (1'b0),
     .fwd_rst_n     (1'b1),
-    .phy_rx_data   (32'd0),
-    .phy_rx_valid  (1'b0),
+    .phy_rx_data   ({noise[15:0], noise[31:16]}),
+    .phy_rx_valid  (noise[21]),
     .bc_clk        (1'b0),
     .bc_rst_n      (1'b1),
     .phy_tx_data   (),
@@ -50,7 +54,7 @@ module scan_shift_tb;
     .m_axis_tuser  (),
     .m_axis_tdest  (),
     .m_axis_tvalid (),
-    .m_axis_tready (1'b0)
+    .m_axis_tready (noise[22])
   );
 
   logic [7:0]  sent [MaxCycles];
@@ -69,6 +73,7 @@ module scan_shift_tb;
   initial begin
     test_clk = 1'b0;
     scan_in = 8'd0;
+    noise = 32'd0;
     state = 32'h2545_f491;
     if ($value$plusargs("seed=%d", state)) begin
       if (state == 0) state = 32'h2545_f491;
@@ -99,6 +104,7 @@ module scan_shift_tb;
       state = state ^ (state << 5);
       sent[t] = state[7:0];
       scan_in = sent[t];
+      noise = {state[15:0], state[31:16]} ^ 32'h5a5a_c3c3;
       #(HalfPeriod);
       for (int c = 0; c < Chains; c++) begin
         if (length[c] > 0 && t >= length[c]) begin
