@@ -75,10 +75,11 @@ set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # scan ports
-# They carry nothing in this mode, since scan_en holds every flop on its functional input and scan_mode
-# holds scan_out low. They take the tester's budgets against core_clk's mean arrival.
+# They carry nothing in this mode, since scan_en holds every flop on its functional input and scan_mode holds
+# scan_out low, so the tester's budgets belong to the shift mode. A nominal budget against core_clk's mean
+# arrival keeps a bound on the paths from scan_in into the chain heads of the other domains.
 set scan_clock [at_mean_arrival core_clk]
-set_input_delay {*}$scan_clock -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_clock -max 2.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_clock -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_clock -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_clock -min 0.0 [get_ports {scan_out[*]}]

@@ -165,10 +165,12 @@ mutant    change                                                why no run fails
 False paths inside one clock
 ----------------------------
 
-The shift constraints cut every path into the D and DE pins of the scan flops
-(``constraints/shift.sdc``), inside test_clk. The proof is the cells' function: a
+One false path lies inside one clock, and it rests on the scan flops' function: a
 ``sky130_fd_sc_hd__sdfrtp``, ``sdfstp`` or ``sdfxtp`` loads ``SCE ? SCD : D`` and a
-``sedfxtp`` loads ``SCE ? SCD : (DE ? D : Q)``, so with ``scan_en`` held at 1 the next
-state depends on SCD alone. ``scripts/scan_shift_sim.sh`` shows it on the final
-netlist: it shifts patterns through all eight chains with the functional inputs
-driven and checks every bit at ``scan_out``.
+``sedfxtp`` loads ``SCE ? SCD : (DE ? D : Q)``, and ``scan_en`` drives every SCE pin.
+
+* The shift constraints (``constraints/shift.sdc``) cut every path into the D and DE
+  pins of the scan flops, inside test_clk. With ``scan_en`` at 1 the next state
+  depends on SCD alone. ``scripts/scan_shift_sim.sh`` shows it on the final netlist:
+  it shifts patterns through all eight chains with the functional inputs driven by
+  noise and checks every bit at ``scan_out``.

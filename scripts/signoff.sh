@@ -10,12 +10,15 @@ step_logs=build/signoff/own
 source scripts/steps.sh
 mkdir -p $step_logs
 
-# flow to GDS and the hand-off views
-step flow make route THREADS="$threads"
+# flow to GDS and the hand-off views (SIGNOFF_REUSE_LAYOUT=1 judges the routed layout already in build/)
+if [ -z "${SIGNOFF_REUSE_LAYOUT:-}" ]; then
+  step flow make route THREADS="$threads"
+fi
 step handoff make handoff THREADS="$threads"
 
 # every check of the sign-off command
-step signoff signoff run signoff/valemount_des.toml --out build/signoff/valemount_des -j "$threads"
+# (SIGNOFF_RECORD=1 renews runs/signoff.csv from this run)
+step signoff signoff run signoff/valemount_des.toml --out build/signoff/valemount_des -j "$threads" ${SIGNOFF_RECORD:+--record}
 
 # clock figures at every corner and mode, on the hand-off copy of the database and its SPEF
 for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do

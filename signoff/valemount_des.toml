@@ -35,13 +35,16 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [0.0, 10.0]
 
+# In the functional mode the scan ports carry nothing, and a nominal budget bounds the paths from scan_in.
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 10.0]
+modes = ["func"]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 10.0]
+modes = ["func"]
+output_ns = [0.0, 2.0]
 
 # In scan shift every port is timed against the tester's test_clk
 [[timing.port]]
