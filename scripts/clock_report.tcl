@@ -174,12 +174,13 @@ if {[catch {
 
   if {$mode eq "func"} {
     # core_clk insertion and skew. The enable flops are clocked at the root by design, so they count for
-    # insertion but not for skew. Each drives its gate's GATE pin, through buffers that repair may have added.
+    # insertion but not for skew. Each drives its gate's GATE pin, through buffers and hold delay cells that
+    # repair may have added.
     set root_nets [lsort -unique [lmap gate [dict get $core gates] {[[$gate findITerm CLK] getNet] getName}]]
     set enable_flops {}
     foreach gate [dict get $core gates] {
       set driver [[[$gate findITerm GATE] getNet] getFirstOutput]
-      while {[string match *__buf_* [[[$driver getInst] getMaster] getName]]} {
+      while {[regexp {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)[0-9a-z]*_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
         set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
       }
       lappend enable_flops [[$driver getInst] getName]
