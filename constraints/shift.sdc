@@ -15,14 +15,14 @@ source constraints/common.sdc
 
 # tester, on test_clk
 set tester [at_mean_arrival test_clk]
-set tester_in [get_ports -filter "direction == input" {ahb_* hresetn *_rst_n gpio_in[*] phy_rx_* m_axis_tready scan_in[*]}]
+set tester_in [get_ports -filter "direction == input" {ahb_* gpio_in[*] phy_rx_* m_axis_tready scan_in[*]}]
 set_input_delay {*}$tester -max 10.0 $tester_in
 set_input_delay {*}$tester -min 0.0 $tester_in
 set_output_delay {*}$tester -max 10.0 [all_outputs]
 set_output_delay {*}$tester -min 0.0 [all_outputs]
 
-# The reset pins are held inactive through a shift. Like the functional mode's asynchronous inputs, each path
-# from them is bounded to one core_clk period and has no removal or hold check.
+# The reset pins are held inactive through a shift. Like the functional mode's asynchronous inputs, they have
+# no budget, and each path from them is bounded to one core_clk period and has no removal or hold check.
 set held_in [get_ports {core_rst_n fwd_rst_n bc_rst_n hresetn}]
 set_max_delay 13.333 -ignore_clock_latency -from $held_in
 set_false_path -hold -from $held_in
