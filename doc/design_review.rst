@@ -46,8 +46,10 @@ their plusargs (``doc/verification.rst`` lists them).
        upper row MX, outline re-budgeted.
      - Floorplan check in CI (keep-outs, orientation, channels, top-edge offsets).
        Global routes grt-1 and grt-2 overflowed over the SRAM pins facing up until each
-       row got its own offset (0.8 um for R0, 1.74 um for MX). Global route grt-3 of the
-       flow then had no overflow. No routing opens are still to be shown.
+       row got its own offset (0.8 um for R0, 1.74 um for MX). With 20% of the tracks
+       in reserve a few routing cells on those edges still overflowed by one track
+       (rt-2); with 10% global route had none. The routed layouts rt-2 and rt-3 pass
+       sign-off's routing check (no open, no short, no router violation) and LVS.
    * - R4
      - high
      - hresetn through a synchronizer leaves the slave in reset during the first
@@ -65,7 +67,9 @@ their plusargs (``doc/verification.rst`` lists them).
        foreign copy is synchronized on both edges and applied as a synchronous clear.
      - ``test=reset_alone`` and ``test=reset_sweep``: each reset alone with every
        crossing idle, with a transfer in flight, and swept over every handshake,
-       checking for no spurious push, slot, valid or counter step.
+       checking for no spurious push, slot, valid or counter step. Both pass on the
+       synthesized and the final netlist too, and sign-off's crossings check finds the
+       listed structure at every crossing of the routed netlist (so-2 and so-3).
    * - R6
      - medium
      - Back-to-back configuration writes change the held fields while the core copies
@@ -79,8 +83,9 @@ their plusargs (``doc/verification.rst`` lists them).
      - The workload detunes clocks faster than their constrained periods, which the
        power check refuses.
      - Clocks are only slowed (fwd_clk 16.00 to 16.08 ns, bc_clk 40.0 to 40.2 ns).
-     - The bench checks its own periods edge by edge in every run. The power check
-       on the workload is judged at the first routed run.
+     - The bench checks its own periods edge by edge in every run. Sign-off's power
+       check accepted the workload's clocks on the routed netlist (so-2 and so-3:
+       every clock at or slower than its period, 142.7 mW in so-3).
    * - R8
      - medium
      - Trunks matched by stage count leave 0.32 to 0.50 ns of skew between the legs
@@ -90,9 +95,9 @@ their plusargs (``doc/verification.rst`` lists them).
        stages and padding load until trunk plus leaf delay is equal. The padding is
        set again on the built leaf trees, and the match is checked at the fast corner
        (specification, Clocking and clock gating).
-     - ``scripts/clock_report.tcl`` at every corner. Run cts-1 (placement
-       parasitics) gave 0.29 ns of skew over both legs at ss and 0.18 ns at ff. The
-       routed database is still to be judged.
+     - ``scripts/clock_report.tcl`` at every corner and mode in ``make signoff``.
+       With the routed parasitics of rt-3 the skew over both legs was 0.494 ns at ss,
+       0.299 ns at tt and 0.198 ns at ff, in both modes' runs of the report (so-3).
    * - R9
      - medium
      - The unit estimates sum to about 30,200 cells, so ``CMD_QUEUE_DEPTH`` alone

@@ -524,6 +524,24 @@ the block's supply pins. The SRAM supplies (``vccd1``, ``vssd1`` on met4) join t
 straps through a macro grid. The static drop must not exceed 3% per rail with 8 mW
 for each SRAM.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6680c4d, and with it the outline, which chip integration
+may add to the block's limits. The figures come from the routed run rt-3:
+
+============================ ================================================
+item                         value at freeze
+============================ ================================================
+die bounding box             3,100 x 2,655 um (8.231 mm2)
+die outline                  the L above, 6.208 mm2
+L core area                  6,181,330 um2
+utilization of the L         45.0% at the floorplan, 46.6% routed
+============================ ================================================
+
+Utilization counts standard cells, taps and macros (no fill, decap or antenna
+diodes) over the core polygon.
+
 Scan
 ----
 

@@ -124,7 +124,8 @@ timing-report: $(FLOW_RESULTS)/3_place.odb
 layout-picture: $(FLOW_RESULTS)/3_place.odb
 	bash scripts/layout_picture.sh $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/valemount_des_place.png
 
-# the small picture of the README, from the newest placed database
+# the small picture of the README, from the routed database, else the newest placed one
+README_DB := $(or $(wildcard $(FLOW_RESULTS)/6_final.odb),$(PLACED_DB))
 readme-picture:
-	bash scripts/layout_picture.sh $(PLACED_DB) $(FLOW_DIR)/readme/valemount_des_place.png 800
-	cp $(FLOW_DIR)/readme/valemount_des_place.png doc/valemount_des_place.png
+	bash scripts/layout_picture.sh $(README_DB) $(FLOW_DIR)/readme/valemount_des_layout.png 800
+	cp $(FLOW_DIR)/readme/valemount_des_layout.png doc/valemount_des_layout.png

@@ -25,6 +25,10 @@ grt-4     6680c4d          global route >= 0     0      n/a      0          n/a 
 cts-3e    6680c4d (pl-3)   clock tree   n/a      n/a    n/a      n/a        n/a   n/a
 rt-1      6680c4d (grt-4)  detailed rt. n/a      n/a    n/a      0          0     n/a
 so-1      6680c4d (rt-1)   sign-off     +0.148   0      -3.06    0          0     n/a
+rt-2      6680c4d          detailed rt. n/a      n/a    n/a      0          0     n/a
+so-2      6680c4d (rt-2)   sign-off     +0.020   0      +0.091   0          0     0.544 mm2
+rt-3      6680c4d          detailed rt. n/a      n/a    n/a      0          0     n/a
+so-3      6680c4d (rt-3)   sign-off     +0.029   0      +0.091   0          0     0.544 mm2
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -41,3 +45,10 @@ Records:
   parasitics (cts-3a to cts-3e).
 * ``runs/rt-1.rst``: first detailed route, GDS and whole sign-off run (so-1, hold in
   the functional mode, DRC and LVS clean).
+* ``runs/rt-2.rst``: global route with 10% of the tracks in reserve, the routed layout
+  with the shorter trunk, and sign-off run so-2.
+* ``runs/rt-3.rst``: clean rebuild from RTL to GDS and the whole sign-off run so-3
+  (SIGNOFF OPEN, clock and electrical items pending).
+
+``runs/signoff.csv`` holds the main figures of so-3, written by ``signoff run
+--record``; the sign-off command's record check compares later runs with it.

@@ -9,12 +9,15 @@ database=$(realpath "$database")
 mkdir -p "$(dirname "$picture")"
 lefs="$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(realpath "$(dirname "$0")/../build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef")"
 
-# Write the DEF beside the picture, without the well taps, which would hide where the logic sits.
+# Write the DEF beside the picture, without well taps, fill and decap cells, which would hide where the logic sits.
 echo "layout_picture: $database -> $def"
 cat > "${def%.def}.tcl" <<TCL
 read_db $database
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[\$inst getMaster] getType] eq "CORE_WELLTAP"} { odb::dbInst_destroy \$inst }
+  set master [\$inst getMaster]
+  if {[\$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match *decap* [\$master getName]]} {
+    odb::dbInst_destroy \$inst
+  }
 }
 write_def $def
 TCL
