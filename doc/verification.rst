@@ -72,7 +72,10 @@ plusargs                         what the run checks
                                  and AHB outputs changing only at rising test_clk edges
 ================================ ============================================================
 
-Together the runs take about 4 s on the RTL. The bench entry of ``design.json`` is::
+Together the runs take about 4 s on the RTL. Sign-off also runs them on the
+synthesized and the final netlist, from three random start states and from all ones
+(its gatesim check). In run so-3 all 22 of those items passed on the routed netlist of
+rt-3. The bench entry of ``design.json`` is::
 
     "bench": {"top": "valemount_des_tb",
               "files": ["tb/ahb_master.sv", "tb/axi_sink.sv", "tb/back_channel_receiver.sv",

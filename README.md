@@ -32,7 +32,7 @@ Valemount-DES is one flat level, so flat timing across a hierarchy does not appl
 | hold slack, func, ss / tt / ff | >= 0 | +0.195 / +0.194 / +0.091 ns |
 | setup slack, shift, ss / tt / ff | >= 0 | +7.209 / +9.949 / +11.101 ns |
 | hold slack, shift, ss / tt / ff | >= 0 | +0.533 / +0.207 / +0.105 ns |
-| port budgets (PHY at the pin, AXI, AHB, scan) | specification | met (`sdc` and `clocks` checks) |
+| port budgets (PHY at the pin, AXI, AHB, scan) | specification | met (sign-off's `sdc` check and its port-skew items) |
 | core_clk insertion delay, ss / tt / ff | <= 3.5 ns | 3.372 / 1.905 / 1.271 ns |
 | core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | 0.494 / 0.299 / 0.198 ns |
 | clock arrival at every regional gate, ss | <= 1.2 ns | 0.426 ns |
@@ -119,7 +119,8 @@ The project needs the machine's installed tools, used where they lie:
 lock,design,bench,mutants,coverage`, the flow through global placement with its
 checks, the floorplan and scan check, the scan shift simulation, the four-state reset
 check and `signoff run --early` on the placed database, and ends with a line `ci: N
-passed, M failed`. It takes about 18 minutes at 6 threads.
+passed, M failed`. It took 17 minutes at 8 threads on a clean checkout of commit
+34f758c.
 
 ## Sign-off
 
