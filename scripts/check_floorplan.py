@@ -119,7 +119,10 @@ def main():
         return 100.0 * area / core_area
 
     measured = utilization(block)
+    # the floorplan of an ECO's database is that of the flow it came from
     floorplan_db = database.with_name("2_floorplan.odb")
+    if not floorplan_db.exists():
+        floorplan_db = database.parent.parent / "rtl" / "2_floorplan.odb"
     placed = any(inst.getPlacementStatus() in ("PLACED", "LEGAL") for inst in block.getInsts()
                  if inst.getMaster().getType() == "CORE" and "conb" not in inst.getMaster().getName())
     if floorplan_db.exists() and floorplan_db.resolve() != database.resolve():
