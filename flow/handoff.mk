@@ -1,8 +1,8 @@
 # Valemount-DES hand-off views
 
 # The routed database is read, never built, from here: make route builds it.
-HANDOFF_DB         ?= $(ECO_RESULTS)/6_final.odb
-HANDOFF_GDS        ?= $(ECO_RESULTS)/6_final.gds
+HANDOFF_DB         ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS        ?= $(FLOW_RESULTS)/6_final.gds
 HANDOFF_DIR        ?= $(CURDIR)/build/handoff
 HANDOFF_PARASITICS ?= extract
 HANDOFF_THREADS    ?= 4

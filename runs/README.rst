@@ -29,6 +29,7 @@ rt-2      6680c4d          detailed rt. n/a      n/a    n/a      0          0   
 so-2      6680c4d (rt-2)   sign-off     +0.020   0      +0.091   0          0     0.544 mm2
 rt-3      6680c4d          detailed rt. n/a      n/a    n/a      0          0     n/a
 so-3      6680c4d (rt-3)   sign-off     +0.029   0      +0.091   0          0     0.544 mm2
+eco-1     6680c4d (rt-3)   ECO          n/a      n/a    n/a      n/a        0     n/a
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -49,6 +50,9 @@ Records:
   with the shorter trunk, and sign-off run so-2.
 * ``runs/rt-3.rst``: clean rebuild from RTL to GDS and the whole sign-off run so-3
   (SIGNOFF OPEN, clock and electrical items pending).
+
+* ``runs/eco-1.rst``: the first closure ECO on rt-3, which made slew and load worse and
+  left trunk nets without parasitics; not adopted.
 
 ``runs/signoff.csv`` holds the main figures of so-3, written by ``signoff run
 --record``; the sign-off command's record check compares later runs with it.

@@ -4,15 +4,15 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-results=build/flow/results/sky130hd/valemount_des/eco
+results=build/flow/results/sky130hd/valemount_des/rtl
 handoff=build/handoff
 step_logs=build/signoff/own
 source scripts/steps.sh
 mkdir -p $step_logs
 
-# flow to GDS with the closure ECO, and the hand-off views (SIGNOFF_REUSE_LAYOUT=1 judges the routed layout already in build/)
+# flow to GDS and the hand-off views (SIGNOFF_REUSE_LAYOUT=1 judges the routed layout already in build/)
 if [ -z "${SIGNOFF_REUSE_LAYOUT:-}" ]; then
-  step flow make eco THREADS="$threads"
+  step flow make route THREADS="$threads"
 fi
 step handoff make handoff THREADS="$threads"
 
@@ -36,7 +36,7 @@ step floorplan make check-floorplan CHECK_DB=$results/6_final.odb
 step slot_latency make slot-latency BENCH_LOGS='build/signoff/valemount_des/bench/run.test=workload,seed=*.log'
 
 # scan shift and the four-state reset check on the final netlist
-step scan_shift bash scripts/scan_shift_sim.sh $results/6_final.v $results/../rtl/scan_chains.json
+step scan_shift bash scripts/scan_shift_sim.sh $results/6_final.v $results/scan_chains.json
 step xcheck bash scripts/xcheck.sh $results/6_final.v
 
 step_summary signoff

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/sky130hd/valemount_des/rtl/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/valemount_des/eco/6_final.odb"
-gds = "build/flow/results/sky130hd/valemount_des/eco/6_final.gds"
+odb = "build/flow/results/sky130hd/valemount_des/rtl/6_final.odb"
+gds = "build/flow/results/sky130hd/valemount_des/rtl/6_final.gds"
 
 [[mode]]
 name = "func"

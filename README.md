@@ -74,8 +74,9 @@ What is closed:
 What is open (`signoff/pending`):
 
 * Slew and capacitance after routing: 7 pins over the 0.75 ns slew limit at ss (worst 0.919 ns), and 4 SRAM dout1 pins over their own 27.56 fF load limit (worst 60.0 fF). The repair after global route runs
-  with margins, but routed wires and antenna diodes load these nets more. The fix is a
-  scripted ECO stage on the routed database (repair, incremental route, fill).
+  with margins, but routed wires and antenna diodes load these nets more. A scripted
+  ECO stage on the routed database (`make eco`, `flow/eco.tcl`) was tried once and made
+  the layout worse (`runs/eco-1.rst`), so it is not part of `make signoff` yet.
 * Clock-pin slew at the typical corner: 211 ps against 150 ps on 16 of 8,713 clock pins, on leaf nets of the line-buffer
   regions, whose flops are spread across the die. Leaf nets over 0.2 ns at ss are
   split in the flow; these few are slow at tt but under that threshold at ss.
@@ -160,6 +161,7 @@ against the design limit anyway.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` | flow stages under `build/flow/`, each rerun when the content of its inputs changes |
 | `make handoff`, `make slot-latency` | hand-off views in `build/handoff/`, slot latency with routed delays |
+| `make eco` | the closure ECO on the routed database (variant eco; first version, not adopted) |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make timing-report`, `make check-floorplan`, `make early` | placed timing by clock, floorplan and scan check, sign-off's early checks |
 | `make scan-sim`, `make xcheck` | scan shift through every chain, four-state reset check |
