@@ -73,13 +73,16 @@ What is closed:
 
 What is open (`signoff/pending`):
 
-* Slew and capacitance after routing: 7 pins over the 0.75 ns slew limit at ss (worst 0.919 ns), and 4 SRAM dout1 pins over their own 27.56 fF load limit (worst 60.0 fF). The repair after global route runs
-  with margins, but routed wires and antenna diodes load these nets more. A scripted
-  ECO stage on the routed database (`make eco`, `flow/eco.tcl`) was tried once and made
-  the layout worse (`runs/eco-1.rst`), so it is not part of `make signoff` yet.
-* Clock-pin slew at the typical corner: 211 ps against 150 ps on 16 of 8,713 clock pins, on leaf nets of the line-buffer
-  regions, whose flops are spread across the die. Leaf nets over 0.2 ns at ss are
-  split in the flow; these few are slow at tt but under that threshold at ss.
+* Slew and capacitance after routing: 7 pins over the 0.75 ns slew limit at ss (worst
+  0.919 ns), and 4 SRAM dout1 pins over their own 27.56 fF load limit (worst 60.0 fF).
+  The repair after global route runs with margins, but routed wires and antenna diodes
+  load these nets more. A scripted ECO stage on the routed database (`make eco`,
+  `flow/eco.tcl`) was tried once and made the layout worse (`runs/eco-1.rst`), so it is
+  not part of `make signoff` yet.
+* Clock-pin slew at the typical corner: 211 ps against 150 ps on 16 of 8,713 clock
+  pins, on leaf nets of the line-buffer regions, whose flops are spread across the die.
+  Leaf nets over 0.2 ns at ss are split in the flow; these few are slow at tt but under
+  that threshold at ss.
 * The scan_in budget of the functional mode is nominal (2 ns), since those pins carry
   nothing there and the tester's 10 ns budget could not meet the 13.333 ns crossing
   bound into the chain heads of the other domains. The shift mode keeps the tester's
