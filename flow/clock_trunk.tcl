@@ -507,8 +507,9 @@ proc split_leaves {limit} {
         set value [get_property [get_pins [pin_name $iterm]] slew_max]
         if {$value ne "" && $value > $slew} { set slew $value }
       }
-      set parts [expr {min(4, int(ceil($slew / $limit)))}]
-      if {$parts < 2 || [llength $sinks] < 2 * $parts} continue
+      # A far sink may hang alone on its part, so even a net of two sinks is split.
+      set parts [expr {min(4, [llength $sinks], int(ceil($slew / $limit)))}]
+      if {$parts < 2} continue
 
       # cut the sinks into equal parts along the longer side
       set points [lmap iterm $sinks {concat [pin_location $iterm] [list $iterm]}]
@@ -554,6 +555,7 @@ proc split_leaves {limit} {
     detailed_placement
   }
   puts "clock_trunk: $split leaf nets split"
+  return $split
 }
 
 # After the tree step, the padding is set again from the built trees: every region's latest sink is brought to

@@ -56,6 +56,7 @@ export MAX_ROUTING_LAYER = met4
 export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/read_buffers.tcl
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_ports.tcl
 export SCAN_STITCH_TCL        = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/padding.tcl

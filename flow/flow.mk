@@ -15,7 +15,7 @@ FLOW_RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open
 SYNTH_INPUTS   := $(FLOW_RTL) \
                   constraints/flow.sdc constraints/func.sdc constraints/common.sdc
 FLOOR_INPUTS   := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS   := flow/place_ports.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl
+PLACE_INPUTS   := flow/read_buffers.tcl flow/place_ports.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl
 CTS_INPUTS     := flow/clock_trunk.tcl flow/post_cts.tcl
 GRT_INPUTS     := flow/global_route.tcl flow/padding.tcl
 ROUTE_INPUTS   := flow/final_report.tcl
@@ -57,7 +57,7 @@ $(STAMPS)/%.sha: FORCE
 	@awk -v want=" $(CONFIG_SECTIONS_$*) " 'BEGIN { keep = index(want, " preamble ") > 0 } \
 		/^# / && NR > 1 && previous == "" { name = $$2; sub(/:$$/, "", name); keep = index(want, " " name " ") > 0 } keep { print } { previous = $$0 }' \
 		flow/config.mk > $(STAMPS)/config.$*
-	@sha256sum $(STAMP_INPUTS_$*) > $@.new
+	@sha256sum $(STAMP_INPUTS_$*) | sed 's| $(CURDIR)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
 
 .PHONY: FORCE

@@ -7,6 +7,14 @@ set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 25
 set ::env(HOLD_SLACK_MARGIN) 0.12
 
+# Bound every signal wire to 500 um in that repair. Routed, the nets of 900 um that repair at placement had left
+# between two buf_12 read 0.82 to 0.92 ns of slew at ss against 0.41 to 0.49 ns in the global-route estimate
+# (runs/rt-4.rst), beyond what the slew margin covers. The stock helper takes no wire length.
+proc ::repair_design_helper {} {
+  puts "Perform buffer insertion and gate resizing..."
+  log_cmd repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -max_wire_length 500
+}
+
 # scan_mode is a constant in both modes, so timing sees no slew on its net to the clock muxes, the reset
 # bypasses and the scan_out gates, and nothing repairs it. It is left free for the repair after global route.
 unset_case_analysis [get_ports scan_mode]

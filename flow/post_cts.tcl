@@ -4,10 +4,13 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# Split the leaf nets whose clock pins see slow edges (twice, for parts that are still slow), then set the trunk padding again on the built trees.
-# 0.2 ns at ss keeps the clock pins within 150 ps at the typical corner.
-clock_trunk::split_leaves 0.20
-clock_trunk::split_leaves 0.20
+# Split the leaf nets whose clock pins see slow edges, until no part is slow, then set the trunk padding again on
+# the built trees. Routed, a clock pin's edge at tt is about 1/1.56 of that at ss, so 150 ps at tt is 0.23 ns
+# at ss. Two fixed rounds at 0.2 ns left a part of three sinks 500 um apart at 0.33 ns routed (runs/rt-4.rst);
+# the rounds now go on until no part is over 0.18 ns.
+for {set round 0} {$round < 5} {incr round} {
+  if {[clock_trunk::split_leaves 0.18] == 0} break
+}
 clock_trunk::trim
 
 estimate_parasitics -placement
