@@ -8,26 +8,27 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6]
-set buffer_width [$master getWidth]
+set ::read_buffer_width [$master getWidth]
+set buffer_width $::read_buffer_width
 set buffer_height [$master getHeight]
 
-# collect the rows and what already stands in them (taps)
-set rows {}
+# collect the rows and what already stands in them (taps); the hook runs inside a procedure, so what the
+# procedures below share is global
+set ::read_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend ::read_rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set taken [dict create]
+set ::read_taken [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
-  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  dict lappend ::read_taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
 proc free_at {y x0 x1} {
-  global taken
-  if {![dict exists $taken $y]} { return 1 }
-  foreach span [dict get $taken $y] {
+  if {![dict exists $::read_taken $y]} { return 1 }
+  foreach span [dict get $::read_taken $y] {
     if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} { return 0 }
   }
   return 1
@@ -35,9 +36,9 @@ proc free_at {y x0 x1} {
 
 # Find the free site nearest to x in the row nearest to the edge at y, on the side given (1 up, -1 down).
 proc read_buffer_site {x edge side} {
-  global rows buffer_width
+  set buffer_width $::read_buffer_width
   set candidates {}
-  foreach entry $rows {
+  foreach entry $::read_rows {
     lassign $entry row left bottom right top
     if {$x < $left || $x > $right} continue
     if {$side > 0 && $bottom >= $edge} {
@@ -101,7 +102,7 @@ foreach sram [$block getInsts] {
     $buffer setPlacementStatus FIRM
     $buffer setDoNotTouch 1
     $stub setDoNotTouch 1
-    dict lappend taken $y0 [list $x0 [expr {$x0 + $buffer_width}]]
+    dict lappend ::read_taken $y0 [list $x0 [expr {$x0 + $buffer_width}]]
 
     set distance [expr {(abs($x0 + $buffer_width / 2 - $x) + min(abs($y0 - [$box yMax]), abs($y0 + $buffer_height - [$box yMin]))) / double($dbu)}]
     set worst [expr {max($worst, $distance)}]
