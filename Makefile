@@ -6,7 +6,7 @@ SIGNOFF      ?= signoff
 CONFIG       := signoff/valemount_des.toml
 THREADS      ?= 8
 
-.PHONY: all model cases bench ci signoff clean xcheck scan-sim
+.PHONY: all model cases bench ci signoff clean xcheck scan-sim paths
 
 all: place
 
@@ -45,3 +45,19 @@ scan-sim:
 	openroad -exit -no_init -threads 1 -log build/scan/write_netlist.log \
 		<(printf 'read_db %s\nwrite_verilog build/scan/placed.v\n' $(PLACED_DB)) > /dev/null
 	bash scripts/scan_shift_sim.sh build/scan/placed.v $(FLOW_RESULTS)/scan_chains.json
+
+# ten worst setup paths of each mode at ss and hold paths at ff, on the hand-off views
+PATHS_DIR ?= build/paths
+PATH_CASES := func:ss_100C_1v60:setup shift:ss_100C_1v60:setup func:ff_n40C_1v95:hold shift:ff_n40C_1v95:hold
+paths:
+	mkdir -p $(PATHS_DIR)
+	set -o pipefail; for case in $(PATH_CASES); do \
+		IFS=: read mode corner check <<< "$$case"; \
+		PATHS_HANDOFF=$(HANDOFF_DIR) PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_CHECK=$$check \
+			PATHS_OUT=$(PATHS_DIR)/$${mode}_$${corner}_$$check.json KIT_VIEWS=$(KIT_VIEWS) \
+			openroad -exit -no_init -threads 2 -log $(PATHS_DIR)/$${mode}_$${corner}_$$check.log scripts/path_report.tcl \
+			| grep -E '^path_report:' & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || exit 1; done
+	$(PYTHON) scripts/path_table.py 10 $(foreach case,$(PATH_CASES),$(PATHS_DIR)/$(subst :,_,$(case)).json) \
+		| tee $(PATHS_DIR)/worst_paths.txt

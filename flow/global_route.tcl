@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] padding.tcl]
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 25
 set ::env(HOLD_SLACK_MARGIN) 0.12
+# Routed, the worst SRAM read path (half a cycle from the falling edge) read 0.063 ns less than after this repair
+# (rt-3: +0.092 here, +0.029 at sign-off), so setup is repaired to 0.15 ns.
+set ::env(SETUP_SLACK_MARGIN) 0.15
 
 # Bound every signal wire to 500 um in that repair. Routed, the nets of 900 um that repair at placement had left
 # between two buf_12 read 0.82 to 0.92 ns of slew at ss against 0.41 to 0.49 ns in the global-route estimate

@@ -16,6 +16,9 @@ if [ -z "${SIGNOFF_REUSE_LAYOUT:-}" ]; then
 fi
 step handoff make handoff THREADS="$threads"
 
+# ten worst setup and hold paths of each mode, for the run record
+step paths make paths
+
 # every check of the sign-off command
 # (SIGNOFF_RECORD=1 renews runs/signoff.csv from this run)
 step signoff signoff run signoff/valemount_des.toml --out build/signoff/valemount_des -j "$threads" ${SIGNOFF_RECORD:+--record}
