@@ -6,7 +6,7 @@ SIGNOFF      ?= signoff
 CONFIG       := signoff/valemount_des.toml
 THREADS      ?= 8
 
-.PHONY: all model cases bench ci signoff clean xcheck scan-sim paths
+.PHONY: all model cases bench ci signoff clean xcheck scan-sim paths exception-table
 
 all: place
 
@@ -61,3 +61,14 @@ paths:
 	for job in $$(jobs -p); do wait $$job || exit 1; done
 	$(PYTHON) scripts/path_table.py 10 $(foreach case,$(PATH_CASES),$(PATHS_DIR)/$(subst :,_,$(case)).json) \
 		| tee $(PATHS_DIR)/worst_paths.txt
+
+# endpoints that each timing exception covers, per mode, on the routed database at ss
+exception-table:
+	mkdir -p build/exceptions
+	set -o pipefail; for mode in func shift; do \
+		EXCEPTION_MODE=$$mode EXCEPTION_SDC=constraints/$$mode.sdc EXCEPTION_DB=$(FLOW_RESULTS)/6_final.odb \
+		EXCEPTION_OUT=build/exceptions KIT_VIEWS=$(KIT_VIEWS) \
+		openroad -exit -no_init -threads 4 -log build/exceptions/$$mode.log scripts/exception_table.tcl \
+		| grep --line-buffered '^exception_table:' || exit 1; done
+	@awk -F'\t' 'FNR > 1 && $$6 != "note" { total += $$6 } END { printf "exception_table: both modes: %d endpoints counted per exception\n", total }' \
+		build/exceptions/func.tsv build/exceptions/shift.tsv

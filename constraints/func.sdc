@@ -63,14 +63,20 @@ set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fwd_clk]
 
 # Slot request with its held frame and the acknowledge: bounded to one core_clk period, no hold check.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks bc_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks bc_clk]
+# Every path of the handshake starts at a rising clock edge, so the bound into bc_clk starts there too. This
+# leaves out the scan hop through the lockup latch, which opens on the falling edge and is timed like the
+# other scan paths.
+set_max_delay 13.333 -ignore_clock_latency -rise_from [get_clocks core_clk] -to [get_clocks bc_clk]
+set_false_path -hold -rise_from [get_clocks core_clk] -to [get_clocks bc_clk]
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks bc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks bc_clk] -to [get_clocks core_clk]
 
 # Command push, configuration, snapshot, response FIFO and the hresetn copy: bounded to one core_clk period, no hold check.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+# The bound into core_clk starts at rising hclk edges and leaves out the lockup latch, as into bc_clk above.
+set_max_delay 13.333 -ignore_clock_latency -rise_from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -rise_from [get_clocks hclk] -to [get_clocks core_clk]
+# The bound from core_clk also takes the path from scan_in[0] into the hclk chain head, whose budget is the nominal
+# one against core_clk given below and which carries nothing with scan_en at 0.
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
