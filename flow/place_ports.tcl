@@ -12,6 +12,19 @@ foreach name {scan_mode} {
     -buffer_name ${name}_input -net_name ${name}_buffered
 }
 
+# Free the SRAM read buffers, now that global placement has kept them at their pins. From here on they are sized
+# and legalized like other cells (repair cannot work around a driver it may not size, RSZ-3006), and the stubs
+# from the pins stay dont_touch, so that nothing is put on them.
+set freed 0
+foreach inst [$block getInsts] {
+  if {[string match */read_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+puts "place_ports: $freed read buffers freed"
+
 # Put the cells that placement added (port and repair buffers) on the supply nets.
 global_connect
 

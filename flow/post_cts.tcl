@@ -31,9 +31,9 @@ foreach inst $held {
 }
 
 # Release the trunk nets, which antenna repair after global route must be able to give a diode.
-# Their cells stay dont_touch, and repair leaves clock nets alone.
+# Their cells stay dont_touch, and repair leaves clock nets alone. The SRAM read stubs stay held.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch]} {
+  if {[$net isDoNotTouch] && ![string match */read_data_* [$net getName]]} {
     $net setDoNotTouch 0
   }
 }

@@ -1,7 +1,7 @@
 # SRAM read buffers
 
 # Put a buffer in front of every dout1 pin, in the first free row of the channel that the read edge faces, and
-# fix it there before global placement. The SRAM may drive 27.56 fF, and a routed dout1 net that ran from the pin
+# hold it there through global placement. The SRAM may drive 27.56 fF, and a routed dout1 net that ran from the pin
 # to a buffer placed by repair picked up 40 to 60 fF on its way out of the crowded pin row (runs/rt-4.rst). Each
 # pin then drives a stub of a few microns, and the buffer drives the net toward the output port.
 
