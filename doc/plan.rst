@@ -284,18 +284,18 @@ the SRAM read latency, so the port sends one beat in every cycle in which TREADY
 Back path and control
 ~~~~~~~~~~~~~~~~~~~~~
 
-=================== ======== ===============================================================
-unit                clock    function
-=================== ======== ===============================================================
-command queue       core     ``CMD_QUEUE_DEPTH`` x 64 bits in flops, pushed from hclk
+=================== ========= ===============================================================
+unit                clock     function
+=================== ========= ===============================================================
+command queue       core      ``CMD_QUEUE_DEPTH`` x 64 bits in flops, pushed from hclk
 response FIFO       core/hclk asynchronous FIFO of 8 x 32 bits, Gray pointers
-GPIO sampler        core     ``gpio_in`` synchronizers, change mask
-slot control        core     slot decision in one core cycle, 72-bit frame register
-framer              bc       start, type, payload, CRC-16, idle
-AHB slave           hclk     registers, command staging, snapshot, configuration
-counters            core     event counters and their snapshot
-clock, reset, test  all      clock muxes, regional clock gates, reset synchronizers
-=================== ======== ===============================================================
+GPIO sampler        core      ``gpio_in`` synchronizers, change mask
+slot control        core      slot decision in one core cycle, 72-bit frame register
+framer              bc        start, type, payload, CRC-16, idle
+AHB slave           hclk      registers, command staging, snapshot, configuration
+counters            core      event counters and their snapshot
+clock, reset, test  all       clock muxes, regional clock gates, reset synchronizers
+=================== ========= ===============================================================
 
 ``CMD_QUEUE_DEPTH`` is 31 (any integer from 16 to 64 is accepted). The first
 synthesis set it: each entry costs about 260 to 370 logic cells, and 31 entries bring
@@ -493,20 +493,91 @@ utilization at floorplan     (cells, taps and macros) over the L core, 45.0%
 ============================ ================================================
 
 The lower leg holds the line buffers, as two groups of four SRAMs: channels 0 and 1 in
-the near (left) leg and channels 2 and 3 in the far (right) leg. No macro is flush with
-the core edge, because every SRAM edge carries pins in use and met1 to met4 are
-blocked over the macro. Each keeps 40 um to the core edge and 60 um to its
-neighbours. A group is then 40 + 683.1 + 60 + 683.1 = 1,466 um wide, which leaves a
-central channel of about 168 um for the output port, and 40 + 416.5 + 60 + 416.5 + 40
-= 973 um high, which leaves a decoder band of about 370 um under the rx edge. The
-lower row is placed R0 and the upper row MX, so that both rows' dout1 and clk1 face
-the channel between the rows. Each top edge sits at a set offset above a multiple of
-6.9 um, the global routing cell: 0.8 um for the lower row, whose read pins face up, and
-1.74 um for the mirrored upper row, whose write pins face up. Trial global routes with
-1.5 um on the lower row and 0.8 um on the upper row found no vertical track over those
-pins.
-The decoder band gets a partial placement blockage so that its XOR cones do not
-crowd the rx edge.
+the near (left) leg and channels 2 and 3 in the far (right) leg. No macro is flush
+with the core edge, because every SRAM edge carries pins in use and met1 to met4 are
+blocked over the macro. Each keeps 40 um to the core edge and 60 um to its neighbours.
+A group is then 40 + 683.1 + 60 + 683.1 = 1,466 um wide, which leaves a central
+channel of about 168 um for the output port, and 40 + 416.5 + 60 + 416.5 + 40 = 973 um
+high, which leaves a decoder band of about 370 um under the rx edge. The lower row is
+placed R0 and the upper row MX, so that both rows' dout1 and clk1 face the channel
+between the rows. Each top edge sits at a set offset above a multiple of 6.9 um, the
+global routing cell: 0.8 um for the lower row, whose read pins face up, and 1.74 um
+for the mirrored upper row, whose write pins face up. Trial global routes with 1.5 um
+on the lower row and 0.8 um on the upper row found no vertical track over those pins.
+``flow/macros.tcl`` places the SRAMs by channel and word, with the even SRAM of each
+channel in the inner column, toward the output port.
+
+============================== ====== ===========================================
+SRAMs (rt-3)                   orient lower left corners, odd and even (um)
+============================== ====== ===========================================
+channel 0 (``u_lb0``)          R0     (41.40, 46.56) and (784.76, 46.56)
+channel 1 (``u_lb1``)          MX     (41.40, 523.60) and (784.76, 523.60)
+channel 2 (``u_lb2``)          R0     (2,375.44, 46.56) and (1,632.08, 46.56)
+channel 3 (``u_lb3``)          MX     (2,375.44, 523.60) and (1,632.08, 523.60)
+============================== ====== ===========================================
+
+As built, the SRAMs keep 40.02 um to the left and right core edges and 43.84 um to the
+bottom one, 60.26 um between the two of a row and 60.5 um between the rows. The top
+edges lie at y = 463.10 um (0.8 um above 67 x 6.9 um) and 940.14 um (1.74 um above 136
+x 6.9 um). The central channel between the groups runs from x = 1,467.86 to 1,632.08
+um (164.22 um). It is 4 um narrower than planned, because the groups are measured from
+the core edges, which lie about 1.4 um inside the die, and the columns snap to the
+0.46 um site grid. Soft blockages keep global placement out of the 60 um channels
+inside each group, whose mouths the SRAM pins crowd.
+
+Placement as built
+~~~~~~~~~~~~~~~~~~
+
+The output port is centred on the central channel as planned, but the forward path
+does not follow the data flow of the plan. The placer puts the aligner at the inner
+corner of the notch and the forward FIFO and the decoder in the upper left leg, and
+leaves the decoder band nearly empty:
+
+============================= ====== ============== ================================ ========= ====
+unit (rt-3)                   cells  centroid (um)  bounding box (um)                upper leg band
+============================= ====== ============== ================================ ========= ====
+rx aligner (``u_aligner``)    2,065  (1,462, 1,433) (1,337, 1,331) to (2,239, 1,557) 93%       3%
+forward FIFO (``u_fwd_fifo``) 1,753  (1,335, 1,625) (1,188, 1,497) to (1,479, 1,731) 100%      0%
+RS decoder (``u_decoder``)    13,976 (943, 1,559)   (451, 1,220) to (1,248, 2,039)   85%       0%
+packet demux (``u_demux``)    1,365  (390, 1,544)   (304, 1,418) to (832, 1,723)     100%      0%
+output port (``u_output``)    3,075  (1,503, 533)   (192, 358) to (2,999, 1,040)     0%        0%
+============================= ====== ============== ================================ ========= ====
+
+A unit's cells are the standard cells whose instance name begins with the unit's
+instance (fill, taps and antenna diodes aside), and the centroid is weighted by cell
+area. The upper leg is y > 1,350 um. The band is the part of the far leg above its
+SRAM group, x > 1,548.34 um and y = 940.14 to 1,346.40 um.
+
+The rx words therefore travel 480 to 790 um from their pins (x = 1,940 to 2,253 um) to
+the aligner, which lies against the notch's vertical edge. The forward FIFO lies above
+it and to the left, the decoder fills the middle of the upper leg (15% of its cells
+reach below y = 1,350 um, above channels 0 and 1), and the demux lies near the left
+edge beside the command queue, the counters and the AHB slave. The band holds 231
+logic cells in rt-3: 122 of line buffer 3, 63 of the aligner, the fwd_clk root mux and
+45 cells that the flow added, 33 of them input buffers of the rx pins. Timing closes
+this way (so-3: +0.029 ns of core_clk setup slack at ss). The decoder's region 0,
+3,116 flops in one leaf tree, sets the core_clk insertion delay (``runs/cts-3.rst``).
+
+Decoder band
+~~~~~~~~~~~~
+
+The band was to get a density screen, so that the decoder's XOR cones would spread
+over it instead of crowding the rx pins. Global placement and legalization both read a
+partial blockage (``-max_density``) as a full one, so ``flow/macros.tcl`` builds the
+screen from soft blockages on every other row: 67 rows of 2.72 um across the far leg,
+between y = 981.92 and 1,346.40 um. Global placement sees half of the band and
+legalization all of it.
+
+The screen is kept in the flow. In rt-3 the band is nearly empty, so the screen has
+almost nothing to act on. It stays for a placement that brings the decoder into the
+band, where its cones would crowd the rx pins again. The fence of run pl-4d held 88 to
+99% of the decoder, the forward FIFO and the aligner in the band. Both fences of pl-4
+squeezed the output port into the central channel, cost 0.7 to 1.1 ns of core_clk
+setup slack at ss against pl-2 and left about 350 timing buffers for legalization to
+move by up to 1,320 um, so they were not adopted (``runs/pl-4.rst``).
+
+Pins and grid
+~~~~~~~~~~~~~
 
 ============================== =========================================================
 edge                           pins
@@ -518,11 +589,16 @@ notch, vertical inner edge     phy_tx_data, phy_tx_valid, bc_clk, bc_rst_n
 bottom                         m_axis_*
 ============================== =========================================================
 
+The integration guide (``doc/integration.rst``) gives every pin's layer and position.
+The core_clk gate bank lies at the pin, at x = 20 to 33 um and y = 1,179 to 1,223 um
+(cell centres, rt-3).
+
 Signals and clocks route on met1 to met4. The grid has met1 rails, met4 vertical
 straps and met5 horizontal straps at the chip grid's pitch over the whole L, which are
-the block's supply pins. The SRAM supplies (``vccd1``, ``vssd1`` on met4) join the met5
-straps through a macro grid. The static drop must not exceed 3% per rail with 8 mW
-for each SRAM.
+the block's supply pins. In rt-3 the met5 straps are 1.6 um wide at 27.2 um for each
+net (97 of each) and the met4 straps 1.6 um wide at 27.14 um. The SRAM supplies
+(``vccd1``, ``vssd1`` on met4) join the met5 straps through a macro grid. The static
+drop must not exceed 3% per rail with 8 mW for each SRAM.
 
 RTL freeze
 ~~~~~~~~~~
