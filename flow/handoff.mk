@@ -9,16 +9,17 @@ HANDOFF_THREADS    ?= 4
 HANDOFF_CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES      := func shift
 HANDOFF_SLOW       := ss_100C_1v60
+HANDOFF_SIGNOFF    ?= $(HANDOFF_DIR)/signoff
 BENCH_LOGS         ?= build/signoff/bench/bench/run.test=workload,seed=*.log
 CLOCK_REPORT       ?= scripts/clock_report.tcl
 
 HANDOFF_OPENROAD = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
 	KIT_VIEWS=$(KIT_VIEWS) openroad -exit -no_init -threads $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-views slot-latency
+.PHONY: handoff handoff-views handoff-checks slot-latency
 
 # GDS, abstract, netlists, SPEF and Liberty at each corner, SDC for each mode, and the trunk latency
-handoff: handoff-views
+handoff: handoff-checks
 	@test -f $(HANDOFF_GDS) || { echo "handoff: FAIL $(HANDOFF_GDS) is missing"; exit 1; }
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/valemount_des.gds
 	cd $(HANDOFF_DIR) && sha256sum valemount_des.gds valemount_des.lef valemount_des.v valemount_des.pg.v \
@@ -57,3 +58,32 @@ slot-latency:
 		SLOT_BENCH_LOGS='$(BENCH_LOGS)' KIT_VIEWS=$(KIT_VIEWS) \
 		openroad -exit -no_init -threads $(HANDOFF_THREADS) -log $(HANDOFF_DIR)/slot_latency.log scripts/slot_latency.tcl \
 		| grep --line-buffered -E '^(slot_latency:|FIGURE |Error)'
+
+# Check every view against the routed database before it is handed over. Each check ends on a PASS line,
+# and make stops at the first one that does not.
+handoff-checks: handoff-views
+# Run sign-off's own extraction for the SPEF check unless a run newer than the database and the configuration
+# is there. The database is compared by date only: as a prerequisite, make would rebuild the flow.
+	if [ ! -f $(HANDOFF_SIGNOFF)/report.json ] || [ $(HANDOFF_DB) -nt $(HANDOFF_SIGNOFF)/report.json ] || \
+		[ $(CONFIG) -nt $(HANDOFF_SIGNOFF)/report.json ] || [ signoff/valemount_des.limits.toml -nt $(HANDOFF_SIGNOFF)/report.json ]; then \
+		$(SIGNOFF) run $(CONFIG) --only parasitics -j $(HANDOFF_THREADS) --out $(HANDOFF_SIGNOFF); fi
+	set -o pipefail; CHECK_DB=$(HANDOFF_DB) CHECK_LEF=$(HANDOFF_DIR)/valemount_des.lef \
+		openroad -exit -no_init -threads $(HANDOFF_THREADS) -log $(HANDOFF_DIR)/check_lef.log scripts/check_lef.tcl \
+		| grep --line-buffered -E '^(check_lef:|Error)'
+	grep -q '^check_lef: PASS' $(HANDOFF_DIR)/check_lef.log
+	set -o pipefail; $(PYTHON) scripts/check_spef.py --signoff-run $(HANDOFF_SIGNOFF) --database $(HANDOFF_DB) \
+		$(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/valemount_des_$(corner).spef \
+		--log $(corner)=$(HANDOFF_DIR)/corner_$(corner).log) | tee $(HANDOFF_DIR)/check_spef.log
+	grep -q '^check_spef: PASS' $(HANDOFF_DIR)/check_spef.log
+	set -o pipefail; for corner in $(HANDOFF_CORNERS); do \
+		CHECK_CORNER=$$corner CHECK_DB=$(HANDOFF_DIR)/valemount_des.odb CHECK_SPEF=$(HANDOFF_DIR)/valemount_des_$$corner.spef \
+			CHECK_LIB=$(HANDOFF_DIR)/valemount_des_$$corner.lib KIT_VIEWS=$(KIT_VIEWS) \
+			openroad -exit -no_init -threads $(HANDOFF_THREADS) -log $(HANDOFF_DIR)/check_liberty_$$corner.log \
+			scripts/check_liberty.tcl | grep --line-buffered -E '^(check_liberty:|Error)' || exit 1; \
+		grep -q '^check_liberty: [^ ]* PASS' $(HANDOFF_DIR)/check_liberty_$$corner.log || exit 1; \
+	done
+	set -o pipefail; $(PYTHON) scripts/check_sdc.py --netlist $(HANDOFF_DIR)/valemount_des.v \
+		--liberty $(SC_LIB_DIR)/sky130_fd_sc_hd__$(HANDOFF_SLOW).lib --liberty $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+		$(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/valemount_des_$(mode).sdc) --threads $(HANDOFF_THREADS) \
+		--log-dir $(HANDOFF_DIR) | tee $(HANDOFF_DIR)/check_sdc.log
+	grep -q '^check_sdc: PASS' $(HANDOFF_DIR)/check_sdc.log

@@ -168,13 +168,18 @@ if {$parasitics eq "extract"} {
     fail "no RC rules for $corner"
   }
   puts "handoff_views: rules [file tail $rules]"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
+  set extraction [list {define_process_corner -ext_model_index 0 X} {extract_parasitics -ext_model_file RULES}]
+  foreach command $extraction {
+    {*}[string map [list RULES $rules] $command]
+  }
   write_spef $spef.raw
+  set provenance [list "Extraction: OpenRCX, rules $rules" "Rules sha256: [lindex [exec sha256sum $rules] 0]" \
+    "Cut resistances (ohm): [join $cuts { }]" "Commands: [join $extraction {; }]"]
 } elseif {$parasitics eq "global_routing" || $parasitics eq "placement"} {
   # Early views only: the parasitics are estimates from the platform's layer RC.
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   estimate_parasitics -$parasitics -spef_file $spef.raw
+  set provenance [list "Estimate: estimate_parasitics -$parasitics with the platform's layer RC, not for sign-off"]
 } else {
   fail "HANDOFF_PARASITICS must be extract, global_routing or placement, not $parasitics"
 }
@@ -189,10 +194,21 @@ if {$nets == 0 || ![regexp -line {^\*C_UNIT 1 PF} $text]} {
   fail "the SPEF holds no net or no capacitance unit"
 }
 regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text
+
+# note in the header how the parasitics were made
+set divider [string first "\n*DIVIDER " $text]
+if {$divider < 0} {
+  fail "the SPEF has no *DIVIDER line"
+}
+set comments [join [lmap line $provenance {string cat "// " $line}] "\n"]
+set text [string replace $text $divider $divider "\n$comments\n"]
 set channel [open $spef w]
 puts -nonewline $channel $text
 close $channel
 puts "handoff_views: wrote [file tail $spef], $nets nets"
+foreach line $provenance {
+  puts "handoff_views:   $line"
+}
 
 # read the parasitics back ahead of the SDC, whose port delays follow the propagated clocks
 read_parasitics $spef
@@ -205,16 +221,102 @@ if {[llength $missing] > 0} {
 }
 puts "handoff_views: all $loaded loaded nets annotated"
 
-# Drop the port drivers in this session. write_timing_model counts the clock port's driving cell into every
-# arc, so a top would read its hold through the block about 25 ps too well.
-proc ::sta::set_driving_cell {args} {}
-proc ::set_driving_cell {args} {}
-set ::clock_tree_built 1
+# Drop the port drivers and loads in this session. write_timing_model counts the port driving cells into its
+# arcs, so a top would count its own drivers twice. It also anchors each output table at the net's own wire
+# and gives that wire as the pin's capacitance, so a set_load would count twice as well.
+foreach command {set_driving_cell set_load} {
+  proc ::sta::$command {args} {}
+  proc ::$command {args} {}
+}
+
+# Read the port delays at the ideal clock edges (no ::clock_tree_built). The model replaces them all, and only
+# delays without a reference pin can be unset for the margins below.
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-puts [format "handoff_views: worst setup slack %.3f ns, hold %.3f ns (func, no port drivers)" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts "handoff_views: func constraints read without port drivers or loads"
 
 # write the timing model
-write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
-puts "handoff_views: wrote ${design}_$corner.lib"
+set model $folder/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model.raw
+
+# Write the flat timing's derated margins into the setup and hold arcs. write_timing_model leaves out
+# set_timing_derate, and a top's derates reach only the model's delay arcs, which keep the values as written.
+# A margin is the data delay from the port at 0 ns, less the capture clock's latency, plus the library check
+# (reversed for hold), as write_timing_model computes it.
+set lines [split [read [set channel [open $model.raw]]] "\n"]
+close $channel
+set wanted {}
+set pin ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $line -> check edge]} {
+  } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> transition]} {
+    dict set wanted [list $pin $related $check $edge $transition] {}
+  }
+}
+foreach port [all_inputs -no_clocks] {
+  foreach clock [all_clocks] {
+    catch {unset_input_delay -clock $clock $port}
+  }
+}
+set margins {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set ports [lsort -unique [lmap key [dict keys $wanted] {
+    if {[lindex $key 1] ne $name} continue
+    lindex $key 0
+  }]]
+  if {[llength $ports] == 0} continue
+  set_input_delay 0 -clock $clock [get_ports $ports]
+  foreach key [dict keys $wanted] {
+    lassign $key port related check edge transition
+    if {$related ne $name} continue
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    set to [expr {$edge eq "rising" ? "-rise_to" : "-fall_to"}]
+    set worst ""
+    foreach end [find_timing_paths -${transition}_from [get_ports $port] $to $clock -path_delay $side \
+        -group_path_count 50 -endpoint_path_count 1] {
+      set arrival [$end data_arrival_time]
+      set latency [$end target_clk_delay]
+      set margin [expr {$side eq "max" ? $arrival - $latency + [$end margin] : $latency + [$end margin] - $arrival}]
+      if {$worst eq "" || $margin > $worst} {
+        set worst $margin
+      }
+    }
+    if {$worst eq ""} {
+      fail "no flat path for the model's $check arc from $port ($transition) to $name ($edge)"
+    }
+    dict set margins $key [sta::time_sta_ui $worst]
+  }
+  unset_input_delay -clock $clock [get_ports $ports]
+}
+
+# replace the values
+set text {}
+set largest 0.0
+set replaced 0
+set transition ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $line -> check edge]} {
+  } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> transition]} {
+  } elseif {$transition ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent written]} {
+    set value [dict get $margins [list $pin $related $check $edge $transition]]
+    set largest [expr {max($largest, abs($value - $written))}]
+    set line [format {%svalues("%.5f");} $indent $value]
+    set transition ""
+    incr replaced
+  }
+  lappend text $line
+}
+if {$replaced != [dict size $wanted]} {
+  fail "$replaced setup and hold values replaced, for [dict size $wanted] arcs"
+}
+set channel [open $model w]
+puts -nonewline $channel [join $text "\n"]
+close $channel
+file delete $model.raw
+puts [format "handoff_views: wrote %s, %d setup and hold values derated (up to %.3f ns from write_timing_model's)" \
+  [file tail $model] $replaced $largest]
