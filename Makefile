@@ -6,7 +6,7 @@ SIGNOFF      ?= signoff
 CONFIG       := signoff/valemount_des.toml
 THREADS      ?= 8
 
-.PHONY: all model cases bench ci signoff clean xcheck scan-sim paths exception-table
+.PHONY: all model cases bench ci signoff clean xcheck scan-sim paths exception-table probes
 
 all: place
 
@@ -23,6 +23,10 @@ cases:
 # testbench on the RTL through the sign-off command
 bench:
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/signoff/bench -j $(THREADS)
+
+# the bench's runs with the probes on RTL signals
+probes:
+	bash scripts/probe_runs.sh
 
 # checks of every landing
 ci:

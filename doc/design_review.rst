@@ -5,8 +5,10 @@ The plan was reviewed before design work against the requirements, by working
 concrete cases through it. Each row gives the failing case, its severity, the fix
 taken into the specification (or the reason for none) and the test or run that
 covers it. Rows R1 to R10 come from the first review of the plan, and rows S1 to S6
-from a second reading of the plan and the requirements. Bench runs are named by
-their plusargs (``doc/verification.rst`` lists them).
+from a second reading of the plan and the requirements. Rows M101 and M107 record
+logic that no specified input reaches, found by mutants that survive sign-off's
+mutant check. Bench runs are named by their plusargs (``doc/verification.rst`` lists
+them).
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +165,25 @@ their plusargs (``doc/verification.rst`` lists them).
        counted, and flagged in ``CORE_STATUS`` until the next snapshot.
      - ``test=errors`` and ``test=registers``: ten responses between two snapshots,
        the ninth and tenth dropped, counted and flagged.
+   * - M101
+     - none
+     - The forward FIFO's ``full`` flag is logic that no specified input reaches. The
+       decoder takes a waiting word in every core_clk cycle (75 MHz) against at most one
+       write per fwd_clk cycle (62.5 MHz), and region 0 wakes on the synchronized write
+       pointer, so the 16-word FIFO never fills. Mutant 101 (``full`` stuck at 0)
+       survives the mutant check for this reason.
+     - None. The flag stays, because it keeps the FIFO consistent if core_clk ever runs
+       slower than fwd_clk, which the specification does not allow.
+     - Probe bench (``tb/valemount_des_probe_tb.sv``): no forward word meets a full
+       FIFO in any of the 11 runs. The probe fails with core_clk at 20 ns.
+   * - M107
+     - none
+     - The decoder's one-cycle clear (a header inside a codeword) is logic that no
+       specified input reaches. The aligner writes whole frames, the forward FIFO never
+       drops a word, and a fwd reset clears the decoder for its whole length. Only a
+       one-cycle clear in the last cycle of a Chien search would let a stale result
+       stand, so mutant 107 (the search's ``flush`` left out of ``lane_valid``)
+       survives.
+     - None. The clear stays as the decoder's guard against a broken frame count.
+     - Probe bench: no one-cycle clear in any of the 11 runs. A core_clk at 20 ns gives
+       45 of them in the workload run, none in the last search cycle.

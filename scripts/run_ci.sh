@@ -15,6 +15,9 @@ step model python3 model/selftest.py
 # lock, design and bench, with mutants and, since RTL freeze, coverage
 step signoff_function signoff run signoff/valemount_des.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j "$threads"
 
+# the bench's runs again with the probes on RTL signals
+step probes bash scripts/probe_runs.sh
+
 # flow through global placement
 step place make ci-place THREADS="$threads"
 
