@@ -435,16 +435,38 @@ trunk latency           ``trunk_latency_ss_100C_1v60.txt``,     ``scripts/clock_
                         ``clock_report_ss_100C_1v60.txt``       parasitics                                figure
 ======================= ======================================= ========================================= =========================================
 
-.. note::
+Before the views are listed in ``SHA256SUMS``, ``make handoff`` checks each against
+the routed database and stops on a failure. Each check was seen to fail on a doctored
+copy of its view. The results below are those on rt-3.
 
-   To fill in when the hand-off checks of ``make handoff`` are complete: for each of
-   the four views below, what it is compared with and the result on the released
-   database.
+============= ====================================================== =====================================
+view          compared with                                          result on rt-3
+============= ====================================================== =====================================
+abstract      read back: its outline against the die polygon, the    outline on 8 layers, 0 of 458 shapes
+              notch free on every layer, every pin's name, edge,     in the notch, 250 of 250 pins agree
+              layer and position against the database's pin
+timing model  flat timing of the routed database with the same       within 0.010 ns at each corner
+              SPEF and constraints: setup and hold at the inputs     (outputs within 3.4 ps at ss)
+              (derated), output delays and the clock tree
+parasitics    sign-off's own extraction: rules file, via             same rules, 0.000% apart in total
+              resistances, commands and each corner's total          capacitance (502.1, 461.3 and
+              capacitance                                            411.6 pF)
+constraints   each mode's SDC read back onto ``valemount_des.v``     no warning in either mode
+              with the cell Liberty and the SRAM view
+============= ====================================================== =====================================
 
-   * abstract (LEF)
-   * timing model (Liberty)
-   * parasitics (SPEF)
-   * constraints (SDC)
+The timing model needs care at the top:
+
+* Port drivers and loads are left out, so the arcs carry neither. Give the top its
+  own driving cells and wire loads.
+* Setup and hold carry the block's own derates (5%, and 10% on paths through an
+  SRAM), because ``write_timing_model`` leaves derates out and the check puts them
+  back. The delay arcs carry none: derate the instance like a cell at the top.
+* Setup and hold are single values, taken at 0 ns input transition.
+* An output pin's capacitance in the model is the block's own wire, which the arcs
+  already count.
+* Time the top with propagated clocks. With ideal clocks, OpenSTA subtracts the
+  model's internal clock latency from the arcs.
 
 The SPEF files name ``|`` as their divider, because the flat layout keeps ``/`` inside
 its instance names. Read them with that divider, or a name such as
