@@ -65,7 +65,7 @@ foreach sram [$block getInsts] {
     set tap [odb::dbInst_create $block $tap_master "${name}_tap_[incr taps]"]
     $tap setOrient [$template getOrient]
     $tap setLocation $x $y
-    $tap setPlacementStatus FIXED
+    $tap setPlacementStatus FIRM
   }
   puts [format "tapcell: %s at y = %.2f um beside the read edge of %s, %d sites, %d taps" $name \
     [expr {$y / double($dbu)}] [$sram getName] $sites $taps]
