@@ -84,8 +84,8 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish do-gds
 
-# closure ECO on the routed database: the parasitics extracted from it (the hand-off's extraction), then
-# repair of slew and load, incremental route, fill, and the final report and GDS of the variant eco
+# closure ECO on the routed database: its hand-off copy with the parasitics extracted from it, then a buffer
+# on each slow signal net, incremental route, fill, and the final report and GDS of the variant eco
 ECO_RESULTS := $(FLOW_DIR)/results/sky130hd/valemount_des/eco
 ECO_SPEF    := $(FLOW_DIR)/eco_parasitics
 ECO_INPUTS  := flow/eco.tcl
@@ -94,7 +94,7 @@ STAMP_INPUTS_eco = $(STAMPS)/route.sha $(ECO_INPUTS)
 $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(ECO_SPEF)
 	mkdir -p $(ECO_RESULTS) $(FLOW_DIR)/logs/sky130hd/valemount_des/eco
-	ECO_IN=$(FLOW_RESULTS)/6_1_fill.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	ECO_IN=$(ECO_SPEF)/valemount_des.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 		ECO_SPEF_SLOW=$(ECO_SPEF)/valemount_des_ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_SPEF)/valemount_des_ff_n40C_1v95.spef \
 		KIT_VIEWS=$(KIT_VIEWS) openroad -exit -no_init -threads 8 \
 		-log $(FLOW_DIR)/logs/sky130hd/valemount_des/eco/6_0_eco.log flow/eco.tcl > /dev/null
