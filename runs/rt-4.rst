@@ -108,11 +108,31 @@ the vertical tracks. The rows were cut 5.44 um clear of the SRAM's top and botto
 edges, which put the first row in that next cell.
 
 rt-4c cut the rows 2.72 um clear. The first row then started at 467.84 um, whose
-buffer inputs still lay 0.05 um above the cell edge at 469.2 um. rt-4d cuts them 2 um
-clear, and the first row, at 465.12 um over the lower SRAMs and 516.80 um under the
-upper ones, holds every buffer input in the cell of its pin.
+buffer inputs still lay 0.05 um above the cell edge at 469.2 um, and it was stopped.
+rt-4d cut them 2 um clear, which put the first row at 465.12 um over the lower SRAMs
+and 516.80 um under the upper ones, inside the cells of the pins. Global route then
+overflowed at the upper row's write edge, where cells now stood 2 um from the din0
+pins:
 
-Results
--------
+::
 
-(filled in from rt-4d and rt-5)
+    met2            879620        143999           16.37%             0 /  1 / 28
+    met4            434892         13881            3.19%             0 /  1 / 27
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+rt-4e kept the 5 um clearance and added one tapped row 2 um from each read edge only,
+over the width of the SRAM. The stubs then stayed in their cells, but the buffers'
+outputs found no vertical track out of them beside the straps, and global route
+overflowed again (9, all on read nets and at the write edges). The read-edge rows
+were taken out, and the clean rebuild rt-5 has the settings of rt-4b.
+
+================================ ========= ========= ========= ========= =========
+after global route               rt-3      rt-4b     rt-4d     rt-4e     rt-5
+================================ ========= ========= ========= ========= =========
+overflow                         0         0         56        9         0
+repair: slew / long wires        885 / n/a 950 / 461 n/a       n/a       950 / 461
+``dout1`` over 27.56 fF (est.)   0         3         n/a       n/a       not read
+stubs with detoured guides       n/a       7         n/a       n/a       7
+================================ ========= ========= ========= ========= =========
+
+Routed, the seven detoured stubs of rt-5 stayed within the SRAM's limit (runs/rt-5.rst).

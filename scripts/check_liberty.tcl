@@ -332,14 +332,16 @@ dict for {key value} [arrivals] {
   lappend effects $effect
   lassign [dict get $output $key] index values
   set written [lookup $index $values [dict get $loads [lindex $key 0]]]
-  if {abs($effect) > $tolerance && abs($written - [dict get $value max]) <= $tolerance} {
+  # A figure follows the drivers when it lies nearer the driven figure than the undriven one. A driver that
+  # moves a figure by little more than the tolerance leaves both within it (1 of 663 at ff in so-4).
+  if {abs($effect) > $tolerance && abs($written - [dict get $value max]) < abs($written - [dict get $undriven_outputs $key max])} {
     incr followed
   }
 }
 dict for {key value} [latencies] {
   set effect [expr {$value - [dict get $undriven_tree $key]}]
   lappend effects $effect
-  if {abs($effect) > $tolerance && abs([dict get $tree $key] - $value) <= $tolerance} {
+  if {abs($effect) > $tolerance && abs([dict get $tree $key] - $value) < abs([dict get $tree $key] - [dict get $undriven_tree $key])} {
     incr followed
   }
 }
