@@ -30,6 +30,14 @@ so-2      6680c4d (rt-2)   sign-off     +0.020   0      +0.091   0          0   
 rt-3      6680c4d          detailed rt. n/a      n/a    n/a      0          0     n/a
 so-3      6680c4d (rt-3)   sign-off     +0.029   0      +0.091   0          0     0.544 mm2
 eco-1     6680c4d (rt-3)   ECO          n/a      n/a    n/a      n/a        0     n/a
+rt-4a     6680c4d          global route stopped  n/a    n/a      n/a        n/a   n/a
+rt-4b     6680c4d          global route >= 0.15  0      n/a      0          n/a   n/a
+rt-4c     6680c4d          placement    stopped  n/a    n/a      n/a        n/a   n/a
+rt-4d     6680c4d          global route n/a      n/a    n/a      56         n/a   n/a
+rt-4e     6680c4d          global route n/a      n/a    n/a      9          n/a   n/a
+eco-2     6680c4d (rt-3)   ECO          n/a      n/a    n/a      n/a        0     n/a
+rt-5      6680c4d          detailed rt. n/a      n/a    n/a      0          0     n/a
+so-4      6680c4d (rt-5)   sign-off     +0.169   0      +0.092   0          0     0.543 mm2
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -53,6 +61,14 @@ Records:
 
 * ``runs/eco-1.rst``: the first closure ECO on rt-3, which made slew and load worse and
   left trunk nets without parasitics; not adopted.
+* ``runs/rt-4.rst``: what so-3 left open, net by net, and the closure trials through
+  global route (rt-4a to rt-4e): read buffers at the SRAM pins, the wire bound, leaf
+  splitting, and rows at the read edges, which overflowed.
+* ``runs/eco-2.rst``: the second closure ECO on rt-3, routed clean but with trunk nets
+  cut from their drivers in extraction; not adopted.
+* ``runs/rt-5.rst``: clean rebuild with the closure fixes and the whole sign-off run
+  so-4 (SIGNOFF OPEN: one slow net, test_clk port skew in shift; the worst paths of
+  each mode).
 
-``runs/signoff.csv`` holds the main figures of so-3, written by ``signoff run
+``runs/signoff.csv`` holds the main figures of so-4, written by ``signoff run
 --record``; the sign-off command's record check compares later runs with it.

@@ -14,84 +14,98 @@ closing at 75 MHz at ss, 1.60 V, 100 C.
 
 ## Status
 
-The design is **not signed off**. It is routed to GDS, and the whole sign-off run ends
-SIGNOFF OPEN: every check passes but two, which stand in `signoff/pending` (slew and
-SRAM output load after routing, and clock-pin slew at the typical corner). The
-project's own checks all pass. The RTL is frozen (below).
+Release 1.0 of the block is made from run rt-5 and its sign-off run so-4, and the
+design is **not signed off**. The layout is routed to GDS, and the whole sign-off run
+ends SIGNOFF OPEN: every check passes but two, which stand in `signoff/pending`. One
+net is over the slew limit, and in the shift mode test_clk reaches the port registers
+of the fwd_clk domain too late. Of the project's own checks, the clock report misses
+the core_clk insertion and skew limits at ss by 6 and 4 ps; the others pass. The RTL is
+frozen (below).
 
-The figures come from run so-3: `make signoff` on a clean checkout of commit 25dd199,
-which rebuilt the layout from RTL (run rt-3, flow of commit 759fc46) and ran the
-sign-off command and the project's scripts on it. Timing uses parasitics extracted
-from the routed layout, 5% OCV and the specification's uncertainty. The SRAMs have a
-typical Liberty view only, so every figure on a path through them is an estimate.
-Valemount-DES is one flat level, so flat timing across a hierarchy does not apply.
+The figures come from run so-4: `make signoff SIGNOFF_RECORD=1` on a clean checkout
+of commit 641ecd8, which rebuilt the layout from RTL (run rt-5), wrote the hand-off
+views and ran the sign-off command and the project's scripts on it
+(`runs/rt-5.rst`). Later commits change the documents, the run records, the ECO script
+(not part of `make signoff`) and the hand-off's Liberty check (`runs/rt-5.rst` says
+why), and no input of the flow or of the sign-off checks. Timing uses parasitics
+extracted from the routed layout, 5% OCV and the specification's uncertainty. The SRAMs
+have a typical Liberty view only, so every figure on a path through them, and the
+power, are estimates. Valemount-DES is one flat level, so flat timing across a
+hierarchy does not apply.
 
-| target | limit | measured (so-3) |
+| target | limit | measured (so-4) |
 |---|---|---|
-| setup slack, func, ss / tt / ff | >= 0 | +0.029 / +1.657 / +2.242 ns |
-| hold slack, func, ss / tt / ff | >= 0 | +0.195 / +0.194 / +0.091 ns |
-| setup slack, shift, ss / tt / ff | >= 0 | +7.209 / +9.949 / +11.101 ns |
-| hold slack, shift, ss / tt / ff | >= 0 | +0.533 / +0.207 / +0.105 ns |
-| port budgets (PHY at the pin, AXI, AHB, scan) | specification | met (sign-off's `sdc` check and its port-skew items) |
-| core_clk insertion delay, ss / tt / ff | <= 3.5 ns | 3.372 / 1.905 / 1.271 ns |
-| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | 0.494 / 0.299 / 0.198 ns |
-| clock arrival at every regional gate, ss | <= 1.2 ns | 0.426 ns |
+| setup slack, func, ss / tt / ff | >= 0 | +0.169 / +1.937 / +2.424 ns |
+| hold slack, func, ss / tt / ff | >= 0 | +0.249 / +0.184 / +0.092 ns |
+| setup slack, shift, ss / tt / ff | >= 0 | +7.443 / +10.076 / +11.177 ns |
+| hold slack, shift, ss / tt / ff | >= 0 | +0.539 / +0.227 / +0.105 ns |
+| port budgets (PHY at the pin, AXI, AHB, scan), func | specification | met |
+| port skew at the port registers, shift, ss | <= 1.2 ns | **1.717 ns** (open) |
+| core_clk insertion delay, ss / tt / ff | <= 3.5 ns | **3.506** / 1.980 / 1.309 ns (open at ss) |
+| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | **0.604** / 0.364 / 0.234 ns (open at ss) |
+| clock arrival at every regional gate, ss | <= 1.2 ns | 0.425 ns |
 | core flops behind a regional gate | >= 90% | 99.04% |
-| fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.058 / 0.065 ns |
-| clock-pin slew at tt | <= 150 ps | **211 ps on 16 of 8,713 pins** (open) |
-| slew and capacitance limits | none over | **7 slew and 4 load misses** (open) |
-| forward slot marker to first back-channel word, pin to pin | <= 360 ns | 249.9 ns (bench worst 235.9 ns plus 14.0 ns of routed delays) |
+| fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.073 / 0.072 ns |
+| clock-pin slew at tt | <= 150 ps | 140 ps |
+| slew limit (0.75 ns), ss | none over | **2 pins on one net, 0.794 ns** (open) |
+| SRAM output load (27.56 fF) | none over | none over |
+| forward slot marker to first back-channel word, pin to pin | <= 360 ns | 250.0 ns (bench worst plus routed delays) |
 | drain of a 1,920-pixel line | <= 480 cycles | 480 cycles |
 | static IR drop per rail (8 mW per SRAM) | <= 3% | 0.054% (0.97 mV), fed over the met5 straps |
-| power on the workload, tt | | 142.7 mW (SRAMs 90.0 mW, clock 22.2 mW) |
+| power on the workload, tt | | 142.9 mW (SRAMs 90.0 mW, clock 22.3 mW) |
 | DRC, LVS, antenna, router violations | 0 | 0, clean, 0, 0 |
+| die area (bounding box of the L) | <= 8,230,500 um2 | 8,230,500 um2 |
 | logic cells (planned size 37,000) | 37,000 | 37,015 at `CMD_QUEUE_DEPTH` 31 |
-| placed cells, cell area | | 47,562 cells, 0.544 mm2 of standard cells |
+| placed cells, cell area | | 46,485 cells, 0.543 mm2 of standard cells |
 | utilization of the L, at floorplan / routed | 45% | 45.0% / 46.6% |
 | scan chains, shift through every chain (final netlist) | 8 chains | 8 of 8 pass |
 | no control output unknown after reset (four-state, final netlist) | none | none |
 | RTL coverage, lines / branches | >= 90% | 100% / 100% (one listed exclusion) |
-| mutants caught, general / control | >= 85% / 70% | 90% / 90% |
+| mutants caught, general / control | >= 85% / 70% | 93% / 90% |
 
-The trunk latency per region, a hand-off figure, is in `build/handoff/` after `make
-handoff`. At ss with the routed parasitics it runs from 1.244 ns (region 7, the
-command queue) to 2.687 ns (the far-leg SRAM branches).
+The ten worst paths of each mode and the trunk latency per region, a hand-off figure,
+are in `runs/rt-5.rst` and `doc/integration.rst`.
 
 What is closed:
 
-* Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and design review
-  (`doc/design_review.rst`, every row with its covering test or run).
+* Specification (`doc/plan.rst`, with the floorplan as built), interface
+  (`doc/interface.rst`) and design review (`doc/design_review.rst`, every row with its
+  covering test or run).
 * Reference model, RTL of every unit at full size, and the self-checking testbench:
-  all eleven runs pass on the RTL and on the synthesized and final netlists.
-* The flow from RTL to GDS: synthesis, L floorplan, power grid, scan stitching,
-  placement, the core_clk trunk with leaf trees, global and detailed routing, fill and
-  GDS, with DRC, LVS, antenna and routing clean.
-* Timing in both modes at every corner with extracted parasitics, the clock targets
-  of the specification, crossings, equivalence, structure, power and IR drop.
-* Hand-off views: GDS, abstract LEF with the L outline, Liberty per corner (each
-  written with only that corner loaded), netlists, SPEF, SDC and trunk latency.
+  all eleven runs pass on the RTL and on the synthesized and final netlists. Every
+  reset requirement is mapped to the run that covers it (`doc/verification.rst`).
+* The flow from RTL to GDS, with DRC, LVS, antenna and routing clean. The SRAM outputs
+  have a buffer at each pin, and no read net is over the SRAM's load limit. No clock
+  pin is over 150 ps at tt.
+* Timing in both modes at every corner with extracted parasitics, crossings,
+  equivalence, structure, power and IR drop. Functional setup at ss is +0.169 ns, and
+  the SRAM read paths, which were the worst at +0.029 ns, now have +1.97 ns.
+* A table of the endpoints that each timing exception covers, per mode
+  (`doc/verification.rst`). Two bounds were narrowed to their written reasons.
+* Hand-off views (GDS, abstract LEF with the L, Liberty per corner, netlists, SPEF, SDC,
+  trunk latency), each checked against the routed database by `make handoff`, and the
+  integration guide for the chip team (`doc/integration.rst`).
 
 What is open (`signoff/pending`):
 
-* Slew and capacitance after routing: 7 pins over the 0.75 ns slew limit at ss (worst
-  0.919 ns), and 4 SRAM dout1 pins over their own 27.56 fF load limit (worst 60.0 fF).
-  The repair after global route runs with margins, but routed wires and antenna diodes
-  load these nets more. A scripted ECO stage on the routed database (`make eco`,
-  `flow/eco.tcl`) was tried once and made the layout worse (`runs/eco-1.rst`), so it is
-  not part of `make signoff` yet.
-* Clock-pin slew at the typical corner: 211 ps against 150 ps on 16 of 8,713 clock
-  pins, on leaf nets of the line-buffer regions, whose flops are spread across the die.
-  Leaf nets over 0.2 ns at ss are split in the flow; these few are slow at tt but under
-  that threshold at ss.
-* The scan_in budget of the functional mode is nominal (2 ns), since those pins carry
-  nothing there and the tester's 10 ns budget could not meet the 13.333 ns crossing
-  bound into the chain heads of the other domains. The shift mode keeps the tester's
-  budgets.
-* The placer keeps the decoder, the forward FIFO and the aligner in the upper-left leg
-  (picture), not in the decoder band under the rx edge that the plan gives them. Timing
-  and the clock targets are met this way. Fences that held them in the band cost
-  0.7 ns of core_clk setup and were not adopted (`runs/pl-4.rst`).
-* The SRAM simulation model prints every access, so bench logs are large.
+* One slow net: `u_output/_1532_`, an `o21ai_1`, drives 24 fF of routed wire, 0.794 ns
+  at ss against 0.75 ns. Global route estimated it within its repair's margin. The long
+  nets that failed before are closed by a 500 um wire bound in the repair after global
+  route. Two scripted ECOs on the routed database were tried (`runs/eco-1.rst`,
+  `runs/eco-2.rst`); the router then rewired trunk nets, which came out cut from their
+  drivers, so no ECO is part of `make signoff`.
+* Port skew in the shift mode: test_clk reaches the fwd_clk port registers 1.717 ns
+  after the mean arrival, against 1.2 ns. Its net from the pin to the fwd_clk mux is
+  buffered as data, since the flow knows test_clk only as a virtual clock.
+* core_clk insertion 3.506 ns and skew 0.604 ns at ss, against 3.5 and 0.6 ns (the
+  project's clock report). The leaf splitting that closed the clock-pin slew at tt made
+  the spread line-buffer region later, and the trim brings every branch to it.
+* Mutants 12 and 25 survive the sign-off draw, since they change only power or the
+  cycle in which a count lands; a probe bench on RTL signals (`make probes`, run by CI)
+  catches both. Mutants 101 and 107 sit in logic that no specified input reaches,
+  decided in the design review.
+* The placer keeps the decoder, the forward FIFO and the aligner in the upper-left leg,
+  not in the decoder band that the plan gave them (`doc/plan.rst`, Floorplan).
 
 ## RTL freeze
 
@@ -120,27 +134,37 @@ The project needs the machine's installed tools, used where they lie:
     make ci
 
 `.ci/run` calls it. It runs the model self-test, `signoff run --only
-lock,design,bench,mutants,coverage`, the flow through global placement with its
-checks, the floorplan and scan check, the scan shift simulation, the four-state reset
-check and `signoff run --early` on the placed database, and ends with a line `ci: N
-passed, M failed`. It took 17 minutes at 8 threads on a clean checkout of commit
-34f758c.
+lock,design,bench,mutants,coverage`, the bench's runs with the probes on RTL signals,
+the flow through global placement with its checks, the floorplan and scan check, the
+scan shift simulation, the four-state reset check and `signoff run --early` on the
+placed database, and ends with a line `ci: N passed, M failed`.
 
 ## Sign-off
 
     make signoff
 
 rebuilds the flow to GDS (each stage only when the content of its inputs changed),
-writes the hand-off views (`make handoff`), runs `signoff run
+writes the hand-off views and checks each against the routed database (`make
+handoff`), writes the ten worst paths of each mode (`make paths`), runs `signoff run
 signoff/valemount_des.toml` (every group, modes func and shift, corners ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95) and the project's own scripts: clock figures at every
 corner and mode (`scripts/clock_report.tcl`), the floorplan and utilization check,
 slot latency with the routed delays (`scripts/slot_latency.tcl`), the scan shift
 simulation and the four-state check on the final netlist. It ends with a line
-`signoff: N passed, M failed`. From a clean checkout it took 92 minutes at 8 threads
-(run so-3: 63 for the flow, 29 for the checks). The constraints set no `set_max_transition -clock_path`, so no clock-path
-slew check of the project's own is needed; the clock report reads the clock slew
-against the design limit anyway.
+`signoff: N passed, M failed`. From a clean checkout it took 97 minutes at 8 threads
+(run so-4: 64 for the flow, 11 for the hand-off views and their checks, 18 for the
+sign-off command). `signoff run signoff/valemount_des.toml --release` applies the
+release bars; it cannot pass while items stand in `signoff/pending`, and it was not
+run for release 1.0. The constraints set no `set_max_transition -clock_path`, so no
+clock-path slew check of the project's own is needed; the clock report reads the clock
+slew against the design limit anyway.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its layout and figures are those of runs rt-5 and so-4
+(commit 641ecd8), and `doc/release_notes.rst` lists what it contains and its known
+limits. The block is not signed off: the three open items above stand, each with its
+figure and cause in `signoff/pending` and `runs/rt-5.rst`.
 
 ## Layout of the repository
 
@@ -164,7 +188,10 @@ against the design limit anyway.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` | flow stages under `build/flow/`, each rerun when the content of its inputs changes |
 | `make handoff`, `make slot-latency` | hand-off views in `build/handoff/`, slot latency with routed delays |
-| `make eco` | the closure ECO on the routed database (variant eco; first version, not adopted) |
+| `make eco` | the closure ECO on the routed database (variant eco; second version, not adopted) |
+| `make paths` | the ten worst setup paths of each mode at ss and hold paths at ff, from the hand-off views |
+| `make exception-table` | the endpoints that each timing exception covers, per mode |
+| `make probes` | the bench's runs with probes on RTL signals |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make timing-report`, `make check-floorplan`, `make early` | placed timing by clock, floorplan and scan check, sign-off's early checks |
 | `make scan-sim`, `make xcheck` | scan shift through every chain, four-state reset check |
