@@ -99,7 +99,10 @@ them).
        (specification, Clocking and clock gating).
      - ``scripts/clock_report.tcl`` at every corner and mode in ``make signoff``.
        With the routed parasitics of rt-3 the skew over both legs was 0.494 ns at ss,
-       0.299 ns at tt and 0.198 ns at ff, in both modes' runs of the report (so-3).
+       0.299 ns at tt and 0.198 ns at ff, in both modes' runs of the report (so-3). In
+       rt-5, whose leaf trees are split further for the clock-pin slew at tt, it was
+       0.604 ns at ss, 4 ps over the limit, 0.364 ns at tt and 0.234 ns at ff (so-4);
+       the miss stands in ``signoff/pending``.
    * - R9
      - medium
      - The unit estimates sum to about 30,200 cells, so ``CMD_QUEUE_DEPTH`` alone
