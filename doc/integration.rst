@@ -11,15 +11,15 @@ edge, and the video stream leaves on the bottom edge.
 This guide gives what you need to place, supply, clock, time and test a copy. The
 ports and registers are specified in ``doc/interface.rst`` and the design in
 ``doc/plan.rst``. The block is not signed off yet (see Caveats). Every figure below
-comes from the routed run rt-3 or from its sign-off run so-3, as each table says, and
-a later closure run will replace them. Coordinates are in um in the block's own frame,
+comes from the routed run rt-5, a clean rebuild of commit 641ecd8, or from its
+sign-off run so-4, as each table says. Coordinates are in um in the block's own frame,
 in R0 with the origin at the lower left corner of the bounding box.
 
 Outline
 -------
 
 ================================== ===================================================
-item                               value (rt-3)
+item                               value (rt-5)
 ================================== ===================================================
 bounding box                       3,100 x 2,655 um (8.231 mm2)
 outline                            L with corners (0, 0), (3100, 0), (3100, 1350),
@@ -27,7 +27,7 @@ outline                            L with corners (0, 0), (3100, 0), (3100, 1350
 area of the L                      6.208 mm2
 notch, free for the PHY            x = 1,550 to 3,100, y = 1,350 to 2,655
                                    (1,550 x 1,305 um)
-core area at the notch edges       ends at x = 1,548.34 and y = 1,346.40
+core area at the notch edges       ends at x = 1,547.90 and y = 1,346.40
 abstract                           ``CLASS BLOCK``, ``SIZE 3100 BY 2655``, no
                                    ``SYMMETRY`` statement, obstructions on nwell,
                                    pwell, li1 and met1 to met5 drawn as the L polygon
@@ -64,7 +64,7 @@ outside the L and keep each layer's minimum spacing to the two inner edges, apar
 from the wires that land on the pins.
 
 ============ ====================================================================
-inner edge   what the block has at the edge (rt-3)
+inner edge   what the block has at the edge (rt-5)
 ============ ====================================================================
 vertical     the edge x = 1,550 um runs from y = 1,350 to 2,655 um. Back-channel
              pins on met3 at y = 1,420.18 to 1,488.18 reach 1.2 um into the
@@ -86,7 +86,7 @@ horizontal edges. The position is the pin's centre along its edge, and bit 0 of 
 bus lies at the first position given.
 
 ================================ =========== ===== ======================== ==============================
-pins                             edge        layer position (rt-3)          connects to
+pins                             edge        layer position (rt-5)          connects to
 ================================ =========== ===== ======================== ==============================
 ``test_clk``                     left        met3  y = 989.74               chip test clock, 25 MHz
 ``scan_mode``, ``scan_en``       left        met3  y = 996.54, 1,003.34     chip test control
@@ -139,7 +139,7 @@ pins. The SRAM supply rings (``vccd1``, ``vssd1`` on met4) join the met5 straps 
 a macro grid.
 
 ================================ =================================================================
-item (rt-3)                      value
+item (rt-5)                      value
 ================================ =================================================================
 met5 pins                        97 straps for each net, 1.6 um wide. VSS centres at
                                  y = 16.32 + 27.2 k um and VDD centres at y = 29.92 + 27.2 k um,
@@ -163,7 +163,7 @@ R180. Either must lie on a VSS line of your grid.
 corner                       power on the workload source
 ============================ ===================== =========================================
 ss, 1.60 V, 100 C            not run
-tt, 1.80 V, 25 C             142.7 mW (estimate)   so-3. SRAMs 90.0 mW, clock network 22.2 mW
+tt, 1.80 V, 25 C             142.9 mW (estimate)   so-4. SRAMs 90.0 mW, clock network 22.3 mW
 ff, 1.95 V, -40 C            not run
 ============================ ===================== =========================================
 
@@ -172,9 +172,10 @@ extracted parasitics and core_clk at 75 MHz. The figure is an estimate, because
 the SRAM power comes from the SRAMs' typical-only view.
 
 The specification allows a static drop of 3% on each rail, with 8 mW for each SRAM.
-The block itself uses 0.054% of it (0.97 mV at tt, run so-3). That figure is computed
-with every met5 pin held at the supply over its whole length, so it covers the drop
-from the met5 straps down to the cells and nothing above them. Your grid, from the
+The block itself uses 0.054% of the supply (0.965 mV on VSS and 0.936 mV on VDD at
+tt, run so-4), an estimate like the power it rests on. That figure is computed with
+every met5 pin held at the supply over its whole length, so it covers the drop from
+the met5 straps down to the cells and nothing above them. Your grid, from the
 supply to the block's met5 straps, can use the remaining 2.946%, provided that it
 drives every strap of both nets along its whole length. A strap that the chip joins
 at one end only, or not at all, adds a drop inside the block that the 0.054% does not
@@ -189,7 +190,7 @@ are 1, every domain runs from ``test_clk`` and every regional clock gate is
 transparent.
 
 =========== ========= ======================================== =====================================
-clock       period    root mux (rt-3)                          tree
+clock       period    root mux (rt-5)                          tree
 =========== ========= ======================================== =====================================
 core_clk    13.333 ns ``u_clock_reset/u_core_clk_mux``,        gate bank at the pin, pre-placed trunks
                       ``mux2_8`` at the pin                    to nine regions and four SRAM branches,
@@ -211,28 +212,40 @@ Insertion delay
 
 The figures are clock arrivals from the clock pin, midway between the early and the
 late path, so the 5% derates cancel. The mean is taken over the clock pins of the
-clock's registers, SRAMs aside, and the port budgets of AXI4-Stream, AHB-Lite and scan count from it (see Port
-timing).
+clock's registers, SRAMs aside, and the port budgets of AXI4-Stream, AHB-Lite and
+scan count from it (see Port timing).
 
 ====================================== ============= ============= ============= =======
-figure (rt-3), ns                      ss            tt            ff            limit
+figure (rt-5, so-4), ns                ss            tt            ff            limit
 ====================================== ============= ============= ============= =======
-core_clk insertion, latest register    3.372         1.905         1.271         3.5
-core_clk skew over both legs           0.494         0.299         0.198         0.6
-core_clk at every regional gate        0.426         0.243         0.166         1.2
-core_clk mean arrival                  3.128         1.746         1.161
-fwd_clk insertion / skew               2.058 / 0.065 1.148 / 0.040 0.767 / 0.028 3.0 / 0.5
-fwd_clk mean arrival                   2.027         1.128         0.753
-bc_clk insertion / skew                1.729 / 0.082 0.973 / 0.053 0.652 / 0.037
-bc_clk mean arrival                    1.695         0.950         0.636
-hclk insertion / skew                  1.683 / 0.036 0.938 / 0.024 0.625 / 0.017
-hclk mean arrival                      1.668         0.928         0.617
-test_clk insertion / skew (shift)      4.791 / 3.722 2.636 / 2.034 1.722 / 1.318
-test_clk mean arrival (shift)          3.575         1.993         1.322
+core_clk insertion, latest clock pin   3.506         1.980         1.309         3.5
+core_clk skew over both legs           0.604         0.364         0.234         0.6
+core_clk at every regional gate        0.425         0.242         0.166         1.2
+core_clk mean arrival                  3.148         1.756         1.167
+fwd_clk insertion / skew               2.073 / 0.072 1.156 / 0.045 0.773 / 0.034 3.0 / 0.5
+fwd_clk mean arrival                   2.044         1.135         0.758
+bc_clk insertion / skew                1.746 / 0.085 0.982 / 0.054 0.658 / 0.037
+bc_clk mean arrival                    1.709         0.958         0.641
+hclk insertion / skew                  1.598 / 0.051 0.890 / 0.033 0.594 / 0.023
+hclk mean arrival                      1.567         0.870         0.581
+test_clk insertion / skew (shift)      5.564 / 4.320 3.065 / 2.361 2.001 / 1.527
+test_clk mean arrival (shift)          3.819         2.131         1.414
 ====================================== ============= ============= ============= =======
+
+The insertion, skew and gate figures come from ``scripts/clock_report.tcl`` as
+``make signoff`` ran it in so-4, and the mean arrivals from the sign-off clock check
+of so-4. At ss the core_clk insertion is 6 ps over its limit and the skew 4 ps over.
+The latest clock pin is ``u_lb2/u_sram_odd/u_macro/clk0``, an SRAM, and the earliest
+is ``u_cmd_queue/entry_q[19][31]$_DFFE_PP_/CLK``. Both targets are met at tt and ff.
 
 The test_clk skew spans all four trees. The scan chains cross between them only
-through lockup latches, and shift timing was met at every corner in so-3.
+through lockup latches, and shift timing was met at every corner in so-4. The path
+from the ``test_clk`` pin to the fwd_clk mux was buffered by repair as a data net, so
+test_clk reaches the fwd_clk registers late. At the 129 port registers of the shift
+mode it arrives up to 1.717 ns away from the mean at ss (at
+``u_aligner/raw_q[1]$_DFFE_PN0P_/CLK``, 5.536 ns against 3.819 ns), and 36 of them
+are more than the 1.2 ns allowed. The shift budgets count from the mean, so at
+those registers they are off by up to that amount (see Caveats).
 
 Core clock trunk latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,30 +258,32 @@ a region, add the region's register arrival to the arrival of core_clk at the bl
 pin.
 
 ============= ================================== ======== ======== ======== ============== ============== ==============
-region (rt-3) contents                           trunk ss trunk tt trunk ff registers ss   registers tt   registers ff
+region (rt-5) contents                           trunk ss trunk tt trunk ff registers ss   registers tt   registers ff
 ============= ================================== ======== ======== ======== ============== ============== ==============
-0             forward FIFO read side, RS decoder 1.263    0.692    0.462    3.104 to 3.269 1.724 to 1.826 1.141 to 1.211
-1             packet demux                       2.108    1.172    0.788    3.274 to 3.348 1.836 to 1.883 1.233 to 1.267
-2             line buffer 0 logic                1.913    1.055    0.705    2.971 to 3.300 1.656 to 1.854 1.108 to 1.244
-3             line buffer 1 logic                2.327    1.291    0.860    3.154 to 3.372 1.762 to 1.905 1.171 to 1.271
-4             line buffer 2 logic                1.821    1.018    0.683    2.970 to 3.166 1.660 to 1.783 1.102 to 1.190
-5             line buffer 3 logic                2.444    1.359    0.906    3.226 to 3.341 1.804 to 1.880 1.202 to 1.258
-6             output port                        1.671    0.927    0.621    2.878 to 3.265 1.606 to 1.838 1.073 to 1.223
-7             command queue, slot control        1.244    0.684    0.458    2.918 to 3.037 1.629 to 1.699 1.083 to 1.132
-8             counters                           1.784    0.992    0.661    3.169 to 3.242 1.778 to 1.822 1.185 to 1.216
-2, SRAMs      line buffer 0 SRAMs                2.687    1.508    1.017    3.157 to 3.288 1.772 to 1.859 1.191 to 1.252
-3, SRAMs      line buffer 1 SRAMs                2.687    1.513    1.020    3.187 to 3.258 1.803 to 1.849 1.210 to 1.241
-4, SRAMs      line buffer 2 SRAMs                2.585    1.456    0.977    3.106 to 3.224 1.745 to 1.826 1.159 to 1.215
-5, SRAMs      line buffer 3 SRAMs                2.668    1.512    1.018    3.225 to 3.275 1.824 to 1.854 1.214 to 1.235
-ungated       synchronizers, reset synchronizers 2.037    1.158    0.782    3.050 to 3.295 1.732 to 1.879 1.168 to 1.265
+0             forward FIFO read side, RS decoder 1.257    0.687    0.459    3.113 to 3.300 1.728 to 1.843 1.143 to 1.220
+1             packet demux                       2.190    1.225    0.821    3.380 to 3.442 1.900 to 1.938 1.273 to 1.301
+2             line buffer 0 logic                1.846    1.013    0.673    2.908 to 3.292 1.620 to 1.835 1.082 to 1.221
+3             line buffer 1 logic                2.271    1.258    0.840    3.297 to 3.432 1.833 to 1.922 1.220 to 1.286
+4             line buffer 2 logic                2.103    1.170    0.783    3.243 to 3.373 1.803 to 1.886 1.200 to 1.258
+5             line buffer 3 logic                2.419    1.344    0.896    3.311 to 3.418 1.853 to 1.923 1.231 to 1.283
+6             output port                        1.901    1.063    0.708    2.995 to 3.346 1.675 to 1.886 1.116 to 1.251
+7             command queue, slot control        1.230    0.673    0.450    2.902 to 3.020 1.616 to 1.687 1.075 to 1.124
+8             counters                           1.793    0.997    0.664    3.186 to 3.264 1.788 to 1.835 1.191 to 1.224
+2, SRAMs      line buffer 0 SRAMs                2.801    1.570    1.056    3.261 to 3.410 1.828 to 1.929 1.228 to 1.298
+3, SRAMs      line buffer 1 SRAMs                2.803    1.574    1.059    3.292 to 3.393 1.853 to 1.919 1.241 to 1.285
+4, SRAMs      line buffer 2 SRAMs                2.847    1.615    1.081    3.373 to 3.506 1.901 to 1.980 1.259 to 1.309
+5, SRAMs      line buffer 3 SRAMs                2.733    1.542    1.035    3.253 to 3.306 1.837 to 1.874 1.220 to 1.246
+ungated       synchronizers, reset synchronizers 2.087    1.188    0.801    3.121 to 3.339 1.773 to 1.900 1.195 to 1.278
 ============= ================================== ======== ======== ======== ============== ============== ==============
 
 All figures are in ns. The nine regional gates and the flops that register their
 enables sit in a bank at the core_clk pin and are clocked from the root (gate arrival
 in the table above). The figures come from ``scripts/clock_report.tcl`` on the routed
-database of rt-3 with the SPEF that ``make handoff`` extracts for each corner, as
-``make signoff`` runs it, and they equal those of so-3. ``make handoff`` writes the ss
-column to ``build/handoff/trunk_latency_ss_100C_1v60.txt``.
+database of rt-5 with the SPEF that ``make handoff`` extracts for each corner, as
+``make signoff`` ran it in so-4. ``make handoff`` writes the ss column to
+``build/handoff/trunk_latency_ss_100C_1v60.txt``, and in so-4 that file agrees with
+the table. The SRAM rows give the SRAMs' clock pins, and the latest of them (region 4,
+3.506 ns at ss) is the one over the 3.5 ns insertion limit.
 
 Port timing
 -----------
@@ -348,10 +363,17 @@ route of a PHY clock and that of its data comes out of the PHY's own window. Rou
 ``fwd_clk`` with ``phy_rx_*`` and ``bc_clk`` with ``phy_tx_*`` as matched groups.
 
 The hand-off SDC places the mean-arrival budgets on a reference register, the one
-nearest the mean at ss. In rt-3 these are
-``u_lb0/queue_tail_q[1]$_DFFE_PN0P_/CLK`` for core_clk,
-``u_ahb/hrdata[15]$_DFF_PN0_/CLK`` for hclk and
-``u_counters/counter_shadow[133]$_DFFE_PN0P_/CLK`` for test_clk.
+nearest the mean at ss. In rt-5 these are
+``u_decoder/u_delay_buffer/entry[11][22]$_DFFE_PP_/CLK`` for core_clk,
+``u_ahb/push_entry[51]$_DFFE_PP_/CLK`` for hclk and
+``u_decoder/u_delay_buffer/entry[19][26]$_DFFE_PP_/CLK`` for test_clk.
+
+In so-4 every budget above was met at the three corners in both modes. At ss in the
+functional mode the worst input paths are ``hresetn`` into its core_clk synchronizer
+under the 13.333 ns bound (setup slack 0.715 ns) and ``m_axis_tready`` (1.734 ns), as
+``make paths`` reported them. The worst hold slack of the block, 0.092 ns at ff, is a
+``scan_in`` path. The shift budgets count from the mean test_clk arrival, which the
+fwd_clk registers miss by up to 1.717 ns at ss (see Insertion delay).
 
 Resets
 ------
@@ -381,12 +403,13 @@ Scan
 ----
 
 Eight chains were stitched by location after placement. A chain passes from one clock
-domain into another only through a lockup latch (``sky130_fd_sc_hd__dlxtn_1``), and
-no chain ends on the first stage of a synchronizer. ``scan_out`` is held at 0 while
-``scan_mode`` is 0.
+domain into another only through a lockup latch, and no chain ends on the first stage
+of a synchronizer. The latches are inserted as ``sky130_fd_sc_hd__dlxtn_1`` and
+resized by repair, so in rt-5 ``scan_lockup_0_0`` is a ``dlxtn_2`` and the two in
+chain 7 are ``dlxtn_4`` cells. ``scan_out`` is held at 0 while ``scan_mode`` is 0.
 
 ========= =============== ================ ========== ============================= ====================================
-chain     in              out              length     domains, in chain order       lockup latches (rt-3)
+chain     in              out              length     domains, in chain order       lockup latches (rt-5)
 ========= =============== ================ ========== ============================= ====================================
 0         ``scan_in[0]``  ``scan_out[0]``  1,089      hclk, core_clk                ``scan_lockup_0_0`` (hclk to core)
 1 to 6    ``scan_in[n]``  ``scan_out[n]``  1,088 or   core_clk                      none
@@ -395,12 +418,12 @@ chain     in              out              length     domains, in chain order   
                                                                                     ``scan_lockup_7_1`` (bc to fwd)
 ========= =============== ================ ========== ============================= ====================================
 
-The chains hold 8,710 scan cells in rt-3 (chains 2 and 6 have 1,088). Shift runs at
+The chains hold 8,710 scan cells in rt-5 (chains 2 and 6 have 1,088). Shift runs at
 25 MHz on ``test_clk`` with ``scan_mode`` and ``scan_en`` at 1. The block is timed in
 the modes func and shift only, so scan capture (``scan_mode`` 1, ``scan_en`` 0) has no
 timing of its own. The flow writes the chain order to ``scan_chains.json`` beside the
 routed database, which ``make handoff`` does not copy. Take it from there for pattern
-generation. In so-3 the scan shift simulation passed through all eight chains of the
+generation. In so-4 the scan shift simulation passed through all eight chains of the
 final netlist.
 
 Views
@@ -414,13 +437,13 @@ each mode. It never builds the layout, which ``make route`` does.
 ======================= ======================================= ========================================= =========================================
 view                    file                                    built from                                checked against
 ======================= ======================================= ========================================= =========================================
-layout                  ``valemount_des.gds``                   the flow's final GDS with the SRAM GDS    sign-off DRC and LVS (so-3: clean)
+layout                  ``valemount_des.gds``                   the flow's final GDS with the SRAM GDS    sign-off DRC and LVS (so-4: clean)
                                                                 merged in
 abstract                ``valemount_des.lef``                   ``write_abstract_lef`` on a copy of the   checked by ``make handoff``
                                                                 routed database, with the L polygon in
                                                                 place of each whole-box obstruction
 netlist                 ``valemount_des.v``,                    ``write_verilog``, without the cells that sign-off runs the testbench on the
-                        ``valemount_des.pg.v``                  have only supply pins, and with supply    routed netlist (so-3: pass)
+                        ``valemount_des.pg.v``                  have only supply pins, and with supply    routed netlist (so-4: pass)
                                                                 pins
 parasitics              ``valemount_des_CORNER.spef``           ``extract_parasitics`` with the corner's  every loaded net annotated, else
                                                                 RC rules (max, nom, min) and the kit's    ``make handoff`` fails. Also checked by
@@ -437,23 +460,40 @@ trunk latency           ``trunk_latency_ss_100C_1v60.txt``,     ``scripts/clock_
 
 Before the views are listed in ``SHA256SUMS``, ``make handoff`` checks each against
 the routed database and stops on a failure. Each check was seen to fail on a doctored
-copy of its view. The results below are those on rt-3.
+copy of its view. The results below are those on the views of rt-5 in so-4.
 
 ============= ====================================================== =====================================
-view          compared with                                          result on rt-3
+view          compared with                                          result on rt-5 (so-4)
 ============= ====================================================== =====================================
-abstract      read back: its outline against the die polygon, the    outline on 8 layers, 0 of 458 shapes
-              notch free on every layer, every pin's name, edge,     in the notch, 250 of 250 pins agree
-              layer and position against the database's pin
-timing model  flat timing of the routed database with the same       within 0.010 ns at each corner
-              SPEF and constraints: setup and hold at the inputs     (outputs within 3.4 ps at ss)
-              (derated), output delays and the clock tree
-parasitics    sign-off's own extraction: rules file, via             same rules, 0.000% apart in total
-              resistances, commands and each corner's total          capacitance (502.1, 461.3 and
-              capacitance                                            411.6 pF)
-constraints   each mode's SDC read back onto ``valemount_des.v``     no warning in either mode
-              with the cell Liberty and the SRAM view
+abstract      read back: its outline against the die polygon, the    pass. Outline on 8 layers, 0 of 458
+              notch free on every layer, every pin's name, edge,     shapes in the notch, 250 of 250 pins
+              layer and position against the database's pin          agree.
+parasitics    sign-off's own extraction: rules file, via             pass. Same rules, 0.000% apart in
+              resistances, commands and each corner's total          total capacitance (500.1, 459.5 and
+              capacitance                                            410.2 pF).
+timing model  flat timing of the routed database with the same       pass at ss and tt, within 0.010 ns
+              SPEF and constraints: setup and hold at the inputs     (outputs within 3.8 ps at ss). Failed
+              (derated), output delays and the clock tree            at ff on a fault of the check, and
+                                                                     passes when rerun on the same views
+                                                                     (see below).
+constraints   each mode's SDC read back onto ``valemount_des.v``     not run in so-4, because
+              with the cell Liberty and the SRAM view                ``make handoff`` stopped at the ff
+                                                                     timing model
 ============= ====================================================== =====================================
+
+At ff the check compared the model with the flat timing twice, without and with
+``sky130_fd_sc_hd__buf_4`` port drivers, and failed if the model followed any figure
+that the drivers moved. The drivers moved 288 of 663 figures by more than 0.010 ns,
+one of them only just, so the model, which has no drivers, lay within 0.010 ns of
+both values and was counted as following it. From commit 3bc9fc0 a figure counts as
+followed only when the model lies nearer the driven value. Rerun on the same views
+after so-4, the check passes at ff (the model follows none of the 288) and agrees with
+the flat timing within 0.010 ns (outputs within 1.8 ps).
+
+Because ``make handoff`` stopped there in so-4, it ran neither the constraints check
+nor its last step, so the GDS was not copied to ``build/handoff/`` and ``SHA256SUMS``
+was not written. Take the views from a run of ``make handoff`` that ends with
+``handoff: PASS``.
 
 The timing model needs care at the top:
 
@@ -475,16 +515,25 @@ its instance names. Read them with that divider, or a name such as
 Caveats
 -------
 
-* The block is not signed off. Run so-3 ended SIGNOFF OPEN with two items in
-  ``signoff/pending``: 7 pins over the 0.75 ns slew limit and 4 SRAM ``dout1`` pins
-  over their 27.56 fF load limit at ss, and a clock-pin slew of 211 ps at tt against
-  150 ps on 16 of 8,713 clock pins.
+* The block is not signed off. Run so-4 ended SIGNOFF OPEN with two checks open.
+  In the electrical check, 2 pins are over the 0.75 ns slew limit at ss (0.794 ns).
+  They are the output of ``u_output/_1532_``, an ``o21ai_1`` driving 24 fF, and the
+  input of the buffer it drives (``u_output/place11164``). In the clock check, the
+  port skew in the shift mode at ss is 1.717 ns against 1.2 ns (36 of 129 port
+  registers over), because the path from the ``test_clk`` pin to the fwd_clk mux was
+  buffered by repair as a data net.
+* The block's own clock report fails at ss by a few picoseconds. The core_clk
+  insertion is 3.506 ns against 3.5 ns (at an SRAM ``clk0`` pin) and the skew
+  0.604 ns against 0.6 ns.
 * The SRAMs have a typical Liberty view only. They are derated by 10% instead of 5%,
-  and every path through an SRAM in each timing model, as well as the power figure,
-  is an estimate.
+  and every path through an SRAM in each timing model, as well as the power and IR
+  drop figures, is an estimate.
 * The timing models cover the functional mode only. For scan shift at the chip level,
   use the netlist with the SPEF and ``valemount_des_shift.sdc``.
 * Power has been run at tt only.
 * No orientation of the abstract has been checked by placing it in a test top.
-* The views come from the routed database of the flow. The closure ECO eco-1 made the
-  layout worse and is not part of the hand-off (``runs/eco-1.rst``).
+* In so-4 ``make handoff`` stopped at the ff timing model check, so the constraints
+  check did not run and the GDS and ``SHA256SUMS`` are missing from
+  ``build/handoff/`` (see Views).
+* The views come from the routed database of the flow. The closure ECOs eco-1 and
+  eco-2 are not part of the hand-off (``runs/eco-1.rst``, ``runs/eco-2.rst``).

@@ -1,19 +1,21 @@
 Valemount-DES release notes
 ===========================
 
-Release 1.0 (draft)
--------------------
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of Valemount-DES, the camera-link deserializer
 block of the camera test chip, to chip integration. It is a flat sky130hd block on an
 L-shaped outline of 3,100 x 2,655 um with eight 512x32 SRAMs, closing at 75 MHz at
 ss, 1.60 V, 100 C.
 
-.. note::
+Release 1.0 is made from the routed run rt-5, a clean rebuild of commit 641ecd8, and
+its sign-off run so-4. It is not signed off. so-4 ended::
 
-   To fill in at release: the run that signed the release off, the commit it ran on
-   and its verdict line. Until then the latest whole sign-off run is so-3 on the layout
-   of rt-3, which ended SIGNOFF OPEN.
+    SIGNOFF OPEN valemount_des (not signed off): 27 passed; open: clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+The open items are listed under Known limits, and ``runs/rt-5.rst`` is the run record.
 
 Contents
 ~~~~~~~~
@@ -22,8 +24,8 @@ Contents
 item                        what is released
 =========================== ============================================================
 RTL                         frozen at commit 6680c4d, ``CMD_QUEUE_DEPTH`` 31
-layout                      the routed database of the signing run, built by
-                            ``make route`` from a clean checkout
+layout                      the routed database of rt-5, built by ``make route``
+                            from a clean checkout of commit 641ecd8
 hand-off views              ``make handoff``: GDS, abstract LEF with the L outline,
                             netlists, SPEF and Liberty at ss, tt and ff, SDC for the
                             modes func and shift, core_clk trunk latency per region
@@ -39,19 +41,34 @@ scan chains and views of the released layout.
 Known limits
 ~~~~~~~~~~~~
 
-* The latest whole sign-off run, so-3, left two items open (``signoff/pending``). 7 pins
-  missed the 0.75 ns slew limit and 4 SRAM ``dout1`` pins their 27.56 fF load limit at
-  ss, and 16 of 8,713 clock pins missed the 150 ps clock-pin slew at tt.
+* Two checks of so-4 are open. 2 pins are over the 0.75 ns slew limit at ss
+  (0.794 ns), the output of ``u_output/_1532_``, an ``o21ai_1`` driving 24 fF, and
+  the input of the buffer it drives. In the shift mode at ss, test_clk reaches the
+  port registers up to 1.717 ns away from its mean against 1.2 ns (36 of 129 port
+  registers), because the path from the ``test_clk`` pin to the fwd_clk mux was
+  buffered by repair as a data net.
+* The block's own clock report fails at ss by a few picoseconds. The core_clk
+  insertion is 3.506 ns against 3.5 ns (at an SRAM ``clk0`` pin) and the skew
+  0.604 ns against 0.6 ns.
 * The SRAMs have a typical Liberty view only. Every timing figure on a path through
   an SRAM, in the block's own runs and in the released timing models, is an estimate,
-  and so is the power.
+  and so are the power and the IR drop.
 * The timing models cover the functional mode only.
-* Power on the workload has been measured at tt only (142.7 mW in so-3).
-* The abstract has been checked in R0 only, and only for its outline. No orientation
-  has been checked by placing it in a test top.
+* Power on the workload has been measured at tt only (142.9 mW in so-4).
+* In so-4 ``make handoff`` stopped at the Liberty check at ff, on a fault of the check
+  that commit 3bc9fc0 fixes. Rerun on the same views, the check passes. Because of the
+  stop, the constraints check did not run and the GDS copy and ``SHA256SUMS`` were not
+  written, so ``make handoff`` must be run again to complete the hand-off set.
+* The abstract has been checked in R0 only, by reading it back for its outline, notch
+  and pins. No orientation has been checked by placing it in a test top.
 * The decoder, the forward FIFO and the aligner are placed in the upper left leg, not
   in the decoder band under the rx pins that the plan gives them. Timing and the clock
-  targets hold this way.
+  targets hold this way, the core_clk insertion and skew at ss aside.
 * In the functional mode the scan ports carry a nominal 2 ns budget. The tester's
   budgets apply in the shift mode, and scan capture has no timed mode.
-* Five mutants survive the testbench (listed in ``doc/verification.rst``).
+* Four mutants survive the testbench in so-4 (12, 25, 101 and 107, listed in
+  ``doc/verification.rst``).
+
+Closed since so-3 are the load on the SRAM ``dout1`` pins (read buffers are now
+placed at the pins), the clock-pin slew at tt (140 ps against 150 ps) and the setup
+slack at ss, now +0.169 ns, with the SRAM read paths at +1.97 ns.

@@ -47,9 +47,10 @@ figure by just over the 10 ps tolerance, so the undriven model lay within 10 ps 
 figures. From commit 3bc9fc0 a figure counts as following the drivers only when it lies
 nearer the driven figure. Run again on the same views, the check passes at ff (the
 drivers move 288 figures, the model follows none), and it fails on a model written
-with the port drivers (it follows 250 of them). The other views' checks passed in so-4:
-the LEF (outline, notch, 250 pins), the SPEF against sign-off's extraction, the SDC of
-both modes, and the Liberty at ss and tt.
+with the port drivers (it follows 250 of them). Before the stop, so-4 passed the LEF
+(outline, notch, 250 pins), the SPEF against sign-off's extraction and the Liberty at
+ss and tt. The SDC check, the GDS copy and ``SHA256SUMS`` come after the Liberty loop
+and did not run in so-4; the release run so-5 below ran them all.
 
 Closure by class
 ----------------
