@@ -478,7 +478,8 @@ timing model  flat timing of the routed database with the same       pass at ss 
                                                                      (see below).
 constraints   each mode's SDC read back onto ``valemount_des.v``     not run in so-4, because
               with the cell Liberty and the SRAM view                ``make handoff`` stopped at the ff
-                                                                     timing model
+                                                                     timing model. Pass in so-5: no
+                                                                     warning in either mode.
 ============= ====================================================== =====================================
 
 At ff the check compared the model with the flat timing twice, without and with
@@ -492,8 +493,10 @@ the flat timing within 0.010 ns (outputs within 1.8 ps).
 
 Because ``make handoff`` stopped there in so-4, it ran neither the constraints check
 nor its last step, so the GDS was not copied to ``build/handoff/`` and ``SHA256SUMS``
-was not written. Take the views from a run of ``make handoff`` that ends with
-``handoff: PASS``.
+was not written. The release run so-5 (``make signoff`` at commit 4b0a333 on the same
+layout, whose flow stages were all current) ran ``make handoff`` through: every check
+passed, at ff too, and it ended with ``handoff: PASS``. The released views are those of
+so-5.
 
 The timing model needs care at the top:
 

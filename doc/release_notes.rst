@@ -15,7 +15,11 @@ its sign-off run so-4. It is not signed off. so-4 ended::
     SIGNOFF OPEN valemount_des (not signed off): 27 passed; open: clocks, electrical;
     not applicable: frozen, rebuilt, levels, faults, record
 
-The open items are listed under Known limits, and ``runs/rt-5.rst`` is the run record.
+The release run so-5, ``make signoff`` at commit 4b0a333 on the same layout, ended
+the same way with 28 checks passed (its record check within 2% of so-4) and ran every
+hand-off check through to ``handoff: PASS``. Later commits change only documents and
+run records. The open items are listed under Known limits, and ``runs/rt-5.rst`` is
+the run record.
 
 Contents
 ~~~~~~~~
@@ -58,7 +62,8 @@ Known limits
 * In so-4 ``make handoff`` stopped at the Liberty check at ff, on a fault of the check
   that commit 3bc9fc0 fixes. Rerun on the same views, the check passes. Because of the
   stop, the constraints check did not run and the GDS copy and ``SHA256SUMS`` were not
-  written, so ``make handoff`` must be run again to complete the hand-off set.
+  written. The release run so-5, on the same layout, ran every hand-off check through
+  to ``handoff: PASS``, and the released views are those of so-5.
 * The abstract has been checked in R0 only, by reading it back for its outline, notch
   and pins. No orientation has been checked by placing it in a test top.
 * The decoder, the forward FIFO and the aligner are placed in the upper left leg, not

@@ -171,3 +171,25 @@ hand-off checks                                  LEF, SPEF, SDC, Liberty ss and 
 
 Not done in this run: a closure ECO (eco-2 is not adopted, ``runs/eco-2.rst``), and the
 ``--release`` run, which cannot pass while items stand in ``signoff/pending``.
+
+Release run so-5
+----------------
+
+Run so-5 is ``make signoff`` at 7 threads at commit 4b0a333, in the checkout of rt-5
+after a pull. Between 641ecd8 and 4b0a333 no input of the flow changed in content
+(``flow/tapcell.tcl`` was changed and put back), so every flow stage was current and
+the flow step took one second. The Liberty check has the fix of 3bc9fc0. so-5 did not
+record, so the sign-off command's record check compared it with so-4:
+
+::
+
+    SIGNOFF OPEN valemount_des (not signed off): 28 passed; open: clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed
+
+``make handoff`` ran every check through and ended ``handoff: PASS`` (LEF, SPEF,
+Liberty at ss, tt and ff, SDC of both modes). The project's own steps ended
+``signoff: 13 passed, 1 failed``: the clock report at ss misses the core_clk insertion
+and skew limits as in so-4, and the other clock reports, the floorplan check, the slot
+latency, the scan shift and the four-state check pass. The open items and the figures
+are those of so-4. The run took 32 minutes.

@@ -14,8 +14,8 @@ closing at 75 MHz at ss, 1.60 V, 100 C.
 
 ## Status
 
-Release 1.0 of the block is made from run rt-5 and its sign-off run so-4, and the
-design is **not signed off**. The layout is routed to GDS, and the whole sign-off run
+Release 1.0 of the block is made from run rt-5 and its sign-off runs so-4 and so-5,
+and the design is **not signed off**. The layout is routed to GDS, and the whole sign-off run
 ends SIGNOFF OPEN: every check passes but two, which stand in `signoff/pending`. One
 net is over the slew limit, and in the shift mode test_clk reaches the port registers
 of the fwd_clk domain too late. Of the project's own checks, the clock report misses
@@ -25,9 +25,10 @@ frozen (below).
 The figures come from run so-4: `make signoff SIGNOFF_RECORD=1` on a clean checkout
 of commit 641ecd8, which rebuilt the layout from RTL (run rt-5), wrote the hand-off
 views and ran the sign-off command and the project's scripts on it
-(`runs/rt-5.rst`). Later commits change the documents, the run records, the ECO script
-(not part of `make signoff`) and the hand-off's Liberty check (`runs/rt-5.rst` says
-why), and no input of the flow or of the sign-off checks. Timing uses parasitics
+(`runs/rt-5.rst`). The release run so-5 is `make signoff` at commit 4b0a333 on the same
+layout (every flow stage current by content): the same verdict with 28 checks passed,
+the record check within 2% of so-4, and every hand-off check passed. The commits since
+4b0a333 change only documents and run records. Timing uses parasitics
 extracted from the routed layout, 5% OCV and the specification's uncertainty. The SRAMs
 have a typical Liberty view only, so every figure on a path through them, and the
 power, are estimates. Valemount-DES is one flat level, so flat timing across a
@@ -137,7 +138,8 @@ The project needs the machine's installed tools, used where they lie:
 lock,design,bench,mutants,coverage`, the bench's runs with the probes on RTL signals,
 the flow through global placement with its checks, the floorplan and scan check, the
 scan shift simulation, the four-state reset check and `signoff run --early` on the
-placed database, and ends with a line `ci: N passed, M failed`.
+placed database, and ends with a line `ci: N passed, M failed`. It took 19 minutes at
+8 threads on a clean checkout of commit 23d762a (8 of 8 passed).
 
 ## Sign-off
 
@@ -162,8 +164,8 @@ slew against the design limit anyway.
 ## Release 1.0
 
 Release 1.0 is tagged `v1.0`. Its layout and figures are those of runs rt-5 and so-4
-(commit 641ecd8), and `doc/release_notes.rst` lists what it contains and its known
-limits. The block is not signed off: the three open items above stand, each with its
+(commit 641ecd8), its hand-off views those of so-5 (commit 4b0a333), and
+`doc/release_notes.rst` lists what it contains and its known limits. The block is not signed off: the three open items above stand, each with its
 figure and cause in `signoff/pending` and `runs/rt-5.rst`.
 
 ## Layout of the repository
