@@ -15,6 +15,16 @@ variable padding_cap_limit 0.20
 variable padding_nets 3
 variable padding_cell_cap 0.0204
 variable padding_step 0.021
+# Leaf nets are split once the tree is built until no part's clock pins see more than this slew (ns, at ss),
+# in at most this many rounds: routed, a clock pin's edge at tt is about 1/1.56 of that at ss, so 150 ps at tt
+# is 0.23 ns at ss. Two fixed rounds at 0.2 ns left a part of three sinks 500 um apart at 0.33 ns routed
+# (runs/rt-4.rst).
+variable split_limit 0.18
+variable split_rounds 5
+# The router gives leaf nets the signal layers, met1 and met2 among them, which the placement estimate does not
+# see: in rt-6 a part whose one far sink lay 870 um from the others read 0.18 ns at ss here and 222 ps at tt
+# routed. So a leaf net is also split until no part's sinks span more than this (um, half-perimeter).
+variable split_span 400.0
 
 # The flow builds the leaf trees below these taps, and the trunk is balanced against the same trees.
 variable tree_regions {0 1 2 3 4 5 6 7 8 ungated}
@@ -22,13 +32,13 @@ variable tap_nets {}
 foreach region [concat $tree_regions fwd bc hclk] {
   lappend tap_nets clock_tap_$region
 }
-variable cts_args [list -clk_nets $tap_nets -apply_ndr none -no_insertion_delay]
+variable cts_args [list -clk_nets $tap_nets -apply_ndr none -no_insertion_delay -dont_use_dummy_load]
 if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} {
   set cts_args $::env(CTS_ARGS)
 }
 
 foreach name {free columns lines hop gates stage_nets sram_pins starts taps trunk_buffers padding_cells bank_insts
-  regions leaves distances sensitivities trunk_nets} {
+  regions leaves distances sensitivities trunk_nets sram_nets test_nets test_inputs} {
   variable $name
 }
 
@@ -95,6 +105,30 @@ proc add_buffer {name x y input loads net_name} {
   [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $output
   return $buffer
+}
+
+# Take the buffers between a pin and the port buffer that drives it off the path: the pin moves up to each
+# buffer's input net in turn, and a buffer left without loads is removed with its net. Returns the count removed.
+proc unbuffer {iterm} {
+  set removed 0
+  while 1 {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sky130_fd_sc_hd__buf_* $master] && ![string match sky130_fd_sc_hd__clkbuf_* $master]} break
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]] > 0} break
+    $iterm disconnect
+    $iterm connect $input
+    if {[llength [loads_of $net]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  return $removed
 }
 
 # Late arrival of the rising clock at a pin, which is that of the slow corner when several are loaded.
@@ -494,6 +528,7 @@ proc leaf_nets {net} {
 # slower, by the clones' input load.
 proc split_leaves {limit} {
   variable tree_regions
+  variable split_span
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set split 0
@@ -507,8 +542,12 @@ proc split_leaves {limit} {
         set value [get_property [get_pins [pin_name $iterm]] slew_max]
         if {$value ne "" && $value > $slew} { set slew $value }
       }
+      set xs [lmap iterm $sinks {lindex [pin_location $iterm] 0}]
+      set ys [lmap iterm $sinks {lindex [pin_location $iterm] 1}]
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
       # A far sink may hang alone on its part, so even a net of two sinks is split.
-      set parts [expr {min(4, [llength $sinks], int(ceil($slew / $limit)))}]
+      set parts [expr {min(4, [llength $sinks], max(int(ceil($slew / $limit)), int(ceil($span / $split_span))))}]
       if {$parts < 2} continue
 
       # cut the sinks into equal parts along the longer side
@@ -547,7 +586,8 @@ proc split_leaves {limit} {
         [$clone findITerm A] connect $input
         [$clone findITerm X] connect $output
       }
-      puts [format "clock_trunk: split %s (%d sinks, %.3f ns) into %d" [$net getName] [llength $sinks] $slew $parts]
+      puts [format "clock_trunk: split %s (%d sinks, %.3f ns, %.0f um) into %d" [$net getName] [llength $sinks] $slew \
+        $span $parts]
       incr split
     }
   }
@@ -646,6 +686,15 @@ proc trial {folder} {
   }
   clock_tree_synthesis {*}$cts_args
   set_propagated_clock [all_clocks]
+  # The flow splits the slow leaf nets once the tree is built (flow/post_cts.tcl), and the clones load the nets
+  # above them: in rt-6a the spread regions came out up to 0.28 ns later than a trial without the splits had
+  # read, and the trim could only bring every other region to them. So the trial splits them as the flow does.
+  variable split_limit
+  variable split_rounds
+  free_grid
+  for {set round 0} {$round < $split_rounds} {incr round} {
+    if {[split_leaves $split_limit] == 0} break
+  }
   estimate_parasitics -placement
   foreach region $tree_regions {
     set times [lmap pin [dict get $sinks $region] {late_arrival $pin}]
@@ -735,6 +784,7 @@ free_grid
 set stage_nets {}
 set sram_pins {}
 set sram_regions {}
+set sram_nets {}
 foreach region $tree_regions {
   if {$region eq "ungated"} continue
   set row_y [expr {$pin_y + ($region - 4) * 2 * $row_height}]
@@ -772,6 +822,17 @@ foreach region $tree_regions {
       [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]] x y
     set buffer [add_buffer clock_sram_${region}_$count $x $y $branch_net $pins clock_sram_${region}_$count]
     lappend bank_insts $buffer
+    # An SRAM's two clock pins lie on opposite sides of it, so one buffer between them drove about 1,000 um of
+    # leaf wire, which the router gives the signal layers: met1 and met2 in rt-5, 0.67 ns of slew at ss and later
+    # edges than the placement estimate that the trunk is balanced on. A buffer beside each pin keeps the leaf
+    # net short, and the net between them becomes a trunk net on met3 and met4.
+    set middle_net [[$buffer findITerm X] getNet]
+    lappend sram_nets $middle_net
+    foreach iterm $pins {
+      set name clock_sram_${region}_${count}_[[$iterm getMTerm] getName]
+      lassign [cell_centre [free_cell_near {*}[pin_location $iterm]]] x y
+      lappend bank_insts [add_buffer $name $x $y $middle_net [list $iterm] $name]
+    }
     dict lappend sram_pins $branch {*}$pins
     incr count
   }
@@ -788,6 +849,7 @@ set regions [concat $tree_regions $sram_regions]
 
 # Move the other roots to their pins, each with a buffer that starts its local tree.
 set test_nets {}
+set test_inputs {}
 foreach {clock name} {fwd_clk fwd bc_clk bc hclk hclk} {
   set port [$block findBTerm $clock]
   set mux [[lindex [[$port getNet] getITerms] 0] getInst]
@@ -799,15 +861,25 @@ foreach {clock name} {fwd_clk fwd bc_clk bc hclk hclk} {
   lappend bank_insts $mux $buffer
   puts "clock_trunk: [$mux getName] and clock_root_$name placed at ([format %.0f $x], [format %.0f $y]) beside the $clock pin"
 
-  # Bring test_clk to the moved mux through stages of its own, each no longer than the stage limit.
+  # Bring test_clk to the moved mux through stages of its own, each no longer than the stage limit. Placement
+  # knows test_clk only as a virtual clock and buffers its net as data (four buf_2 over 1,250 um in rt-5, which
+  # put the forwarded clock's port registers 1.7 ns after the mean in the shift mode): those buffers go first.
   set test_pin [$mux findITerm A1]
+  set removed [unbuffer $test_pin]
+  if {$removed > 0} {
+    puts "clock_trunk: $removed placement buffers taken off the test_clk path to [$mux getName]"
+  }
   set test_net [$test_pin getNet]
+  lappend test_inputs $test_net
   set test_driver [$test_net getFirstOutput]
   set start [free_cell_near {*}[pin_location $test_driver]]
   set end [free_cell_near {*}[pin_location $test_pin]]
   set distance [lindex [grid_distances [list $end]] $start]
+  # Each branch takes two stages at least, so that the port registers of the three port clocks see test_clk at
+  # about the same time in the shift mode: in rt-6 the hclk branch had one stage over 740 um, and its port
+  # registers met test_clk 1.149 ns before the mean of all of them (the limit is 1.2 ns).
   if {$distance * $grid > 200.0} {
-    set count [expr {int(ceil($distance * $grid / $stage_limit))}]
+    set count [expr {max(2, int(ceil($distance * $grid / $stage_limit)))}]
     set points [lreverse [lrange [stage_points $end $start $count [expr {int(ceil($distance / double($count)))}]] 0 end-1]]
     lassign [pin_location $test_driver] x y
     set points [concat [list [free_cell_near [expr {$x + 10.0}] $y]] $points]
@@ -1001,7 +1073,7 @@ if {[llength $ideal_clocks] > 0} {
 }
 
 # Trunk nets take twice the width and spacing on met3 and met4.
-set trunk_nets [concat [list $root_net [[$enable_buffer findITerm X] getNet]] $test_nets]
+set trunk_nets [concat [list $root_net [[$enable_buffer findITerm X] getNet]] $test_nets $sram_nets]
 foreach region $regions {
   set first [lindex [dict get $trunk_buffers $region] 0]
   lappend trunk_nets [[$first findITerm A] getNet]
@@ -1016,7 +1088,8 @@ foreach net $trunk_nets {
 }
 
 # Keep repair away from the trunk. The tap nets stay free, since the tree builder connects its roots to them.
-foreach net $trunk_nets {
+# The nets from the test_clk port buffer to the first test stages are held too: repair sees them as data.
+foreach net [concat $trunk_nets $test_inputs] {
   if {![string match clock_tap_* [$net getName]]} { $net setDoNotTouch 1 }
 }
 foreach inst [concat $bank_insts {*}[dict values $trunk_buffers] {*}[dict values $padding_cells]] {

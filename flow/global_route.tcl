@@ -16,6 +16,66 @@ set ::env(SETUP_SLACK_MARGIN) 0.15
 proc ::repair_design_helper {} {
   puts "Perform buffer insertion and gate resizing..."
   log_cmd repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -max_wire_length 500
+  ::upsize_weak_drivers 0.45
+}
+
+# The slew at a weak driver's loads follows its wire's capacitance closely, and routed wire in crowded channels
+# carries more coupling than the global-route estimate: in rt-5 an o21ai_1 at the SRAM channel (u_output/_1532_)
+# read 0.523 ns here and 0.794 ns at sign-off, 52% more, beyond the 30% slew margin. So every driver of strength
+# 0 or 1 whose loads see more than the given slew (ns; 0.45 is 60% of the 0.75 ns limit, and 1.52 times it is
+# 0.68 ns) is sized up to strength 2, or 4 where no 2 exists.
+proc ::upsize_weak_drivers {limit} {
+  set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}]
+  set sized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_[01]$} $master -> base]} continue
+    if {[regexp {clk|dl|conb|diode|tap|fill|decap} $base]} continue
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$value ne "" && $value > $slew} { set slew $value }
+    }
+    if {$slew <= $limit} continue
+    foreach strength {2 4} {
+      set candidate ${base}_$strength
+      if {[get_lib_cells -quiet */$candidate] eq ""} continue
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $candidate]} { set barred 1 }
+      }
+      if {$barred} continue
+      if {[catch {replace_cell [$inst getName] $candidate} message]} {
+        error "global_route: cannot size [$inst getName] to $candidate: $message"
+      }
+      incr sized
+      break
+    }
+  }
+  puts "global_route: $sized weak drivers over [format %.2f $limit] ns of slew sized up"
+}
+
+# Release the nets that were held through the repair (the test_clk path to the clock muxes, see
+# flow/post_cts.tcl), which antenna repair must be able to give a diode. The SRAM read stubs stay held.
+if {[info commands ::orfs_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::orfs_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    ::orfs_repair_timing_helper {*}$args
+    set released 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isDoNotTouch] && ![string match */read_data_* [$net getName]]} {
+        $net setDoNotTouch 0
+        incr released
+      }
+    }
+    puts "global_route: $released held nets released after repair"
+  }
 }
 
 # scan_mode is a constant in both modes, so timing sees no slew on its net to the clock muxes, the reset

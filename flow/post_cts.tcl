@@ -4,12 +4,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# Split the leaf nets whose clock pins see slow edges, until no part is slow, then set the trunk padding again on
-# the built trees. Routed, a clock pin's edge at tt is about 1/1.56 of that at ss, so 150 ps at tt is 0.23 ns
-# at ss. Two fixed rounds at 0.2 ns left a part of three sinks 500 um apart at 0.33 ns routed (runs/rt-4.rst);
-# the rounds now go on until no part is over 0.18 ns.
-for {set round 0} {$round < 5} {incr round} {
-  if {[clock_trunk::split_leaves 0.18] == 0} break
+# Split the leaf nets whose clock pins see slow edges, until no part is slow (the limit and the rounds are
+# those of flow/clock_trunk.tcl, whose trial trees are split the same way), then set the trunk padding again
+# on the built trees.
+for {set round 0} {$round < $clock_trunk::split_rounds} {incr round} {
+  if {[clock_trunk::split_leaves $clock_trunk::split_limit] == 0} break
 }
 clock_trunk::trim
 
@@ -31,9 +30,18 @@ foreach inst $held {
 }
 
 # Release the trunk nets, which antenna repair after global route must be able to give a diode.
-# Their cells stay dont_touch, and repair leaves clock nets alone. The SRAM read stubs stay held.
+# Their cells stay dont_touch, and repair leaves clock nets alone. The SRAM read stubs stay held, and so does
+# the test_clk path to the clock muxes until the repair after global route is done (flow/global_route.tcl),
+# since the flow knows test_clk only as a virtual clock and repair would buffer that path as data.
+proc held_test_path {net} {
+  if {[string match clock_test_* [$net getName]]} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match clock_test_* [[$iterm getInst] getName]]} { return 1 }
+  }
+  return 0
+}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch] && ![string match */read_data_* [$net getName]]} {
+  if {[$net isDoNotTouch] && ![string match */read_data_* [$net getName]] && ![held_test_path $net]} {
     $net setDoNotTouch 0
   }
 }
