@@ -62,14 +62,15 @@ proc ::upsize_weak_drivers {limit} {
 }
 
 # Release the nets that were held through the repair (the test_clk path to the clock muxes, see
-# flow/post_cts.tcl), which antenna repair must be able to give a diode. The SRAM read stubs stay held.
+# flow/post_cts.tcl, and the SRAM read stubs), which antenna repair must be able to give a diode: in rt-7 it
+# stopped on a read stub that it may not touch (ODB-0373). Nothing after antenna repair inserts cells.
 if {[info commands ::orfs_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
   proc ::repair_timing_helper {args} {
     ::orfs_repair_timing_helper {*}$args
     set released 0
     foreach net [[ord::get_db_block] getNets] {
-      if {[$net isDoNotTouch] && ![string match */read_data_* [$net getName]]} {
+      if {[$net isDoNotTouch]} {
         $net setDoNotTouch 0
         incr released
       }
