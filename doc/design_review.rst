@@ -101,8 +101,10 @@ them).
        With the routed parasitics of rt-3 the skew over both legs was 0.494 ns at ss,
        0.299 ns at tt and 0.198 ns at ff, in both modes' runs of the report (so-3). In
        rt-5, whose leaf trees are split further for the clock-pin slew at tt, it was
-       0.604 ns at ss, 4 ps over the limit, 0.364 ns at tt and 0.234 ns at ff (so-4);
-       the miss stands in ``signoff/pending``.
+       0.604 ns at ss, 4 ps over the limit, 0.364 ns at tt and 0.234 ns at ff (so-4).
+       The trunk is now balanced on trial trees split as the flow splits them, and the
+       SRAM clock pins have a buffer each (``runs/rt-6.rst``): 0.503 ns at ss,
+       0.292 ns at tt and 0.199 ns at ff in rt-7 (so-7), insertion 3.397 ns at ss.
    * - R9
      - medium
      - The unit estimates sum to about 30,200 cells, so ``CMD_QUEUE_DEPTH`` alone

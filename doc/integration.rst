@@ -10,16 +10,19 @@ edge, and the video stream leaves on the bottom edge.
 
 This guide gives what you need to place, supply, clock, time and test a copy. The
 ports and registers are specified in ``doc/interface.rst`` and the design in
-``doc/plan.rst``. The block is not signed off yet (see Caveats). Every figure below
-comes from the routed run rt-5, a clean rebuild of commit 641ecd8, or from its
-sign-off run so-4, as each table says. Coordinates are in um in the block's own frame,
-in R0 with the origin at the lower left corner of the bounding box.
+``doc/plan.rst``. The block is signed off. Every figure below comes from the routed
+run rt-7, a clean rebuild of commit ab2e5ca by ``make signoff``, or from its sign-off
+run so-7, as each table says. Run so-7 ended ``SIGNOFF PASS`` with 29 checks passed,
+and all 14 steps of ``make signoff`` passed, among them the hand-off views and their
+checks, the clock reports, the floorplan check and the scan shift and X simulations.
+Coordinates are in um in the block's own frame, in R0 with the origin at the lower
+left corner of the bounding box.
 
 Outline
 -------
 
 ================================== ===================================================
-item                               value (rt-5)
+item                               value (rt-7)
 ================================== ===================================================
 bounding box                       3,100 x 2,655 um (8.231 mm2)
 outline                            L with corners (0, 0), (3100, 0), (3100, 1350),
@@ -64,7 +67,7 @@ outside the L and keep each layer's minimum spacing to the two inner edges, apar
 from the wires that land on the pins.
 
 ============ ====================================================================
-inner edge   what the block has at the edge (rt-5)
+inner edge   what the block has at the edge (rt-7)
 ============ ====================================================================
 vertical     the edge x = 1,550 um runs from y = 1,350 to 2,655 um. Back-channel
              pins on met3 at y = 1,420.18 to 1,488.18 reach 1.2 um into the
@@ -86,7 +89,7 @@ horizontal edges. The position is the pin's centre along its edge, and bit 0 of 
 bus lies at the first position given.
 
 ================================ =========== ===== ======================== ==============================
-pins                             edge        layer position (rt-5)          connects to
+pins                             edge        layer position (rt-7)          connects to
 ================================ =========== ===== ======================== ==============================
 ``test_clk``                     left        met3  y = 989.74               chip test clock, 25 MHz
 ``scan_mode``, ``scan_en``       left        met3  y = 996.54, 1,003.34     chip test control
@@ -139,7 +142,7 @@ pins. The SRAM supply rings (``vccd1``, ``vssd1`` on met4) join the met5 straps 
 a macro grid.
 
 ================================ =================================================================
-item (rt-5)                      value
+item (rt-7)                      value
 ================================ =================================================================
 met5 pins                        97 straps for each net, 1.6 um wide. VSS centres at
                                  y = 16.32 + 27.2 k um and VDD centres at y = 29.92 + 27.2 k um,
@@ -163,7 +166,7 @@ R180. Either must lie on a VSS line of your grid.
 corner                       power on the workload source
 ============================ ===================== =========================================
 ss, 1.60 V, 100 C            not run
-tt, 1.80 V, 25 C             142.9 mW (estimate)   so-4. SRAMs 90.0 mW, clock network 22.3 mW
+tt, 1.80 V, 25 C             140.0 mW (estimate)   so-7. SRAMs 90.0 mW, clock network 19.4 mW
 ff, 1.95 V, -40 C            not run
 ============================ ===================== =========================================
 
@@ -173,7 +176,7 @@ the SRAM power comes from the SRAMs' typical-only view.
 
 The specification allows a static drop of 3% on each rail, with 8 mW for each SRAM.
 The block itself uses 0.054% of the supply (0.965 mV on VSS and 0.936 mV on VDD at
-tt, run so-4), an estimate like the power it rests on. That figure is computed with
+tt, run so-7), an estimate like the power it rests on. That figure is computed with
 every met5 pin held at the supply over its whole length, so it covers the drop from
 the met5 straps down to the cells and nothing above them. Your grid, from the
 supply to the block's met5 straps, can use the remaining 2.946%, provided that it
@@ -190,22 +193,29 @@ are 1, every domain runs from ``test_clk`` and every regional clock gate is
 transparent.
 
 =========== ========= ======================================== =====================================
-clock       period    root mux (rt-5)                          tree
+clock       period    root mux (rt-7)                          tree
 =========== ========= ======================================== =====================================
 core_clk    13.333 ns ``u_clock_reset/u_core_clk_mux``,        gate bank at the pin, pre-placed trunks
                       ``mux2_8`` at the pin                    to nine regions and four SRAM branches,
-                                                               leaf trees below the taps
+                                                               leaf trees below the taps, a
+                                                               ``clkbuf_16`` beside each SRAM clock pin
 fwd_clk     16 ns     ``u_clock_reset/u_fwd_clk_mux``, at the  local tree
                       pin
 bc_clk      40 ns     ``u_clock_reset/u_bc_clk_mux``, at the   local tree
                       pin
 hclk        20 ns     ``u_clock_reset/u_hclk_mux``, at the pin local tree
-test_clk    40 ns     test input of all four muxes             the four trees above
+test_clk    40 ns     test input of all four muxes, from its   the four trees above
+                      input buffer
 =========== ========= ======================================== =====================================
 
 fwd_clk, bc_clk and hclk are asynchronous to core_clk and to each other, and the block
 times every crossing inside itself. You only need to balance each clock against the
 chip logic that exchanges data with the block on it.
+
+The ``test_clk`` input buffer drives the core_clk mux directly and each of the other
+three muxes through two ``clkbuf_16`` stages (``clock_test_fwd_0`` and
+``clock_test_fwd_1`` for fwd_clk, and likewise for bc_clk and hclk). These branches
+are built by ``flow/clock_trunk.tcl`` and carry no repair buffers.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -216,36 +226,41 @@ clock's registers, SRAMs aside, and the port budgets of AXI4-Stream, AHB-Lite an
 scan count from it (see Port timing).
 
 ====================================== ============= ============= ============= =======
-figure (rt-5, so-4), ns                ss            tt            ff            limit
+figure (rt-7, so-7), ns                ss            tt            ff            limit
 ====================================== ============= ============= ============= =======
-core_clk insertion, latest clock pin   3.506         1.980         1.309         3.5
-core_clk skew over both legs           0.604         0.364         0.234         0.6
-core_clk at every regional gate        0.425         0.242         0.166         1.2
-core_clk mean arrival                  3.148         1.756         1.167
-fwd_clk insertion / skew               2.073 / 0.072 1.156 / 0.045 0.773 / 0.034 3.0 / 0.5
-fwd_clk mean arrival                   2.044         1.135         0.758
-bc_clk insertion / skew                1.746 / 0.085 0.982 / 0.054 0.658 / 0.037
-bc_clk mean arrival                    1.709         0.958         0.641
-hclk insertion / skew                  1.598 / 0.051 0.890 / 0.033 0.594 / 0.023
-hclk mean arrival                      1.567         0.870         0.581
-test_clk insertion / skew (shift)      5.564 / 4.320 3.065 / 2.361 2.001 / 1.527
-test_clk mean arrival (shift)          3.819         2.131         1.414
+core_clk insertion, latest clock pin   3.397         1.902         1.274         3.5
+core_clk skew over both legs           0.503         0.292         0.199         0.6
+core_clk at every regional gate        0.426         0.243         0.166         1.2
+core_clk mean arrival                  3.253         1.815         1.208
+fwd_clk insertion / skew               2.145 / 0.081 1.206 / 0.052 0.807 / 0.038 3.0 / 0.5
+fwd_clk mean arrival                   2.110         1.183         0.790
+bc_clk insertion / skew                1.748 / 0.105 0.985 / 0.067 0.658 / 0.048
+bc_clk mean arrival                    1.707         0.957         0.638
+hclk insertion / skew                  1.581 / 0.064 0.881 / 0.043 0.588 / 0.031
+hclk mean arrival                      1.548         0.857         0.571
+test_clk insertion / skew (shift)      3.664 / 2.682 2.054 / 1.499 1.377 / 1.002
+test_clk mean arrival (shift)          3.481         1.947         1.298
 ====================================== ============= ============= ============= =======
 
 The insertion, skew and gate figures come from ``scripts/clock_report.tcl`` as
-``make signoff`` ran it in so-4, and the mean arrivals from the sign-off clock check
-of so-4. At ss the core_clk insertion is 6 ps over its limit and the skew 4 ps over.
-The latest clock pin is ``u_lb2/u_sram_odd/u_macro/clk0``, an SRAM, and the earliest
-is ``u_cmd_queue/entry_q[19][31]$_DFFE_PP_/CLK``. Both targets are met at tt and ff.
+``make signoff`` ran it in so-7, and the mean arrivals from the sign-off clock check
+of so-7. Every target is met at every corner. At ss the latest clock pin is
+``u_counters/snapshot_ack$_DFFE_PN0P_/CLK`` and the earliest is
+``u_lb0/line_words_q[5]$_DFFE_PN0P_/CLK``. The worst clock transition at ss is
+0.692 ns, at the input of the SRAM clock buffer ``clock_sram_4_1``.
+
+In the functional mode the port registers of each clock lie close to its mean. At ss
+the largest distance is 0.248 ns for core_clk (at
+``u_output/m_axis_tdata[49]$_DFFE_PN0P_/CLK``), 0.029 ns for fwd_clk, 0.010 ns for
+bc_clk and 0.033 ns for hclk, against 0.5, 0.5, 1.2 and 0.6 ns allowed.
 
 The test_clk skew spans all four trees. The scan chains cross between them only
-through lockup latches, and shift timing was met at every corner in so-4. The path
-from the ``test_clk`` pin to the fwd_clk mux was buffered by repair as a data net, so
-test_clk reaches the fwd_clk registers late. At the 129 port registers of the shift
-mode it arrives up to 1.717 ns away from the mean at ss (at
-``u_aligner/raw_q[1]$_DFFE_PN0P_/CLK``, 5.536 ns against 3.819 ns), and 36 of them
-are more than the 1.2 ns allowed. The shift budgets count from the mean, so at
-those registers they are off by up to that amount (see Caveats).
+through lockup latches, and shift timing was met at every corner in so-7. At the 129
+port registers of the shift mode test_clk arrives at most 1.055 ns away from the mean
+at ss, against the 1.2 ns allowed (0.592 ns at tt and 0.391 ns at ff). The hclk port
+registers see it earliest, for example ``u_ahb/hrdata[18]$_DFF_PN0_/CLK`` at 2.426 ns
+against a mean of 3.481 ns. The shift budgets count from the mean, so at those
+registers they are off by up to that amount.
 
 Core clock trunk latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,39 +273,42 @@ a region, add the region's register arrival to the arrival of core_clk at the bl
 pin.
 
 ============= ================================== ======== ======== ======== ============== ============== ==============
-region (rt-5) contents                           trunk ss trunk tt trunk ff registers ss   registers tt   registers ff
+region (rt-7) contents                           trunk ss trunk tt trunk ff registers ss   registers tt   registers ff
 ============= ================================== ======== ======== ======== ============== ============== ==============
-0             forward FIFO read side, RS decoder 1.257    0.687    0.459    3.113 to 3.300 1.728 to 1.843 1.143 to 1.220
-1             packet demux                       2.190    1.225    0.821    3.380 to 3.442 1.900 to 1.938 1.273 to 1.301
-2             line buffer 0 logic                1.846    1.013    0.673    2.908 to 3.292 1.620 to 1.835 1.082 to 1.221
-3             line buffer 1 logic                2.271    1.258    0.840    3.297 to 3.432 1.833 to 1.922 1.220 to 1.286
-4             line buffer 2 logic                2.103    1.170    0.783    3.243 to 3.373 1.803 to 1.886 1.200 to 1.258
-5             line buffer 3 logic                2.419    1.344    0.896    3.311 to 3.418 1.853 to 1.923 1.231 to 1.283
-6             output port                        1.901    1.063    0.708    2.995 to 3.346 1.675 to 1.886 1.116 to 1.251
-7             command queue, slot control        1.230    0.673    0.450    2.902 to 3.020 1.616 to 1.687 1.075 to 1.124
-8             counters                           1.793    0.997    0.664    3.186 to 3.264 1.788 to 1.835 1.191 to 1.224
-2, SRAMs      line buffer 0 SRAMs                2.801    1.570    1.056    3.261 to 3.410 1.828 to 1.929 1.228 to 1.298
-3, SRAMs      line buffer 1 SRAMs                2.803    1.574    1.059    3.292 to 3.393 1.853 to 1.919 1.241 to 1.285
-4, SRAMs      line buffer 2 SRAMs                2.847    1.615    1.081    3.373 to 3.506 1.901 to 1.980 1.259 to 1.309
-5, SRAMs      line buffer 3 SRAMs                2.733    1.542    1.035    3.253 to 3.306 1.837 to 1.874 1.220 to 1.246
-ungated       synchronizers, reset synchronizers 2.087    1.188    0.801    3.121 to 3.339 1.773 to 1.900 1.195 to 1.278
+0             forward FIFO read side, RS decoder 1.266    0.694    0.464    3.101 to 3.332 1.718 to 1.862 1.137 to 1.232
+1             packet demux                       2.137    1.184    0.792    3.316 to 3.378 1.853 to 1.892 1.241 to 1.269
+2             line buffer 0 logic                1.862    1.024    0.681    2.893 to 3.256 1.610 to 1.816 1.075 to 1.207
+3             line buffer 1 logic                2.189    1.218    0.812    3.196 to 3.332 1.777 to 1.866 1.181 to 1.246
+4             line buffer 2 logic                2.012    1.119    0.748    3.151 to 3.263 1.743 to 1.818 1.157 to 1.211
+5             line buffer 3 logic                2.447    1.362    0.910    3.264 to 3.383 1.826 to 1.902 1.216 to 1.271
+6             output port                        1.913    1.072    0.716    3.004 to 3.264 1.686 to 1.840 1.123 to 1.224
+7             command queue, slot control        1.630    0.899    0.602    3.241 to 3.359 1.814 to 1.884 1.212 to 1.260
+8             counters                           1.940    1.071    0.717    3.314 to 3.397 1.852 to 1.902 1.237 to 1.274
+2, SRAMs      line buffer 0 SRAMs                2.383    1.339    0.898    3.181 to 3.272 1.778 to 1.838 1.186 to 1.223
+3, SRAMs      line buffer 1 SRAMs                2.352    1.323    0.889    3.146 to 3.218 1.762 to 1.806 1.176 to 1.202
+4, SRAMs      line buffer 2 SRAMs                2.286    1.305    0.881    3.258 to 3.317 1.824 to 1.862 1.203 to 1.226
+5, SRAMs      line buffer 3 SRAMs                2.249    1.283    0.864    3.183 to 3.220 1.783 to 1.802 1.178 to 1.187
+ungated       synchronizers, reset synchronizers 2.050    1.166    0.786    3.068 to 3.279 1.743 to 1.863 1.174 to 1.252
 ============= ================================== ======== ======== ======== ============== ============== ==============
 
 All figures are in ns. The nine regional gates and the flops that register their
 enables sit in a bank at the core_clk pin and are clocked from the root (gate arrival
 in the table above). The figures come from ``scripts/clock_report.tcl`` on the routed
-database of rt-5 with the SPEF that ``make handoff`` extracts for each corner, as
-``make signoff`` ran it in so-4. ``make handoff`` writes the ss column to
-``build/handoff/trunk_latency_ss_100C_1v60.txt``, and in so-4 that file agrees with
-the table. The SRAM rows give the SRAMs' clock pins, and the latest of them (region 4,
-3.506 ns at ss) is the one over the 3.5 ns insertion limit.
+database of rt-7 with the SPEF that ``make handoff`` extracts for each corner, as
+``make signoff`` ran it in so-7. ``make handoff`` writes the ss column to
+``build/handoff/trunk_latency_ss_100C_1v60.txt``, and in so-7 that file agrees with
+the table. The SRAM rows give the SRAMs' ``clk0`` and ``clk1`` pins (four in each
+region), each driven by a ``clkbuf_16`` placed beside it
+(``clock_sram_<region>_<n>_clk0`` and ``_clk1``). The latest of them arrives at
+3.317 ns at ss, in region 4.
 
 Port timing
 -----------
 
 Every input was timed with a ``sky130_fd_sc_hd__buf_4`` driving it and every output
-with a 10 fF load, under a 0.75 ns limit on transitions. The PHY budgets count from
-the clock at the block's clock pin. The AXI4-Stream, AHB-Lite and scan budgets count
+with a 10 fF load, under a 0.75 ns limit on transitions. In so-7 no pin is over that
+limit, and the worst is 0.602 ns at ss (an SRAM address pin). The PHY budgets count
+from the clock at the block's clock pin. The AXI4-Stream, AHB-Lite and scan budgets count
 from the mean clock arrival at the block's registers (see Insertion delay), so they
 hold at the chip when your logic on the other side is clocked at the block's pin
 arrival plus that mean. For the outputs, a later clock at your registers adds to your
@@ -363,17 +381,19 @@ route of a PHY clock and that of its data comes out of the PHY's own window. Rou
 ``fwd_clk`` with ``phy_rx_*`` and ``bc_clk`` with ``phy_tx_*`` as matched groups.
 
 The hand-off SDC places the mean-arrival budgets on a reference register, the one
-nearest the mean at ss. In rt-5 these are
-``u_decoder/u_delay_buffer/entry[11][22]$_DFFE_PP_/CLK`` for core_clk,
-``u_ahb/push_entry[51]$_DFFE_PP_/CLK`` for hclk and
-``u_decoder/u_delay_buffer/entry[19][26]$_DFFE_PP_/CLK`` for test_clk.
+nearest the mean at ss. In rt-7 these are
+``u_decoder/u_delay_buffer/entry[45][10]$_DFFE_PP_/CLK`` for core_clk,
+``u_ahb/push_entry[58]$_DFFE_PP_/CLK`` for hclk and
+``u_decoder/u_delay_buffer/entry[23][12]$_DFFE_PP_/CLK`` for test_clk.
 
-In so-4 every budget above was met at the three corners in both modes. At ss in the
+In so-7 every budget above was met at the three corners in both modes. At ss in the
 functional mode the worst input paths are ``hresetn`` into its core_clk synchronizer
-under the 13.333 ns bound (setup slack 0.715 ns) and ``m_axis_tready`` (1.734 ns), as
-``make paths`` reported them. The worst hold slack of the block, 0.092 ns at ff, is a
-``scan_in`` path. The shift budgets count from the mean test_clk arrival, which the
-fwd_clk registers miss by up to 1.717 ns at ss (see Insertion delay).
+under the 13.333 ns bound (setup slack 0.733 ns) and ``m_axis_tready`` (1.659 ns), as
+``make paths`` reported them. The worst hold slack at ss is at a PHY input
+(``phy_rx_data[15]``, 0.179 ns). The worst hold slack of the block, 0.071 ns at ff, is
+a removal check inside it (the core_clk reset synchronizer into the response FIFO).
+The shift budgets count from the mean test_clk arrival, which the port registers miss
+by up to 1.055 ns at ss (see Insertion delay).
 
 Resets
 ------
@@ -405,11 +425,11 @@ Scan
 Eight chains were stitched by location after placement. A chain passes from one clock
 domain into another only through a lockup latch, and no chain ends on the first stage
 of a synchronizer. The latches are inserted as ``sky130_fd_sc_hd__dlxtn_1`` and
-resized by repair, so in rt-5 ``scan_lockup_0_0`` is a ``dlxtn_2`` and the two in
+resized by repair, so in rt-7 ``scan_lockup_0_0`` is a ``dlxtn_2`` and the two in
 chain 7 are ``dlxtn_4`` cells. ``scan_out`` is held at 0 while ``scan_mode`` is 0.
 
 ========= =============== ================ ========== ============================= ====================================
-chain     in              out              length     domains, in chain order       lockup latches (rt-5)
+chain     in              out              length     domains, in chain order       lockup latches (rt-7)
 ========= =============== ================ ========== ============================= ====================================
 0         ``scan_in[0]``  ``scan_out[0]``  1,089      hclk, core_clk                ``scan_lockup_0_0`` (hclk to core)
 1 to 6    ``scan_in[n]``  ``scan_out[n]``  1,088 or   core_clk                      none
@@ -418,12 +438,12 @@ chain     in              out              length     domains, in chain order   
                                                                                     ``scan_lockup_7_1`` (bc to fwd)
 ========= =============== ================ ========== ============================= ====================================
 
-The chains hold 8,710 scan cells in rt-5 (chains 2 and 6 have 1,088). Shift runs at
+The chains hold 8,710 scan cells in rt-7 (chains 2 and 6 have 1,088). Shift runs at
 25 MHz on ``test_clk`` with ``scan_mode`` and ``scan_en`` at 1. The block is timed in
 the modes func and shift only, so scan capture (``scan_mode`` 1, ``scan_en`` 0) has no
 timing of its own. The flow writes the chain order to ``scan_chains.json`` beside the
 routed database, which ``make handoff`` does not copy. Take it from there for pattern
-generation. In so-4 the scan shift simulation passed through all eight chains of the
+generation. In so-7 the scan shift simulation passed through all eight chains of the
 final netlist.
 
 Views
@@ -437,13 +457,13 @@ each mode. It never builds the layout, which ``make route`` does.
 ======================= ======================================= ========================================= =========================================
 view                    file                                    built from                                checked against
 ======================= ======================================= ========================================= =========================================
-layout                  ``valemount_des.gds``                   the flow's final GDS with the SRAM GDS    sign-off DRC and LVS (so-4: clean)
+layout                  ``valemount_des.gds``                   the flow's final GDS with the SRAM GDS    sign-off DRC and LVS (so-7: clean)
                                                                 merged in
 abstract                ``valemount_des.lef``                   ``write_abstract_lef`` on a copy of the   checked by ``make handoff``
                                                                 routed database, with the L polygon in
                                                                 place of each whole-box obstruction
 netlist                 ``valemount_des.v``,                    ``write_verilog``, without the cells that sign-off runs the testbench on the
-                        ``valemount_des.pg.v``                  have only supply pins, and with supply    routed netlist (so-4: pass)
+                        ``valemount_des.pg.v``                  have only supply pins, and with supply    routed netlist (so-7: pass)
                                                                 pins
 parasitics              ``valemount_des_CORNER.spef``           ``extract_parasitics`` with the corner's  every loaded net annotated, else
                                                                 RC rules (max, nom, min) and the kit's    ``make handoff`` fails. Also checked by
@@ -460,51 +480,42 @@ trunk latency           ``trunk_latency_ss_100C_1v60.txt``,     ``scripts/clock_
 
 Before the views are listed in ``SHA256SUMS``, ``make handoff`` checks each against
 the routed database and stops on a failure. Each check was seen to fail on a doctored
-copy of its view. The results below are those on the views of rt-5 in so-4.
+copy of its view. The results below are those on the views of rt-7 in so-7.
 
 ============= ====================================================== =====================================
-view          compared with                                          result on rt-5 (so-4)
+view          compared with                                          result on rt-7 (so-7)
 ============= ====================================================== =====================================
 abstract      read back: its outline against the die polygon, the    pass. Outline on 8 layers, 0 of 458
               notch free on every layer, every pin's name, edge,     shapes in the notch, 250 of 250 pins
               layer and position against the database's pin          agree.
 parasitics    sign-off's own extraction: rules file, via             pass. Same rules, 0.000% apart in
-              resistances, commands and each corner's total          total capacitance (500.1, 459.5 and
-              capacitance                                            410.2 pF).
-timing model  flat timing of the routed database with the same       pass at ss and tt, within 0.010 ns
-              SPEF and constraints: setup and hold at the inputs     (outputs within 3.8 ps at ss). Failed
-              (derated), output delays and the clock tree            at ff on a fault of the check, and
-                                                                     passes when rerun on the same views
-                                                                     (see below).
-constraints   each mode's SDC read back onto ``valemount_des.v``     not run in so-4, because
-              with the cell Liberty and the SRAM view                ``make handoff`` stopped at the ff
-                                                                     timing model. Pass in so-5: no
-                                                                     warning in either mode.
+              resistances, commands and each corner's total          total capacitance (498.0, 457.6 and
+              capacitance                                            408.6 pF).
+timing model  flat timing of the routed database with the same       pass at ss, tt and ff, within
+              SPEF and constraints: setup and hold at the inputs     0.010 ns (outputs within 3.6 ps at
+              (derated), output delays and the clock tree            ss). The model follows none of the
+                                                                     figures that port drivers move.
+constraints   each mode's SDC read back onto ``valemount_des.v``     pass. No warning in either mode.
+              with the cell Liberty and the SRAM view
 ============= ====================================================== =====================================
 
-At ff the check compared the model with the flat timing twice, without and with
-``sky130_fd_sc_hd__buf_4`` port drivers, and failed if the model followed any figure
-that the drivers moved. The drivers moved 288 of 663 figures by more than 0.010 ns,
-one of them only just, so the model, which has no drivers, lay within 0.010 ns of
-both values and was counted as following it. From commit 3bc9fc0 a figure counts as
-followed only when the model lies nearer the driven value. Rerun on the same views
-after so-4, the check passes at ff (the model follows none of the 288) and agrees with
-the flat timing within 0.010 ns (outputs within 1.8 ps).
+The timing model check also times the block with ``sky130_fd_sc_hd__buf_4`` port
+drivers and fails if the model, which has no drivers, follows a figure that the
+drivers move by more than 0.010 ns. A figure counts as followed when the model lies
+nearer the driven value. In so-7 the drivers moved 344 (ss), 302 (tt) and 290 (ff) of
+663 figures, and the model followed none of them.
 
-Because ``make handoff`` stopped there in so-4, it ran neither the constraints check
-nor its last step, so the GDS was not copied to ``build/handoff/`` and ``SHA256SUMS``
-was not written. The release run so-5 (``make signoff`` at commit 4b0a333 on the same
-layout, whose flow stages were all current) ran ``make handoff`` through: every check
-passed, at ff too, and it ended with ``handoff: PASS``. The released views are those of
-so-5.
+In so-7 ``make handoff`` ran every check through, copied the GDS and wrote
+``SHA256SUMS``, and it ended with ``handoff: PASS``.
 
 The timing model needs care at the top:
 
 * Port drivers and loads are left out, so the arcs carry neither. Give the top its
   own driving cells and wire loads.
 * Setup and hold carry the block's own derates (5%, and 10% on paths through an
-  SRAM), because ``write_timing_model`` leaves derates out and the check puts them
-  back. The delay arcs carry none: derate the instance like a cell at the top.
+  SRAM), because ``write_timing_model`` leaves derates out and ``make handoff`` writes
+  them back into setup and hold (by up to 0.361 ns at ss in rt-7). The delay arcs
+  carry none, so derate the instance like a cell at the top.
 * Setup and hold are single values, taken at 0 ns input transition.
 * An output pin's capacitance in the model is the block's own wire, which the arcs
   already count.
@@ -518,25 +529,19 @@ its instance names. Read them with that divider, or a name such as
 Caveats
 -------
 
-* The block is not signed off. Run so-4 ended SIGNOFF OPEN with two checks open.
-  In the electrical check, 2 pins are over the 0.75 ns slew limit at ss (0.794 ns).
-  They are the output of ``u_output/_1532_``, an ``o21ai_1`` driving 24 fF, and the
-  input of the buffer it drives (``u_output/place11164``). In the clock check, the
-  port skew in the shift mode at ss is 1.717 ns against 1.2 ns (36 of 129 port
-  registers over), because the path from the ``test_clk`` pin to the fwd_clk mux was
-  buffered by repair as a data net.
-* The block's own clock report fails at ss by a few picoseconds. The core_clk
-  insertion is 3.506 ns against 3.5 ns (at an SRAM ``clk0`` pin) and the skew
-  0.604 ns against 0.6 ns.
 * The SRAMs have a typical Liberty view only. They are derated by 10% instead of 5%,
   and every path through an SRAM in each timing model, as well as the power and IR
   drop figures, is an estimate.
+* The delay arcs of the timing models carry no derate. Only setup and hold have the
+  block's derates put back (see Views).
 * The timing models cover the functional mode only. For scan shift at the chip level,
   use the netlist with the SPEF and ``valemount_des_shift.sdc``.
 * Power has been run at tt only.
+* The IR drop is computed with every met5 strap fed along its whole length, since no
+  bump positions are known (see Supply).
+* The placer keeps the decoder, the forward FIFO and the aligner in the upper left leg,
+  not in the decoder band under the PHY receive pins that the plan gives them. Every
+  timing and clock target holds with this placement in so-7.
 * No orientation of the abstract has been checked by placing it in a test top.
-* In so-4 ``make handoff`` stopped at the ff timing model check, so the constraints
-  check did not run and the GDS and ``SHA256SUMS`` are missing from
-  ``build/handoff/`` (see Views).
 * The views come from the routed database of the flow. The closure ECOs eco-1 and
   eco-2 are not part of the hand-off (``runs/eco-1.rst``, ``runs/eco-2.rst``).

@@ -1,6 +1,43 @@
 Valemount-DES release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the signed-off hand-off of the block. It is made from the routed run
+rt-7, ``make signoff SIGNOFF_RECORD=1`` on a clean checkout of commit ab2e5ca, whose
+sign-off run so-7 ended::
+
+    SIGNOFF PASS valemount_des: 29 passed; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+with every step of the project's own passed (``signoff: 14 passed, 0 failed``), and
+``signoff/pending`` empty. The release run so-8, ``signoff run
+signoff/valemount_des.toml --release`` on the same checkout and layout, ended::
+
+    SIGNOFF PASS valemount_des: 30 passed; not applicable: frozen, rebuilt, levels,
+    faults
+
+its record check comparing it with ``runs/signoff.csv`` of so-7. The RTL is the same
+as in release 1.0 (frozen at 6680c4d); the layout differs in the clock tree, the
+test_clk branches and repair after global route (``runs/rt-6.rst``). The run record
+is ``runs/rt-7.rst``, and the integration guide gives the figures of rt-7 and so-7.
+
+Changed since release 1.0:
+
+* Every open item of 1.0 is closed: signal slew at ss (0.602 ns worst), test_clk port
+  skew in the shift mode (1.055 ns), core_clk insertion and skew at ss (3.397 and
+  0.503 ns), clock-pin slew at tt (131 ps).
+* A clock buffer beside each SRAM clock pin, two trunk stages on each test_clk branch
+  to the port clock muxes, no repair buffers on those branches.
+* Setup at ss +0.246 ns, hold at ff +0.071 ns; power on the workload 140.0 mW at tt.
+
+Known limits of 1.1: the SRAMs have a typical Liberty view only (SRAM path figures,
+power and IR drop are estimates), the timing models cover the functional mode only,
+power is measured at tt only, the abstract has been checked in R0 only, the decoder,
+forward FIFO and aligner sit in the upper left leg, and mutants 12, 25, 101 and 107
+survive the testbench (``doc/verification.rst``), as in 1.0.
+
 Release 1.0
 -----------
 

@@ -38,6 +38,13 @@ rt-4e     6680c4d          global route n/a      n/a    n/a      9          n/a 
 eco-2     6680c4d (rt-3)   ECO          n/a      n/a    n/a      n/a        0     n/a
 rt-5      6680c4d          detailed rt. n/a      n/a    n/a      0          0     n/a
 so-4      6680c4d (rt-5)   sign-off     +0.169   0      +0.092   0          0     0.543 mm2
+rt-6a     6680c4d          global route n/a      n/a    n/a      0          n/a   n/a
+rt-6      6680c4d          detailed rt. n/a      n/a    n/a      0          0     n/a
+so-6      6680c4d (rt-6)   sign-off     +0.356   0      +0.077   0          0     0.544 mm2
+rt-6c     6680c4d          detailed rt. n/a      n/a    n/a      0          0     n/a
+rt-7      6680c4d          detailed rt. n/a      n/a    n/a      0          0     n/a
+so-7      6680c4d (rt-7)   sign-off     +0.246   0      +0.071   0          0     0.538 mm2
+so-8      6680c4d (rt-7)   release      +0.246   0      +0.071   0          0     0.538 mm2
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -70,5 +77,10 @@ Records:
   so-4 (SIGNOFF OPEN: one slow net, test_clk port skew in shift; the worst paths of
   each mode).
 
-``runs/signoff.csv`` holds the main figures of so-4, written by ``signoff run
+* ``runs/rt-6.rst``: the causes of what so-4 left open, and the closure fixes tried on the
+  placed database of rt-5 (rt-6a, rt-6 with the check run so-6, rt-6c).
+* ``runs/rt-7.rst``: clean rebuild with those fixes and the whole sign-off run so-7
+  (SIGNOFF PASS, every own step passed), and the release run so-8.
+
+``runs/signoff.csv`` holds the main figures of so-7, written by ``signoff run
 --record``; the sign-off command's record check compares later runs with it.

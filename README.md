@@ -14,58 +14,52 @@ closing at 75 MHz at ss, 1.60 V, 100 C.
 
 ## Status
 
-Release 1.0 of the block is made from run rt-5 and its sign-off runs so-4 and so-5,
-and the design is **not signed off**. The layout is routed to GDS, and the whole sign-off run
-ends SIGNOFF OPEN: every check passes but two, which stand in `signoff/pending`. One
-net is over the slew limit, and in the shift mode test_clk reaches the port registers
-of the fwd_clk domain too late. Of the project's own checks, the clock report misses
-the core_clk insertion and skew limits at ss by 6 and 4 ps; the others pass. The RTL is
-frozen (below).
+The block is **signed off**: run so-7 ended `SIGNOFF PASS valemount_des: 29 passed`,
+and every script of the project's own passed (`signoff: 14 passed, 0 failed`).
+`signoff/pending` is empty. The RTL is frozen (below).
 
-The figures come from run so-4: `make signoff SIGNOFF_RECORD=1` on a clean checkout
-of commit 641ecd8, which rebuilt the layout from RTL (run rt-5), wrote the hand-off
-views and ran the sign-off command and the project's scripts on it
-(`runs/rt-5.rst`). The release run so-5 is `make signoff` at commit 4b0a333 on the same
-layout (every flow stage current by content): the same verdict with 28 checks passed,
-the record check within 2% of so-4, and every hand-off check passed. The commits since
-4b0a333 change only documents and run records. Timing uses parasitics
-extracted from the routed layout, 5% OCV and the specification's uncertainty. The SRAMs
-have a typical Liberty view only, so every figure on a path through them, and the
-power, are estimates. Valemount-DES is one flat level, so flat timing across a
-hierarchy does not apply.
+The figures come from run so-7: `make signoff SIGNOFF_RECORD=1 THREADS=8` on a clean
+checkout of commit ab2e5ca with an empty build folder, which rebuilt the layout from RTL
+(run rt-7, 67 minutes), wrote the hand-off views and checked each of them, and ran the
+sign-off command and the project's scripts on it (103 minutes in all; `runs/rt-7.rst`).
+It wrote `runs/signoff.csv`. The closure that led there is in `runs/rt-6.rst`. Timing
+uses parasitics extracted from the routed layout, 5% OCV and the specification's
+uncertainty. The SRAMs have a typical Liberty view only, so every figure on a path
+through them, and the power, are estimates. Valemount-DES is one flat level, so flat
+timing across a hierarchy does not apply.
 
-| target | limit | measured (so-4) |
+| target | limit | measured (so-7) |
 |---|---|---|
-| setup slack, func, ss / tt / ff | >= 0 | +0.169 / +1.937 / +2.424 ns |
-| hold slack, func, ss / tt / ff | >= 0 | +0.249 / +0.184 / +0.092 ns |
-| setup slack, shift, ss / tt / ff | >= 0 | +7.443 / +10.076 / +11.177 ns |
-| hold slack, shift, ss / tt / ff | >= 0 | +0.539 / +0.227 / +0.105 ns |
+| setup slack, func, ss / tt / ff | >= 0 | +0.246 / +1.949 / +2.434 ns |
+| hold slack, func, ss / tt / ff | >= 0 | +0.179 / +0.123 / +0.071 ns |
+| setup slack, shift, ss / tt / ff | >= 0 | +7.139 / +9.928 / +11.083 ns |
+| hold slack, shift, ss / tt / ff | >= 0 | +0.433 / +0.180 / +0.100 ns |
 | port budgets (PHY at the pin, AXI, AHB, scan), func | specification | met |
-| port skew at the port registers, shift, ss | <= 1.2 ns | **1.717 ns** (open) |
-| core_clk insertion delay, ss / tt / ff | <= 3.5 ns | **3.506** / 1.980 / 1.309 ns (open at ss) |
-| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | **0.604** / 0.364 / 0.234 ns (open at ss) |
+| port skew at the port registers, shift, ss | <= 1.2 ns | 1.055 ns |
+| core_clk insertion delay, ss / tt / ff | <= 3.5 ns | 3.397 / 1.902 / 1.274 ns |
+| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | 0.503 / 0.292 / 0.199 ns |
 | clock arrival at every regional gate, ss | <= 1.2 ns | 0.425 ns |
 | core flops behind a regional gate | >= 90% | 99.04% |
-| fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.073 / 0.072 ns |
-| clock-pin slew at tt | <= 150 ps | 140 ps |
-| slew limit (0.75 ns), ss | none over | **2 pins on one net, 0.794 ns** (open) |
-| SRAM output load (27.56 fF) | none over | none over |
-| forward slot marker to first back-channel word, pin to pin | <= 360 ns | 250.0 ns (bench worst plus routed delays) |
+| fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.145 / 0.081 ns |
+| clock-pin slew at tt | <= 150 ps | 131 ps |
+| slew limit (0.75 ns), ss | none over | none over, worst 0.602 ns |
+| SRAM output load (27.56 fF) | none over | none over, worst 13.68 fF |
+| forward slot marker to first back-channel word, pin to pin | <= 360 ns | 250.4 ns (bench worst plus routed delays) |
 | drain of a 1,920-pixel line | <= 480 cycles | 480 cycles |
 | static IR drop per rail (8 mW per SRAM) | <= 3% | 0.054% (0.97 mV), fed over the met5 straps |
-| power on the workload, tt | | 142.9 mW (SRAMs 90.0 mW, clock 22.3 mW) |
+| power on the workload, tt | | 140.0 mW (SRAMs 90.0 mW, clock 19.4 mW) |
 | DRC, LVS, antenna, router violations | 0 | 0, clean, 0, 0 |
 | die area (bounding box of the L) | <= 8,230,500 um2 | 8,230,500 um2 |
 | logic cells (planned size 37,000) | 37,000 | 37,015 at `CMD_QUEUE_DEPTH` 31 |
-| placed cells, cell area | | 46,485 cells, 0.543 mm2 of standard cells |
+| placed cells, cell area | | 45,880 cells, 0.538 mm2 of standard cells |
 | utilization of the L, at floorplan / routed | 45% | 45.0% / 46.6% |
 | scan chains, shift through every chain (final netlist) | 8 chains | 8 of 8 pass |
 | no control output unknown after reset (four-state, final netlist) | none | none |
 | RTL coverage, lines / branches | >= 90% | 100% / 100% (one listed exclusion) |
 | mutants caught, general / control | >= 85% / 70% | 93% / 90% |
 
-The ten worst paths of each mode and the trunk latency per region, a hand-off figure,
-are in `runs/rt-5.rst` and `doc/integration.rst`.
+The worst paths of each mode are in `runs/rt-7.rst`. The integration guide
+(`doc/integration.rst`) gives the trunk latency per region and the other hand-off figures.
 
 What is closed:
 
@@ -75,38 +69,31 @@ What is closed:
 * Reference model, RTL of every unit at full size, and the self-checking testbench:
   all eleven runs pass on the RTL and on the synthesized and final netlists. Every
   reset requirement is mapped to the run that covers it (`doc/verification.rst`).
-* The flow from RTL to GDS, with DRC, LVS, antenna and routing clean. The SRAM outputs
-  have a buffer at each pin, and no read net is over the SRAM's load limit. No clock
-  pin is over 150 ps at tt.
-* Timing in both modes at every corner with extracted parasitics, crossings,
-  equivalence, structure, power and IR drop. Functional setup at ss is +0.169 ns, and
-  the SRAM read paths, which were the worst at +0.029 ns, now have +1.97 ns.
+* The flow from RTL to GDS, with DRC, LVS, antenna and routing clean, and every check of
+  the sign-off command passed in so-7. The SRAM outputs have a buffer at each pin, and
+  each SRAM clock pin a clock buffer beside it. Weak drivers near the slew limit after
+  global route are sized up. The test_clk branches to the port clock muxes are built in
+  the clock trunk and held from data repair.
 * A table of the endpoints that each timing exception covers, per mode
-  (`doc/verification.rst`). Two bounds were narrowed to their written reasons.
+  (`doc/verification.rst`).
 * Hand-off views (GDS, abstract LEF with the L, Liberty per corner, netlists, SPEF, SDC,
   trunk latency), each checked against the routed database by `make handoff`, and the
   integration guide for the chip team (`doc/integration.rst`).
 
-What is open (`signoff/pending`):
+What is open, or known and left as it is:
 
-* One slow net: `u_output/_1532_`, an `o21ai_1`, drives 24 fF of routed wire, 0.794 ns
-  at ss against 0.75 ns. Global route estimated it within its repair's margin. The long
-  nets that failed before are closed by a 500 um wire bound in the repair after global
-  route. Two scripted ECOs on the routed database were tried (`runs/eco-1.rst`,
-  `runs/eco-2.rst`); the router then rewired trunk nets, which came out cut from their
-  drivers, so no ECO is part of `make signoff`.
-* Port skew in the shift mode: test_clk reaches the fwd_clk port registers 1.717 ns
-  after the mean arrival, against 1.2 ns. Its net from the pin to the fwd_clk mux is
-  buffered as data, since the flow knows test_clk only as a virtual clock.
-* core_clk insertion 3.506 ns and skew 0.604 ns at ss, against 3.5 and 0.6 ns (the
-  project's clock report). The leaf splitting that closed the clock-pin slew at tt made
-  the spread line-buffer region later, and the trim brings every branch to it.
 * Mutants 12 and 25 survive the sign-off draw, since they change only power or the
   cycle in which a count lands; a probe bench on RTL signals (`make probes`, run by CI)
   catches both. Mutants 101 and 107 sit in logic that no specified input reaches,
   decided in the design review.
 * The placer keeps the decoder, the forward FIFO and the aligner in the upper-left leg,
   not in the decoder band that the plan gave them (`doc/plan.rst`, Floorplan).
+* The worst functional setup path at ss (+0.246 ns) is a lockup-latch scan hop, which
+  carries nothing in the functional mode.
+* The IR drop is fed over all met5 straps, since no bump positions are known.
+* Antenna repair after global route gives the last net of a test_clk branch diodes in
+  each round without clearing it; detailed route's antenna repair settles it, and the
+  antenna check passes.
 
 ## RTL freeze
 
@@ -138,8 +125,9 @@ The project needs the machine's installed tools, used where they lie:
 lock,design,bench,mutants,coverage`, the bench's runs with the probes on RTL signals,
 the flow through global placement with its checks, the floorplan and scan check, the
 scan shift simulation, the four-state reset check and `signoff run --early` on the
-placed database, and ends with a line `ci: N passed, M failed`. It took 19 minutes at
-8 threads on a clean checkout of commit 23d762a (8 of 8 passed).
+placed database, and ends with a line `ci: N passed, M failed`. It took 20 minutes at
+8 threads on a clean checkout of commit ab2e5ca (8 of 8 passed), run beside the
+sign-off run so-7.
 
 ## Sign-off
 
@@ -153,20 +141,21 @@ tt_025C_1v80 and ff_n40C_1v95) and the project's own scripts: clock figures at e
 corner and mode (`scripts/clock_report.tcl`), the floorplan and utilization check,
 slot latency with the routed delays (`scripts/slot_latency.tcl`), the scan shift
 simulation and the four-state check on the final netlist. It ends with a line
-`signoff: N passed, M failed`. From a clean checkout it took 97 minutes at 8 threads
-(run so-4: 64 for the flow, 11 for the hand-off views and their checks, 18 for the
+`signoff: N passed, M failed`. From a clean checkout it took 103 minutes at 8 threads
+(run so-7: 67 for the flow, 11 for the hand-off views and their checks, 20 for the
 sign-off command). `signoff run signoff/valemount_des.toml --release` applies the
-release bars; it cannot pass while items stand in `signoff/pending`, and it was not
-run for release 1.0. The constraints set no `set_max_transition -clock_path`, so no
+release bars; it passed for release 1.1 (so-8) and was not run for release 1.0,
+which had open items. The constraints set no `set_max_transition -clock_path`, so no
 clock-path slew check of the project's own is needed; the clock report reads the clock
 slew against the design limit anyway.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`. Its layout and figures are those of runs rt-5 and so-4
-(commit 641ecd8), its hand-off views those of so-5 (commit 4b0a333), and
-`doc/release_notes.rst` lists what it contains and its known limits. The block is not signed off: the three open items above stand, each with its
-figure and cause in `signoff/pending` and `runs/rt-5.rst`.
+Release 1.1 is tagged `v1.1`: the signed-off layout of rt-7 and its views (commit
+ab2e5ca), with the sign-off run so-7 and the release run so-8 (`signoff run
+signoff/valemount_des.toml --release` on the same checkout: `SIGNOFF PASS
+valemount_des: 30 passed`). Release 1.0 (`v1.0`, runs rt-5, so-4 and so-5) was not
+signed off. `doc/release_notes.rst` lists what each contains and its known limits.
 
 ## Layout of the repository
 
