@@ -42,6 +42,7 @@ rt-6a     6680c4d          global route n/a      n/a    n/a      0          n/a 
 rt-6      6680c4d          detailed rt. n/a      n/a    n/a      0          0     n/a
 so-6      6680c4d (rt-6)   sign-off     +0.356   0      +0.077   0          0     0.544 mm2
 rt-6c     6680c4d          detailed rt. n/a      n/a    n/a      0          0     n/a
+rt-7a     6680c4d          global route stopped  n/a    n/a      n/a        n/a   n/a
 rt-7      6680c4d          detailed rt. n/a      n/a    n/a      0          0     n/a
 so-7      6680c4d (rt-7)   sign-off     +0.246   0      +0.071   0          0     0.538 mm2
 so-8      6680c4d (rt-7)   release      +0.246   0      +0.071   0          0     0.538 mm2

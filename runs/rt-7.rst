@@ -6,9 +6,10 @@ ab2e5ca with an empty build folder: the flow from RTL to GDS (rt-7), the hand-of
 their checks, ``make paths``, the whole sign-off run so-7 and the project's own scripts. The
 flow has the fixes of ``runs/rt-6.rst``. so-7 wrote ``runs/signoff.csv``.
 
-A first attempt at commit b493513 stopped in antenna repair after global route (ODB-0373,
-a diode on a held SRAM read stub, see ``runs/rt-6.rst``); commit ab2e5ca fixed it and the
-run started again from an empty build folder.
+A first attempt at commit b493513 (rt-7a in the table of runs) stopped after 20 minutes in
+antenna repair after global route (ODB-0373, a diode on a held SRAM read stub, see
+``runs/rt-6.rst``); commit ab2e5ca fixed it and the run started again from an empty build
+folder.
 
 Flow
 ----

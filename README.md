@@ -126,8 +126,7 @@ lock,design,bench,mutants,coverage`, the bench's runs with the probes on RTL sig
 the flow through global placement with its checks, the floorplan and scan check, the
 scan shift simulation, the four-state reset check and `signoff run --early` on the
 placed database, and ends with a line `ci: N passed, M failed`. It took 20 minutes at
-8 threads on a clean checkout of commit ab2e5ca (8 of 8 passed), run beside the
-sign-off run so-7.
+8 threads on a clean checkout of commit d4fd488 (8 of 8 passed).
 
 ## Sign-off
 
