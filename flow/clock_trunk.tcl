@@ -27,7 +27,10 @@ variable split_rounds 5
 variable split_span 400.0
 
 # The flow builds the leaf trees below these taps, and the trunk is balanced against the same trees.
-variable tree_regions {0 1 2 3 4 5 6 7 8 ungated}
+# Regions 9 to 16 are the banks of the codeword delay buffer, which lie among region 0's sinks, and their
+# gates are clocked through a buffer.
+variable tree_regions {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 ungated}
+variable late_regions {9 10 11 12 13 14 15 16}
 variable tap_nets {}
 foreach region [concat $tree_regions fwd bc hclk] {
   lappend tap_nets clock_tap_$region
@@ -779,6 +782,17 @@ foreach iterm $bank_loads {
 }
 set enable_buffer [add_buffer clock_enable [expr {$core_left + 9.0}] $pin_y $root_net $enable_pins clock_enable]
 lappend bank_insts $enable_buffer
+
+# The gates of the codeword buffer's banks take a buffer of their own too. With all 17 gates on the mux every
+# gate was clocked 0.1 ns later at ss, and so was the far leg's SRAM branch, which sets the trunk's target. The
+# banks lie near the pin and have trunk delay to spare.
+set late_pins {}
+foreach region $late_regions {
+  lappend late_pins [[dict get $gates $region] findITerm CLK]
+}
+set late_buffer [add_buffer clock_banks [expr {$core_left + 9.0}] [expr {$pin_y + 9 * $row_height}] $root_net \
+  $late_pins clock_banks]
+lappend bank_insts $late_buffer
 set bank_x [expr {$core_left + 18.0}]
 free_grid
 set stage_nets {}
@@ -787,16 +801,26 @@ set sram_regions {}
 set sram_nets {}
 foreach region $tree_regions {
   if {$region eq "ungated"} continue
-  set row_y [expr {$pin_y + ($region - 4) * 2 * $row_height}]
+  set row_y [expr {$pin_y + ($region - 8) * 2 * $row_height}]
   set gate [dict get $gates $region]
   place_centered $gate $bank_x $row_y
   place_centered [dict get $enable_flops $region] [expr {$bank_x + 13.0}] $row_y
   set gate_net [[$gate getFirstOutput] getNet]
+  # Each SRAM port clock has a gate of its own, whose output drives only that macro pin.
   set macro_pins {}
+  set port_gates {}
   set other_pins {}
   foreach iterm [loads_of $gate_net] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      dict lappend macro_pins [$iterm getInst] $iterm
+    set inst [$iterm getInst]
+    set macro_pin ""
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      foreach load [loads_of [[$inst getFirstOutput] getNet]] {
+        if {[[[$load getInst] getMaster] isBlock]} { set macro_pin $load }
+      }
+    }
+    if {$macro_pin ne ""} {
+      dict lappend macro_pins [$macro_pin getInst] $macro_pin
+      dict lappend port_gates [$macro_pin getInst] $iterm
     } else {
       lappend other_pins $iterm
     }
@@ -820,18 +844,21 @@ foreach region $tree_regions {
     set ys [lmap iterm $pins {lindex [pin_location $iterm] 1}]
     lassign [cell_centre [free_cell_near [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
       [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]] x y
-    set buffer [add_buffer clock_sram_${region}_$count $x $y $branch_net $pins clock_sram_${region}_$count]
+    set buffer [add_buffer clock_sram_${region}_$count $x $y $branch_net [dict get $port_gates $macro] \
+      clock_sram_${region}_$count]
     lappend bank_insts $buffer
     # An SRAM's two clock pins lie on opposite sides of it, so one buffer between them drove about 1,000 um of
     # leaf wire, which the router gives the signal layers: met1 and met2 in rt-5, 0.67 ns of slew at ss and later
-    # edges than the placement estimate that the trunk is balanced on. A buffer beside each pin keeps the leaf
-    # net short, and the net between them becomes a trunk net on met3 and met4.
+    # edges than the placement estimate that the trunk is balanced on. Each port's gate sits beside its pin and
+    # keeps the leaf net short, and the net between them becomes a trunk net on met3 and met4.
     set middle_net [[$buffer findITerm X] getNet]
     lappend sram_nets $middle_net
-    foreach iterm $pins {
-      set name clock_sram_${region}_${count}_[[$iterm getMTerm] getName]
-      lassign [cell_centre [free_cell_near {*}[pin_location $iterm]]] x y
-      lappend bank_insts [add_buffer $name $x $y $middle_net [list $iterm] $name]
+    foreach gate_pin [dict get $port_gates $macro] {
+      set gate [$gate_pin getInst]
+      set pin [lindex [loads_of [[$gate getFirstOutput] getNet]] 0]
+      lassign [cell_centre [free_cell_near {*}[pin_location $pin]]] x y
+      place_centered $gate $x $y
+      lappend bank_insts $gate
     }
     dict lappend sram_pins $branch {*}$pins
     incr count
@@ -841,7 +868,7 @@ foreach region $tree_regions {
 
 # The ungated sinks get a trunk of their own, so that they are clocked with the regions and their paths into the
 # regions keep their hold margin.
-set first [add_buffer clock_trunk_ungated_0 [expr {$bank_x + 27.0}] [expr {$pin_y + 10 * $row_height}] $bank_net \
+set first [add_buffer clock_trunk_ungated_0 [expr {$bank_x + 27.0}] [expr {$pin_y + 35 * $row_height}] $bank_net \
   $ungated_sinks clock_trunk_ungated_0]
 dict set stage_nets ungated [[$first findITerm X] getNet]
 lappend bank_insts $first
@@ -1073,7 +1100,8 @@ if {[llength $ideal_clocks] > 0} {
 }
 
 # Trunk nets take twice the width and spacing on met3 and met4.
-set trunk_nets [concat [list $root_net [[$enable_buffer findITerm X] getNet]] $test_nets $sram_nets]
+set trunk_nets [concat [list $root_net [[$enable_buffer findITerm X] getNet] [[$late_buffer findITerm X] getNet]] $test_nets \
+  $sram_nets]
 foreach region $regions {
   set first [lindex [dict get $trunk_buffers $region] 0]
   lappend trunk_nets [[$first findITerm A] getNet]

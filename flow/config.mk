@@ -73,7 +73,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder's dummy loads are left out: in rt-6 two of them stood 450 and 750 um from their leaf buffers,
 # and the clock pins on those leaf nets read up to 209 ps of slew at tt; the trunk trim does the balancing.
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_trunk.tcl
-export CTS_ARGS               = -clk_nets {clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 clock_tap_4 clock_tap_5 clock_tap_6 clock_tap_7 clock_tap_8 clock_tap_ungated clock_tap_fwd clock_tap_bc clock_tap_hclk} -apply_ndr none -no_insertion_delay -dont_use_dummy_load
+export CTS_ARGS               = -clk_nets {clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 clock_tap_4 clock_tap_5 clock_tap_6 clock_tap_7 clock_tap_8 clock_tap_9 clock_tap_10 clock_tap_11 clock_tap_12 clock_tap_13 clock_tap_14 clock_tap_15 clock_tap_16 clock_tap_ungated clock_tap_fwd clock_tap_bc clock_tap_hclk} -apply_ndr none -no_insertion_delay -dont_use_dummy_load
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 
 # global route

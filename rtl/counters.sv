@@ -64,7 +64,9 @@ module counters (
 
   // Register the sums first, so that events from distant regions do not share a cycle
   // with the 32-bit adders. Every counter and the overflow flag lag by the same cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sums are registered on the free root, so that this region's clock has to run
+  // only in the cycle after an event.
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       increment_q <= '0;
     end else begin
@@ -137,8 +139,7 @@ module counters (
   assign core_status_shadow = core_status_shadow_q;
   assign camera_gpio_shadow = camera_gpio_shadow_q;
 
-  // Events and their registered sums need no term here, because the busy of each source
-  // region covers the cycle of its pulse and so runs this clock for the edge after it.
-  assign busy = capture | (ack_q & !(request_synced & hresetn_in_core_n));
+  // An event in this cycle is counted at the end of the next one, from its registered sum.
+  assign busy = (|increment) | capture | (ack_q & !(request_synced & hresetn_in_core_n));
 
 endmodule

@@ -14,11 +14,13 @@ module gate_bank (
   input  logic       line_end,
   input  logic       busy_control,
   input  logic       busy_counters,
-  output logic [8:0] region_clk
+  input  logic [7:0] busy_bank,
+  output logic [8:0] region_clk,
+  output logic [7:0] bank_clk
 );
 
-  logic [8:0] busy_region;
-  logic [8:0] enable_q;
+  logic [8:0]  busy_region;
+  logic [16:0] enable_q;
 
   // collect the busy terms of each region
   assign busy_region[0] = busy_decoder;
@@ -31,14 +33,14 @@ module gate_bank (
   // A line end on the demux bus commits a line in the next edge, and the port must see that edge to grant it at once.
   assign busy_region[6] = busy_output | (|desc_valid) | line_end;
   assign busy_region[7] = busy_control;
-  assign busy_region[8] = busy_counters | busy_decoder | busy_demux | (|busy_line) | busy_output | busy_control;
+  assign busy_region[8] = busy_counters;
 
   // register the enables on the ungated root
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= '1;
     end else begin
-      enable_q <= ~permit | busy_region;
+      enable_q <= {~{8{permit[0]}} | busy_bank, ~permit | busy_region};
     end
   end
 
@@ -52,5 +54,15 @@ module gate_bank (
   clock_gate u_gate6 (.clk(clk), .enable(enable_q[6]), .scan_en(scan_en), .gclk(region_clk[6]));
   clock_gate u_gate7 (.clk(clk), .enable(enable_q[7]), .scan_en(scan_en), .gclk(region_clk[7]));
   clock_gate u_gate8 (.clk(clk), .enable(enable_q[8]), .scan_en(scan_en), .gclk(region_clk[8]));
+
+  // gate each bank of the codeword delay buffer, a part of region 0 with its permit bit
+  clock_gate u_gate9 (.clk(clk), .enable(enable_q[9]), .scan_en(scan_en), .gclk(bank_clk[0]));
+  clock_gate u_gate10 (.clk(clk), .enable(enable_q[10]), .scan_en(scan_en), .gclk(bank_clk[1]));
+  clock_gate u_gate11 (.clk(clk), .enable(enable_q[11]), .scan_en(scan_en), .gclk(bank_clk[2]));
+  clock_gate u_gate12 (.clk(clk), .enable(enable_q[12]), .scan_en(scan_en), .gclk(bank_clk[3]));
+  clock_gate u_gate13 (.clk(clk), .enable(enable_q[13]), .scan_en(scan_en), .gclk(bank_clk[4]));
+  clock_gate u_gate14 (.clk(clk), .enable(enable_q[14]), .scan_en(scan_en), .gclk(bank_clk[5]));
+  clock_gate u_gate15 (.clk(clk), .enable(enable_q[15]), .scan_en(scan_en), .gclk(bank_clk[6]));
+  clock_gate u_gate16 (.clk(clk), .enable(enable_q[16]), .scan_en(scan_en), .gclk(bank_clk[7]));
 
 endmodule

@@ -5,6 +5,7 @@ module line_buffer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  lb_abort,
   input  logic        lb_start,
   input  logic        lb_valid,
@@ -179,6 +180,7 @@ module line_buffer #(
   // keep even and odd words in separate SRAMs at the same entry
   line_buffer_sram u_sram_even (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write         (write_even),
     .write_address (write_entry_q[8:0]),
     .write_data    (lb_data),
@@ -189,6 +191,7 @@ module line_buffer #(
 
   line_buffer_sram u_sram_odd (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write         (write_odd),
     .write_address (odd_address_q),
     .write_data    (lb_data),

@@ -2,6 +2,7 @@
 
 module rs_decoder (
   input  logic        clk,
+  input  logic [7:0]  bank_clk,
   input  logic        rst_n,
   input  logic        flush,
   input  logic        in_valid,
@@ -19,6 +20,7 @@ module rs_decoder (
   output logic        ev_corrected,
   output logic [1:0]  ev_symbols,
   output logic        ev_uncorrectable,
+  output logic [7:0]  bank_busy,
   output logic        busy
 );
 
@@ -66,6 +68,7 @@ module rs_decoder (
   logic [33:0] head_data;
   logic        head_header;
   logic        buffer_busy;
+  logic [7:0]  bank_reach;
 
   logic [5:0]  read_word;
   logic        read_first;
@@ -177,10 +180,12 @@ module rs_decoder (
 
   // delay buffer
   rs_delay_buffer #(
-    .WIDTH (34),
-    .DEPTH (BUFFER_DEPTH)
+    .WIDTH     (34),
+    .DEPTH     (BUFFER_DEPTH),
+    .BANK_SIZE (10)
   ) u_delay_buffer (
     .clk        (clk),
+    .bank_clk   (bank_clk),
     .rst_n      (rst_n),
     .flush      (clear),
     .write      (take_header | take_word),
@@ -188,8 +193,12 @@ module rs_decoder (
     .read       (release_any),
     .head_valid (head_valid),
     .head_data  (head_data),
+    .bank_reach (bank_reach),
     .busy       (buffer_busy)
   );
+
+  // Only a FIFO word taken in this cycle is written in the next one.
+  assign bank_busy = in_valid ? bank_reach : 8'd0;
 
   // release a codeword once its search has ended
   assign head_header    = head_data[33];

@@ -1,10 +1,13 @@
 // Codeword delay buffer
 
 module rs_delay_buffer #(
-  parameter int unsigned WIDTH = 34,
-  parameter int unsigned DEPTH = 74
+  parameter int unsigned WIDTH     = 34,
+  parameter int unsigned DEPTH     = 74,
+  parameter int unsigned BANK_SIZE = 10,
+  localparam int unsigned BANKS    = (DEPTH + BANK_SIZE - 1) / BANK_SIZE
 ) (
   input  logic             clk,
+  input  logic [BANKS-1:0] bank_clk,
   input  logic             rst_n,
   input  logic             flush,
   input  logic             write,
@@ -12,6 +15,7 @@ module rs_delay_buffer #(
   input  logic             read,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic [BANKS-1:0] bank_reach,
   output logic             busy
 );
 
@@ -31,11 +35,33 @@ module rs_delay_buffer #(
   assign stored    = read_pointer != write_pointer;
   assign load_head = stored & (!head_valid | read);
 
-  // store
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entry[write_pointer] <= write_data;
+  // store, each bank of entries on a clock of its own
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [WIDTH-1:0] stored_word;
+
+    always_ff @(posedge bank_clk[i / BANK_SIZE]) begin
+      if (write && (write_pointer == POINTER_WIDTH'(i))) begin
+        stored_word <= write_data;
+      end
     end
+
+    assign entry[i] = stored_word;
+  end
+
+  // A write in the next cycle lands in the pointer's bank, in the next bank when the pointer stands on the
+  // last entry before it, or in entry 0 after a flush. The gate bank registers these terms, so each bank's
+  // clock runs only around its writes.
+  for (genvar b = 0; b < BANKS; b++) begin : g_reach
+    localparam int unsigned FIRST  = b * BANK_SIZE;
+    localparam int unsigned LAST   = ((FIRST + BANK_SIZE) < DEPTH ? (FIRST + BANK_SIZE) : DEPTH) - 1;
+    localparam int unsigned BEFORE = (b == 0) ? DEPTH - 1 : FIRST - 1;
+
+    logic at_pointer;
+    logic entering;
+
+    assign at_pointer    = (write_pointer >= POINTER_WIDTH'(FIRST)) && (write_pointer <= POINTER_WIDTH'(LAST));
+    assign entering      = (write_pointer == POINTER_WIDTH'(BEFORE)) || ((b == 0) && flush);
+    assign bank_reach[b] = at_pointer || entering;
   end
 
   // move the pointers

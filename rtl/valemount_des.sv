@@ -60,6 +60,8 @@ module valemount_des #(
 
   // regional clocks and busy terms
   logic [8:0] region_clk;
+  logic [7:0] bank_clk;
+  logic [7:0] bank_busy;
   logic       fifo_busy;
   logic       decoder_busy;
   logic       demux_busy;
@@ -206,7 +208,9 @@ module valemount_des #(
     .line_end      (lb_end),
     .busy_control  (queue_busy | receiver_busy | config_busy | gpio_busy | slot_busy),
     .busy_counters (counters_busy),
-    .region_clk    (region_clk)
+    .busy_bank     (bank_busy),
+    .region_clk    (region_clk),
+    .bank_clk      (bank_clk)
   );
 
   // forward link
@@ -239,6 +243,7 @@ module valemount_des #(
 
   rs_decoder u_decoder (
     .clk                (region_clk[0]),
+    .bank_clk           (bank_clk),
     .rst_n              (core_reset_n),
     .flush              (!fwd_reset_in_core_n),
     .in_valid           (!fifo_empty),
@@ -256,6 +261,7 @@ module valemount_des #(
     .ev_corrected       (ev_corrected),
     .ev_symbols         (ev_symbols),
     .ev_uncorrectable   (ev_uncorrectable),
+    .bank_busy          (bank_busy),
     .busy               (decoder_busy)
   );
 
@@ -300,6 +306,7 @@ module valemount_des #(
   ) u_lb0 (
     .clk              (region_clk[2]),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .lb_abort         (lb_abort),
     .lb_start         (lb_start),
     .lb_valid         (lb_valid),
@@ -323,6 +330,7 @@ module valemount_des #(
   ) u_lb1 (
     .clk              (region_clk[3]),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .lb_abort         (lb_abort),
     .lb_start         (lb_start),
     .lb_valid         (lb_valid),
@@ -346,6 +354,7 @@ module valemount_des #(
   ) u_lb2 (
     .clk              (region_clk[4]),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .lb_abort         (lb_abort),
     .lb_start         (lb_start),
     .lb_valid         (lb_valid),
@@ -369,6 +378,7 @@ module valemount_des #(
   ) u_lb3 (
     .clk              (region_clk[5]),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .lb_abort         (lb_abort),
     .lb_start         (lb_start),
     .lb_valid         (lb_valid),

@@ -78,7 +78,8 @@ proc walk_tree {net gate} {
         walk_tree [$output getNet] $gate
       }
     } elseif {[get_property $cell is_clock_gate]} {
-      dict lappend tree gates $inst
+      # A gate behind a regional gate (an SRAM port gate) is no regional gate itself.
+      dict lappend tree [expr {$gate eq "" ? "gates" : "port_gates"}] $inst
       set output [$inst getFirstOutput]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         walk_tree [$output getNet] $inst
@@ -93,7 +94,7 @@ proc walk_tree {net gate} {
 
 proc clock_tree {port} {
   set block [ord::get_db_block]
-  set tree [dict create pins {} sinks {} gates {} others {}]
+  set tree [dict create pins {} sinks {} gates {} port_gates {} others {}]
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     return $tree
@@ -150,7 +151,7 @@ if {[catch {
   # trees from each clock pin
   set core [clock_tree core_clk]
   set fwd [clock_tree fwd_clk]
-  puts "clock_report: core_clk tree has [llength [dict get $core sinks]] sinks behind [llength [dict get $core gates]] gates"
+  puts "clock_report: core_clk tree has [llength [dict get $core sinks]] sinks behind [llength [dict get $core gates]] regional gates and [llength [dict get $core port_gates]] gates below them"
   if {[llength [dict get $core others]] > 0} {
     puts "clock_report: core_clk reaches non-clock pins: [lrange [lmap pin [dict get $core others] {get_full_name $pin}] 0 9]"
   }
@@ -229,7 +230,7 @@ if {[catch {
       set latency [tcl::mathfunc::max {*}[lmap iterm [$net getITerms] {
         expr {[$iterm isOutputSignal] ? 0.0 : [arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]}
       }]]
-      set tree [dict create pins {} sinks {} gates {} others {}]
+      set tree [dict create pins {} sinks {} gates {} port_gates {} others {}]
       walk_tree $net ""
       set times [lmap sink [dict get $tree sinks] {arrival [lindex $sink 0]}]
       set label [regsub {^clock_tap_} $name {}]
