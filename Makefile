@@ -6,7 +6,7 @@ SIGNOFF      ?= signoff
 CONFIG       := signoff/valemount_des.toml
 THREADS      ?= 8
 
-.PHONY: all model cases bench ci signoff clean xcheck scan-sim paths exception-table probes
+.PHONY: all model cases bench ci signoff clean xcheck scan-sim paths exception-table probes power-report gating-probes
 
 all: place
 
@@ -27,6 +27,11 @@ bench:
 # the bench's runs with the probes on RTL signals
 probes:
 	bash scripts/probe_runs.sh
+
+# the clock gate probes on the RTL, or on a hierarchical netlist given as GATING_NETLIST
+GATING_THREADS ?= 4
+gating-probes:
+	GATING_THREADS=$(GATING_THREADS) bash scripts/gating_probes.sh $(GATING_NETLIST)
 
 # checks of every landing
 ci:
@@ -76,3 +81,11 @@ exception-table:
 		| grep --line-buffered '^exception_table:' || exit 1; done
 	@awk -F'\t' 'FNR > 1 && $$6 != "note" { total += $$6 } END { printf "exception_table: both modes: %d endpoints counted per exception\n", total }' \
 		build/exceptions/func.tsv build/exceptions/shift.tsv
+
+# power at ss, tt and ff on the workload and idle activity of the netlist, from the hand-off views
+POWER_NETLIST  ?= $(FLOW_RESULTS)/6_final.v
+POWER_DB       ?= $(HANDOFF_DIR)/valemount_des.odb
+POWER_SPEF_DIR ?= $(HANDOFF_DIR)
+power-report:
+	POWER_NETLIST=$(POWER_NETLIST) POWER_DB=$(POWER_DB) POWER_SPEF_DIR=$(POWER_SPEF_DIR) POWER_OUT=build/power \
+		POWER_THREADS=$(if $(filter-out 1 2 3 4,$(THREADS)),4,$(THREADS)) KIT_VIEWS=$(KIT_VIEWS) bash scripts/power_report.sh

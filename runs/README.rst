@@ -46,6 +46,7 @@ rt-7a     6680c4d          global route stopped  n/a    n/a      n/a        n/a 
 rt-7      6680c4d          detailed rt. n/a      n/a    n/a      0          0     n/a
 so-7      6680c4d (rt-7)   sign-off     +0.246   0      +0.071   0          0     0.538 mm2
 so-8      6680c4d (rt-7)   release      +0.246   0      +0.071   0          0     0.538 mm2
+pwr-1     6680c4d (rt-7)   power        n/a      n/a    n/a      n/a        n/a   n/a
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -82,6 +83,8 @@ Records:
   placed database of rt-5 (rt-6a, rt-6 with the check run so-6, rt-6c).
 * ``runs/rt-7.rst``: clean rebuild with those fixes and the whole sign-off run so-7
   (SIGNOFF PASS, every own step passed), and the release run so-8.
+* ``runs/pwr-1.rst``: power by group and unit at ss, tt and ff on the workload and on an idle
+  run of the final netlist of rt-7, and the SRAM port and regional gate shares.
 
 ``runs/signoff.csv`` holds the main figures of so-7, written by ``signoff run
 --record``; the sign-off command's record check compares later runs with it.

@@ -18,6 +18,9 @@ step signoff_function signoff run signoff/valemount_des.toml --only lock,design,
 # the bench's runs again with the probes on RTL signals
 step probes bash scripts/probe_runs.sh
 
+# clock gate probes on the RTL, from a zero and from random start states
+step gating_probes bash scripts/gating_probes.sh
+
 # flow through global placement
 step place make ci-place THREADS="$threads"
 

@@ -122,7 +122,8 @@ The project needs the machine's installed tools, used where they lie:
     make ci
 
 `.ci/run` calls it. It runs the model self-test, `signoff run --only
-lock,design,bench,mutants,coverage`, the bench's runs with the probes on RTL signals,
+lock,design,bench,mutants,coverage`, the bench's runs with the probes on RTL signals
+and with the clock gate probes,
 the flow through global placement with its checks, the floorplan and scan check, the
 scan shift simulation, the four-state reset check and `signoff run --early` on the
 placed database, and ends with a line `ci: N passed, M failed`. It took 20 minutes at
@@ -182,6 +183,7 @@ signed off. `doc/release_notes.rst` lists what each contains and its known limit
 | `make paths` | the ten worst setup paths of each mode at ss and hold paths at ff, from the hand-off views |
 | `make exception-table` | the endpoints that each timing exception covers, per mode |
 | `make probes` | the bench's runs with probes on RTL signals |
+| `make gating-probes` | the bench's runs with probes on every clock gate, on the RTL or on a hierarchical netlist given as `GATING_NETLIST` |
 | `make signoff` | the whole sign-off run and the project's own checks |
 | `make timing-report`, `make check-floorplan`, `make early` | placed timing by clock, floorplan and scan check, sign-off's early checks |
 | `make scan-sim`, `make xcheck` | scan shift through every chain, four-state reset check |
