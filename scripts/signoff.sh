@@ -19,9 +19,14 @@ step handoff make handoff THREADS="$threads"
 # ten worst setup and hold paths of each mode, for the run record
 step paths make paths
 
+# power at every corner on the workload and at idle, beside the sign-off command
+make power-report THREADS=4 > $step_logs/power_run.log 2>&1 &
+power_job=$!
+
 # every check of the sign-off command
 # (SIGNOFF_RECORD=1 renews runs/signoff.csv from this run)
 step signoff signoff run signoff/valemount_des.toml --out build/signoff/valemount_des -j "$threads" ${SIGNOFF_RECORD:+--record}
+step power finish_job $power_job $step_logs/power_run.log
 
 # clock figures at every corner and mode, on the hand-off copy of the database and its SPEF
 for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do

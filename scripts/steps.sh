@@ -28,3 +28,11 @@ step_summary() {
   echo "$1: $passed passed, $failed failed"
   [ "$failed" -eq 0 ]
 }
+
+# wait for a job started in the background and show its log, with the job's status
+finish_job() {
+  local status=0
+  wait "$1" || status=$?
+  cat "$2"
+  return $status
+}

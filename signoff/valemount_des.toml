@@ -29,6 +29,11 @@ reason = "the SRAM view limits the slew at addr0, addr1 and wmask0 to 0.04 ns, w
 [power]
 workload = "test=workload,seed=1"
 
+# Release 1.2 recovers power: the workload at tt must stay 30% below the 140.0 mW of release 1.1 (so-7).
+[[goal]]
+figure = "power_mw"
+max = 98.0
+
 # hresetn is released on an hclk edge by the fabric and timed like the other AHB inputs
 [[timing.port]]
 name = "hresetn"
