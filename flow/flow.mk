@@ -144,8 +144,9 @@ timing-report: $(FLOW_RESULTS)/3_place.odb
 layout-picture: $(FLOW_RESULTS)/3_place.odb
 	bash scripts/layout_picture.sh $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/valemount_des_place.png
 
-# the small picture of the README, from the routed database, else the newest placed one
-README_DB := $(or $(wildcard $(FLOW_RESULTS)/6_final.odb),$(PLACED_DB))
+# The README picture comes from the routed database only, so a missing route stops the target
+# instead of drawing the placement without its clock trunk.
+README_DB ?= $(FLOW_RESULTS)/6_final.odb
 readme-picture:
 	bash scripts/layout_picture.sh $(README_DB) $(FLOW_DIR)/readme/valemount_des_layout.png 800
 	cp $(FLOW_DIR)/readme/valemount_des_layout.png doc/valemount_des_layout.png
