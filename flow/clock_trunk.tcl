@@ -31,6 +31,10 @@ variable split_span 400.0
 # gates are clocked through a buffer.
 variable tree_regions {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 ungated}
 variable late_regions {9 10 11 12 13 14 15 16}
+# The banks' leaf trees overlap among the delay buffer's flops, and routed they came out 0.12 to 0.31 ns later
+# against the other regions than the placement estimate had them (rt-8). The trunk therefore counts their
+# leaf delay as this much longer, so that they reach their sinks earlier by as much.
+variable bank_allowance 0.25
 variable tap_nets {}
 foreach region [concat $tree_regions fwd bc hclk] {
   lappend tap_nets clock_tap_$region
@@ -388,6 +392,13 @@ proc tap_arrivals {} {
   return $times
 }
 
+# The routing allowance of a region (ns), added to its leaf delay wherever the trunk is balanced.
+proc allowance {region} {
+  variable late_regions
+  variable bank_allowance
+  return [expr {$region in $late_regions ? $bank_allowance : 0.0}]
+}
+
 # The SRAM branches have no tree below them, so their leaf delay is read here, from the last stage's input to the
 # middle of the SRAM clock pins' arrivals.
 proc sram_leaves {} {
@@ -629,7 +640,7 @@ proc trim {} {
     estimate_parasitics -placement
     set latest {}
     foreach region $regions {
-      dict set latest $region [latest_sink [dict get $sinks $region]]
+      dict set latest $region [expr {[latest_sink [dict get $sinks $region]] + [allowance $region]}]
     }
     set target 0.0
     foreach region $regions {
@@ -980,7 +991,11 @@ proc target_of {arrivals leaves} {
 proc region_leaves {} {
   lassign [leaf_delays] leaves spreads
   lassign [sram_leaves] sram_delays sram_spreads
-  return [list [dict merge $leaves $sram_delays] [dict merge $spreads $sram_spreads]]
+  set leaves [dict merge $leaves $sram_delays]
+  dict for {region delay} $leaves {
+    dict set leaves $region [expr {$delay + [allowance $region]}]
+  }
+  return [list $leaves [dict merge $spreads $sram_spreads]]
 }
 
 # The slowest stage seen on the trunks of two stages or more.

@@ -7,6 +7,7 @@ module gate_bank (
   input  logic [8:0] permit,
   input  logic       busy_decoder,
   input  logic       busy_demux,
+  input  logic [3:0] bus_next,
   input  logic [3:0] busy_line,
   input  logic [3:0] line_reading,
   input  logic       busy_output,
@@ -27,7 +28,7 @@ module gate_bank (
   assign busy_region[1] = busy_decoder | busy_demux;
 
   for (genvar c = 0; c < 4; c++) begin : g_line
-    assign busy_region[2+c] = busy_demux | busy_line[c] | line_reading[c];
+    assign busy_region[2+c] = bus_next[c] | busy_line[c] | line_reading[c];
   end
 
   // A line end on the demux bus commits a line in the next edge, and the port must see that edge to grant it at once.

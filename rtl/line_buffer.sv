@@ -205,6 +205,9 @@ module line_buffer #(
   assign desc_frame_start = queue_frame_q[queue_head_q];
   assign ev_committed     = ev_committed_q;
   assign ev_overflow      = ev_overflow_q;
-  assign busy             = line_open_q || desc_valid || ev_committed_q || ev_overflow_q;
+  // Words, starts, ends and aborts come only on the bus, whose cycles the gate bank sees
+  // coming, so an open line alone needs no clock. An event registered at this edge keeps
+  // the clock for the next one, which ends its pulse.
+  assign busy             = desc_valid || ev_committed_q || ev_overflow_q || commit || overflow;
 
 endmodule

@@ -20,6 +20,7 @@ module packet_demux (
   output logic [1:0]  lb_channel,
   output logic [31:0] lb_data,
   output logic        lb_frame_start,
+  output logic [3:0]  lb_next,
   output logic        resp_write,
   output logic [31:0] resp_data,
   output logic [31:0] camera_gpio,
@@ -299,6 +300,18 @@ module packet_demux (
         lb_data    <= word_q;
       end
     end
+  end
+
+  // A line buffer needs its clock only for the bus cycles that carry its channel, so the gate
+  // bank registers which channel the bus will carry in the next cycle.
+  logic       bus_next;
+  logic [1:0] channel_next;
+
+  assign bus_next     = open_line || line_word || end_at_header;
+  assign channel_next = line_word ? packet_channel_q : word_channel;
+
+  for (genvar c = 0; c < 4; c++) begin : g_next
+    assign lb_next[c] = abort_lines[c] || (bus_next && (channel_next == 2'(c)));
   end
 
   // capture responses and the camera GPIO status

@@ -62,6 +62,7 @@ module valemount_des #(
   logic [8:0] region_clk;
   logic [7:0] bank_clk;
   logic [7:0] bank_busy;
+  logic [3:0] lb_next;
   logic       fifo_busy;
   logic       decoder_busy;
   logic       demux_busy;
@@ -201,6 +202,7 @@ module valemount_des #(
     .permit        (gate_permit),
     .busy_decoder  (fifo_busy | decoder_busy),
     .busy_demux    (demux_busy),
+    .bus_next      (lb_next),
     .busy_line     (line_busy),
     .line_reading  (rd_en),
     .busy_output   (output_busy),
@@ -285,6 +287,7 @@ module valemount_des #(
     .lb_channel             (lb_channel),
     .lb_data                (lb_data),
     .lb_frame_start         (lb_frame_start),
+    .lb_next                (lb_next),
     .resp_write             (resp_write),
     .resp_data              (resp_data),
     .camera_gpio            (camera_gpio),
