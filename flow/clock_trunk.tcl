@@ -373,8 +373,10 @@ proc remove_trunk {region} {
 }
 
 # Stages for a trunk: as few as reach its tap within the stage length.
+# Every trunk takes two stages at least. Padding loads a stage's input and never a gate's output, so a trunk
+# of one stage cannot be trimmed: three banks of one stage stayed 0.15 to 0.21 ns early after the trim (rt-10).
 proc hops_for {distance hop} {
-  return [expr {max(1, int(ceil($distance / double($hop))))}]
+  return [expr {max(2, int(ceil($distance / double($hop))))}]
 }
 
 proc tap_input {region} {
