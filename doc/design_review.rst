@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements, by working
 concrete cases through it. Each row gives the failing case, its severity, the fix
 taken into the specification (or the reason for none) and the test or run that
 covers it. Rows R1 to R10 come from the first review of the plan, and rows S1 to S6
-from a second reading of the plan and the requirements. Rows M101 and M107 record
+from a second reading of the plan and the requirements, and rows G1 to G8 from the
+review of the clock gates that release 1.2 adds for power. Rows M101 and M107 record
 logic that no specified input reaches, found by mutants that survive sign-off's
 mutant check. Bench runs are named by their plusargs (``doc/verification.rst`` lists
 them).
@@ -170,6 +171,78 @@ them).
        counted, and flagged in ``CORE_STATUS`` until the next snapshot.
      - ``test=errors`` and ``test=registers``: ten responses between two snapshots,
        the ninth and tenth dropped, counted and flagged.
+   * - G1
+     - high
+     - A port gate's enable one cycle late: a write is lost (its data never reaches the
+       array) or a read returns the word of the previous access.
+     - The enable is the port's select itself, the signal that the macro samples at
+       the same edge, so the gate and the macro see the same cycle.
+     - Gating probe (``tests/gating/gating_probe_tb.sv``, ``make gating-probes``):
+       at every edge of the line buffer's clock each port clock rises exactly when its
+       select is low, in all 11 runs. The bench's line checks catch a lost write or a
+       stale read.
+   * - G2
+     - medium
+     - An enable held by a reset: the regional enable flops reset to 1 (clock on),
+       and a port gate that kept its enable through a reset would clock the macro
+       with no access.
+     - A port gate's enable is the select, which every core reset clears, so no port
+       clock runs in reset. The regional gates keep their reset value of 1.
+     - Gating probe in ``test=reset_alone``, ``test=reset_sweep`` and
+       ``test=reset_all``: no port clock edge while core_rst_n is low.
+   * - G3
+     - medium
+     - A core reset in mid-access clears the select while the port clock is high.
+     - The gate's latch holds the enable through the high phase, and the macro has
+       sampled at the rising edge, so the access completes at the falling edge as
+       without the gate (specification, Clocking and clock gating).
+     - Gating probe in the reset runs: the contract holds in the cycles around each
+       reset; the bench's reset runs check the lines after it.
+   * - G4
+     - medium
+     - The first access after each reset must get its edge although every gate was
+       closed through the reset.
+     - The select opens the gate's latch in the low phase before the edge of its
+       cycle, with no registered stage in between.
+     - Gating probe: the first select after each reset release meets a port clock
+       edge in the same cycle, in the three reset runs.
+   * - G5
+     - high
+     - Scan shift with a closed gate: the macro's inputs see no clock and the chains
+       through region logic stop.
+     - Every gate, the port and bank gates included, is an ``sdlclkp`` whose SCE is
+       ``scan_en``.
+     - Gating probe in ``test=scan_capture``: every gate output follows its clock while
+       scan_en is 1. ``scripts/scan_shift_sim.sh`` shifts every chain on the final
+       netlist.
+   * - G6
+     - high
+     - A write into the codeword delay buffer lands in a bank whose clock is off, after
+       the pointer steps over a bank boundary, wraps from entry 73 to 0, or is cleared
+       by a flush or an abort.
+     - Each bank's term covers the pointer in the bank, on the entry before it, and for
+       bank 0 a clear, and is gated by a FIFO word taken in the cycle, which every
+       write in the next cycle needs.
+     - Gating probe: every write into entry i meets an edge of bank i/10 (all runs).
+       ``test=errors`` (clears and aborts in traffic) and ``test=workload`` check the
+       decoded words.
+   * - G7
+     - medium
+     - Region 8 runs only after an event. An event whose source region stops with its
+       pulse register set would be counted in every cycle.
+     - Each source region's busy term keeps its clock for the cycle after its pulse,
+       so every pulse lasts one cycle, as before. The sums are registered on the free
+       root.
+     - Probe bench (``tb/valemount_des_probe_tb.sv``): region 8 runs whenever a count is
+       pending. ``test=registers`` and ``test=errors`` read the counters back.
+   * - G8
+     - medium
+     - The gates and their enables on the synthesized and final netlists from random
+       starts, where an enable that is unknown or wrongly mapped would show.
+     - None needed in the design.
+     - Sign-off's gatesim: the 11 runs on both netlists from three random starts and
+       from all ones. Nothing at the ports or registers changes, so the interface
+       specification (``doc/interface.rst``) is unchanged.
    * - M101
      - none
      - The forward FIFO's ``full`` flag is logic that no specified input reaches. The

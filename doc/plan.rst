@@ -329,14 +329,44 @@ region contents                                 busy when
 ====== ======================================== =============================================
 0      forward FIFO read side, RS decoder       the FIFO is not empty or a word is in flight
 1      packet demux                             region 0 is busy or a word is in flight
-2..5   line buffer of channel 0..3              a word is in flight, a line is open, or a
-                                                line is queued or being read
+2..5   line buffer of channel 0..3              the demux bus carries the channel's word,
+                                                start, end or abort in the next cycle, a line
+                                                is queued or being read, or a commit or
+                                                overflow is being registered
 6      output port                              a line is queued in any channel, or a beat
                                                 is in flight or waiting
 7      command queue and slot control           a push or slot toggle is pending, a transfer
                                                 to bc is open, or the GPIO mask changes
-8      counters                                 an event is pending or a snapshot is requested
+8      counters                                 an event pulse is in this cycle (its sum is
+                                                counted in the next), or a snapshot is
+                                                requested
+9..16  banks 0..7 of the codeword delay buffer  a forward FIFO word is taken in this cycle and
+       (entries 10b to 10b+9, bank 7 holds      the write pointer is in the bank or on the
+       entries 70 to 73)                        entry before it, or the bank is bank 0 and the
+                                                decoder clears
 ====== ======================================== =============================================
+
+The banks have no ``CLOCK_GATE`` bit of their own and follow region 0's bit. The
+delay buffer takes one word in each cycle of a stream, so one bank at a time is
+written and each runs in about one cycle in seven of the stream. The counters
+register their event sums on the free root, so region 8 runs only in the cycle
+after an event. A line buffer changes state only on a bus cycle of its channel, a read
+or its own event pulse, so its region no longer runs for every word of the other
+channels or while a line merely stays open.
+
+Each SRAM port clock has a gate of its own behind its line buffer's regional gate.
+``u_write_gate`` drives ``clk0`` and is enabled by the write select, and
+``u_read_gate`` drives ``clk1`` and is enabled by the read select (the inverses of
+``csb0`` and ``csb1``). The macro draws its internal energy at every clock edge,
+selected or not, so a port clock runs only in the cycles in which the port is
+selected. The enable is the select that the macro samples at the same edge, launched
+by the line buffer's flops, whose clock arrives within the skew of the gate's, so it
+has the whole cycle less the gate's setup, the same budget as the macro's own
+select. The gate's latch holds the enable through the high phase. A core reset that
+falls in mid-access clears the select at once, but an access whose edge has passed
+completes at the falling edge as without the gate. While a core reset is asserted
+every select is low and no port clock runs, and the first access after the release
+gets its edge in the cycle of its select.
 
 A region's clock runs while its ``CLOCK_GATE`` bit is 0, and while the region is busy
 when the bit is 1. A set bit therefore only permits gating of an idle region, and
@@ -347,7 +377,8 @@ reset synchronizers, the enable flops and the raw clock muxes stay ungated. At l
 90% of core flops are behind a regional gate.
 
 In scan shift (``scan_mode`` and ``scan_en`` at 1) every clock mux selects test_clk
-and every gate is transparent through its scan enable.
+and every gate, the SRAM port gates included, is transparent through its scan
+enable.
 
 The core_clk tree is a planned trunk. The pin is on the left edge at about
 y = 1,200 um, and the gate bank lies within 300 um of it. Each gated net gets a
@@ -359,6 +390,12 @@ nearest regions. Each tap lies at the middle of its region's sinks, and each tru
 takes as few stages of at most 1,500 um as reach it, split evenly, because a
 clkbuf_16 costs about 0.22 ns at the slow corner before any load. The root mux is
 sized to ``sky130_fd_sc_hd__mux2_8`` so that it drives the bank without a buffer.
+The gates of the eight banks take one buffer between the mux and their clock pins,
+because with all 17 gates on the mux every gate was clocked 0.1 ns later at the slow
+corner. The banks lie about 1,100 um from the pin and have trunk delay to spare, and
+their gates are clocked within 1.2 ns of the pin all the same. A region's SRAMs get a
+branch of their own, which ends in one buffer beside each macro, between its two
+clock pins, and each port's gate stands beside its clock pin.
 Trunks are matched by delay at the slow corner, not by stage count: the latest region
 sets the target, and the others get whole stages and then padding load (inverters
 with open outputs beside a stage's input, never on a gate's output) until trunk
@@ -590,8 +627,12 @@ bottom                         m_axis_*
 ============================== =========================================================
 
 The integration guide (``doc/integration.rst``) gives every pin's layer and position.
-The core_clk gate bank lies at the pin, at x = 20 to 33 um and y = 1,179 to 1,223 um
-(cell centres, rt-3).
+The core_clk gate bank lies at the pin. Its 17 gates stand in a column at x = 19.8 um,
+from y = 1,157 to 1,244 um, each with its enable flop beside it, and the buffers of the
+enable flops and of the bank gates at x = 10.6 um (cell centres, rt-8). Each SRAM port
+gate stands within about 25 um of its macro's clock pin: the write gates below the
+lower row (y = 86 um) and above the upper row (y = 894 to 896 um), and the read gates in
+the channel between the rows (y = 483 to 505 um).
 
 Signals and clocks route on met1 to met4. The grid has met1 rails, met4 vertical
 straps and met5 horizontal straps at the chip grid's pitch over the whole L, which are
@@ -617,6 +658,11 @@ utilization of the L         45.0% at the floorplan, 46.6% routed
 
 Utilization counts standard cells, taps and macros (no fill, decap or antenna
 diodes) over the core polygon.
+
+Release 1.2 changes the frozen RTL for power only, at commit 585d6ab: the SRAM port
+gates, the banks of the codeword delay buffer, the counters' sums on the free root and
+the narrower line-buffer terms (Clocking and clock gating). The outline, the pins, the
+ports and the registers are those of the freeze.
 
 Scan
 ----
