@@ -373,10 +373,8 @@ proc remove_trunk {region} {
 }
 
 # Stages for a trunk: as few as reach its tap within the stage length.
-# Every trunk takes two stages at least. Padding loads a stage's input and never a gate's output, so a trunk
-# of one stage cannot be trimmed: three banks of one stage stayed 0.15 to 0.21 ns early after the trim (rt-10).
 proc hops_for {distance hop} {
-  return [expr {max(2, int(ceil($distance / double($hop))))}]
+  return [expr {max(1, int(ceil($distance / double($hop))))}]
 }
 
 proc tap_input {region} {
@@ -1029,6 +1027,19 @@ foreach region $regions {
   dict set stage_counts $region [hops_for [dict get $distances $region] $hop]
   dict set padding_cells $region {}
   build_trunk $region [dict get $stage_counts $region]
+}
+
+# Padding loads a stage's input and never a gate's output, so a trunk of one stage cannot be trimmed: three
+# banks of one stage stayed 0.15 to 0.21 ns early after the trim (rt-10). Such a trunk takes a second stage
+# wherever the free space has a point for it.
+foreach region $regions {
+  if {[dict get $stage_counts $region] > 1} continue
+  remove_trunk $region
+  if {[catch {build_trunk $region 2}]} {
+    build_trunk $region 1
+  } else {
+    dict set stage_counts $region 2
+  }
 }
 hold_trunk
 set arrivals [tap_arrivals]
