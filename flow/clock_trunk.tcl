@@ -417,7 +417,7 @@ proc sram_leaves {} {
 
 # Padding cells sit beside the stage whose input they load, and their outputs stay open. The stages nearest the
 # tap are loaded first. The gate may take half as much, and only where it drives nothing else.
-proc add_padding {region count} {
+proc add_padding {region count {on_tap 0}} {
   variable trunk_buffers
   variable padding_cells
   variable padding_name
@@ -430,7 +430,13 @@ proc add_padding {region count} {
   set per_net [expr {int($padding_cap_limit / $padding_cell_cap)}]
   set slots {}
   foreach buffer [lrange [lreverse [lrange $buffers 1 end]] 0 [expr {$padding_nets - 1}]] {
-    lappend slots $buffer $per_net
+    lappend slots [$buffer findITerm A] $per_net
+  }
+  # A trunk of one stage has no stage input but the gate's output, which takes no padding, so once the tree is
+  # built its padding may load the tap net beside the stage. Without it three banks of one stage stayed 0.15 to
+  # 0.21 ns early after the trim (rt-10). Before the tree is built the tap net still drives the sinks.
+  if {$on_tap && [llength $buffers] == 1} {
+    lappend slots [[lindex $buffers 0] findITerm X] $per_net
   }
   set placed [llength [dict get $padding_cells $region]]
   for {set k $placed} {$k < $placed + $count} {incr k} {
@@ -445,9 +451,9 @@ proc add_padding {region count} {
     }
     if {$receiver eq ""} break
     set cell [odb::dbInst_create $block $master clock_padding_${region}_$k]
-    lassign [pin_location [$receiver findITerm A]] x y
+    lassign [pin_location $receiver] x y
     place_centered $cell [expr {$x + 12.0 * (1 + $index % 3)}] [expr {$y + 2.72 * ($index / 3 - 2)}]
-    [$cell findITerm A] connect [[$receiver findITerm A] getNet]
+    [$cell findITerm A] connect [$receiver getNet]
     dict lappend padding_cells $region $cell
   }
   return [expr {$k - $placed}]
@@ -656,7 +662,7 @@ proc trim {} {
         set change -1
       }
       if {$change > 0} {
-        set change [add_padding $region $change]
+        set change [add_padding $region $change 1]
       } elseif {$change < 0} {
         set change [remove_padding $region [expr {-$change}]]
       }
@@ -1027,19 +1033,6 @@ foreach region $regions {
   dict set stage_counts $region [hops_for [dict get $distances $region] $hop]
   dict set padding_cells $region {}
   build_trunk $region [dict get $stage_counts $region]
-}
-
-# Padding loads a stage's input and never a gate's output, so a trunk of one stage cannot be trimmed: three
-# banks of one stage stayed 0.15 to 0.21 ns early after the trim (rt-10). Such a trunk takes a second stage
-# wherever the free space has a point for it.
-foreach region $regions {
-  if {[dict get $stage_counts $region] > 1} continue
-  remove_trunk $region
-  if {[catch {build_trunk $region 2}]} {
-    build_trunk $region 1
-  } else {
-    dict set stage_counts $region 2
-  }
 }
 hold_trunk
 set arrivals [tap_arrivals]
