@@ -61,12 +61,56 @@ proc ::upsize_weak_drivers {limit} {
   puts "global_route: $sized weak drivers over [format %.2f $limit] ns of slew sized up"
 }
 
+# Global route can take an SRAM branch's long net round the macros: in rt-10 the net from one macro's buffer to
+# its two port gates came out with 0.323 pF against 0.206 pF for its twin, and its SRAM clock pins 0.2 ns later
+# than the branch's others and later than every register. A branch whose latest SRAM clock pin comes after the
+# latest register clock pin gives up trunk padding (about 0.02 ns a cell at ss) until it would not.
+proc ::trim_sram_branches {} {
+  set block [ord::get_db_block]
+  set latest 0.0
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set time [get_property $pin arrival_max_rise]
+    if {$time ne "" && $time < 1e6 && $time > $latest} { set latest $time }
+  }
+  set step 0.021
+  foreach region {2 3 4 5} {
+    set sram_latest 0.0
+    foreach inst [$block getInsts] {
+      if {![string match u_lb[expr {$region - 2}]/u_sram_*/u_macro [$inst getName]]} continue
+      foreach port {clk0 clk1} {
+        set time [get_property [get_pins [$inst getName]/$port] arrival_max_rise]
+        if {$time ne "" && $time > $sram_latest} { set sram_latest $time }
+      }
+    }
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[regexp "^clock_padding_sram${region}_(\\d+)\$" [$inst getName] -> index]} { lappend cells [list $index $inst] }
+    }
+    set cells [lsort -integer -decreasing -index 0 $cells]
+    set excess [expr {$sram_latest - $latest}]
+    set count [expr {$excess > 0 ? min([llength $cells], int(ceil($excess / $step))) : 0}]
+    foreach entry [lrange $cells 0 [expr {$count - 1}]] {
+      set cell [lindex $entry 1]
+      set net [[$cell findITerm A] getNet]
+      $net setDoNotTouch 0
+      $cell setDoNotTouch 0
+      odb::dbInst_destroy $cell
+      $net setDoNotTouch 1
+    }
+    puts [format "global_route: SRAM branch %d latest pin %.3f ns, latest register %.3f ns, %d of %d padding cells taken off" \
+      $region $sram_latest $latest $count [llength $cells]]
+  }
+  estimate_parasitics -global_routing
+}
+
 # Release the nets that were held through the repair (the test_clk path to the clock muxes, see
 # flow/post_cts.tcl, and the SRAM read stubs), which antenna repair must be able to give a diode: in rt-7 it
 # stopped on a read stub that it may not touch (ODB-0373). Nothing after antenna repair inserts cells.
 if {[info commands ::orfs_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
   proc ::repair_timing_helper {args} {
+    ::trim_sram_branches
     ::orfs_repair_timing_helper {*}$args
     set released 0
     foreach net [[ord::get_db_block] getNets] {
