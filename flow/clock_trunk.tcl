@@ -417,7 +417,7 @@ proc sram_leaves {} {
 
 # Padding cells sit beside the stage whose input they load, and their outputs stay open. The stages nearest the
 # tap are loaded first. The gate may take half as much, and only where it drives nothing else.
-proc add_padding {region count {on_tap 0}} {
+proc add_padding {region count} {
   variable trunk_buffers
   variable padding_cells
   variable padding_name
@@ -431,12 +431,6 @@ proc add_padding {region count {on_tap 0}} {
   set slots {}
   foreach buffer [lrange [lreverse [lrange $buffers 1 end]] 0 [expr {$padding_nets - 1}]] {
     lappend slots [$buffer findITerm A] $per_net
-  }
-  # A trunk of one stage has no stage input but the gate's output, which takes no padding, so once the tree is
-  # built its padding may load the tap net beside the stage. Without it three banks of one stage stayed 0.15 to
-  # 0.21 ns early after the trim (rt-10). Before the tree is built the tap net still drives the sinks.
-  if {$on_tap && [llength $buffers] == 1} {
-    lappend slots [[lindex $buffers 0] findITerm X] $per_net
   }
   set placed [llength [dict get $padding_cells $region]]
   for {set k $placed} {$k < $placed + $count} {incr k} {
@@ -623,6 +617,7 @@ proc split_leaves {limit} {
 # in the small, spread regions.
 proc trim {} {
   variable regions
+  variable late_regions
   variable padding_cells
   variable sensitivities
   variable sram_pins
@@ -648,11 +643,16 @@ proc trim {} {
     foreach region $regions {
       dict set latest $region [expr {[latest_sink [dict get $sinks $region]] + [allowance $region]}]
     }
+    # The banks' allowance is a margin, so a bank never sets the target: with two stages and no padding one
+    # set it at 3.816 ns against 3.753 ns (cts-4g).
     set target 0.0
     foreach region $regions {
-      if {[llength [dict get $padding_cells $region]] == 0} {
+      if {[llength [dict get $padding_cells $region]] == 0 && $region ni $late_regions} {
         set target [expr {max($target, [dict get $latest $region])}]
       }
+    }
+    if {$target == 0.0} {
+      set target [tcl::mathfunc::max {*}[dict values $latest]]
     }
     set changes {}
     foreach region $regions {
@@ -662,7 +662,7 @@ proc trim {} {
         set change -1
       }
       if {$change > 0} {
-        set change [add_padding $region $change 1]
+        set change [add_padding $region $change]
       } elseif {$change < 0} {
         set change [remove_padding $region [expr {-$change}]]
       }
@@ -986,8 +986,10 @@ proc hold_trunk {} {
 }
 
 proc target_of {arrivals leaves} {
+  variable late_regions
   set target 0.0
   dict for {region arrival} $arrivals {
+    if {$region in $late_regions} continue
     set target [expr {max($target, $arrival + [dict get $leaves $region])}]
   }
   return $target
@@ -1034,6 +1036,20 @@ foreach region $regions {
   dict set padding_cells $region {}
   build_trunk $region [dict get $stage_counts $region]
 }
+
+# Padding loads a stage's input and never a gate's output, so a trunk of one stage cannot be trimmed: three
+# banks of one stage stayed 0.15 to 0.21 ns early after the trim (rt-10). Such a trunk takes a second stage
+# wherever the free space has a point for it. Padding on the tap net instead, beside the stage in the gate bank,
+# crowded global route there until antenna repair stopped (GRT-0232, cts-4h).
+foreach region $regions {
+  if {[dict get $stage_counts $region] > 1} continue
+  remove_trunk $region
+  if {[catch {build_trunk $region 2}]} {
+    build_trunk $region 1
+  } else {
+    dict set stage_counts $region 2
+  }
+}
 hold_trunk
 set arrivals [tap_arrivals]
 lassign [region_leaves] leaves spreads
@@ -1061,9 +1077,10 @@ set target [target_of $arrivals $leaves]
 # The target is the latest region that carries no padding, so that padding can also come off.
 proc padded_target {arrivals leaves} {
   variable padding_cells
+  variable late_regions
   set target ""
   dict for {region arrival} $arrivals {
-    if {[llength [dict get $padding_cells $region]] > 0} continue
+    if {[llength [dict get $padding_cells $region]] > 0 || $region in $late_regions} continue
     set sinks [expr {$arrival + [dict get $leaves $region]}]
     if {$target eq "" || $sinks > $target} { set target $sinks }
   }
