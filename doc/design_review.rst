@@ -106,6 +106,9 @@ them).
        The trunk is now balanced on trial trees split as the flow splits them, and the
        SRAM clock pins have a buffer each (``runs/rt-6.rst``): 0.503 ns at ss,
        0.292 ns at tt and 0.199 ns at ff in rt-7 (so-7), insertion 3.397 ns at ss.
+       Release 1.2 adds eight bank regions with a routing allowance and the SRAM port
+       gates (``runs/rt-15.rst``): 0.415, 0.242 and 0.164 ns of skew and 3.447 ns of
+       insertion at ss in rt-15 (so-10).
    * - R9
      - medium
      - The unit estimates sum to about 30,200 cells, so ``CMD_QUEUE_DEPTH`` alone

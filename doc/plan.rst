@@ -629,9 +629,9 @@ bottom                         m_axis_*
 The integration guide (``doc/integration.rst``) gives every pin's layer and position.
 The core_clk gate bank lies at the pin. Its 17 gates stand in a column at x = 19.8 um,
 from y = 1,157 to 1,244 um, each with its enable flop beside it, and the buffers of the
-enable flops and of the bank gates at x = 10.6 um (cell centres, rt-8). Each SRAM port
+enable flops and of the bank gates at x = 10.6 um (cell centres, rt-15). Each SRAM port
 gate stands within about 25 um of its macro's clock pin: the write gates below the
-lower row (y = 86 um) and above the upper row (y = 894 to 896 um), and the read gates in
+lower row (y = 83 to 86 um) and above the upper row (y = 894 to 896 um), and the read gates in
 the channel between the rows (y = 483 to 505 um).
 
 Signals and clocks route on met1 to met4. The grid has met1 rails, met4 vertical

@@ -1,6 +1,74 @@
 Valemount-DES release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 recovers power on the workload, with every target of the specification
+kept and the layout signed off again. It is made from the routed run rt-15,
+``make signoff SIGNOFF_RECORD=1`` on a clean checkout of commit 99a9725 (its build folder
+held the synthesis and placement of rt-14, whose inputs to those stages are the same),
+whose sign-off run so-10 ended::
+
+    SIGNOFF PASS valemount_des: 29 passed; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+with every step of the project's own passed (``signoff: 15 passed, 0 failed``). The release run
+so-11, ``signoff run signoff/valemount_des.toml --release`` on the same checkout
+and layout, ended::
+
+    VERDICT_RELEASE
+
+The outline, the pins, the ports and the registers are those of release 1.1, so the
+interface specification is unchanged. The run records are ``runs/pwr-1.rst`` (power of
+1.1), ``runs/rt-8.rst`` (the changes and their trial runs) and ``runs/rt-15.rst`` (the
+attempts, the final layout and the release), and the integration guide gives the figures of
+rt-15.
+
+Changed since release 1.1, each from the power report of 1.1 (pwr-1):
+
+* A clock gate on each SRAM port clock (``u_write_gate`` on ``clk0``, ``u_read_gate``
+  on ``clk1``), enabled by the port's select and placed beside its clock pin. The
+  macros' clocks ran in 77% of the cycles of the workload, and each port is selected in
+  8.3% of them.
+* The codeword delay buffer in eight banks of ten entries, each on a gate of its own
+  (gates 9 to 16 of the gate bank, under region 0's permit bit). A bank runs in about
+  11% of the cycles of the workload, where region 0 runs in 86%.
+* The counters' registered event sums on the free root, so that region 8 runs only in
+  the cycle after an event (2.5% of the cycles, against 88%).
+* Each line buffer's region runs only for the bus cycles of its channel, its queued
+  lines and its own event pulses (25% of the cycles, against 77%).
+* The clock trunk takes the new gates: the bank gates are clocked through a buffer of
+  their own, the banks' leaf delay is counted with a routing allowance of 0.25 ns, and
+  every trunk takes two stages at least.
+* ``make signoff`` also writes the project's own power report at ss, tt and ff on the
+  workload and at idle (``make power-report``), and CI runs probes on every clock gate
+  (``make gating-probes``).
+
+Power on the workload at tt went from 140.0 mW (so-7) to 96.6 mW (so-10), under the
+target of 98.0 mW. From the project's own power runs (pwr-1 on rt-7, pwr-3 on rt-15, the
+same SRAM constant, SRAM figures estimates):
+
+==========================  ===============  ===============  ===============  ===============  ===============  ===============
+mW, release 1.1 / 1.2       workload ss      workload tt      workload ff      idle ss          idle tt          idle ff        
+==========================  ===============  ===============  ===============  ===============  ===============  ===============
+SRAM (Liberty, estimate)    25.94 / 2.90     25.94 / 2.90     25.94 / 2.90     0.14 / 0.14      0.14 / 0.14      0.14 / 0.14    
+SRAM constant (8 x 8 mW)    64.00 / 64.00    64.00 / 64.00    64.00 / 64.00    64.00 / 64.00    64.00 / 64.00    64.00 / 64.00  
+clock network               15.94 / 8.18     19.50 / 9.96     22.23 / 11.33    2.42 / 2.51      2.93 / 3.04      3.34 / 3.46    
+sequential                  17.16 / 8.85     22.61 / 11.61    26.08 / 13.40    2.49 / 2.58      3.08 / 3.19      3.55 / 3.67    
+combinational               6.13 / 6.28      7.26 / 7.44      7.98 / 8.17      0.14 / 0.14      0.01 / 0.01      0.01 / 0.01    
+total                       129.17 / 90.20   139.32 / 95.91   146.23 / 99.79   69.19 / 69.37    70.16 / 70.38    71.04 / 71.29  
+==========================  ===============  ===============  ===============  ===============  ===============  ===============
+
+Known limits of 1.2: the SRAMs have a typical Liberty view only (SRAM path figures,
+power and IR drop are estimates, the same view at every corner), 64 mW of the power is
+the 8 mW per SRAM that the limits add whatever the activity, the fwd_clk side (aligner
+and forward FIFO write side) has no clock gate and draws about 2.3 mW at idle, the timing
+models cover the functional mode only, the abstract has been checked in R0 only, the
+decoder, forward FIFO and aligner sit in the upper left leg, the clock gate probes run on
+the RTL only, and mutants 12, 101 and 107 survive the testbench (``doc/verification.rst``).
+
+
 Release 1.1
 -----------
 

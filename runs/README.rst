@@ -47,6 +47,24 @@ rt-7      6680c4d          detailed rt. n/a      n/a    n/a      0          0   
 so-7      6680c4d (rt-7)   sign-off     +0.246   0      +0.071   0          0     0.538 mm2
 so-8      6680c4d (rt-7)   release      +0.246   0      +0.071   0          0     0.538 mm2
 pwr-1     6680c4d (rt-7)   power        n/a      n/a    n/a      n/a        n/a   n/a
+cts-4a..e 6680c4d (rt-7)   clock tree   n/a      n/a    n/a      n/a        n/a   n/a
+rt-8a     c94c3f6 (work)   global route +0.325   0      n/a      0          n/a   n/a
+rt-8      c94c3f6          detailed rt. n/a      n/a    n/a      0          0     n/a
+so-9      c94c3f6 (rt-8)   sign-off     +0.719   0      +0.046   0          0     0.542 mm2
+pwr-2     c94c3f6 (rt-8)   power        n/a      n/a    n/a      n/a        n/a   n/a
+cts-4f    585d6ab (rt-8)   global route n/a      n/a    n/a      0          n/a   n/a
+rt-9      c94c3f6          detailed rt. stopped  n/a    n/a      0          n/a   n/a
+rt-10     585d6ab          detailed rt. stopped  n/a    n/a      0          n/a   n/a
+rt-11     585d6ab          clock tree   stopped  n/a    n/a      n/a        n/a   n/a
+cts-4g    585d6ab (rt-10)  clock tree   n/a      n/a    n/a      n/a        n/a   n/a
+rt-12     585d6ab          placement    stopped  n/a    n/a      n/a        n/a   n/a
+rt-13     585d6ab          placement    stopped  n/a    n/a      n/a        n/a   n/a
+cts-4h    585d6ab (rt-10)  global route stopped  n/a    n/a      n/a        n/a   n/a
+rt-14     585d6ab          global route stopped  n/a    n/a      n/a        n/a   n/a
+rt-15     585d6ab          detailed rt. n/a      n/a    n/a      0          0     n/a
+so-10     585d6ab (rt-15)  sign-off     +0.227   0      +0.073   0          0     0.543 mm2
+so-11     585d6ab (rt-15)  release      +0.227   0      +0.073   0          0     0.543 mm2
+pwr-3     585d6ab (rt-15)  power        n/a      n/a    n/a      n/a        n/a   n/a
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -85,6 +103,16 @@ Records:
   (SIGNOFF PASS, every own step passed), and the release run so-8.
 * ``runs/pwr-1.rst``: power by group and unit at ss, tt and ff on the workload and on an idle
   run of the final netlist of rt-7, and the SRAM port and regional gate shares.
+* ``runs/rt-8.rst``: the power changes of release 1.2 and their trial runs: leaf buffering
+  on rt-7's placement (cts-4a to cts-4e, not adopted), the trial layout rt-8a, the bank
+  buffer, run rt-8 with its sign-off run so-9 (clock report failed: the banks routed late)
+  and the power run pwr-2 on it (98.59 mW at tt; 99.3 mW in so-9), the bank allowance
+  (cts-4f) and the line-buffer terms.
+* ``runs/rt-15.rst``: the release 1.2 layout: the attempts rt-10 to rt-14, each stopped
+  when a report showed a clock miss or a stop (one-stage banks early, a detoured SRAM
+  branch, no stage point, a bank setting the target, padding crowding the gate bank), the
+  trials cts-4g and cts-4h, run rt-15 with its sign-off run so-10, the power run pwr-3 and
+  the release run so-11.
 
-``runs/signoff.csv`` holds the main figures of so-7, written by ``signoff run
+``runs/signoff.csv`` holds the main figures of so-10, written by ``signoff run
 --record``; the sign-off command's record check compares later runs with it.
