@@ -17,7 +17,8 @@ with every step of the project's own passed (``signoff: 15 passed, 0 failed``). 
 so-11, ``signoff run signoff/valemount_des.toml --release`` on the same checkout
 and layout, ended::
 
-    VERDICT_RELEASE
+    SIGNOFF PASS valemount_des: 30 passed; not applicable: frozen, rebuilt, levels,
+    faults
 
 The outline, the pins, the ports and the registers are those of release 1.1, so the
 interface specification is unchanged. The run records are ``runs/pwr-1.rst`` (power of

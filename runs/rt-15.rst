@@ -194,4 +194,6 @@ the netlists' gates are covered by so-10's gatesim (22 of 22 runs on both netlis
 The release run so-11, ``signoff run signoff/valemount_des.toml --release -j 6 --out
 build/signoff/release`` on the same checkout and layout, ended::
 
-    RELEASEVERDICT
+    SIGNOFF PASS valemount_des: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+its record check comparing every figure with ``runs/signoff.csv`` of so-10 (17 of 17).
