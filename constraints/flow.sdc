@@ -1,8 +1,9 @@
 # Valemount-DES flow constraints
 
-# Read the functional mode with scan_en free, so that placement and repair see the shift paths in their own domains.
+# Read the functional mode of the 90 MHz grade, which the layout is closed at for both grades, with scan_en
+# free, so that placement and repair see the shift paths in their own domains.
 set scan_enable_free 1
-source constraints/func.sdc
+source constraints/func_90.sdc
 
 # scan_en is timed on a virtual test_clk with the tester's budget.
 create_clock -name test_clk -period 40.000

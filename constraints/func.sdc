@@ -2,13 +2,21 @@
 
 source /opt/signoff/sdc.tcl
 
+# The speed grade: core_clk's period and setup uncertainty (3%). This file is the 75 MHz grade;
+# constraints/func_90.sdc sets the 90 MHz grade's figures and sources it. Every bound of one core_clk period
+# below takes the grade's period.
+if {![info exists core_period]} {
+  set core_period 13.333
+  set core_setup_uncertainty 0.400
+}
+
 # clocks
-create_clock -name core_clk -period 13.333 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fwd_clk -period 16.000 [get_ports fwd_clk]
 create_clock -name bc_clk -period 40.000 [get_ports bc_clk]
 create_clock -name hclk -period 20.000 [get_ports hclk]
 
-set_clock_uncertainty -setup 0.400 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 0.480 [get_clocks fwd_clk]
 set_clock_uncertainty -setup 1.200 [get_clocks bc_clk]
 set_clock_uncertainty -setup 0.600 [get_clocks hclk]
@@ -52,32 +60,40 @@ set_output_delay {*}$ahb_clock -max 10.0 $ahb_out
 set_output_delay {*}$ahb_clock -min 0.0 $ahb_out
 
 # gpio_in and the reset pins have no clock. Each path from them is bounded to one core_clk period and has no hold check.
+# hresetn is not among them: it is an AHB input, sampled by an hclk register, and timed with the AHB budget above.
 set asynchronous_in [get_ports {gpio_in[*] core_rst_n fwd_rst_n bc_rst_n}]
-set_max_delay 13.333 -ignore_clock_latency -from $asynchronous_in
+set_max_delay $core_period -ignore_clock_latency -from $asynchronous_in
 set_false_path -hold -from $asynchronous_in
 
-# Forward FIFO (Gray pointers, words read by the synchronized pointer) and slot toggle: bounded to one core_clk period, no hold check.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks fwd_clk] -to [get_clocks core_clk]
+# Crossings between the asynchronous clocks. Every path between two of them is bounded to one core_clk period
+# of the grade, from either edge of the launching clock, and has no hold check (each crossing is a synchronizer,
+# a Gray pointer or a held word, named in the sign-off configuration's crossings). The bounds also cover the
+# scan hops through the lockup latches (scan_lockup_*) where a chain passes from one clock's flops to
+# another's. A lockup latch opens on the falling edge of the clock before it and carries nothing in this mode,
+# since scan_en holds every flop on its functional input; timed by the edge pairs of the two asynchronous
+# clocks it would get a window of about 1 ns or less at 90 MHz, so it takes the crossing's bound like every
+# other path between the clocks. The shift mode times every hop against test_clk.
+
+# Forward FIFO (Gray pointers, words read by the synchronized pointer), slot toggle, and the scan hops between
+# the fwd_clk and core_clk chains.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fwd_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fwd_clk] -to [get_clocks core_clk]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fwd_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fwd_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fwd_clk]
 
-# Slot request with its held frame and the acknowledge: bounded to one core_clk period, no hold check.
-# Every path of the handshake starts at a rising clock edge, so the bound into bc_clk starts there too. This
-# leaves out the scan hop through the lockup latch, which opens on the falling edge and is timed like the
-# other scan paths.
-set_max_delay 13.333 -ignore_clock_latency -rise_from [get_clocks core_clk] -to [get_clocks bc_clk]
-set_false_path -hold -rise_from [get_clocks core_clk] -to [get_clocks bc_clk]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks bc_clk] -to [get_clocks core_clk]
+# Slot request with its held frame, the acknowledge, and the scan hops between the core_clk and bc_clk chains.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks bc_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks bc_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks bc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks bc_clk] -to [get_clocks core_clk]
 
-# Command push, configuration, snapshot, response FIFO and the hresetn copy: bounded to one core_clk period, no hold check.
-# The bound into core_clk starts at rising hclk edges and leaves out the lockup latch, as into bc_clk above.
-set_max_delay 13.333 -ignore_clock_latency -rise_from [get_clocks hclk] -to [get_clocks core_clk]
-set_false_path -hold -rise_from [get_clocks hclk] -to [get_clocks core_clk]
+# Command push, configuration, snapshot, response FIFO, the hresetn copy from its hclk register, and the scan
+# hops between the hclk and core_clk chains.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # The bound from core_clk also takes the path from scan_in[0] into the hclk chain head, whose budget is the nominal
 # one against core_clk given below and which carries nothing with scan_en at 0.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # scan ports

@@ -2,6 +2,12 @@
 
 source /opt/signoff/sdc.tcl
 
+# The speed grade: this file is the 75 MHz grade; constraints/shift_90.sdc sets the 90 MHz grade's core_clk
+# period and sources it. Only the bound on the held inputs below follows it.
+if {![info exists core_period]} {
+  set core_period 13.333
+}
+
 # clock
 create_clock -name test_clk -period 40.000 [get_ports test_clk]
 set_clock_uncertainty -setup 1.200 [get_clocks test_clk]
@@ -24,7 +30,7 @@ set_output_delay {*}$tester -min 0.0 [all_outputs]
 # The reset pins are held inactive through a shift. Like the functional mode's asynchronous inputs, they have
 # no budget, and each path from them is bounded to one core_clk period and has no removal or hold check.
 set held_in [get_ports {core_rst_n fwd_rst_n bc_rst_n hresetn}]
-set_max_delay 13.333 -ignore_clock_latency -from $held_in
+set_max_delay $core_period -ignore_clock_latency -from $held_in
 set_false_path -hold -from $held_in
 
 # While scan_en is 1 every scan flop loads SCD, so no path into a D or DE pin is real in this mode. The shift

@@ -35,6 +35,12 @@ variable late_regions {9 10 11 12 13 14 15 16}
 # against the other regions than the placement estimate had them (rt-8). The trunk therefore counts their
 # leaf delay as this much longer, so that they reach their sinks earlier by as much.
 variable bank_allowance 0.25
+# The enable flops of the regional gates are clocked through a chain of delay cells to this much before the
+# trunk's target (ns, at ss), among the leaves whose registers feed them. Clocked at the root, they lost about
+# 2.7 ns of every path into them (rt-15 timed at 90 MHz: -1.929 ns on the line buffers' enable term). The lead
+# keeps them earlier than the earliest leaves, for hold.
+variable enable_lead 0.50
+variable delay_name sky130_fd_sc_hd__clkdlybuf4s50_2
 variable tap_nets {}
 foreach region [concat $tree_regions fwd bc hclk] {
   lappend tap_nets clock_tap_$region
@@ -45,7 +51,7 @@ if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} {
 }
 
 foreach name {free columns lines hop gates stage_nets sram_pins starts taps trunk_buffers padding_cells bank_insts
-  regions leaves distances sensitivities trunk_nets sram_nets test_nets test_inputs} {
+  regions leaves distances sensitivities trunk_nets sram_nets test_nets test_inputs enable_chain} {
   variable $name
 }
 
@@ -1128,6 +1134,43 @@ foreach pass {1 2} {
     }
   }
 }
+# Clock the enable flops late: delay cells between the root and their buffer bring them to the lead before the
+# target. One cell is measured first, then the chain takes as many as the remaining delay needs.
+set enable_pin "[[lindex [dict values $enable_flops] 0] getName]/CLK"
+set enable_target [expr {$target - $enable_lead}]
+set enable_chain {}
+proc add_delay_cell {name x y} {
+  variable delay_name
+  variable enable_chain
+  variable enable_buffer
+  set block [ord::get_db_block]
+  set input [[$enable_buffer findITerm A] getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_name] $name]
+  place_centered $cell $x $y
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$enable_buffer findITerm A] disconnect
+  [$enable_buffer findITerm A] connect $output
+  [$cell findITerm A] connect $input
+  [$cell findITerm X] connect $output
+  lappend enable_chain $cell
+  return $cell
+}
+estimate_parasitics -placement
+set enable_before [late_arrival $enable_pin]
+add_delay_cell clock_enable_delay_0 [expr {$core_left + 50.0}] $pin_y
+estimate_parasitics -placement
+set delay_step [expr {[late_arrival $enable_pin] - $enable_before}]
+set count [expr {max(1, int(round(($enable_target - $enable_before) / $delay_step)))}]
+for {set k 1} {$k < $count} {incr k} {
+  add_delay_cell clock_enable_delay_$k [expr {$core_left + 50.0 + 6.0 * $k}] $pin_y
+}
+set bank_insts [concat $bank_insts $enable_chain]
+hold_trunk
+estimate_parasitics -placement
+puts [format "clock_trunk: enable flops %.3f ns at the root, %d delay cells of %.3f ns, now %.3f ns against %.3f ns" \
+  $enable_before [llength $enable_chain] $delay_step [late_arrival $enable_pin] $enable_target]
+
 foreach region $regions {
   puts [format "clock_trunk: region %-7s %d stages, %2d padding cells, last stage %.3f ns, leaf %.3f ns, spread %.3f ns, sinks %.3f ns" \
     $region [dict get $stage_counts $region] [llength [dict get $padding_cells $region]] [dict get $arrivals $region] \
@@ -1139,7 +1182,7 @@ if {[llength $ideal_clocks] > 0} {
 
 # Trunk nets take twice the width and spacing on met3 and met4.
 set trunk_nets [concat [list $root_net [[$enable_buffer findITerm X] getNet] [[$late_buffer findITerm X] getNet]] $test_nets \
-  $sram_nets]
+  $sram_nets [lmap cell $enable_chain {[$cell findITerm X] getNet}]]
 foreach region $regions {
   set first [lindex [dict get $trunk_buffers $region] 0]
   lappend trunk_nets [[$first findITerm A] getNet]
@@ -1159,7 +1202,7 @@ foreach net [concat $trunk_nets $test_inputs] {
   if {![string match clock_tap_* [$net getName]]} { $net setDoNotTouch 1 }
 }
 foreach inst [concat $bank_insts {*}[dict values $trunk_buffers] {*}[dict values $padding_cells]] {
-  if {[[$inst getMaster] getName] in [list $buffer_name $padding_name]} { $inst setDoNotTouch 1 }
+  if {[[$inst getMaster] getName] in [list $buffer_name $padding_name $delay_name]} { $inst setDoNotTouch 1 }
 }
 global_connect
 

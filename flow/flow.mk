@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 SYNTH_INPUTS   := $(FLOW_RTL) \
-                  constraints/flow.sdc constraints/func.sdc constraints/common.sdc
+                  constraints/flow.sdc constraints/func_90.sdc constraints/func.sdc constraints/common.sdc
 FLOOR_INPUTS   := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS   := flow/read_buffers.tcl flow/place_ports.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl
 CTS_INPUTS     := flow/clock_trunk.tcl flow/post_cts.tcl

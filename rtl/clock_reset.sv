@@ -123,10 +123,24 @@ module clock_reset (
     .q     (bc_reset_in_core_n)
   );
 
+  // The core copy of hresetn starts at an hclk register, like the other requests from hclk, so the crossing
+  // is bounded from a register and not from the pin, whose arrival is the fabric's 10 ns AHB budget. The
+  // register falls with hresetn and rises on the first hclk edge after its release, one hclk cycle (20 ns)
+  // later than the pin; the AHB registers themselves still take the pin.
+  logic hresetn_hclk_q;
+
+  always_ff @(posedge hclk_root or negedge hresetn) begin
+    if (!hresetn) begin
+      hresetn_hclk_q <= 1'b0;
+    end else begin
+      hresetn_hclk_q <= 1'b1;
+    end
+  end
+
   sync_cell u_hresetn_in_core (
     .clk   (core_root),
     .rst_n (core_reset_n),
-    .d     (hresetn),
+    .d     (hresetn_hclk_q),
     .q     (hresetn_in_core_n)
   );
 

@@ -167,36 +167,52 @@ module output_port (
   assign skid_head_data  = skid_data_q[skid_read_slot_q];
   assign skid_head_tag   = skid_tag_q[skid_read_slot_q];
 
+  // Choose the next beat from registers alone, and let TREADY only enable the output register, so that the
+  // input's path ends on one enable term.
+  logic        next_from_skid;
+  logic        next_valid;
+  logic [63:0] next_data;
+  beat_tag_t   next_tag;
+  logic        out_load;
+
+  assign next_from_skid = skid_count_q != 2'd0;
+  assign next_valid     = next_from_skid || fetch_valid_q;
+  assign next_data      = next_from_skid ? skid_head_data : arrive_data;
+  assign next_tag       = next_from_skid ? skid_head_tag : fetch_tag_q;
+  assign out_load       = out_free && next_valid;
+
   // load the output register from the skid buffer, else from the arriving beat
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid_q       <= 1'b0;
-      out_data_q        <= '0;
-      out_keep_q        <= '0;
-      out_last_q        <= 1'b0;
-      out_user_q        <= 1'b0;
-      out_dest_q        <= '0;
+      out_valid_q <= 1'b0;
+    end else if (out_free) begin
+      out_valid_q <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data_q <= '0;
+      out_keep_q <= '0;
+      out_last_q <= 1'b0;
+      out_user_q <= 1'b0;
+      out_dest_q <= '0;
+    end else if (out_load) begin
+      out_data_q <= next_data;
+      out_keep_q <= {{4{!next_tag.half}}, 4'hF};
+      out_last_q <= next_tag.last;
+      out_user_q <= next_tag.user;
+      out_dest_q <= next_tag.dest;
+    end
+  end
+
+  // move the skid pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       skid_count_q      <= '0;
       skid_write_slot_q <= 1'b0;
       skid_read_slot_q  <= 1'b0;
     end else begin
-      if (from_skid) begin
-        out_valid_q <= 1'b1;
-        out_data_q  <= skid_head_data;
-        out_keep_q  <= {{4{!skid_head_tag.half}}, 4'hF};
-        out_last_q  <= skid_head_tag.last;
-        out_user_q  <= skid_head_tag.user;
-        out_dest_q  <= skid_head_tag.dest;
-      end else if (out_free && fetch_valid_q) begin
-        out_valid_q <= 1'b1;
-        out_data_q  <= arrive_data;
-        out_keep_q  <= {{4{!fetch_tag_q.half}}, 4'hF};
-        out_last_q  <= fetch_tag_q.last;
-        out_user_q  <= fetch_tag_q.user;
-        out_dest_q  <= fetch_tag_q.dest;
-      end else if (out_free) begin
-        out_valid_q <= 1'b0;
-      end
       skid_count_q      <= skid_count_next;
       skid_write_slot_q <= skid_write_slot_q ^ keep_arrival;
       skid_read_slot_q  <= skid_read_slot_q ^ from_skid;
