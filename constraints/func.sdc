@@ -96,6 +96,16 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
+# Scan hops between the chains of fwd_clk, bc_clk and hclk, which share no functional path (in rt-15 the hop
+# from bc_clk through scan_lockup_7_1 into the forward FIFO's pointer synchronizer on fwd_clk).
+foreach launch {fwd_clk bc_clk hclk} {
+  foreach capture {fwd_clk bc_clk hclk} {
+    if {$launch eq $capture} continue
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+}
+
 # scan ports
 # They carry nothing in this mode, since scan_en holds every flop on its functional input and scan_mode holds
 # scan_out low, so the tester's budgets belong to the shift mode. A nominal budget against core_clk's mean
