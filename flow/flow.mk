@@ -30,7 +30,7 @@ CONFIG_SECTIONS_grt       := global
 CONFIG_SECTIONS_route     := detailed finish
 CONFIG_SECTIONS := $(foreach stage,synth floorplan place cts grt route,$(CONFIG_SECTIONS_$(stage)))
 
-.PHONY: kit-views synth floorplan place cts grt route eco ci-place check-floorplan early timing-report layout-picture readme-picture
+.PHONY: kit-views synth floorplan place cts grt route eco ci-place check-floorplan early timing-report class-report layout-picture readme-picture
 
 # kit views for the flow
 KIT_FILES := $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -131,15 +131,26 @@ CHECK_DB ?= $(PLACED_DB)
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py $(CHECK_DB) flow/config.mk
 
-# sign-off's early checks (constraints and taps) on the placed database
+# sign-off's early checks (constraints and taps) on the placed database, for each grade
 early:
 	signoff run signoff/valemount_des.toml --early $(PLACED_DB) -j $(or $(THREADS),8) --out build/signoff/early
+	signoff run signoff/valemount_des_90.toml --early $(PLACED_DB) -j $(or $(THREADS),8) --out build/signoff/early_90
 
 TIMING_DB  ?= 3_place.odb
-TIMING_SDC ?= constraints/func.sdc
+TIMING_SDC ?= constraints/func_90.sdc
 timing-report: $(FLOW_RESULTS)/3_place.odb
 	TIMING_DB=$(TIMING_DB) TIMING_SDC=$(TIMING_SDC) FLOW_RESULTS=$(FLOW_RESULTS) KIT_VIEWS=$(KIT_VIEWS) \
 		openroad -exit -no_init -threads 8 scripts/timing_report.tcl | tee $(FLOW_DIR)/timing_report.txt
+
+# setup slack by path class at ss on the hand-off database, with the constraints given (the 90 MHz grade's by default)
+CLASS_SDC ?= constraints/func_90.sdc
+CLASS_DIR ?= build/classes
+class-report:
+	mkdir -p $(CLASS_DIR)
+	set -o pipefail; CLASS_DB=$(HANDOFF_DIR)/valemount_des.odb CLASS_SPEF=$(HANDOFF_DIR)/valemount_des_ss_100C_1v60.spef \
+		CLASS_SDC=$(CLASS_SDC) CLASS_CORNER=ss_100C_1v60 CLASS_OUT=$(CLASS_DIR)/$(basename $(notdir $(CLASS_SDC))).tsv \
+		KIT_VIEWS=$(KIT_VIEWS) openroad -exit -no_init -threads 4 -log $(CLASS_DIR)/$(basename $(notdir $(CLASS_SDC))).log \
+		scripts/class_report.tcl | grep --line-buffered '^class_report:'
 
 layout-picture: $(FLOW_RESULTS)/3_place.odb
 	bash scripts/layout_picture.sh $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/valemount_des_place.png

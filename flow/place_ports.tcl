@@ -12,18 +12,19 @@ foreach name {scan_mode} {
     -buffer_name ${name}_input -net_name ${name}_buffered
 }
 
-# Free the SRAM read buffers, now that global placement has kept them at their pins. From here on they are sized
-# and legalized like other cells (repair cannot work around a driver it may not size, RSZ-3006), and the stubs
-# from the pins stay dont_touch, so that nothing is put on them.
+# Free the SRAM read buffers for sizing, now that global placement has kept them at their pins (repair cannot work
+# around a driver it may not size, RSZ-3006). They stay FIRM, so that legalization keeps each one in its pin's
+# routing column: in rt-16 legalization moved them by up to 12 um, and 25 stubs had to leave the SRAM's read edge
+# through a column with no vertical track, which global route left as overflow (GRT-0116). The stubs from the pins
+# stay dont_touch, so that nothing is put on them.
 set freed 0
 foreach inst [$block getInsts] {
   if {[string match */read_buffer_* [$inst getName]]} {
     $inst setDoNotTouch 0
-    $inst setPlacementStatus PLACED
     incr freed
   }
 }
-puts "place_ports: $freed read buffers freed"
+puts "place_ports: $freed read buffers freed for sizing, held at their pins"
 
 # Put the cells that placement added (port and repair buffers) on the supply nets.
 global_connect
