@@ -12,6 +12,13 @@ set ::read_buffer_width [$master getWidth]
 set buffer_width $::read_buffer_width
 set buffer_height [$master getHeight]
 
+# The buffer's input pin goes straight above or below its dout1 pin, in the same column of global route's
+# tiles (6.9 um wide from the die origin). The macro leaves some columns at its read edge with no vertical
+# track, and in rt-16 thirteen stubs whose buffer input fell one column over overflowed there (GRT-0116).
+set input_box [[lindex [[$master findMTerm A] getMPins] 0] getBBox]
+set ::read_input_offset [expr {([$input_box xMin] + [$input_box xMax]) / 2}]
+set ::read_tile [expr {round(6.9 * $dbu)}]
+
 # collect the rows and what already stands in them (taps); the hook runs inside a procedure, so what the
 # procedures below share is global
 set ::read_rows {}
@@ -34,9 +41,19 @@ proc free_at {y x0 x1} {
   return 1
 }
 
-# Find the free site nearest to x in the row nearest to the edge at y, on the side given (1 up, -1 down).
+# Find the free site nearest to x in the row nearest to the edge at y, on the side given (1 up, -1 down), whose
+# input pin lies in the tile column of x; failing that, the nearest free site.
 proc read_buffer_site {x edge side} {
+  foreach same_column {1 0} {
+    set found [read_buffer_search $x $edge $side $same_column]
+    if {$found ne ""} { return $found }
+  }
+  return {}
+}
+
+proc read_buffer_search {x edge side same_column} {
   set buffer_width $::read_buffer_width
+  set column [expr {$x / $::read_tile}]
   set candidates {}
   foreach entry $::read_rows {
     lassign $entry row left bottom right top
@@ -50,12 +67,13 @@ proc read_buffer_site {x edge side} {
   foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 5] {
     lassign [lindex $candidate 1] row left bottom right top
     set site [[$row getSite] getWidth]
-    set start [expr {$left + $site * round(double($x - $buffer_width / 2 - $left) / $site)}]
+    set start [expr {$left + $site * round(double($x - $::read_input_offset - $left) / $site)}]
     for {set step 0} {$step < 40} {incr step} {
       foreach offset [list $step [expr {-$step}]] {
         set x0 [expr {$start + $offset * $site}]
         set x1 [expr {$x0 + $buffer_width}]
         if {$x0 < $left || $x1 > $right} continue
+        if {$same_column && ($x0 + $::read_input_offset) / $::read_tile != $column} continue
         if {[free_at $bottom $x0 $x1]} {
           return [list $row $x0 $bottom]
         }
@@ -67,6 +85,7 @@ proc read_buffer_site {x edge side} {
 
 set added 0
 set worst 0
+set other_column 0
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
   set prefix [regsub {/?u_macro$} [$sram getName] ""]
@@ -104,13 +123,15 @@ foreach sram [$block getInsts] {
     $stub setDoNotTouch 1
     dict lappend ::read_taken $y0 [list $x0 [expr {$x0 + $buffer_width}]]
 
-    set distance [expr {(abs($x0 + $buffer_width / 2 - $x) + min(abs($y0 - [$box yMax]), abs($y0 + $buffer_height - [$box yMin]))) / double($dbu)}]
+    set distance [expr {(abs($x0 + $::read_input_offset - $x) + min(abs($y0 - [$box yMax]), abs($y0 + $buffer_height - [$box yMin]))) / double($dbu)}]
     set worst [expr {max($worst, $distance)}]
+    if {($x0 + $::read_input_offset) / $::read_tile != $x / $::read_tile} { incr other_column }
     incr added
   }
 }
 global_connect
-puts [format "read_buffers: %d buffers at the dout1 pins, the farthest %.1f um from its pin" $added $worst]
+puts [format "read_buffers: %d buffers at the dout1 pins, the farthest %.1f um from its pin, %d with the input in another tile column" \
+  $added $worst $other_column]
 if {$added != 256} {
   utl::error FLW 911 "read_buffers: $added read buffers, expected 256"
 }
