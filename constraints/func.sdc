@@ -96,15 +96,11 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# Scan hops between the chains of fwd_clk, bc_clk and hclk, which share no functional path (in rt-15 the hop
-# from bc_clk through scan_lockup_7_1 into the forward FIFO's pointer synchronizer on fwd_clk).
-foreach launch {fwd_clk bc_clk hclk} {
-  foreach capture {fwd_clk bc_clk hclk} {
-    if {$launch eq $capture} continue
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
-    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
-  }
-}
+# The scan hop from the bc_clk flops into the fwd_clk flops of chain 7 (scan_lockup_7_1). The stitch orders each
+# chain's domains from its scan pin, which puts the other hops at hclk to core_clk and core_clk to bc_clk, so no
+# other pair of these clocks shares a path.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks bc_clk] -to [get_clocks fwd_clk]
+set_false_path -hold -from [get_clocks bc_clk] -to [get_clocks fwd_clk]
 
 # scan ports
 # They carry nothing in this mode, since scan_en holds every flop on its functional input and scan_mode holds

@@ -142,8 +142,8 @@ timing-report: $(FLOW_RESULTS)/3_place.odb
 	TIMING_DB=$(TIMING_DB) TIMING_SDC=$(TIMING_SDC) FLOW_RESULTS=$(FLOW_RESULTS) KIT_VIEWS=$(KIT_VIEWS) \
 		openroad -exit -no_init -threads 8 scripts/timing_report.tcl | tee $(FLOW_DIR)/timing_report.txt
 
-# setup slack by path class at ss on the hand-off database, with the constraints given (the 90 MHz grade's by default)
-CLASS_SDC ?= constraints/func_90.sdc
+# setup slack by path class at ss on the hand-off database, with the grade's constraints
+CLASS_SDC ?= constraints/func$(SUFFIX).sdc
 CLASS_DIR ?= build/classes
 class-report:
 	mkdir -p $(CLASS_DIR)

@@ -4,6 +4,7 @@ set corner $::env(CHECK_CORNER)
 set database $::env(CHECK_DB)
 set parasitics $::env(CHECK_SPEF)
 set model $::env(CHECK_LIB)
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/func.sdc"}]
 set kit [expr {[info exists ::env(KIT_VIEWS)] ? $::env(KIT_VIEWS) : "build/flow/kit"}]
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
@@ -39,7 +40,7 @@ proc ns {seconds} {
   sta::time_sta_ui $seconds
 }
 
-foreach file [list $database $parasitics $model] {
+foreach file [list $database $parasitics $model $sdc] {
   if {![file exists $file]} {
     stop "$file is missing"
   }
@@ -91,8 +92,9 @@ if {[dict size $constraint] == 0 || [dict size $output] == 0 || [dict size $tree
   stop "the model lacks setup and hold, output or clock tree arcs"
 }
 
-# Read the layout with the corner's views, and func without the port drivers, which are added later. The port
-# delays stay at the ideal clock edges (no ::clock_tree_built), since the margins below replace them.
+# Read the layout with the corner's views, and the grade's func constraints without the port drivers, which are
+# added later. The port delays stay at the ideal clock edges (no ::clock_tree_built), since the margins below
+# replace them.
 if {![dict exists {ss_100C_1v60 1 tt_025C_1v80 1 ff_n40C_1v95 1} $corner]} {
   stop "unknown corner $corner"
 }
@@ -109,12 +111,13 @@ proc ::sta::set_driving_cell {args} {
   lappend ::drivers $args
 }
 interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
-read_sdc constraints/func.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 if {[llength $drivers] == 0} {
-  stop "func sets no port driver, so the model's freedom from one cannot be shown"
+  stop "$sdc sets no port driver, so the model's freedom from one cannot be shown"
 }
-note "flat timing of $database with [file tail $parasitics] and constraints/func.sdc, no port drivers (0 ns input transition)"
+note [format "flat timing of %s with %s and %s (core_clk %.3f ns), no port drivers (0 ns input transition)" $database \
+  [file tail $parasitics] $sdc [get_property [get_clocks core_clk] period]]
 
 set clocks [all_clocks]
 set inputs [all_inputs -no_clocks]

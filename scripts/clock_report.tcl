@@ -174,8 +174,8 @@ if {[catch {
   }
 
   if {$mode eq "func"} {
-    # core_clk insertion and skew. The enable flops are clocked at the root by design, so they count for
-    # insertion but not for skew. Each drives its gate's GATE pin, through buffers and hold delay cells that
+    # core_clk insertion and skew. The enable flops are clocked ahead of the leaves by design (a delay chain
+    # from the root, flow/clock_trunk.tcl), so they count for insertion but not for skew. Each drives its gate's GATE pin, through buffers and hold delay cells that
     # repair may have added.
     set root_nets [lsort -unique [lmap gate [dict get $core gates] {[[$gate findITerm CLK] getNet] getName}]]
     set enable_flops {}

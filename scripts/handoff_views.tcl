@@ -1,6 +1,7 @@
 # Hand-off views
 
-# Each session runs one step: database, then corner for each corner, then mode for each mode.
+# Each session runs one step: database, then corner for each corner, then for each grade liberty for each corner
+# and mode for each mode.
 set step $::env(HANDOFF_STEP)
 set folder $::env(HANDOFF_DIR)
 set parasitics [expr {[info exists ::env(HANDOFF_PARASITICS)] ? $::env(HANDOFF_PARASITICS) : "extract"}]
@@ -18,6 +19,16 @@ proc read_parasitics {file} {
   sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
   read_spef $file
   sta::set_path_divider /
+}
+
+proc annotate {file} {
+  read_parasitics $file
+  source [file join [file dirname [info script]] annotation.tcl]
+  lassign [unannotated_nets] missing loaded
+  if {[llength $missing] > 0} {
+    fail "[llength $missing] of $loaded loaded nets lack parasitics: [lrange $missing 0 9]"
+  }
+  puts "handoff_views: all $loaded loaded nets annotated"
 }
 
 proc load_corner {corner database} {
@@ -111,115 +122,132 @@ if {![dict exists {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]}
   fail "unknown corner $corner"
 }
 
+# The grade's steps name their views and constraints from the environment.
+if {$step in {liberty mode}} {
+  foreach variable {HANDOFF_VIEW HANDOFF_SDC} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+      fail "$variable is not set for the $step step"
+    }
+  }
+  set view $::env(HANDOFF_VIEW)
+  set sdc $::env(HANDOFF_SDC)
+  if {![file exists $sdc]} {
+    fail "$sdc is missing"
+  }
+}
+
 if {$step eq "mode"} {
   set mode $::env(HANDOFF_MODE)
-  puts "handoff_views: $mode SDC at $corner"
+  puts "handoff_views: $mode SDC of $view from $sdc at $corner"
   load_corner $corner $copy
   if {![file exists $spef]} {
     fail "$spef is missing, so the port delays cannot be placed on the clock arrivals"
   }
   read_parasitics $spef
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $folder/${design}_$mode.sdc
-  puts "handoff_views: wrote ${design}_$mode.sdc"
+  write_sdc -no_timestamp $folder/${view}_$mode.sdc
+  puts "handoff_views: wrote ${view}_$mode.sdc"
   exit 0
 }
 
-if {$step ne "corner"} {
-  fail "HANDOFF_STEP must be database, corner or mode, not $step"
-}
-puts "handoff_views: corner $corner, parasitics $parasitics"
-load_corner $corner $copy
-set block [ord::get_db_block]
+if {$step eq "corner"} {
+  puts "handoff_views: corner $corner, parasitics $parasitics"
+  load_corner $corner $copy
 
-# extract the corner's parasitics
-if {$parasitics eq "extract"} {
-  # Set the cut resistances from the kit's nominal LEF. The rules hold none, and the database's LEF has none either,
-  # so the vias would count as shorts. Sign-off takes the same values at every corner.
-  set technology [ord::get_db_tech]
-  set channel [open $cells/techlef/sky130_fd_sc_hd__nom.tlef]
-  set cuts {}
-  set name ""
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-      set cut 0
-    } elseif {$name ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$name ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      set layer [$technology findLayer $name]
-      if {$layer ne "NULL"} {
-        $layer setResistance $ohms
-        lappend cuts "$name $ohms"
+  # extract the corner's parasitics
+  if {$parasitics eq "extract"} {
+    # Set the cut resistances from the kit's nominal LEF. The rules hold none, and the database's LEF has none either,
+    # so the vias would count as shorts. Sign-off takes the same values at every corner.
+    set technology [ord::get_db_tech]
+    set channel [open $cells/techlef/sky130_fd_sc_hd__nom.tlef]
+    set cuts {}
+    set name ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set cut 0
+      } elseif {$name ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cut 1
+      } elseif {$name ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+        set layer [$technology findLayer $name]
+        if {$layer ne "NULL"} {
+          $layer setResistance $ohms
+          lappend cuts "$name $ohms"
+        }
+      } elseif {[regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $name} {
+        set name ""
       }
-    } elseif {[regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $name} {
-      set name ""
     }
+    close $channel
+    if {[llength $cuts] == 0} {
+      fail "no cut resistance found in the kit's nominal LEF"
+    }
+    puts "handoff_views: cut resistances (ohm) [join $cuts {, }]"
+
+    set rules [glob -nocomplain $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner].calibre]
+    if {[llength $rules] != 1} {
+      fail "no RC rules for $corner"
+    }
+    puts "handoff_views: rules [file tail $rules]"
+    set extraction [list {define_process_corner -ext_model_index 0 X} {extract_parasitics -ext_model_file RULES}]
+    foreach command $extraction {
+      {*}[string map [list RULES $rules] $command]
+    }
+    write_spef $spef.raw
+    set provenance [list "Extraction: OpenRCX, rules $rules" "Rules sha256: [lindex [exec sha256sum $rules] 0]" \
+      "Cut resistances (ohm): [join $cuts { }]" "Commands: [join $extraction {; }]"]
+  } elseif {$parasitics eq "global_routing" || $parasitics eq "placement"} {
+    # Early views only: the parasitics are estimates from the platform's layer RC.
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    estimate_parasitics -$parasitics -spef_file $spef.raw
+    set provenance [list "Estimate: estimate_parasitics -$parasitics with the platform's layer RC, not for sign-off"]
+  } else {
+    fail "HANDOFF_PARASITICS must be extract, global_routing or placement, not $parasitics"
   }
+
+  # Name the divider '|' in the SPEF. The layout is flat, so a slash inside an instance name would otherwise be read
+  # as a level of hierarchy.
+  set text [read [set channel [open $spef.raw]]]
   close $channel
-  if {[llength $cuts] == 0} {
-    fail "no cut resistance found in the kit's nominal LEF"
+  file delete $spef.raw
+  set nets [regexp -all -line {^\*D_NET } $text]
+  if {$nets == 0 || ![regexp -line {^\*C_UNIT 1 PF} $text]} {
+    fail "the SPEF holds no net or no capacitance unit"
   }
-  puts "handoff_views: cut resistances (ohm) [join $cuts {, }]"
+  regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text
 
-  set rules [glob -nocomplain $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner].calibre]
-  if {[llength $rules] != 1} {
-    fail "no RC rules for $corner"
+  # note in the header how the parasitics were made
+  set divider [string first "\n*DIVIDER " $text]
+  if {$divider < 0} {
+    fail "the SPEF has no *DIVIDER line"
   }
-  puts "handoff_views: rules [file tail $rules]"
-  set extraction [list {define_process_corner -ext_model_index 0 X} {extract_parasitics -ext_model_file RULES}]
-  foreach command $extraction {
-    {*}[string map [list RULES $rules] $command]
+  set comments [join [lmap line $provenance {string cat "// " $line}] "\n"]
+  set text [string replace $text $divider $divider "\n$comments\n"]
+  set channel [open $spef w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "handoff_views: wrote [file tail $spef], $nets nets"
+  foreach line $provenance {
+    puts "handoff_views:   $line"
   }
-  write_spef $spef.raw
-  set provenance [list "Extraction: OpenRCX, rules $rules" "Rules sha256: [lindex [exec sha256sum $rules] 0]" \
-    "Cut resistances (ohm): [join $cuts { }]" "Commands: [join $extraction {; }]"]
-} elseif {$parasitics eq "global_routing" || $parasitics eq "placement"} {
-  # Early views only: the parasitics are estimates from the platform's layer RC.
-  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-  estimate_parasitics -$parasitics -spef_file $spef.raw
-  set provenance [list "Estimate: estimate_parasitics -$parasitics with the platform's layer RC, not for sign-off"]
-} else {
-  fail "HANDOFF_PARASITICS must be extract, global_routing or placement, not $parasitics"
+
+  # check that every loaded net has its parasitics
+  annotate $spef
+  exit 0
 }
 
-# Name the divider '|' in the SPEF. The layout is flat, so a slash inside an instance name would otherwise be read
-# as a level of hierarchy.
-set text [read [set channel [open $spef.raw]]]
-close $channel
-file delete $spef.raw
-set nets [regexp -all -line {^\*D_NET } $text]
-if {$nets == 0 || ![regexp -line {^\*C_UNIT 1 PF} $text]} {
-  fail "the SPEF holds no net or no capacitance unit"
+if {$step ne "liberty"} {
+  fail "HANDOFF_STEP must be database, corner, liberty or mode, not $step"
 }
-regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text
-
-# note in the header how the parasitics were made
-set divider [string first "\n*DIVIDER " $text]
-if {$divider < 0} {
-  fail "the SPEF has no *DIVIDER line"
-}
-set comments [join [lmap line $provenance {string cat "// " $line}] "\n"]
-set text [string replace $text $divider $divider "\n$comments\n"]
-set channel [open $spef w]
-puts -nonewline $channel $text
-close $channel
-puts "handoff_views: wrote [file tail $spef], $nets nets"
-foreach line $provenance {
-  puts "handoff_views:   $line"
+puts "handoff_views: timing model $view at $corner from $sdc"
+load_corner $corner $copy
+if {![file exists $spef]} {
+  fail "$spef is missing"
 }
 
-# read the parasitics back ahead of the SDC, whose port delays follow the propagated clocks
-read_parasitics $spef
-
-# check that every loaded net has its parasitics
-source [file join [file dirname [info script]] annotation.tcl]
-lassign [unannotated_nets] missing loaded
-if {[llength $missing] > 0} {
-  fail "[llength $missing] of $loaded loaded nets lack parasitics: [lrange $missing 0 9]"
-}
-puts "handoff_views: all $loaded loaded nets annotated"
+# read the parasitics ahead of the SDC, whose port delays follow the propagated clocks
+annotate $spef
 
 # Drop the port drivers and loads in this session. write_timing_model counts the port driving cells into its
 # arcs, so a top would count its own drivers twice. It also anchors each output table at the net's own wire
@@ -231,13 +259,14 @@ foreach command {set_driving_cell set_load} {
 
 # Read the port delays at the ideal clock edges (no ::clock_tree_built). The model replaces them all, and only
 # delays without a reference pin can be unset for the margins below.
-read_sdc constraints/func.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
-puts "handoff_views: func constraints read without port drivers or loads"
+puts [format "handoff_views: %s read without port drivers or loads, core_clk %.3f ns" $sdc \
+  [get_property [get_clocks core_clk] period]]
 
 # write the timing model
-set model $folder/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $model.raw
+set model $folder/${view}_$corner.lib
+write_timing_model -library_name ${view}_$corner -cell_name $design $model.raw
 
 # Write the flat timing's derated margins into the setup and hold arcs. write_timing_model leaves out
 # set_timing_derate, and a top's derates reach only the model's delay arcs, which keep the values as written.

@@ -7,6 +7,8 @@ netlist=${POWER_NETLIST:-build/flow/results/sky130hd/valemount_des/rtl/6_final.v
 database=${POWER_DB:-build/handoff/valemount_des.odb}
 spef_dir=${POWER_SPEF_DIR:-build/handoff}
 out=${POWER_OUT:-build/power}
+design=${POWER_DESIGN:-design.json}
+sdc=${POWER_SDC:-constraints/func.sdc}
 threads=${POWER_THREADS:-4}
 corners=(ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95)
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd
@@ -22,7 +24,7 @@ fail() {
 # check the inputs
 bench=(tb/ahb_master.sv tb/axi_sink.sv tb/back_channel_receiver.sv tb/link_transmitter.sv tb/valemount_des_tb.sv)
 inputs=("$netlist" "$database" "$sram" "$cells/verilog/primitives.v" "$cells/verilog/sky130_fd_sc_hd.v"
-        "$kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib" constraints/func.sdc tests/power/workload_tb.sv
+        "$kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib" "$design" "$sdc" tests/power/workload_tb.sv
         tests/power/idle_tb.sv "${bench[@]}")
 for corner in "${corners[@]}"; do
   inputs+=("$spef_dir/valemount_des_$corner.spef" "$cells/lib/sky130_fd_sc_hd__$corner.lib")
@@ -35,6 +37,11 @@ if [[ ! $threads =~ ^[1-4]$ ]]; then
 fi
 echo "power_report: netlist $netlist"
 echo "power_report: database $database, parasitics $spef_dir/valemount_des_<corner>.spef"
+period=$(python3 -c "import json, sys; print(*[clock['period_ns'] for clock in json.load(open(sys.argv[1]))['clocks']
+                                               if clock['port'] == 'core_clk'])" "$design") \
+  || fail "cannot read $design"
+[[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "$design gives no single core_clk period ('$period')"
+echo "power_report: core_clk $period ns from $design, constraints $sdc"
 mkdir -p "$out/sim"
 
 # build both simulations on the netlist, each only when a source is newer than it
@@ -68,11 +75,10 @@ echo "power_report: simulations built after $((SECONDS - start)) s"
 
 # run the locked bench's workload and the idle bench
 rm -f "$out"/sim/*.saif "$out"/*.tsv
-period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 timeout 1200 "$out/sim/workload/sim" +test=workload +seed=1 +period_ns="$period" \
   +activity="$out/sim/workload.saif" > "$out/sim/workload.log" 2>&1 &
 workload_run=$!
-timeout 600 "$out/sim/idle/sim" +activity="$out/sim/idle.saif" > "$out/sim/idle.log" 2>&1 &
+timeout 600 "$out/sim/idle/sim" +period_ns="$period" +activity="$out/sim/idle.saif" > "$out/sim/idle.log" 2>&1 &
 idle_run=$!
 wait $idle_run || true
 wait $workload_run || true
@@ -83,7 +89,7 @@ echo "power_report: workload +test=workload +seed=1 passed: $(grep -c 'progress:
 if ! grep -q '^IDLE PASS' "$out/sim/idle.log"; then
   fail "idle simulation did not pass, see $out/sim/idle.log"
 fi
-echo "power_report: idle passed: $(grep '^IDLE PASS' "$out/sim/idle.log")"
+echo "power_report: idle passed: $(grep '^IDLE PASS' "$out/sim/idle.log"), $(grep -o 'idle: core [0-9.]* ns' "$out/sim/idle.log")"
 echo "power_report: simulations finished after $((SECONDS - start)) s"
 
 # turn each dump into pin densities (per second) and duty
@@ -149,6 +155,7 @@ pids=()
 for corner in "${corners[@]}"; do
   shares=$([[ $corner == tt_* ]] && echo 1 || echo 0)
   POWER_DB=$database POWER_SPEF=$spef_dir/valemount_des_$corner.spef POWER_CORNER=$corner POWER_OUT=$out \
+    POWER_SDC=$sdc POWER_PERIOD=$period \
     POWER_ACTIVITY="workload=$out/sim/workload.tsv,idle=$out/sim/idle.tsv" POWER_SHARES=$shares KIT_VIEWS=$kit \
     openroad -exit -no_init -threads 1 -log "$out/power_$corner.log" scripts/power_report.tcl 2>&1 \
     | tee "$out/power_$corner.out" | grep --line-buffered -E '^(power_report:|Error)' &

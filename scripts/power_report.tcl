@@ -43,7 +43,13 @@ sta::set_path_divider /
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-progress "read [file tail $database], [file tail $spef] and [file tail $sdc_file]"
+set period [get_property [get_clocks core_clk] period]
+progress [format "read %s, %s and %s (core_clk %.3f ns)" [file tail $database] [file tail $spef] $sdc_file $period]
+
+# The activity was simulated at the period that POWER_PERIOD gives, which the constraints must share.
+if {[info exists ::env(POWER_PERIOD)] && abs($::env(POWER_PERIOD) - $period) > 0.0005} {
+  fail [format "core_clk is %.3f ns in %s, the simulations ran at %s ns" $period $sdc_file $::env(POWER_PERIOD)]
+}
 
 # Sort every instance into one group. SRAMs and clock gates are found by their Liberty cell, sequential cells
 # by a register clock pin, and the clock network by a walk over the clock nets.

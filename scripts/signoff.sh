@@ -10,29 +10,62 @@ step_logs=build/signoff/own
 source scripts/steps.sh
 mkdir -p $step_logs
 
-# flow to GDS and the hand-off views (SIGNOFF_REUSE_LAYOUT=1 judges the routed layout already in build/)
+# Both speed grades are judged on the one layout, each with its own configuration, constraints and bench
+# period. The 75 MHz grade's files have no suffix.
+grades=(75 90)
+suffix() {
+  [ "$1" = 75 ] || echo "_$1"
+}
+
+# flow to GDS and the hand-off views of both grades (SIGNOFF_REUSE_LAYOUT=1 judges the routed layout already in build/)
 if [ -z "${SIGNOFF_REUSE_LAYOUT:-}" ]; then
   step flow make route THREADS="$threads"
 fi
 step handoff make handoff THREADS="$threads"
 
 # ten worst setup and hold paths of each mode, for the run record
-step paths make paths
+for grade in "${grades[@]}"; do
+  step paths_$grade make paths GRADE=$grade
+done
 
-# power at every corner on the workload and at idle, beside the sign-off command
-make power-report THREADS=4 > $step_logs/power_run.log 2>&1 &
-power_job=$!
+# every check of the sign-off command, one configuration after the other, each with its grade's power report
+# beside it (SIGNOFF_RECORD=1 renews the configuration's rows of runs/signoff.csv)
+for grade in "${grades[@]}"; do
+  name=valemount_des$(suffix $grade)
+  make power-report GRADE=$grade THREADS=4 > $step_logs/power_${grade}_run.log 2>&1 &
+  power_job=$!
+  step signoff_$grade signoff run signoff/$name.toml --out build/signoff/$name -j "$threads" ${SIGNOFF_RECORD:+--record}
+  step power_$grade finish_job $power_job $step_logs/power_${grade}_run.log
+done
 
-# every check of the sign-off command
-# (SIGNOFF_RECORD=1 renews runs/signoff.csv from this run)
-step signoff signoff run signoff/valemount_des.toml --out build/signoff/valemount_des -j "$threads" ${SIGNOFF_RECORD:+--record}
-step power finish_job $power_job $step_logs/power_run.log
+# Compare the layout files (GDS and database) that the two reports name, by their sha256, since both grades
+# must be judged on the one layout.
+step same_layout python3 - build/signoff/valemount_des/report.json build/signoff/valemount_des_90/report.json <<'EOF_PY'
+import json
+import sys
 
-# clock figures at every corner and mode, on the hand-off copy of the database and its SPEF
+layouts = {}
+for report in sys.argv[1:]:
+    try:
+        inputs = json.load(open(report))["inputs"]
+    except (OSError, ValueError, KeyError) as error:
+        sys.exit(f"same_layout: FAIL cannot read the inputs of {report} ({error})")
+    layouts[report] = {path: digest for path, digest in inputs.items() if path.endswith((".gds", ".odb"))}
+    print(f"same_layout: {report}: " + ", ".join(f"{path} {digest[:16]}" for path, digest in sorted(layouts[report].items())))
+    if not any(path.endswith(".gds") for path in layouts[report]):
+        sys.exit(f"same_layout: FAIL {report} names no GDS")
+first, *others = layouts.values()
+if any(layout != first for layout in others):
+    sys.exit("same_layout: FAIL the reports name different layout files")
+print(f"same_layout: PASS {len(layouts)} reports name the same GDS and database")
+EOF_PY
+
+# Take the clock figures at every corner and mode, on the hand-off copy of the database and its SPEF. They do
+# not depend on the core_clk period, so the constraints of the grade that the flow closes (90 MHz) serve both.
 for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
   for mode in func shift; do
     step clock_${mode}_$corner env CLOCK_DB=$handoff/valemount_des.odb CLOCK_CORNER=$corner CLOCK_MODE=$mode \
-      CLOCK_PARASITICS=$handoff/valemount_des_$corner.spef KIT_VIEWS=build/flow/kit \
+      CLOCK_SDC=constraints/${mode}_90.sdc CLOCK_PARASITICS=$handoff/valemount_des_$corner.spef KIT_VIEWS=build/flow/kit \
       openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
   done
 done
@@ -40,8 +73,11 @@ done
 # utilization of the L and the floorplan targets on the final database
 step floorplan make check-floorplan CHECK_DB=$results/6_final.odb
 
-# slot latency with the routed path delays, from the bench's workload runs of this sign-off
-step slot_latency make slot-latency BENCH_LOGS='build/signoff/valemount_des/bench/run.test=workload,seed=*.log'
+# slot latency with the routed path delays, from the bench's workload runs of each grade's sign-off run
+for grade in "${grades[@]}"; do
+  name=valemount_des$(suffix $grade)
+  step slot_latency_$grade make slot-latency GRADE=$grade BENCH_LOGS="build/signoff/$name/bench/run.test=workload,seed=*.log"
+done
 
 # scan shift and the four-state reset check on the final netlist
 step scan_shift bash scripts/scan_shift_sim.sh $results/6_final.v $results/scan_chains.json

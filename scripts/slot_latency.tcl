@@ -4,7 +4,9 @@ set corner ss_100C_1v60
 set database [expr {[info exists ::env(SLOT_DB)] ? $::env(SLOT_DB) : "build/handoff/valemount_des.odb"}]
 set spef [expr {[info exists ::env(SLOT_SPEF)] ? $::env(SLOT_SPEF) : "build/handoff/valemount_des_$corner.spef"}]
 set bench_logs [expr {[info exists ::env(SLOT_BENCH_LOGS)] ? $::env(SLOT_BENCH_LOGS) \
-  : "build/signoff/bench/bench/run.test=workload,seed=*.log"}]
+  : "build/signoff/valemount_des/bench/run.test=workload,seed=*.log"}]
+set sdc [expr {[info exists ::env(SLOT_SDC)] ? $::env(SLOT_SDC) : "constraints/func.sdc"}]
+set grade [expr {[info exists ::env(SLOT_GRADE)] ? $::env(SLOT_GRADE) : 75}]
 set kit [expr {[info exists ::env(KIT_VIEWS)] ? $::env(KIT_VIEWS) : "build/flow/kit"}]
 set limit 360.0
 
@@ -76,39 +78,11 @@ proc crossing {stage_pattern} {
   return [list $launch $data $stage_clock $delay $setup]
 }
 
-# bench figure
-set logs [lsort [glob -nocomplain $bench_logs]]
-if {[llength $logs] == 0} {
-  fail "no workload log matches $bench_logs (run make bench first)"
-}
-set bench ""
-foreach log $logs {
-  set text [read [set channel [open $log]]]
-  close $channel
-  set figures [regexp -all -inline -line {^FIGURE slot_latency_ns (\S+)$} $text]
-  if {[llength $figures] != 2 || ![string is double -strict [lindex $figures 1]]} {
-    fail "$log has no single readable FIGURE slot_latency_ns line"
-  }
-  if {![regexp -line {^BENCH PASS$} $text]} {
-    fail "$log has no BENCH PASS line, so its figure does not count"
-  }
-  set value [lindex $figures 1]
-  puts "slot_latency: [file tail $log] gives $value ns"
-  if {$bench eq "" || $value > $bench} { set bench $value }
-}
-
-# The limit may be tightened from the environment, for example to see the check fail, but never loosened.
-if {[info exists ::env(SLOT_LIMIT_NS)]} {
-  if {![string is double -strict $::env(SLOT_LIMIT_NS)] || $::env(SLOT_LIMIT_NS) > $limit} {
-    fail "SLOT_LIMIT_NS must be a number of at most $limit, not '$::env(SLOT_LIMIT_NS)'"
-  }
-  set limit $::env(SLOT_LIMIT_NS)
-}
-
-# load the slow corner with the routed parasitics
-foreach file [list $database $spef] {
+# load the slow corner with the routed parasitics, then the grade's constraints, whose port delays follow the
+# propagated clocks
+foreach file [list $database $spef $sdc] {
   if {![file exists $file]} {
-    fail "$file is missing (make handoff writes it)"
+    fail "$file is missing (make handoff writes the database and SPEF)"
   }
 }
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -127,8 +101,48 @@ if {[llength $missing] > 0} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
+set period [get_property [get_clocks core_clk] period]
+if {![string is double -strict $grade] || abs(1000.0 / $period - $grade) > 0.1} {
+  fail [format "grade %s MHz does not match core_clk at %.3f ns in %s" $grade $period $sdc]
+}
+puts [format "slot_latency: grade %s MHz, core_clk %.3f ns from %s" $grade $period $sdc]
+
+# bench figure, from runs at the same period
+set logs [lsort [glob -nocomplain $bench_logs]]
+if {[llength $logs] == 0} {
+  fail "no workload log matches $bench_logs (the sign-off command's bench writes them)"
+}
+set bench ""
+foreach log $logs {
+  set text [read [set channel [open $log]]]
+  close $channel
+  if {![regexp -line {^\[\s*[0-9.]+ ns\] test workload seed \d+: core ([0-9.]+) ns,} $text -> bench_period]} {
+    fail "$log does not give its core_clk period"
+  }
+  if {abs($bench_period - $period) > 0.0005} {
+    fail [format "%s ran core_clk at %.3f ns, not at the grade's %.3f ns" $log $bench_period $period]
+  }
+  set figures [regexp -all -inline -line {^FIGURE slot_latency_ns (\S+)$} $text]
+  if {[llength $figures] != 2 || ![string is double -strict [lindex $figures 1]]} {
+    fail "$log has no single readable FIGURE slot_latency_ns line"
+  }
+  if {![regexp -line {^BENCH PASS$} $text]} {
+    fail "$log has no BENCH PASS line, so its figure does not count"
+  }
+  set value [lindex $figures 1]
+  puts [format "slot_latency: %s at core_clk %.3f ns gives %s ns" [file tail $log] $bench_period $value]
+  if {$bench eq "" || $value > $bench} { set bench $value }
+}
+
+# The limit may be tightened from the environment, for example to see the check fail, but never loosened.
+if {[info exists ::env(SLOT_LIMIT_NS)]} {
+  if {![string is double -strict $::env(SLOT_LIMIT_NS)] || $::env(SLOT_LIMIT_NS) > $limit} {
+    fail "SLOT_LIMIT_NS must be a number of at most $limit, not '$::env(SLOT_LIMIT_NS)'"
+  }
+  set limit $::env(SLOT_LIMIT_NS)
+}
 
 # fwd_clk insertion at the flops that take phy_rx_ and at the toggle flop
 set rx_clocks {}
@@ -199,6 +213,7 @@ foreach row $rows {
   set total [expr {$total + $value}]
 }
 set verdict [expr {$total <= $limit ? "PASS" : "FAIL"}]
-puts [format "slot_latency: %-40s %8.3f ns, limit %.1f ns, %s" "slot latency with routed delays" $total $limit $verdict]
+puts [format "slot_latency: %-40s %8.3f ns, limit %.1f ns, %s (grade %s MHz)" "slot latency with routed delays" $total \
+  $limit $verdict $grade]
 puts [format "FIGURE slot_latency_routed_ns %.1f" $total]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

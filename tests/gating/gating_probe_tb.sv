@@ -486,6 +486,7 @@ module gating_probe_tb;
     longint total_permitted = 0;
     longint total_unused = 0;
 
+    $display("PROBE clock core_clk_ns %.3f", bench.core_period);
     $display("PROBE port_exact ports %0d edges %0d selected %0d pulses %0d mismatches %0d stray %0d", PORTS,
              port_total(0), port_total(2), port_total(1), port_total(3), port_total(4));
     for (int p = 0; p < PORTS; p++) begin

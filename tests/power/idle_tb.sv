@@ -8,8 +8,8 @@ module idle_tb;
   localparam logic [11:0] CONFIG     = 12'h004;
   localparam logic [11:0] CLOCK_GATE = 12'h008;
 
-  // clocks at the periods of the workload run with seed 1
-  real core_period = 13.333;
+  // core_clk at the grade's period, the other clocks at the periods of the workload run with seed 1
+  real core_period = 0.0;
   real fwd_period = 16.078;
   real bc_period = 40.144;
   real hclk_period = 20.0;
@@ -50,8 +50,12 @@ module idle_tb;
   logic [1:0]  m_axis_tdest;
   logic        m_axis_tvalid;
 
+  // The core_clk period has no default, so that a run can never fall back to the other grade's period.
   initial begin
-    void'($value$plusargs("core_ns=%f", core_period));
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $display("IDLE FAIL no core_clk period given (+period_ns=NS)");
+      $finish;
+    end
     void'($value$plusargs("fwd_ns=%f", fwd_period));
     void'($value$plusargs("bc_ns=%f", bc_period));
     void'($value$plusargs("window_ns=%f", window_ns));
