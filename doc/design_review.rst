@@ -8,8 +8,11 @@ covers it. Rows R1 to R10 come from the first review of the plan, and rows S1 to
 from a second reading of the plan and the requirements, and rows G1 to G8 from the
 review of the clock gates that release 1.2 adds for power. Rows M101 and M107 record
 logic that no specified input reaches, found by mutants that survive sign-off's
-mutant check. Bench runs are named by their plusargs (``doc/verification.rst`` lists
-them).
+mutant check. Rows V1 to V6 come from the review of the 90 MHz speed grade of release
+1.3 against the 1.2 constraints and the figures of rt-15, and rows C1 to C4 review the
+RTL, flow and constraint changes that it and the before run (``runs/before-90.rst``)
+led to. Bench runs are named by their plusargs (``doc/verification.rst`` lists them).
+Runs so-12 and so-13 are the sign-off runs of the layout run rt-17 at 75 MHz and 90 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +271,126 @@ them).
      - None. The clear stays as the decoder's guard against a broken frame count.
      - Probe bench: no one-cycle clear in any of the 11 runs. A core_clk at 20 ns gives
        45 of them in the workload run, none in the last search cycle.
+   * - V1
+     - high
+     - ``hresetn`` went from its pin straight into the core_clk synchronizer. Its
+       arrival is the 10 ns AHB input budget plus 0.59 ns of path, which left
+       +0.414 ns under the 13.333 ns bound in rt-15 and fails by 1.808 ns under
+       11.111 ns on any layout.
+     - The core copy starts at an hclk register (``u_clock_reset.hresetn_hclk_q``),
+       cleared with hresetn and set on the first hclk edge after its release, and then
+       passes the 2-stage synchronizer on core_clk. It is released one hclk cycle
+       (20 ns) later than in 1.2, and the AHB logic still takes the pin. The sign-off
+       crossing entry names the synchronizer from that register, and the Resets sections
+       of the specification and the interface state the extra cycle for both grades.
+     - Functional setup at ss at 11.111 ns on the routed layout (rt-17, so-13). The
+       bench's reset runs (``test=reset_alone``, ``test=reset_sweep``,
+       ``test=reset_all``) at both periods (so-12, so-13). ``make reset-probe``
+       (``tests/reset/hresetn_copy_tb.sv``), a probe of the core copy against the pin.
+   * - V2
+     - high
+     - The 1.2 bounds into bc_clk and from hclk into core_clk start at rising edges
+       only, so the functional-mode hops through the scan lockup latches (falling-edge
+       launch) are timed by edge pairs of asynchronous clocks. At 11.111 ns, core_clk
+       fall to bc_clk rise leaves about 1.1 ns, under bc_clk's 1.2 ns setup uncertainty,
+       and hclk fall to core_clk rise 0.5 to 1.0 ns. Narrowing fwd_clk to core_clk the
+       same way would leave near zero.
+     - Every crossing, the lockup hops included, is bounded to one core_clk period of
+       the grade from either edge of the launching clock, with no hold check. The
+       comment in ``constraints/func.sdc`` names the hops that the bounds cover.
+     - Functional setup at ss, tt and ff at 11.111 ns (so-13) and at 13.333 ns (so-12)
+       on rt-17. The exception table per mode for both grades (``make exception-table
+       GRADE=75`` and ``GRADE=90``).
+   * - V3
+     - high
+     - ``constraints/shift.sdc`` bounded the held reset inputs at 13.333 ns, above the
+       longest bound of the 90 MHz limits (11.111 ns), which the sign-off command checks
+       in every mode.
+     - The bound is one core_clk period of the grade: 11.111 ns in
+       ``constraints/shift_90.sdc``, 13.333 ns in ``constraints/shift.sdc``. The worst
+       of these paths had 6.686 ns of slack under 13.333 ns in rt-15, more than the
+       2.222 ns that the shorter bound takes.
+     - The sign-off command's constraint checks in both configurations (so-12, so-13),
+       and shift setup at ss, tt and ff in so-13.
+   * - V4
+     - medium
+     - A before run at placement has ideal clocks, so the gate enables (capture near
+       the root, launch at the leaves, about 2.7 ns apart at ss) look about 2.7 ns
+       better than they are, and the classes are ranked wrongly.
+     - The before column is the routed 1.2 database (rt-15) with its ss SPEF, timed
+       with propagated clocks at 11.111 ns. Placement runs only judge later changes.
+     - ``runs/before-90.rst`` (``scripts/class_report.tcl``): worst -1.929 ns, TNS
+       -64.847 ns, 79 endpoints under 0 in three classes (gate enables, ``hresetn``,
+       ``m_axis_tready``).
+   * - V5
+     - medium
+     - The sign-off script, slot latency, worst paths, hand-off views and power report
+       read the 75 MHz constraints, period and configuration. Two clean builds in one
+       build folder would overwrite each other, and the 90 MHz column would carry
+       75 MHz figures.
+     - Every script of the project's own takes the grade (``GRADE=75`` or ``GRADE=90``),
+       and ``make signoff`` runs both. One layout in one build folder is judged by both
+       configurations, each writing to a folder of its own.
+     - Both configurations' ``report.json`` name the same GDS (so-12, so-13). The slot
+       latency and power runs of the 90 MHz grade are made at 11.111 ns.
+   * - V6
+     - low
+     - 3% of 11.111 ns is 0.3333 ns, and a limit of 0.333 ns would allow 0.3 ps less.
+     - The 90 MHz limits give core_clk a setup uncertainty of 0.334 ns, and
+       ``constraints/func_90.sdc`` sets the same.
+     - The sign-off command's constraint check (so-13).
+   * - C1
+     - high
+     - ``m_axis_tready`` arrives 6.0 ns after core_clk and went through the output
+       register's choice between the skid buffer and the arriving beat into its data
+       and control flops. The worst had +0.705 ns at 13.333 ns and -1.451 ns at
+       11.111 ns on rt-15, with 75 endpoints under 0 (``runs/before-90.rst``).
+     - TREADY only enables the output register, and the next beat and its tag are
+       chosen from registers alone (the skid buffer's count and the fetched beat). The
+       port behaves as in 1.2 cycle for cycle.
+     - Equivalence check of the output port against release 1.2
+       (``scripts/equiv_check.sh``). The locked bench at both periods on the RTL and on
+       the synthesized and final netlists (so-12, so-13). Functional setup at ss on
+       rt-17.
+   * - C2
+     - high
+     - The enable flops of the 17 regional gates are clocked at the root, and the
+       registers that feed their terms are leaves, so every path into them loses about
+       2.7 ns (clock skew -2.745 ns on the worst path of rt-15). The line buffers'
+       enable term had +0.227 ns at 13.333 ns (so-10) and fails by 1.929 ns at
+       11.111 ns, with two more at -0.753 and -0.711 ns.
+     - The enable flops are clocked through a chain of delay cells to 0.5 ns before the
+       trunk's target at ss (``flow/clock_trunk.tcl``), among the leaves that feed
+       them, and earlier than the earliest of them, for hold. The gates stay at the
+       root, and the short path from each enable flop to its gate takes the
+       difference.
+     - ``scripts/clock_report.tcl`` at every corner and mode on rt-17 (gate arrival
+       within 1.2 ns, insertion, skew and gated share), and the tree step's line for
+       the chain. Functional setup and hold at ss, tt and ff in both configurations
+       (so-12, so-13).
+   * - C3
+     - medium
+     - The scan chains also pass between the fwd_clk, bc_clk and hclk chains through
+       lockup latches, where no functional path and no bound exist, so those hops are
+       timed by edge pairs of asynchronous clocks. On rt-15 at 11.111 ns the hop from
+       bc_clk through ``scan_lockup_7_1`` into the forward FIFO's read pointer
+       synchronizer had +1.142 ns, a figure set by the edge pair, not by the path.
+     - Every path between two of fwd_clk, bc_clk and hclk takes the bound of one
+       core_clk period of the grade with no hold check, like the crossings to and from
+       core_clk.
+     - The exception table per mode for both grades on rt-17. Functional setup at ss,
+       tt and ff in both configurations (so-12, so-13).
+   * - C4
+     - low
+     - The grades share their constraint files. ``constraints/func_90.sdc`` and
+       ``constraints/shift_90.sdc`` set the period and source ``constraints/func.sdc``
+       and ``constraints/shift.sdc``, which fall back to 13.333 ns. A grade file that
+       lost its period would judge the 90 MHz grade at 13.333 ns, and a flow that read
+       the 75 MHz file would close the layout at 13.333 ns, which only the 90 MHz
+       sign-off would show.
+     - Each grade file sets the period before it sources the common file, and
+       ``constraints/flow.sdc`` reads ``constraints/func_90.sdc``. Each configuration's
+       limits hold core_clk's period and the longest bound of its grade, which the
+       sign-off command compares with the constraints.
+     - The sign-off command's constraint checks in both configurations (so-12, so-13).
+       The exception tables of both grades list every bound at its grade's period.

@@ -5,13 +5,18 @@ This page gives what you see at the ports and registers of ``valemount_des``, en
 to drive and check the block from outside. The link framing, the packet rules and
 the pipeline are in the specification (``doc/plan.rst``).
 
+The block comes in two speed grades, with core_clk at 75 MHz (13.333 ns) or at 90 MHz
+(11.111 ns). Everything on this page holds for both, cycle for cycle, and the port
+budgets are the same in ns. Where a time depends on the core_clk period, it is given
+for both grades.
+
 Ports
 -----
 
 ================= ==== ===== ============ ======================================================
 port              dir  width clock        function
 ================= ==== ===== ============ ======================================================
-core_clk          in   1                  core clock, 75 MHz
+core_clk          in   1                  core clock, 75 or 90 MHz by speed grade
 core_rst_n        in   1                  core reset, active low, asynchronous assertion
 hclk              in   1                  AHB clock, 50 MHz
 hresetn           in   1     hclk         AHB reset, active low, released on an hclk edge
@@ -202,12 +207,30 @@ enters reset
 Resets
 ------
 
-Each reset must be held asserted for at least 1.0 us. ``STATUS.core_reset`` falls at
-most 5 hclk cycles (100 ns) after ``core_rst_n`` rises, and an access that needs the
-core gets ERROR until then. The first address phase after ``hresetn`` rises is served.
-core_clk may stop while ``core_rst_n`` is asserted. From the fourth hclk cycle of the
-reset on, ``STATUS`` reads ``core_reset`` = 1 and ``response_level`` = 0 whether or not
-core_clk runs.
+Each reset must be held asserted for at least 1.0 us in both grades.
+``STATUS.core_reset`` falls at most 5 hclk cycles (100 ns) after ``core_rst_n`` rises,
+and an access that needs the core gets ERROR until then. The first address phase after
+``hresetn`` rises is served. core_clk may stop while ``core_rst_n`` is asserted. From
+the fourth hclk cycle of the reset on, ``STATUS`` reads ``core_reset`` = 1 and
+``response_level`` = 0 whether or not core_clk runs.
+
+The AHB-Lite slave takes ``hresetn`` itself. The core's copy of it passes an hclk
+register and a 2-stage synchronizer, so it is released one hclk cycle later than in
+release 1.2. Counted from the fall of ``hresetn``, and from the hclk edge on which the
+fabric releases it, the core's copy follows within:
+
+======= ============== ==============
+grade   assertion      release
+======= ============== ==============
+75 MHz  40 ns          60 ns
+90 MHz  33.3 ns        53.3 ns
+======= ============== ==============
+
+Until the copy is released, the core side of the configuration, command push,
+snapshot and response crossings stays cleared. A CONFIG, CLOCK_GATE, CMD_HIGH or
+SNAPSHOT write in those cycles waits in its data phase until the core takes it, and
+then ends as usual. An I2C read response that arrives from the link in those cycles is
+not kept.
 
 ============ ========================================================================================
 reset alone  outcome
@@ -230,8 +253,9 @@ bc_rst_n     The framer returns to idle at once: ``phy_tx_valid`` falls and a fr
 hresetn      Every AHB register returns to its reset value and an access in progress is
              abandoned. In the core, the configuration returns to its reset value, a command
              push in flight is either pushed whole or not at all (never half an entry), the response
-             FIFO is emptied on both sides, and a snapshot in flight is abandoned. Queued
-             commands, counters, the line buffers and the forward path are not affected.
+             FIFO is emptied on both sides, and a snapshot in flight is abandoned. The core side
+             follows within the times above. Queued commands, counters, the line buffers and the
+             forward path are not affected.
 ============ ========================================================================================
 
 At power-up all four resets are asserted together.

@@ -12,25 +12,54 @@ the fabric clock holds configuration, clock-gate permissions and counters.
 
 The block is hardened flat on sky130hd (top module ``valemount_des``) with eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The chip carries two copies, each
-beside its own PHY. Ports and registers are given in the interface specification
+beside its own PHY. It comes in two speed grades, core_clk at 75 MHz and at 90 MHz,
+built as one layout. Ports and registers are given in the interface specification
 (``doc/interface.rst``).
 
 Clocks
 ------
 
-=========== ========== ============ ===========================================
-clock       period     frequency    source
-=========== ========== ============ ===========================================
-core_clk    13.333 ns  75 MHz       chip clock generator
-fwd_clk     16 ns      62.5 MHz     recovered by the PHY
-bc_clk      40 ns      25 MHz       back-channel word clock of the PHY
-hclk        20 ns      50 MHz       fabric clock
-test_clk    40 ns      25 MHz       scan clock
-=========== ========== ============ ===========================================
+=========== ====================== ============== ===========================================
+clock       period                 frequency      source
+=========== ====================== ============== ===========================================
+core_clk    13.333 or 11.111 ns    75 or 90 MHz   chip clock generator, by speed grade
+fwd_clk     16 ns                  62.5 MHz       recovered by the PHY
+bc_clk      40 ns                  25 MHz         back-channel word clock of the PHY
+hclk        20 ns                  50 MHz         fabric clock
+test_clk    40 ns                  25 MHz         scan clock
+=========== ====================== ============== ===========================================
 
 fwd_clk, bc_clk and hclk are asynchronous to core_clk and to each other. Every
 domain's clock passes a clock mux at its root that selects ``test_clk`` while
 ``scan_mode`` is 1.
+
+Speed grades
+~~~~~~~~~~~~
+
+The two grades differ only in the period of core_clk and its uncertainty. The other
+clocks, the scan shift mode, the outline, the pins, the SRAMs, the ports and the
+registers are the same, and so is the behaviour at the ports, cycle for cycle.
+
+======= =========== ================= ================================================ ================================
+grade   core_clk    setup uncertainty constraints (func, shift)                        sign-off configuration
+======= =========== ================= ================================================ ================================
+75 MHz  13.333 ns   0.400 ns          ``constraints/func.sdc``, ``shift.sdc``          ``signoff/valemount_des.toml``
+90 MHz  11.111 ns   0.334 ns          ``constraints/func_90.sdc``, ``shift_90.sdc``    ``signoff/valemount_des_90.toml``
+======= =========== ================= ================================================ ================================
+
+The setup uncertainty is 3% of the period, rounded up, since 0.333 ns would fall 0.3 ps
+short of 3% of 11.111 ns. The 90 MHz files set the period and uncertainty and then read
+the 75 MHz files, and every bound of one core_clk period takes the period of the grade.
+Each configuration names its design file (``design.json`` or ``design_90.json``), so
+the bench runs at that grade's core_clk period, and both include the settings in
+``signoff/valemount_des_common.toml``.
+
+One layout serves both grades. It is closed with the 90 MHz constraints
+(``constraints/flow.sdc`` reads ``constraints/func_90.sdc``) and judged by both
+configurations, each with its own limits, constraints and bench period. The 75 MHz
+grade keeps every target of release 1.2, its power goal of 98.0 mW on the workload at
+tt included. Where a figure in this specification depends on the core_clk period, it is
+given for both grades.
 
 Forward link framing
 --------------------
@@ -234,7 +263,7 @@ lock-start flag, which is set on the first header after lock is gained. A header
 with a good check and grant at 1 flips the slot toggle, which crosses to the core.
 
 The FIFO never fills, because the core reads one word in every cycle in which it is
-not empty (75 MHz against at most 62.5 MHz). The decoder never stalls it.
+not empty (75 or 90 MHz against at most 62.5 MHz). The decoder never stalls it.
 
 The decoder computes syndromes at four symbols a cycle, solves the key equation for
 up to two errors in closed form in a pipeline of at most 8 cycles, and runs the Chien
@@ -266,8 +295,9 @@ that line, when the output port is idle: the commit (1 cycle), the arbiter (1), 
 SRAM read (1) and the release of the entry (1) take 4 core cycles, plus the demux
 and decoder stages that separate a word's arrival from its write (the same for both
 lines, so they cancel). With margin for the gate enable of an idle region (1 cycle)
-and a skid buffer that is still full, 8 core cycles (107 ns) cover it. 16 link words
-take at least 256 ns, so the least gap holds a margin of more than 2.
+and a skid buffer that is still full, 8 core cycles cover it (107 ns at 75 MHz, 89 ns
+at 90 MHz). 16 link words take at least 256 ns, so the least gap holds a margin of more
+than 2 in both grades.
 
 Output port
 ~~~~~~~~~~~
@@ -279,7 +309,10 @@ one whole line. Beat k of a line carries buffer words 2k (TDATA bits 31:0) and 2
 is 0x0F and TDATA bits 63:32 are 0. TLAST marks the last beat, TUSER the first beat of
 a line that starts a video frame, and TDEST the channel. A 2-entry skid buffer takes
 the SRAM read latency, so the port sends one beat in every cycle in which TREADY is
-1.
+1. TREADY only enables the output register: the next beat is chosen without it, from
+the skid buffer when that holds a beat and else from the SRAM read that arrives. The
+path from the ``m_axis_tready`` pin therefore ends on one enable term, which its 6.0 ns
+input budget needs at 90 MHz (``runs/before-90.rst``).
 
 Back path and control
 ~~~~~~~~~~~~~~~~~~~~~
@@ -312,7 +345,8 @@ domain. The framer loads the whole frame into its own register when it takes the
 request, so it starts on the bc_clk cycle after the synchronized request, and a frame
 that has started always finishes. When region 7 is idle with its clock gate
 permitted, the synchronized edge first wakes the region, and the decision comes one
-core cycle later (13.3 ns, inside the slot latency margin).
+core cycle later (13.3 ns at 75 MHz, 11.1 ns at 90 MHz, inside the slot latency
+margin).
 
 After a core reset the slot control and the GPIO sampler take the current toggle and
 ``gpio_in`` levels as their starting point, so the first GPIO status frame flags only
@@ -371,10 +405,18 @@ gets its edge in the cycle of its select.
 A region's clock runs while its ``CLOCK_GATE`` bit is 0, and while the region is busy
 when the bit is 1. A set bit therefore only permits gating of an idle region, and
 traffic seen at the ports is the same with any setting. The gate enables are
-registered by flops on the ungated root in the gate bank near the core_clk pin, so
-the enable path does not lose the downstream insertion delay. Only synchronizers,
-reset synchronizers, the enable flops and the raw clock muxes stay ungated. At least
-90% of core flops are behind a regional gate.
+registered by flops in the gate bank near the core_clk pin, each beside its gate.
+Their clock leaves the ungated root through a chain of delay cells
+(``sky130_fd_sc_hd__clkdlybuf4s50_2``) and a buffer of its own, and arrives 0.5 ns
+before the trunk's target at ss. That places it among the leaves whose registers feed
+the enable terms and earlier than the earliest of them, so that hold is met. A path
+from a leaf register into an enable flop then gives up only those 0.5 ns, and the path
+from an enable flop to the gate beside it, a few microns long, takes the rest of the
+insertion delay. In release 1.2 the enable flops took the root itself, about 2.7 ns
+before the leaves at ss, which left the line buffers' enable term 1.929 ns short at
+90 MHz (``runs/before-90.rst``). Only synchronizers, reset synchronizers, the enable
+flops and the raw clock muxes stay ungated. At least 90% of core flops are behind a
+regional gate.
 
 In scan shift (``scan_mode`` and ``scan_en`` at 1) every clock mux selects test_clk
 and every gate, the SRAM port gates included, is transparent through its scan
@@ -393,9 +435,12 @@ sized to ``sky130_fd_sc_hd__mux2_8`` so that it drives the bank without a buffer
 The gates of the eight banks take one buffer between the mux and their clock pins,
 because with all 17 gates on the mux every gate was clocked 0.1 ns later at the slow
 corner. The banks lie about 1,100 um from the pin and have trunk delay to spare, and
-their gates are clocked within 1.2 ns of the pin all the same. A region's SRAMs get a
-branch of their own, which ends in one buffer beside each macro, between its two
-clock pins, and each port's gate stands beside its clock pin.
+their gates are clocked within 1.2 ns of the pin all the same. The delay chain of the
+enable flops is built after the trunk is padded, against the same target: the tree step
+measures one delay cell at placement parasitics and adds as many more as the remaining
+delay needs. A region's SRAMs get a branch of their own, which ends in one buffer beside
+each macro, between its two clock pins, and each port's gate stands beside its clock
+pin.
 Trunks are matched by delay at the slow corner, not by stage count: the latest region
 sets the target, and the others get whole stages and then padding load (inverters
 with open outputs beside a stage's input, never on a gate's output) until trunk
@@ -429,13 +474,30 @@ reset            assertion                    release
 core_rst_n       asynchronous                 2-stage reset synchronizer on core_clk
 fwd_rst_n        asynchronous                 2-stage reset synchronizer on fwd_clk
 bc_rst_n         asynchronous                 2-stage reset synchronizer on bc_clk
-hresetn          synchronous to hclk          taken directly by the hclk logic
+hresetn          synchronous to hclk          taken directly by the hclk logic, and
+                                              through an hclk register into the core
 ================ ============================ ===========================================
 
 ``scan_mode`` bypasses the reset synchronizers. ``hresetn`` is released by the
 fabric on an hclk edge, as AHB-Lite requires, so the slave takes it directly and it is
 timed as an hclk input. A synchronizer would keep the slave in reset during the first
 address phase after release.
+
+Only the copies of ``hresetn`` in other domains are synchronized. The core copy starts
+at an hclk register (``u_clock_reset.hresetn_hclk_q``), which hresetn clears at once and
+which is set on the first hclk edge after the release, followed by the 2-stage
+synchronizer on core_clk. The crossing is then bounded from a register, like the other
+requests from hclk. From the pin, whose arrival is the 10 ns AHB input budget, it would
+not fit into one core_clk period at 90 MHz. The copy asserts as in release 1.2 and is
+released one hclk cycle (20 ns) later, in both grades. Counted from the fall of hresetn
+and from the hclk edge on which the fabric releases it, the core copy follows within:
+
+======= ============================ =====================================
+grade   assertion (3 core_clk)       release (1 hclk and 3 core_clk)
+======= ============================ =====================================
+75 MHz  40 ns                        60 ns
+90 MHz  33.3 ns                      53.3 ns
+======= ============================ =====================================
 
 A reset of one domain also resets both sides of every crossing that it touches. The
 far side uses its own copy of the reset, synchronized by a 2-stage synchronizer on
@@ -445,11 +507,13 @@ acknowledge low), so a cleared request reads as idle and never as a new transfer
 Source data is held while its request is high and is not reset by the copy. The
 outcome of each reset alone is given in the interface specification.
 
-Every reset must be held asserted for at least 1.0 us. The longest sequence that a
-reset must clear is a reset copy into the bc domain (3 bc_clk cycles, 120 ns) followed
-by a handshake round trip between core and bc (3 bc_clk and 3 core_clk cycles,
-160 ns), 280 ns in all, and 1.0 us covers it with a margin of more than 3. All four
-resets are asserted together at power-up.
+Every reset must be held asserted for at least 1.0 us, in both grades. The longest
+sequence that a reset must clear is a reset copy into the bc domain (3 bc_clk cycles,
+120 ns) followed by a handshake round trip between core and bc (3 bc_clk and 3 core_clk
+cycles), 280 ns in all at 75 MHz and 273 ns at 90 MHz. The core copy of ``hresetn``
+followed by a handshake round trip between hclk and core (3 hclk and 3 core_clk cycles)
+takes 160 ns at 75 MHz and 147 ns at 90 MHz. 1.0 us covers the longest with a margin of
+more than 3. All four resets are asserted together at power-up.
 
 Crossings
 ---------
@@ -466,11 +530,18 @@ configuration                  hclk to core four-phase handshake, held fields
 counter snapshot               core to hclk four-phase handshake, held shadow registers
 response FIFO                  core to hclk Gray pointers, 8 x 32 bits
 gpio_in                        pins to core 2-stage synchronizers
-reset copies                   all          2-stage synchronizers, synchronous clear
+reset copies                   all          2-stage synchronizers, synchronous clear, the core
+                                            copy of hresetn from an hclk register
 ============================== ============ ======================================================
 
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of one
-core_clk period (13.333 ns) with ``set_false_path -hold``.
+core_clk period of the grade (13.333 or 11.111 ns), from either edge of the launching
+clock, with ``set_false_path -hold``. The same bound covers the scan hops through the
+lockup latches where a chain passes from one clock's flops to another's, and the paths
+between fwd_clk, bc_clk and hclk, which are such hops only. A lockup latch opens on the
+falling edge and carries nothing in the functional mode. Timed by the edge pairs of two
+asynchronous clocks, its hop would get a window of about 1 ns or less at 90 MHz. In the
+shift mode the held reset pins take the same bound of one core_clk period.
 
 A configuration write waits while the previous update is not yet acknowledged, so
 the held fields never change while they cross.
@@ -481,35 +552,39 @@ Slot latency
 The time from a granting header at the ``phy_rx_`` pins to the first back-channel
 word at the ``phy_tx_`` pins must not exceed 360 ns.
 
-=============================================================== ==================
-step                                                            worst case
-=============================================================== ==================
-header word at the pins to slot toggle (3 fwd_clk cycles)       48 ns
-next raw word needed at a non-zero bit offset                   16 ns
-toggle to core: path bound, one missed edge, 2 stages           13.3 + 13.3 + 26.7 ns
-slot decision and frame register (1 core_clk cycle)             13.3 ns
-request to bc: path bound, one missed edge, 2 stages            13.3 + 40 + 80 ns
-first frame byte register and clock-to-output                   40 + 3 ns
-launch-side insertion of fwd_clk and bc_clk                     7 ns
-total                                                           314 ns
-=============================================================== ==================
+====================================================== ===================== =====================
+step                                                   worst case, 75 MHz    worst case, 90 MHz
+====================================================== ===================== =====================
+header word at the pins to slot toggle (3 fwd_clk)     48 ns                 48 ns
+next raw word needed at a non-zero bit offset          16 ns                 16 ns
+toggle to core: path bound, one missed edge, 2 stages  13.3 + 13.3 + 26.7 ns 11.1 + 11.1 + 22.2 ns
+slot decision and frame register (1 core_clk cycle)    13.3 ns               11.1 ns
+request to bc: path bound, one missed edge, 2 stages   13.3 + 40 + 80 ns     11.1 + 40 + 80 ns
+first frame byte register and clock-to-output          40 + 3 ns             40 + 3 ns
+launch-side insertion of fwd_clk and bc_clk            7 ns                  7 ns
+total                                                  314 ns                301 ns
+====================================================== ===================== =====================
 
-The margin is 46 ns. The testbench measures ``slot_latency_ns`` in its workload run
+Every core_clk term, the path bounds included, shrinks at 90 MHz, so the margin grows
+from 46 ns to 59 ns. A gated region 7 adds one core cycle (13.3 or 11.1 ns), which
+either margin covers. The testbench measures ``slot_latency_ns`` in its workload run
 with fwd_clk (16.00 to 16.08 ns) and bc_clk (40.0 to 40.2 ns) detuned and random start
 phases, since the three periods are otherwise commensurate and would repeat one phase
 relation. Clocks are only ever slowed, because the power check allows no clock faster
-than its constrained period.
+than its constrained period. Each grade's sign-off runs the bench at its own core_clk
+period, and the slot latency with the routed delays is measured for each. In rt-15 it
+was 250.8 ns at 75 MHz. The 90 MHz figure will come from the layout run rt-17.
 
 Throughput
 ----------
 
 The link carries at most 128 payload words in 134 word times, 59.7 million words a
 second. A line of 1,920 pixels is 960 words and arrives in 16.1 us. The output port
-sends it in 480 beats (6.4 us at 75 MHz). ``drain_cycles`` counts the cycles from the
-first beat to the TLAST beat of such a line with TREADY held at 1, both included, and
-must not exceed 480. Because a line of one channel arrives in at least 2.5 times the
-time that its drain takes, the link at full rate with four channels of 1,920-pixel
-lines drops no line.
+sends it in 480 beats, 6.4 us at 75 MHz and 5.3 us at 90 MHz. ``drain_cycles`` counts
+the cycles from the first beat to the TLAST beat of such a line with TREADY held at 1,
+both included, and must not exceed 480 in either grade. Because a line of one channel
+arrives in at least 2.5 times the time that its drain takes (3.0 times at 90 MHz), the
+link at full rate with four channels of 1,920-pixel lines drops no line.
 
 Floorplan
 ---------
@@ -517,6 +592,11 @@ Floorplan
 The outline is an L. The PHY takes the upper right corner. The first outline of
 3,100 x 2,600 um was raised to 2,655 um after the first synthesis, so that the
 utilization at the floorplan is 45%.
+
+Both grades share the floorplan, the macro and pin placement, the grid and the clock
+trunk, and one layout, closed with the 90 MHz constraints, is judged at both periods.
+The figures as built in this section name the 75 MHz layouts that they come from (rt-3,
+rt-15). The first layout closed at 90 MHz will be rt-17.
 
 ============================ ================================================
 item                         value
@@ -629,10 +709,12 @@ bottom                         m_axis_*
 The integration guide (``doc/integration.rst``) gives every pin's layer and position.
 The core_clk gate bank lies at the pin. Its 17 gates stand in a column at x = 19.8 um,
 from y = 1,157 to 1,244 um, each with its enable flop beside it, and the buffers of the
-enable flops and of the bank gates at x = 10.6 um (cell centres, rt-15). Each SRAM port
-gate stands within about 25 um of its macro's clock pin: the write gates below the
-lower row (y = 83 to 86 um) and above the upper row (y = 894 to 896 um), and the read gates in
-the channel between the rows (y = 483 to 505 um).
+enable flops and of the bank gates at x = 10.6 um (cell centres, rt-15). The delay
+chain of the enable flops, new in release 1.3, is placed as a row at the pin's height
+from 50 um inside the left core edge, one cell every 6 um. Each SRAM port gate stands
+within about 25 um of its macro's clock pin: the write gates below the lower row
+(y = 83 to 86 um) and above the upper row (y = 894 to 896 um), and the read gates in the
+channel between the rows (y = 483 to 505 um).
 
 Signals and clocks route on met1 to met4. The grid has met1 rails, met4 vertical
 straps and met5 horizontal straps at the chip grid's pitch over the whole L, which are
@@ -663,6 +745,12 @@ Release 1.2 changes the frozen RTL for power only, at commit 585d6ab: the SRAM p
 gates, the banks of the codeword delay buffer, the counters' sums on the free root and
 the narrower line-buffer terms (Clocking and clock gating). The outline, the pins, the
 ports and the registers are those of the freeze.
+
+Release 1.3 adds the 90 MHz grade and changes the RTL in two places: the core copy of
+``hresetn`` starts at an hclk register (Resets), and TREADY only enables the output
+register (Output port), with the port's behaviour unchanged cycle for cycle. The flow
+clocks the enable flops through a delay chain (Clocking and clock gating). The outline,
+the pins, the ports and the registers are again those of the freeze.
 
 Scan
 ----
