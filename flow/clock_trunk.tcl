@@ -35,6 +35,11 @@ variable late_regions {9 10 11 12 13 14 15 16}
 # against the other regions than the placement estimate had them (rt-8). The trunk therefore counts their
 # leaf delay as this much longer, so that they reach their sinks earlier by as much.
 variable bank_allowance 0.25
+# Two regions routed unlike the others in rt-16: against the tree step's estimate the regions' latest sinks came
+# out 0.35 ns earlier at ss, but region 2's only 0.18 ns earlier (a leaf level of 1,370 um with nine clones and
+# two diodes) and region 6's, which set the trim target, 0.42 ns earlier. Region 2 then set the insertion at
+# 3.618 ns against 3.5. Their leaf delays are counted as this much longer (region 2) and shorter (region 6).
+variable region_allowances {2 0.16 6 -0.07}
 # The enable flops of the regional gates are clocked through a chain of delay cells to this much before the
 # trunk's target (ns, at ss), among the leaves whose registers feed them. Clocked at the root, they lost about
 # 2.7 ns of every path into them (rt-15 timed at 90 MHz: -1.929 ns on the line buffers' enable term). The lead
@@ -402,7 +407,9 @@ proc tap_arrivals {} {
 proc allowance {region} {
   variable late_regions
   variable bank_allowance
-  return [expr {$region in $late_regions ? $bank_allowance : 0.0}]
+  variable region_allowances
+  if {$region in $late_regions} { return $bank_allowance }
+  return [expr {[dict exists $region_allowances $region] ? [dict get $region_allowances $region] : 0.0}]
 }
 
 # The SRAM branches have no tree below them, so their leaf delay is read here, from the last stage's input to the
