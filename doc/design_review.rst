@@ -12,7 +12,7 @@ mutant check. Rows V1 to V6 come from the review of the 90 MHz speed grade of re
 1.3 against the 1.2 constraints and the figures of rt-15, and rows C1 to C4 review the
 RTL, flow and constraint changes that it and the before run (``runs/before-90.rst``)
 led to. Bench runs are named by their plusargs (``doc/verification.rst`` lists them).
-Runs so-12 and so-13 are the sign-off runs of the layout run rt-17 at 75 MHz and 90 MHz.
+Runs so-14 and so-15 are the sign-off runs of the layout run rt-18 at 75 MHz and 90 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -283,9 +283,9 @@ Runs so-12 and so-13 are the sign-off runs of the layout run rt-17 at 75 MHz and
        (20 ns) later than in 1.2, and the AHB logic still takes the pin. The sign-off
        crossing entry names the synchronizer from that register, and the Resets sections
        of the specification and the interface state the extra cycle for both grades.
-     - Functional setup at ss at 11.111 ns on the routed layout (rt-17, so-13). The
+     - Functional setup at ss at 11.111 ns on the routed layout (rt-18, so-15). The
        bench's reset runs (``test=reset_alone``, ``test=reset_sweep``,
-       ``test=reset_all``) at both periods (so-12, so-13). ``make reset-probe``
+       ``test=reset_all``) at both periods (so-14, so-15). ``make reset-probe``
        (``tests/reset/hresetn_copy_tb.sv``), a probe of the core copy against the pin.
    * - V2
      - high
@@ -298,8 +298,8 @@ Runs so-12 and so-13 are the sign-off runs of the layout run rt-17 at 75 MHz and
      - Every crossing, the lockup hops included, is bounded to one core_clk period of
        the grade from either edge of the launching clock, with no hold check. The
        comment in ``constraints/func.sdc`` names the hops that the bounds cover.
-     - Functional setup at ss, tt and ff at 11.111 ns (so-13) and at 13.333 ns (so-12)
-       on rt-17. The exception table per mode for both grades (``make exception-table
+     - Functional setup at ss, tt and ff at 11.111 ns (so-15) and at 13.333 ns (so-14)
+       on rt-18. The exception table per mode for both grades (``make exception-table
        GRADE=75`` and ``GRADE=90``).
    * - V3
      - high
@@ -310,8 +310,8 @@ Runs so-12 and so-13 are the sign-off runs of the layout run rt-17 at 75 MHz and
        ``constraints/shift_90.sdc``, 13.333 ns in ``constraints/shift.sdc``. The worst
        of these paths had 6.686 ns of slack under 13.333 ns in rt-15, more than the
        2.222 ns that the shorter bound takes.
-     - The sign-off command's constraint checks in both configurations (so-12, so-13),
-       and shift setup at ss, tt and ff in so-13.
+     - The sign-off command's constraint checks in both configurations (so-14, so-15),
+       and shift setup at ss, tt and ff in so-15.
    * - V4
      - medium
      - A before run at placement has ideal clocks, so the gate enables (capture near
@@ -331,14 +331,14 @@ Runs so-12 and so-13 are the sign-off runs of the layout run rt-17 at 75 MHz and
      - Every script of the project's own takes the grade (``GRADE=75`` or ``GRADE=90``),
        and ``make signoff`` runs both. One layout in one build folder is judged by both
        configurations, each writing to a folder of its own.
-     - Both configurations' ``report.json`` name the same GDS (so-12, so-13). The slot
+     - Both configurations' ``report.json`` name the same GDS (so-14, so-15). The slot
        latency and power runs of the 90 MHz grade are made at 11.111 ns.
    * - V6
      - low
      - 3% of 11.111 ns is 0.3333 ns, and a limit of 0.333 ns would allow 0.3 ps less.
      - The 90 MHz limits give core_clk a setup uncertainty of 0.334 ns, and
        ``constraints/func_90.sdc`` sets the same.
-     - The sign-off command's constraint check (so-13).
+     - The sign-off command's constraint check (so-15).
    * - C1
      - high
      - ``m_axis_tready`` arrives 6.0 ns after core_clk and went through the output
@@ -350,8 +350,8 @@ Runs so-12 and so-13 are the sign-off runs of the layout run rt-17 at 75 MHz and
        port behaves as in 1.2 cycle for cycle.
      - Equivalence check of the output port against release 1.2
        (``scripts/equiv_check.sh``). The locked bench at both periods on the RTL and on
-       the synthesized and final netlists (so-12, so-13). Functional setup at ss on
-       rt-17.
+       the synthesized and final netlists (so-14, so-15). Functional setup at ss on
+       rt-18.
    * - C2
      - high
      - The enable flops of the 17 regional gates are clocked at the root, and the
@@ -364,10 +364,10 @@ Runs so-12 and so-13 are the sign-off runs of the layout run rt-17 at 75 MHz and
        them, and earlier than the earliest of them, for hold. The gates stay at the
        root, and the short path from each enable flop to its gate takes the
        difference.
-     - ``scripts/clock_report.tcl`` at every corner and mode on rt-17 (gate arrival
+     - ``scripts/clock_report.tcl`` at every corner and mode on rt-18 (gate arrival
        within 1.2 ns, insertion, skew and gated share), and the tree step's line for
        the chain. Functional setup and hold at ss, tt and ff in both configurations
-       (so-12, so-13).
+       (so-14, so-15).
    * - C3
      - medium
      - The scan chains also pass between the fwd_clk, bc_clk and hclk chains through
@@ -378,8 +378,8 @@ Runs so-12 and so-13 are the sign-off runs of the layout run rt-17 at 75 MHz and
      - Every path between two of fwd_clk, bc_clk and hclk takes the bound of one
        core_clk period of the grade with no hold check, like the crossings to and from
        core_clk.
-     - The exception table per mode for both grades on rt-17. Functional setup at ss,
-       tt and ff in both configurations (so-12, so-13).
+     - The exception table per mode for both grades on rt-18. Functional setup at ss,
+       tt and ff in both configurations (so-14, so-15).
    * - C4
      - low
      - The grades share their constraint files. ``constraints/func_90.sdc`` and
@@ -392,5 +392,5 @@ Runs so-12 and so-13 are the sign-off runs of the layout run rt-17 at 75 MHz and
        ``constraints/flow.sdc`` reads ``constraints/func_90.sdc``. Each configuration's
        limits hold core_clk's period and the longest bound of its grade, which the
        sign-off command compares with the constraints.
-     - The sign-off command's constraint checks in both configurations (so-12, so-13).
+     - The sign-off command's constraint checks in both configurations (so-14, so-15).
        The exception tables of both grades list every bound at its grade's period.

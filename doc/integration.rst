@@ -9,18 +9,31 @@ two inner edges. The fabric, the core clock and the test signals enter on the le
 edge, and the video stream leaves on the bottom edge.
 
 This guide gives what you need to place, supply, clock, time and test a copy of release
-1.2. The ports and registers are specified in ``doc/interface.rst`` and the design in
-``doc/plan.rst``. Release 1.2 gates the core clock more finely to save power (see Clocks
-and Supply). The outline, the pins, the ports and the registers are those of release 1.1.
-The block is signed off. Every figure below comes from the routed run rt-15, from its
-sign-off run so-10 or from its power run pwr-3, as each table says. Run rt-15 is ``make
-signoff SIGNOFF_RECORD=1`` on a clean checkout of commit 99a9725. It took synthesis,
-floorplan and placement from rt-14, a clean checkout of e153204 whose inputs to those
-stages are the same, and ran the flow from the clock tree step on (``runs/rt-15.rst``).
-Run so-10 ended ``SIGNOFF PASS`` with 29 checks passed, and all 15 steps of ``make
-signoff`` passed, among them the hand-off views and their checks, the power run, the
-clock reports, the floorplan check and the scan shift and X simulations. Figures of
-release 1.1 (rt-7, so-7 and pwr-1) are given for comparison only.
+1.3. The ports and registers are specified in ``doc/interface.rst`` and the design in
+``doc/plan.rst``. Release 1.3 is one layout in two speed grades, with core_clk at 75 MHz
+(13.333 ns) or at 90 MHz (11.111 ns). The grades share the layout and every view drawn
+from it, and each has its own timing models and constraints (see Views). The other
+clocks, the outline, the pins, the ports and the registers are those of release 1.2,
+and the ports behave the same in both grades, cycle for cycle. The core copy of
+``hresetn`` is released one hclk cycle later than in release 1.2 (see Resets).
+
+The block is signed off in both grades. Every figure below comes from the routed run
+rt-18, from its sign-off runs so-14 (75 MHz, ``signoff/valemount_des.toml``) and so-15
+(90 MHz, ``signoff/valemount_des_90.toml``), or from its power runs pwr-4 (75 MHz) and
+pwr-5 (90 MHz), as each table says. A figure that depends on the core_clk period is
+given for each grade. Run rt-18 is ``make signoff SIGNOFF_RECORD=1 THREADS=8`` on a
+checkout of commit bcdd506. Its build folder held the synthesis, floorplan and placement
+of rt-17, a clean run of commit 3ebbcb4 whose inputs to those stages are the same, so
+the flow ran from the clock tree step on (``runs/rt-18.rst``, and ``runs/rt-16.rst`` for
+the attempts before it). The layout was closed with the 90 MHz constraints. After the
+flow the run was restarted on commit 6fd06c0, which changes only the sign-off design
+files and a run record, so the flow found every stage up to date, and the views and
+checks below come from that checkout. Run so-14 ended ``SIGNOFF PASS valemount_des: 29
+passed`` and so-15 ``SIGNOFF PASS valemount_des_90: 29 passed``, both reports name the
+same GDS and database, and all 20 steps of ``make signoff`` passed, among them the
+hand-off views and their checks, the power runs, the clock reports, the floorplan check,
+the slot latency of each grade and the scan shift and X simulations. Figures of release
+1.2 (rt-15, so-10 and pwr-3) are given for comparison only.
 Coordinates are in um in the block's own frame, in R0 with the origin at the lower
 left corner of the bounding box.
 
@@ -28,7 +41,7 @@ Outline
 -------
 
 ================================== ===================================================
-item                               value (rt-15)
+item                               value (rt-18)
 ================================== ===================================================
 bounding box                       3,100 x 2,655 um (8.231 mm2)
 outline                            L with corners (0, 0), (3100, 0), (3100, 1350),
@@ -41,6 +54,10 @@ abstract                           ``CLASS BLOCK``, ``SIZE 3100 BY 2655``, no
                                    ``SYMMETRY`` statement, obstructions on nwell,
                                    pwell, li1 and met1 to met5 drawn as the L polygon
 ================================== ===================================================
+
+The floorplan, the pins and the supply grid are built as in release 1.2, and the
+abstract of rt-18 is the same file as that of rt-15, byte for byte. A chip floorplan
+made for release 1.2 therefore holds for both grades of release 1.3.
 
 Orientations
 ~~~~~~~~~~~~
@@ -73,7 +90,7 @@ outside the L and keep each layer's minimum spacing to the two inner edges, apar
 from the wires that land on the pins.
 
 ============ ====================================================================
-inner edge   what the block has at the edge (rt-15)
+inner edge   what the block has at the edge (rt-18)
 ============ ====================================================================
 vertical     the edge x = 1,550 um runs from y = 1,350 to 2,655 um. Back-channel
              pins on met3 at y = 1,420.18 to 1,488.18 reach 1.2 um into the
@@ -95,13 +112,13 @@ horizontal edges. The position is the pin's centre along its edge, and bit 0 of 
 bus lies at the first position given.
 
 ================================ =========== ===== ======================== ==============================
-pins                             edge        layer position (rt-15)         connects to
+pins                             edge        layer position (rt-18)         connects to
 ================================ =========== ===== ======================== ==============================
 ``test_clk``                     left        met3  y = 989.74               chip test clock, 25 MHz
 ``scan_mode``, ``scan_en``       left        met3  y = 996.54, 1,003.34     chip test control
 ``scan_in[7:0]``                 left        met3  y = 1,010.14 to 1,057.74 tester scan inputs
 ``scan_out[7:0]``                left        met3  y = 1,064.54 to 1,112.14 tester scan outputs
-``core_clk``                     left        met3  y = 1,199.86             chip clock generator, 75 MHz
+``core_clk``                     left        met3  y = 1,199.86             chip clock generator, 75 or 90 MHz
 ``core_rst_n``                   left        met3  y = 1,206.66             chip reset control
 ``gpio_in[7:0]``                 left        met3  y = 1,239.98 to 1,287.58 GPIO inputs (asynchronous)
 ``ahb_haddr[11:0]``              left        met3  y = 1,439.90 to 1,559.58 AHB-Lite fabric
@@ -148,7 +165,7 @@ pins. The SRAM supply rings (``vccd1``, ``vssd1`` on met4) join the met5 straps 
 a macro grid.
 
 ================================ =================================================================
-item (rt-15)                     value
+item (rt-18)                     value
 ================================ =================================================================
 met5 pins                        97 straps for each net, 1.6 um wide. VSS centres at
                                  y = 16.32 + 27.2 k um and VDD centres at y = 29.92 + 27.2 k um,
@@ -171,11 +188,13 @@ R180. Either must lie on a VSS line of your grid.
 Power
 ~~~~~
 
-Run pwr-3 measured the power of rt-15 at the three corners, on the workload and at idle.
-It is ``make power-report``, which ``make signoff`` runs on the hand-off views (the
-final netlist, the hand-off database and each corner's SPEF) in the functional mode
-with propagated clocks. The workload is the testbench run ``test=workload,seed=1`` on
-the final netlist over its whole length, 231 us with reset and configuration. At idle
+Runs pwr-4 (75 MHz) and pwr-5 (90 MHz) measured the power of rt-18 at the three
+corners, on the workload and at idle. Each is ``make power-report GRADE=75`` or
+``GRADE=90``, which ``make signoff`` runs on the hand-off views (the final netlist, the
+hand-off database and each corner's SPEF) in the functional mode with propagated clocks
+and the grade's constraints. The workload is the testbench run ``test=workload,seed=1``
+on the final netlist at the grade's core_clk period, over its whole length, 231 us with
+reset and configuration in both grades, since the forward link sets its pace. At idle
 every reset is released, ``CLOCK_GATE`` is 0x1FF, TREADY is high, no forward word
 arrives and every clock runs, for 25 us. The SRAMs have a typical Liberty view only,
 which is used at every corner, so the SRAM figures and every total that contains them
@@ -183,42 +202,52 @@ are estimates. The SRAM constant is the 8 mW for each SRAM that the sign-off lim
 add whatever the activity. The clock network is every cell on a clock path
 (root muxes, regional and port gates, trunk and tree buffers, padding loads).
 
-============================ ======== ======== ======== ======== ======== ========
-group (pwr-3), mW            workload workload workload idle     idle     idle
-                             ss       tt       ff       ss       tt       ff
-============================ ======== ======== ======== ======== ======== ========
-SRAM (estimate)              2.90     2.90     2.90     0.14     0.14     0.14
-SRAM constant                64.00    64.00    64.00    64.00    64.00    64.00
-clock network                8.18     9.96     11.33    2.51     3.04     3.46
-sequential                   8.85     11.61    13.40    2.58     3.19     3.67
-combinational                6.28     7.44     8.17     0.14     0.01     0.01
-total                        90.20    95.91    99.79    69.37    70.38    71.29
-============================ ======== ======== ======== ======== ======== ========
+============================ =============== =============== =============== =============== =============== ===============
+mW, 75 / 90 MHz              workload ss     workload tt     workload ff     idle ss         idle tt         idle ff
+(pwr-4 / pwr-5)
+============================ =============== =============== =============== =============== =============== ===============
+SRAM (estimate)              2.90 / 2.90     2.90 / 2.90     2.90 / 2.90     0.14 / 0.14     0.14 / 0.14     0.14 / 0.14
+SRAM constant                64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00
+clock network                8.22 / 9.05     10.02 / 11.02   11.39 / 12.55   2.52 / 2.65     3.05 / 3.21     3.47 / 3.66
+sequential                   8.85 / 9.57     11.62 / 12.57   13.41 / 14.50   2.58 / 2.64     3.19 / 3.26     3.68 / 3.76
+combinational                6.85 / 6.92     8.14 / 8.22     8.93 / 9.03     0.14 / 0.14     0.01 / 0.01     0.02 / 0.02
+total                        90.82 / 92.43   96.67 / 98.71   100.63 / 102.97 69.38 / 69.57   70.39 / 70.63   71.31 / 71.57
+============================ =============== =============== =============== =============== =============== ===============
+
+The same work is done in both grades, since the link sets the traffic. At 90 MHz the
+core runs 20% more cycles in the same time. Region 0 (the decoder) is clocked in 85.8%
+of them at both periods, but the line buffers' regions 2 to 5 only in 21.4% at 90 MHz
+against 25.6% at 75 MHz, because their cycles follow the traffic. At tt the clock
+network draws 10% more at 90 MHz and the sequential cells 8% more.
 
 The sign-off command computes its own figure at tt on the same workload, from a
-simulation of its own and with the same SRAM constant. Against release 1.1 the
-workload power at tt is:
+simulation of its own and with the same SRAM constant. The 75 MHz configuration holds
+it to 98.0 mW, 30% below release 1.1, and so-14 met it with 96.90 mW. The 90 MHz
+configuration sets no power target, and so-15 measured 98.94 mW. Against release 1.2
+the workload power at tt is:
 
-========================================== ============ ============ =========
-tt, workload, mW                           release 1.1  release 1.2  change
-========================================== ============ ============ =========
-power run (pwr-1 on rt-7, pwr-3 on rt-15)
-SRAM (estimate)                            25.94        2.90         -23.04
-SRAM constant                              64.00        64.00        0
-clock network                              19.50        9.96         -9.54
-sequential                                 22.61        11.61        -11.00
-combinational                              7.26         7.44         +0.18
-total                                      139.32       95.91        -43.41
-sign-off command (so-7, so-10)
-total (``power_mw``)                       140.00       96.63        -43.37
-clock network (``clock_power_mw``)         19.39        9.86         -9.53
-SRAMs with constant (``macro_power_mw``)   89.96        66.92        -23.04
-========================================== ============ ============ =========
+========================================== ============ ============ ============
+tt, workload, mW                           release 1.2  1.3, 75 MHz  1.3, 90 MHz
+========================================== ============ ============ ============
+power run (pwr-3 on rt-15, pwr-4, pwr-5)
+SRAM (estimate)                            2.90         2.90         2.90
+SRAM constant                              64.00        64.00        64.00
+clock network                              9.96         10.02        11.02
+sequential                                 11.61        11.62        12.57
+combinational                              7.44         8.14         8.22
+total                                      95.91        96.67        98.71
+sign-off command (so-10, so-14, so-15)
+total (``power_mw``)                       96.63        96.90        98.94
+clock network (``clock_power_mw``)         9.86         9.92         10.92
+SRAMs with constant (``macro_power_mw``)   66.92        66.91        66.91
+========================================== ============ ============ ============
 
-The sign-off configuration holds the workload power at tt to 98.0 mW, 30% below
-so-7, and so-10 met it with 96.63 mW. The sign-off figure is 0.72 mW above pwr-3, as
-it was 0.68 mW above pwr-1 in 1.1, and the difference lies in the combinational cells
-(8.24 against 7.44 mW). It has not been traced further.
+At 75 MHz the workload power at tt rose by 0.76 mW against release 1.2 (pwr-3 to
+pwr-4), most of it in the output port (0.64 mW), whose output register now takes
+TREADY on its enable alone and holds the next beat in registers. The sign-off figure is
+0.23 mW above the power run at both periods (0.72 mW in 1.2). The difference lies
+mostly in the combinational cells (8.45 against 8.14 mW at 75 MHz) and has not been
+traced further.
 
 By unit, at tt, the Liberty power of the cells under each top-level instance (without
 the SRAM constant) is as follows. The top level holds the clock trunk and tree cells,
@@ -226,41 +255,42 @@ and each line buffer contains its SRAMs and their port gates, so its figures are
 estimates. The totals are those of the power runs, and the units are rounded.
 
 ======================================= ============ ============ ============ ============
-unit, mW (pwr-1 on rt-7, pwr-3)         workload 1.1 workload 1.2 idle 1.1     idle 1.2
+unit, mW (pwr-4, pwr-5)                 workload 75  workload 90  idle 75      idle 90
 ======================================= ============ ============ ============ ============
-top level (clock trunk and trees)       22.183       12.626       2.884        2.970
-``u_decoder``                           12.573       5.574        0.004        0.004
-``u_lb0`` to ``u_lb3`` (estimate)       28.450       4.856        0.144        0.144
-``u_counters``                          3.423        0.205        0.008        0.090
-``u_fwd_fifo``                          2.590        2.576        1.778        1.778
-``u_aligner``                           1.410        1.372        0.474        0.474
-``u_demux``                             1.196        1.198        0.001        0.001
-``u_cmd_queue``                         1.038        1.038        0.001        0.001
-``u_resp_fifo``                         0.899        0.899        0.064        0.064
-``u_output``                            0.607        0.589        0.001        0.001
-``u_ahb``                               0.453        0.455        0.442        0.442
-seven smaller units                     0.491        0.525        0.365        0.413
-total                                   75.316       31.913       6.165        6.380
+top level (clock trunk and trees)       12.553       13.580       2.980        3.128
+``u_decoder``                           5.546        5.972        0.004        0.004
+``u_lb0`` to ``u_lb3`` (estimate)       5.000        5.002        0.144        0.144
+``u_counters``                          0.205        0.241        0.090        0.108
+``u_fwd_fifo``                          2.587        2.614        1.778        1.789
+``u_aligner``                           1.385        1.385        0.474        0.474
+``u_demux``                             1.241        1.382        0.001        0.001
+``u_cmd_queue``                         1.038        1.182        0.001        0.001
+``u_resp_fifo``                         0.899        1.071        0.064        0.070
+``u_output``                            1.229        1.230        0.003        0.003
+``u_ahb``                               0.455        0.455        0.442        0.442
+seven smaller units                     0.528        0.598        0.415        0.468
+total                                   32.666       34.712       6.396        6.632
 ======================================= ============ ============ ============ ============
 
 The smaller units are ``u_framer``, ``u_gate_bank``, ``u_gpio``, ``u_clock_reset``,
 ``u_slot``, ``u_config`` and ``u_cmd_receiver``. At idle the fwd_clk side is the largest
-part after the clock trunk (``u_fwd_fifo`` and ``u_aligner``, 2.25 mW at tt), because
-it has no clock gate and the aligner keeps searching for a marker.
+part after the clock trunk (``u_fwd_fifo`` and ``u_aligner``, 2.25 mW at tt at 75 MHz
+and 2.26 mW at 90 MHz), because it has no clock gate and the aligner keeps searching
+for a marker.
 
 IR drop
 ~~~~~~~
 
 The specification allows a static drop of 3% on each rail, with 8 mW for each SRAM.
 The block itself uses 0.040% of the supply at tt on the workload (0.714 mV on VSS and
-0.698 mV on VDD, run so-10), an estimate like the power it rests on. Both worst points
-lie at SRAMs of the far leg (``u_lb3/u_sram_odd`` on VSS and ``u_lb2/u_sram_odd`` on
-VDD). The figure is computed with every met5 pin held at the supply over its whole
+0.698 mV on VDD) in both grades (so-14 and so-15), an estimate like the power it rests
+on. Both worst points lie at SRAMs of the far leg (``u_lb3/u_sram_odd`` on VSS and
+``u_lb2/u_sram_odd`` on VDD). The figure is computed with every met5 pin held at the supply over its whole
 length, so it covers the drop from the met5 straps down to the cells and nothing above
 them. Your grid, from the supply to the block's met5 straps, can use the remaining
 2.960%, provided that it drives every strap of both nets along its whole length. A
 strap that the chip joins at one end only, or not at all, adds a drop inside the block
-that the 0.040% does not include. In release 1.1 the block used 0.054% (so-7).
+that the 0.040% does not include. Release 1.2 gave the same figure (so-10).
 
 Clocks
 ------
@@ -271,12 +301,12 @@ are 1, every domain runs from ``test_clk`` and every clock gate, the SRAM port g
 included, is transparent.
 
 =========== ========= ======================================== ========================================
-clock       period    root mux (rt-15)                         tree
+clock       period    root mux (rt-18)                         tree
 =========== ========= ======================================== ========================================
 core_clk    13.333 ns ``u_clock_reset/u_core_clk_mux``,        gate bank at the pin with 17 regional
-                      ``mux2_8`` at the pin                    gates, pre-placed trunks to 17 regions
-                                                               and four SRAM branches, leaf trees below
-                                                               the taps, a ``clkbuf_16`` beside each
+            (75 MHz), ``mux2_8`` at the pin                    gates, pre-placed trunks to 17 regions
+            11.111 ns                                          and four SRAM branches, leaf trees below
+            (90 MHz)                                           the taps, a ``clkbuf_16`` beside each
                                                                SRAM and a port gate beside each SRAM
                                                                clock pin
 fwd_clk     16 ns     ``u_clock_reset/u_fwd_clk_mux``, at the  local tree, no clock gate
@@ -289,8 +319,11 @@ test_clk    40 ns     test input of all four muxes, from its   the four trees ab
 =========== ========= ======================================== ========================================
 
 fwd_clk, bc_clk and hclk are asynchronous to core_clk and to each other, and the block
-times every crossing inside itself. You only need to balance each clock against the
-chip logic that exchanges data with the block on it.
+times every crossing inside itself, in each grade with a bound of one core_clk period.
+You only need to balance each clock against the chip logic that exchanges data with
+the block on it. The core_clk period must never be shorter than that of the grade whose
+views you use. A copy timed with the 90 MHz views can also run at 75 MHz, since the
+75 MHz grade is signed off on the same layout.
 
 The ``test_clk`` input buffer drives the core_clk mux directly and each of the other
 three muxes through two ``clkbuf_16`` stages (``clock_test_fwd_0`` and
@@ -300,9 +333,9 @@ are built by ``flow/clock_trunk.tcl`` and carry no repair buffers.
 Clock gates
 ~~~~~~~~~~~
 
-Release 1.2 gates the core_clk tree more finely than 1.1 did. The gate bank at the
-core_clk pin holds 17 regional gates, and each SRAM port clock has a gate of its own in
-place of the pin buffers of 1.1. Every gate is a ``sky130_fd_sc_hd__sdlclkp_4``.
+The core_clk tree is gated as in release 1.2. The gate bank at the core_clk pin holds
+17 regional gates, and each SRAM port clock has a gate of its own. Every gate is a
+``sky130_fd_sc_hd__sdlclkp_4``.
 
 =========================================== ================================== ========================================
 gates                                       clock                              driven from
@@ -323,8 +356,15 @@ every gate was clocked 0.1 ns later at ss. They have no ``CLOCK_GATE`` bit of th
 and follow region 0's bit. A port gate lies behind its line buffer's regional gate,
 stands beside its macro's clock pin and drives only that pin, and it opens only in the
 cycles in which its port is selected. What you see at the ports does not depend on the
-gating, but the supply current follows the traffic much more closely than in 1.1 (see
-Power).
+gating, but the supply current follows the traffic closely (see Power).
+
+The 17 flops that register the gate enables stand in the bank beside their gates. In
+release 1.3 they are clocked through two delay cells (``clock_enable_delay_0`` and
+``clock_enable_delay_1``, ``clkdlybuf4s50_2``) and the buffer ``clock_enable``, so that
+they are clocked shortly before the leaves whose registers feed their terms. At the
+root they lost about 2.7 ns of each path, which the 90 MHz period cannot spare. The
+tree step of rt-18 brought them to 2.865 ns at ss against a target of 2.977 ns, as
+estimated from the placement.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -334,47 +374,54 @@ late path, so the 5% derates cancel. The mean is taken over the clock pins of th
 clock's registers, SRAMs aside, and the port budgets of AXI4-Stream, AHB-Lite and
 scan count from it (see Port timing).
 
+The clock trees are part of the layout, so every figure of this section holds for both
+grades.
+
 ====================================== ============= ============= ============= =========
-figure (rt-15, so-10), ns              ss            tt            ff            limit
+figure (rt-18, so-14), ns              ss            tt            ff            limit
 ====================================== ============= ============= ============= =========
-core_clk insertion, latest clock pin   3.447         1.931         1.293         3.5
-core_clk skew over both legs           0.415         0.242         0.164         0.6
-core_clk at gates 0 to 8               0.474         0.271         0.187         1.2
-core_clk at bank gates 9 to 16         0.810         0.455         0.310         1.2
+core_clk insertion, latest clock pin   3.450         1.930         1.294         3.5
+core_clk skew over both legs           0.377         0.221         0.164         0.6
+core_clk at gates 0 to 8               0.479         0.273         0.187         1.2
+core_clk at bank gates 9 to 16         0.813         0.455         0.309         1.2
 core flops behind a regional gate      98.64%        98.64%        98.64%        90% min
-core_clk mean arrival                  3.310         1.845         1.232
-fwd_clk insertion / skew               2.140 / 0.073 1.207 / 0.045 0.806 / 0.032 3.0 / 0.5
-fwd_clk mean arrival                   2.111         1.189         0.793
-bc_clk insertion / skew                1.741 / 0.078 0.969 / 0.050 0.647 / 0.037
-bc_clk mean arrival                    1.703         0.944         0.629
-hclk insertion / skew                  1.641 / 0.053 0.912 / 0.035 0.606 / 0.025
-hclk mean arrival                      1.615         0.895         0.594
-test_clk insertion / skew (shift)      3.712 / 2.631 2.081 / 1.473 1.394 / 0.981
-test_clk mean arrival (shift)          3.536         1.974         1.320
+core_clk mean arrival                  3.310         1.844         1.231
+fwd_clk insertion / skew               2.162 / 0.078 1.219 / 0.048 0.813 / 0.034 3.0 / 0.5
+fwd_clk mean arrival                   2.129         1.198         0.798
+bc_clk insertion / skew                1.732 / 0.069 0.963 / 0.045 0.645 / 0.032
+bc_clk mean arrival                    1.702         0.943         0.630
+hclk insertion / skew                  1.592 / 0.077 0.891 / 0.051 0.596 / 0.037
+hclk mean arrival                      1.550         0.861         0.574
+test_clk insertion / skew (shift)      3.714 / 1.310 2.079 / 0.740 1.395 / 0.498
+test_clk mean arrival (shift)          3.536         1.974         1.319
 ====================================== ============= ============= ============= =========
 
 The insertion, skew, gate and share figures come from ``scripts/clock_report.tcl`` as
-``make signoff`` ran it in rt-15, and the mean arrivals from the sign-off clock check
-of so-10. Every target is met at every corner. At ss the latest clock pin is
-``u_config/gate_permit[4]$_DFFE_PN0P_/CLK`` in region 7 and the earliest is
-``u_lb0/read_entry_q[0]$_DFFE_PN0P_/CLK`` in region 2. The worst clock transition at
-ss is 0.627 ns, at the input of the SRAM clock buffer ``clock_sram_4_0``, against the
-0.75 ns limit. Of the 7,697 core flops, 7,592 are behind a regional gate. The others
-are the synchronizers, the enable flops and the counters' event sums, which are
-registered on the free root.
+``make signoff`` ran it in rt-18, and the mean arrivals from the sign-off clock check
+of so-14 (so-15 gives the same). Every target is met at every corner. At ss the latest
+clock pin is ``u_output/entries_left_q[4]$_DFFE_PN0P_/CLK`` in region 6 and the
+earliest is ``u_lb0/ev_overflow$_DFF_PN0_/CLK`` in region 2. The worst clock
+transition at ss is 0.602 ns, at the input of the leaf buffer
+``clkbuf_4_10_0_clock_tap_12`` in region 12, against the 0.75 ns limit. Of the 7,697
+core flops, 7,592 are behind a regional gate. The others are the synchronizers and the
+counters' event sums, which are registered on the free root, and the 17 enable flops
+behind their delay cells.
 
 In the functional mode the port registers of each clock lie close to its mean. At ss
-the largest distance is 0.187 ns for core_clk (at
-``u_output/m_axis_tdata[47]$_DFFE_PN0P_/CLK``), 0.019 ns for fwd_clk, 0.012 ns for
-bc_clk and 0.026 ns for hclk, against 0.5, 0.5, 1.2 and 0.6 ns allowed.
+the largest distance is 0.195 ns for core_clk (at
+``u_output/m_axis_tdata[25]$_DFFE_PN0P_/CLK``), 0.022 ns for fwd_clk, 0.010 ns for
+bc_clk and 0.042 ns for hclk, against 0.5, 0.5, 1.2 and 0.6 ns allowed.
 
-The test_clk skew spans all four trees. The scan chains cross between them only
-through lockup latches, and shift timing was met at every corner in so-10. At the 129
-port registers of the shift mode test_clk arrives at most 1.060 ns away from the mean
-at ss (``port_skew_ns`` of so-10), against the 1.2 ns allowed (0.596 ns at tt and
-0.400 ns at ff). The hclk port registers see it earliest, for example
-``u_ahb/hresp$_DFF_PN0_/CLK`` at 2.476 ns against a mean of 3.536 ns. The shift
-budgets count from the mean, so at those registers they are off by up to that amount.
+The test_clk skew spans all four trees. It is smaller than in release 1.2 (2.631 ns at
+ss in rt-15), because the enable flops of the gate bank, which were the earliest sinks
+at the root, are now clocked through their delay cells. The scan chains cross between
+the trees only through lockup latches, and shift timing was met at every corner in
+so-14 and so-15. At the 129 port registers of the shift mode test_clk arrives at most
+1.131 ns away from the mean at ss (``port_skew_ns`` of so-14), against the 1.2 ns
+allowed (0.633 ns at tt and 0.421 ns at ff). The hclk port registers see it earliest,
+for example ``u_ahb/hrdata[14]$_DFF_PN0_/CLK`` at 2.405 ns against a mean of 3.536 ns.
+The shift budgets count from the mean, so at those registers they are off by up to that
+amount.
 
 Core clock trunk latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,57 +434,61 @@ a region, add the region's register arrival to the arrival of core_clk at the bl
 pin.
 
 ============== ==================================== ======== ======== ======== ============== ============== ==============
-region (rt-15) contents                             trunk ss trunk tt trunk ff registers ss   registers tt   registers ff
+region (rt-18) contents                             trunk ss trunk tt trunk ff registers ss   registers tt   registers ff
 ============== ==================================== ======== ======== ======== ============== ============== ==============
-0              forward FIFO read side, RS decoder   1.895    1.050    0.700    3.240 to 3.371 1.813 to 1.891 1.210 to 1.261
-1              packet demux                         2.302    1.272    0.853    3.335 to 3.427 1.861 to 1.917 1.254 to 1.293
-2              line buffer 0 logic                  1.914    1.053    0.702    3.033 to 3.413 1.689 to 1.909 1.129 to 1.267
-3              line buffer 1 logic                  2.628    1.456    0.977    3.306 to 3.387 1.841 to 1.896 1.239 to 1.279
-4              line buffer 2 logic                  2.256    1.256    0.840    3.185 to 3.326 1.776 to 1.866 1.180 to 1.246
-5              line buffer 3 logic                  2.569    1.430    0.955    3.354 to 3.399 1.875 to 1.906 1.255 to 1.278
-6              output port                          2.072    1.150    0.769    3.124 to 3.371 1.740 to 1.885 1.165 to 1.261
-7              command queue, slot control          1.709    0.941    0.631    3.311 to 3.447 1.849 to 1.931 1.237 to 1.293
-8              counters                             1.966    1.081    0.724    3.336 to 3.426 1.857 to 1.912 1.243 to 1.282
-9              delay buffer bank 0                  1.964    1.084    0.730    3.211 to 3.274 1.781 to 1.822 1.187 to 1.216
-10             delay buffer bank 1                  1.795    0.985    0.659    3.189 to 3.269 1.759 to 1.806 1.168 to 1.201
-11             delay buffer bank 2                  1.917    1.059    0.712    3.171 to 3.224 1.763 to 1.797 1.173 to 1.197
-12             delay buffer bank 3                  1.939    1.069    0.719    3.159 to 3.233 1.754 to 1.800 1.167 to 1.201
-13             delay buffer bank 4                  1.830    1.007    0.674    3.245 to 3.319 1.788 to 1.835 1.185 to 1.220
-14             delay buffer bank 5                  1.835    1.008    0.674    3.213 to 3.286 1.773 to 1.814 1.177 to 1.204
-15             delay buffer bank 6                  1.973    1.093    0.735    3.219 to 3.295 1.791 to 1.837 1.194 to 1.223
-16             delay buffer bank 7 (4 entries)      2.129    1.174    0.789    3.208 to 3.266 1.773 to 1.811 1.180 to 1.207
-2, SRAMs       line buffer 0 SRAMs                  2.367    1.326    0.892    3.322 to 3.361 1.837 to 1.858 1.214 to 1.226
-3, SRAMs       line buffer 1 SRAMs                  2.383    1.338    0.899    3.313 to 3.391 1.834 to 1.886 1.211 to 1.242
-4, SRAMs       line buffer 2 SRAMs                  2.221    1.265    0.851    3.289 to 3.305 1.815 to 1.825 1.188 to 1.197
-5, SRAMs       line buffer 3 SRAMs                  2.281    1.301    0.872    3.257 to 3.323 1.800 to 1.841 1.180 to 1.205
-ungated        synchronizers, counters' event sums  2.203    1.240    0.838    3.204 to 3.389 1.809 to 1.918 1.222 to 1.292
+0              forward FIFO read side, RS decoder   1.874    1.040    0.694    3.232 to 3.380 1.806 to 1.892 1.206 to 1.263
+1              packet demux                         2.116    1.168    0.781    3.181 to 3.374 1.776 to 1.882 1.195 to 1.269
+2              line buffer 0 logic                  1.793    0.989    0.661    3.073 to 3.356 1.708 to 1.882 1.130 to 1.249
+3              line buffer 1 logic                  2.625    1.454    0.974    3.342 to 3.413 1.861 to 1.909 1.249 to 1.285
+4              line buffer 2 logic                  2.291    1.278    0.855    3.251 to 3.377 1.817 to 1.895 1.207 to 1.264
+5              line buffer 3 logic                  2.585    1.441    0.963    3.393 to 3.443 1.897 to 1.930 1.269 to 1.290
+6              output port                          2.010    1.111    0.741    3.108 to 3.450 1.725 to 1.928 1.154 to 1.288
+7              command queue, slot control          1.727    0.951    0.636    3.343 to 3.446 1.866 to 1.929 1.246 to 1.290
+8              counters                             1.957    1.075    0.720    3.341 to 3.416 1.859 to 1.905 1.242 to 1.276
+9              delay buffer bank 0                  1.934    1.069    0.719    3.158 to 3.250 1.755 to 1.812 1.168 to 1.209
+10             delay buffer bank 1                  1.992    1.099    0.737    3.198 to 3.271 1.773 to 1.818 1.182 to 1.213
+11             delay buffer bank 2                  1.976    1.090    0.732    3.229 to 3.292 1.790 to 1.831 1.191 to 1.220
+12             delay buffer bank 3                  1.826    1.001    0.669    3.225 to 3.309 1.775 to 1.828 1.175 to 1.213
+13             delay buffer bank 4                  1.832    1.008    0.673    3.218 to 3.286 1.774 to 1.817 1.175 to 1.207
+14             delay buffer bank 5                  1.841    1.013    0.677    3.223 to 3.295 1.778 to 1.825 1.181 to 1.214
+15             delay buffer bank 6                  1.934    1.067    0.717    3.193 to 3.261 1.772 to 1.814 1.177 to 1.206
+16             delay buffer bank 7 (4 entries)      2.122    1.171    0.786    3.206 to 3.252 1.773 to 1.799 1.181 to 1.198
+2, SRAMs       line buffer 0 SRAMs                  2.338    1.305    0.875    3.267 to 3.283 1.798 to 1.810 1.191 to 1.198
+3, SRAMs       line buffer 1 SRAMs                  2.356    1.321    0.888    3.258 to 3.310 1.798 to 1.832 1.189 to 1.210
+4, SRAMs       line buffer 2 SRAMs                  2.178    1.226    0.822    3.187 to 3.208 1.748 to 1.762 1.146 to 1.154
+5, SRAMs       line buffer 3 SRAMs                  2.169    1.226    0.825    3.154 to 3.172 1.737 to 1.752 1.144 to 1.152
+ungated        synchronizers, counters' event sums  2.210    1.243    0.841    3.188 to 3.376 1.799 to 1.914 1.217 to 1.294
 ============== ==================================== ======== ======== ======== ============== ============== ==============
 
-All figures are in ns. The 17 regional gates and the flops that register their enables
-sit in a bank at the core_clk pin and are clocked from the root, the bank gates through
-``clock_banks`` (gate arrival in the table above). The trunks of the banks are built to
-reach them 0.25 ns early, as a margin for the routing of their leaf trees, so their
-latest registers arrive at 3.224 to 3.319 ns at ss, before the latest of any other
-region. The figures come from ``scripts/clock_report.tcl`` on the routed database of
-rt-15 with the SPEF that ``make handoff`` extracts for each corner, as ``make signoff``
-ran it. ``make handoff`` writes the ss column to
-``build/handoff/trunk_latency_ss_100C_1v60.txt``, and in rt-15 that file agrees with
-the table. The SRAM rows give the SRAMs' ``clk0`` and ``clk1`` pins (four in each
-region), each behind its port gate. The latest of them arrives at 3.391 ns at ss, in
-region 3.
+All figures are in ns. The 17 regional gates sit in a bank at the core_clk pin and are
+clocked from the root, the bank gates through ``clock_banks`` (gate arrival in the table
+above). The flops that register their enables sit beside them and are clocked through
+the delay cells described under Clock gates. The trunks of the banks are built to reach
+them 0.25 ns early, as a margin for the routing of their leaf trees, so their latest
+registers arrive at 3.250 to 3.309 ns at ss, before the latest of any other region.
+When the trunks are trimmed, region 2 counts its leaf delay 0.16 ns longer and region 6
+0.07 ns shorter, allowances taken from the routing of an earlier attempt at this layout,
+in which region 2 arrived late (3.618 ns). The figures come from
+``scripts/clock_report.tcl`` on the routed database of rt-18 with the SPEF that ``make
+handoff`` extracts for each corner, as ``make signoff`` ran it. ``make handoff`` writes
+the ss column to ``build/handoff/trunk_latency_ss_100C_1v60.txt``, and in rt-18 that
+file agrees with the table. The SRAM rows give the SRAMs' ``clk0`` and ``clk1`` pins
+(four in each region), each behind its port gate. The latest of them arrives at
+3.310 ns at ss, in region 3. The trunk latencies do not depend on the grade.
 
 Port timing
 -----------
 
-Every input was timed with a ``sky130_fd_sc_hd__buf_4`` driving it and every output
-with a 10 fF load, under a 0.75 ns limit on transitions. In so-10 no pin is over that
-limit, and the worst is 0.678 ns at ss (an SRAM address pin). The PHY budgets count
-from the clock at the block's clock pin. The AXI4-Stream, AHB-Lite and scan budgets count
-from the mean clock arrival at the block's registers (see Insertion delay), so they
-hold at the chip when your logic on the other side is clocked at the block's pin
-arrival plus that mean. For the outputs, a later clock at your registers adds to your
-setup margin and takes the same from your hold margin, and for the inputs it does the
-reverse.
+The port budgets in ns are the same in both grades, and only the bounds of one
+core_clk period inside the block change with the grade. Every input was timed with a
+``sky130_fd_sc_hd__buf_4`` driving it and every output with a 10 fF load, under a
+0.75 ns limit on transitions. In so-14 and so-15 no pin is over that limit, and the
+worst is 0.697 ns at ss (an SRAM address pin). The PHY budgets count from the clock at
+the block's clock pin. The AXI4-Stream, AHB-Lite and scan budgets count from the mean
+clock arrival at the block's registers (see Insertion delay), so they hold at the chip
+when your logic on the other side is clocked at the block's pin arrival plus that mean.
+For the outputs, a later clock at your registers adds to your setup margin and takes
+the same from your hold margin, and for the inputs it does the reverse.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +528,8 @@ reverse.
      - mean core_clk arrival
    * - ``gpio_in``, ``core_rst_n``, ``fwd_rst_n``, ``bc_rst_n``
      - func
-     - none (asynchronous). Each path inside is bounded to 13.333 ns with no hold check.
+     - none (asynchronous). Each path inside is bounded to one core_clk period of the
+       grade with no hold check.
      - none
    * - ``scan_mode``, ``scan_en``
      - func
@@ -493,7 +545,8 @@ reverse.
      - mean test_clk arrival
    * - ``core_rst_n``, ``fwd_rst_n``, ``bc_rst_n``, ``hresetn``
      - shift
-     - held inactive. Each path inside is bounded to 13.333 ns with no hold check.
+     - held inactive. Each path inside is bounded to one core_clk period of the grade
+       with no hold check.
      - none
    * - ``scan_mode``, ``scan_en``
      - shift
@@ -505,22 +558,41 @@ route of a PHY clock and that of its data comes out of the PHY's own window. Rou
 ``fwd_clk`` with ``phy_rx_*`` and ``bc_clk`` with ``phy_tx_*`` as matched groups.
 
 The hand-off SDC places the mean-arrival budgets on a reference register, the one
-nearest the mean at ss. In rt-15 these are
-``u_decoder/u_delay_buffer/g_entry[46].stored_word[11]$_DFFE_PP_/CLK`` for core_clk,
-``u_ahb/hrdata[14]$_DFF_PN0_/CLK`` for hclk and
-``u_decoder/u_key_equation/stage3_valid$_DFF_PN0_/CLK`` for test_clk.
+nearest the mean at ss. In rt-18 these are ``u_lb2/queue_words_q[22]$_DFFE_PN0P_/CLK``
+for core_clk, ``u_ahb/push_entry[0]$_DFFE_PP_/CLK`` for hclk and
+``u_decoder/u_key_equation/stage4_s0[0]$_DFFE_PP_/CLK`` for test_clk, the same in both
+grades.
 
-In so-10 every budget above was met at the three corners in both modes. At ss in the
-functional mode the worst input paths are ``hresetn`` into its core_clk synchronizer
-under the 13.333 ns bound (setup slack 0.414 ns) and ``m_axis_tready`` (0.705 ns), as
-``make paths`` reported them in rt-15. Both have less margin than in release 1.1 (0.733
-and 1.659 ns). The worst setup slack of the block at ss, 0.227 ns, is on a path inside
-it (the demux's channel register into the enable flop of region 4's gate). The worst
-hold slack at ss is at a PHY input (``phy_rx_data[25]``, 0.156 ns). The worst hold
-slack of the block, 0.073 ns at ff, is a removal check inside it (the core_clk reset
-synchronizer into ``u_config/gate_permit[5]``). The shift budgets count from the mean
-test_clk arrival, which the port registers miss by up to 1.060 ns at ss (see Insertion
-delay).
+In so-14 and so-15 every budget above was met at the three corners in both modes. The
+worst slack of each check is:
+
+========================================== ============================ ============================
+figure, ns                                 75 MHz (so-14)               90 MHz (so-15)
+========================================== ============================ ============================
+setup, func, ss / tt / ff                  +1.456 / +3.483 / +4.371     +0.282 / +2.399 / +3.256
+hold, func, ss / tt / ff                   +0.136 / +0.153 / +0.086     +0.136 / +0.153 / +0.086
+setup, shift, ss / tt / ff                 +7.130 / +9.956 / +11.159    +4.908 / +7.734 / +8.937
+hold, shift, ss / tt / ff                  +0.469 / +0.174 / +0.086     +0.469 / +0.174 / +0.086
+slot marker to first back-channel word,    250.8 (bench 235.9)          242.7 (bench 227.8)
+pin to pin, with routed delays (at most
+360 ns)
+========================================== ============================ ============================
+
+The setup figures include the recovery checks. In the shift mode the worst of them is
+the recovery of ``core_rst_n``, which the shift mode holds inactive and bounds to one
+core_clk period of the grade. At 90 MHz the worst functional setup path at ss is an
+input, ``m_axis_tready`` into the output port's count register
+``u_output/entries_left_q[5]`` (+0.282 ns), and the next nine are TREADY paths as
+well. TREADY now only enables the output register, and in
+release 1.2 the same input failed by 1.451 ns when timed at 11.111 ns. Give
+``m_axis_tready`` no more than its 6.0 ns budget at 90 MHz. At 75 MHz the ten worst
+functional setup paths at ss are SRAM reads into the output port (+1.456 ns at worst, on
+the typical-only SRAM view). ``hresetn`` no longer crosses into core_clk from its pin,
+so it has left the list of worst paths. The worst hold slack at ss is at a PHY input
+(``phy_rx_data[9]``, +0.136 ns), and the worst of the block, +0.086 ns at ff, is a path
+inside it into a scan data input (``u_demux/camera_gpio[23]`` into the SCD pin of
+``u_config/channel_enable[0]``). The shift budgets count from the mean test_clk
+arrival, which the port registers miss by up to 1.131 ns at ss (see Insertion delay).
 
 Resets
 ------
@@ -537,11 +609,30 @@ reset           domain    assertion                  release                    
 
 Assert all four together at power-up. No release order is required, and each reset
 can also be asserted alone later. The interface specification gives the outcome of
-each reset alone. The minimum length covers the longest sequence that a reset must
-clear (a reset copy into bc_clk followed by a handshake between core and bc, 280 ns)
-with a margin of more than 3. core_clk may stop while ``core_rst_n`` is asserted.
-``hresetn`` must meet the 10 ns AHB input budget, because the slave takes it without
-a synchronizer.
+each reset alone. The minimum length is the same in both grades. It covers the longest
+sequence that a reset must clear (a reset copy into bc_clk followed by a handshake
+between core and bc, 280 ns at 75 MHz and 273 ns at 90 MHz) with a margin of more than
+3. core_clk may stop while ``core_rst_n`` is asserted. ``hresetn`` must meet the 10 ns
+AHB input budget, because the slave takes it without a synchronizer.
+
+The core copy of ``hresetn`` starts at an hclk register (``u_clock_reset.hresetn_hclk_q``)
+and then passes a 2-stage synchronizer on core_clk, so it is released one hclk cycle
+(20 ns) later than in release 1.2. Release 1.2 took the pin straight into the
+synchronizer, which leaves too little of a core_clk period at 90 MHz after the 10 ns
+input budget. Counted from the fall of ``hresetn``, and from the hclk edge on which the
+fabric releases it, the core side follows within:
+
+======= ========= =======
+grade   assertion release
+======= ========= =======
+75 MHz  40 ns     60 ns
+90 MHz  33.3 ns   53.3 ns
+======= ========= =======
+
+Until then, a write that needs the core (CONFIG, CLOCK_GATE, CMD_HIGH or SNAPSHOT)
+waits in its data phase and then ends as usual, and an I2C read response that arrives
+from the link is not kept (``doc/interface.rst``, Resets). The AHB-Lite slave itself
+serves the first address phase after ``hresetn`` rises, as in release 1.2.
 
 While ``scan_mode`` is 1 the reset synchronizers are bypassed, so the resets act
 directly on the registers. Hold them inactive through a shift.
@@ -552,11 +643,13 @@ Scan
 Eight chains were stitched by location after placement. A chain passes from one clock
 domain into another only through a lockup latch, and no chain ends on the first stage
 of a synchronizer. The latches are inserted as ``sky130_fd_sc_hd__dlxtn_1`` and may be
-resized by repair. In rt-15 ``scan_lockup_0_0`` is still a ``dlxtn_1`` and the two in
-chain 7 are ``dlxtn_4`` cells. ``scan_out`` is held at 0 while ``scan_mode`` is 0.
+resized by repair. In rt-18 ``scan_lockup_0_0`` is a ``dlxtn_2`` and the two in chain 7
+are ``dlxtn_4`` cells. ``scan_out`` is held at 0 while ``scan_mode`` is 0. The chains
+and their shift timing are the same in both grades, since the shift mode does not
+depend on the core_clk period.
 
 ========= =============== ================ ========== ============================= ====================================
-chain     in              out              length     domains, in chain order       lockup latches (rt-15)
+chain     in              out              length     domains, in chain order       lockup latches (rt-18)
 ========= =============== ================ ========== ============================= ====================================
 0         ``scan_in[0]``  ``scan_out[0]``  1,090      hclk, core_clk                ``scan_lockup_0_0`` (hclk to core)
 1 to 6    ``scan_in[n]``  ``scan_out[n]``  1,089 or   core_clk                      none
@@ -565,77 +658,105 @@ chain     in              out              length     domains, in chain order   
                                                                                     ``scan_lockup_7_1`` (bc to fwd)
 ========= =============== ================ ========== ============================= ====================================
 
-The chains hold 8,718 scan cells in rt-15 (chains 2 and 6 have 1,089). That is 8 more
-than in release 1.1, the enable flops of the bank gates (``u_gate_bank/enable_q[9]`` to
-``enable_q[16]``). Shift runs at 25 MHz on ``test_clk`` with ``scan_mode`` and
-``scan_en`` at 1. The block is timed in the modes func and shift only, so scan capture
-(``scan_mode`` 1, ``scan_en`` 0) has no timing of its own. The flow writes the chain
-order to ``scan_chains.json`` beside the routed database, which ``make handoff`` does
-not copy. Take it from there for pattern generation, since the order follows the
-placement and changes with every layout. In rt-15 the scan shift simulation of ``make
-signoff`` passed through all eight chains of the final netlist.
+The chains hold 8,719 scan cells in rt-18 (chain 4 has 1,089). That is one more than in
+release 1.2, the hclk register that starts the core copy of ``hresetn``
+(``u_clock_reset/hresetn_hclk_q``). Shift runs at 25 MHz on ``test_clk`` with
+``scan_mode`` and ``scan_en`` at 1. The block is timed in the modes func and shift
+only, so scan capture (``scan_mode`` 1, ``scan_en`` 0) has no timing of its own. The
+flow writes the chain order to ``scan_chains.json`` beside the routed database, which
+``make handoff`` does not copy. Take it from there for pattern generation, since the
+order follows the placement and changes with every layout. In rt-18 the scan shift
+simulation of ``make signoff`` passed through all eight chains of the final netlist.
 
 Views
 -----
 
 ``make handoff`` reads the routed database and writes the views to ``build/handoff/``,
 listed with their checksums in ``SHA256SUMS``. It runs one OpenROAD session for the
-database, one for each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) and one for
-each mode. It never builds the layout, which ``make route`` does.
+database, one for each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), and one for
+each corner and each mode of each grade. It never builds the layout, which ``make
+route`` does.
+
+The views of the layout serve both grades. Each grade has its own timing models and
+constraints, and the 75 MHz files keep the names of release 1.2. Take every view of a
+copy from one row of the grade columns:
+
+======================= ============================================ ============================================
+view                    75 MHz                                       90 MHz
+======================= ============================================ ============================================
+layout                  ``valemount_des.gds``                        the same file
+abstract                ``valemount_des.lef``                        the same file
+netlist                 ``valemount_des.v``, ``valemount_des.pg.v``  the same files
+parasitics              ``valemount_des_CORNER.spef``                the same files
+trunk latency           ``trunk_latency_ss_100C_1v60.txt``,          the same files
+                        ``clock_report_ss_100C_1v60.txt``
+timing model            ``valemount_des_CORNER.lib``                 ``valemount_des_90_CORNER.lib``
+constraints             ``valemount_des_func.sdc``,                  ``valemount_des_90_func.sdc``,
+                        ``valemount_des_shift.sdc``                  ``valemount_des_90_shift.sdc``
+sign-off configuration  ``signoff/valemount_des.toml``               ``signoff/valemount_des_90.toml``
+======================= ============================================ ============================================
+
+CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95. The constraints of the two grades
+differ only in the core_clk period, its setup uncertainty and the bounds of one core_clk
+period (the crossings and, in the shift mode, the held reset inputs). In rt-18 the
+timing models of the two grades differ only in the name of the library, because a
+model's arcs are measured from its clock pins and do not depend on the period.
 
 ======================= ======================================= ========================================= =========================================
 view                    file                                    built from                                checked against
 ======================= ======================================= ========================================= =========================================
-layout                  ``valemount_des.gds``                   the flow's final GDS with the SRAM GDS    sign-off DRC and LVS (so-10: clean)
-                                                                merged in
+layout                  ``valemount_des.gds``                   the flow's final GDS with the SRAM GDS    sign-off DRC and LVS (so-14, so-15:
+                                                                merged in                                 clean)
 abstract                ``valemount_des.lef``                   ``write_abstract_lef`` on a copy of the   checked by ``make handoff``
                                                                 routed database, with the L polygon in
                                                                 place of each whole-box obstruction
 netlist                 ``valemount_des.v``,                    ``write_verilog``, without the cells that sign-off runs the testbench on the
-                        ``valemount_des.pg.v``                  have only supply pins, and with supply    routed netlist (so-10: pass)
-                                                                pins
+                        ``valemount_des.pg.v``                  have only supply pins, and with supply    routed netlist at each grade's period
+                                                                pins                                      (so-14, so-15: pass)
 parasitics              ``valemount_des_CORNER.spef``           ``extract_parasitics`` with the corner's  every loaded net annotated, else
                                                                 RC rules (max, nom, min) and the kit's    ``make handoff`` fails. Also checked by
                                                                 via resistances                           ``make handoff``.
-timing model            ``valemount_des_CORNER.lib``            ``write_timing_model`` in the functional  checked by ``make handoff``
-                                                                mode, one corner loaded, port drivers
-                                                                removed
-constraints             ``valemount_des_func.sdc``,             ``write_sdc`` after the mode's SDC from   checked by ``make handoff``
-                        ``valemount_des_shift.sdc``             ``constraints/``, with propagated clocks
-                                                                and the ss parasitics
+timing model            ``valemount_des_CORNER.lib``,           ``write_timing_model`` in the functional  checked by ``make handoff``
+                        ``valemount_des_90_CORNER.lib``         mode with the grade's constraints, one
+                                                                corner loaded, port drivers removed
+constraints             ``valemount_des_func.sdc``,             ``write_sdc`` after the mode's SDC of the checked by ``make handoff``
+                        ``valemount_des_shift.sdc`` and the     grade from ``constraints/``, with
+                        ``_90`` pair                            propagated clocks and the ss parasitics
 trunk latency           ``trunk_latency_ss_100C_1v60.txt``,     ``scripts/clock_report.tcl`` on the ss    ``make handoff`` fails if a region has no
                         ``clock_report_ss_100C_1v60.txt``       parasitics                                figure
 ======================= ======================================= ========================================= =========================================
 
 Before the views are listed in ``SHA256SUMS``, ``make handoff`` checks each against
 the routed database and stops on a failure. Each check was seen to fail on a doctored
-copy of its view. The results below are those of ``make handoff`` on the views of rt-15.
+copy of its view. The results below are those of ``make handoff`` on the views of rt-18.
 
 ============= ====================================================== =====================================
-view          compared with                                          result on rt-15
+view          compared with                                          result on rt-18
 ============= ====================================================== =====================================
 abstract      read back: its outline against the die polygon, the    pass. Outline on 8 layers, 0 of 458
               notch free on every layer, every pin's name, edge,     shapes in the notch, 250 of 250 pins
               layer and position against the database's pin          agree.
 parasitics    sign-off's own extraction: rules file, via             pass. Same rules, 0.000% apart in
-              resistances, commands and each corner's total          total capacitance (522.2, 479.6 and
-              capacitance                                            427.9 pF).
-timing model  flat timing of the routed database with the same       pass at ss, tt and ff, within
-              SPEF and constraints: setup and hold at the inputs     0.010 ns (outputs within 3.3 ps at
-              (derated), output delays and the clock tree            ss). The model follows none of the
-                                                                     figures that port drivers move.
-constraints   each mode's SDC read back onto ``valemount_des.v``     pass. No warning in either mode.
-              with the cell Liberty and the SRAM view
+              resistances, commands and each corner's total          total capacitance (509.5, 467.4 and
+              capacitance                                            417.3 pF).
+timing model  flat timing of the routed database with the same       pass at ss, tt and ff for both
+              SPEF and the grade's constraints: setup and hold at    grades, within 0.010 ns (outputs
+              the inputs (derated), output delays and the clock      within 3.5 ps at ss). The model
+              tree                                                   follows none of the figures that port
+                                                                     drivers move.
+constraints   each mode's SDC of each grade read back onto           pass. No warning in any of the four.
+              ``valemount_des.v`` with the cell Liberty and the
+              SRAM view
 ============= ====================================================== =====================================
 
 The timing model check also times the block with ``sky130_fd_sc_hd__buf_4`` port
 drivers and fails if the model, which has no drivers, follows a figure that the
 drivers move by more than 0.010 ns. A figure counts as followed when the model lies
-nearer the driven value. In rt-15 the drivers moved 370 (ss), 333 (tt) and 248 (ff) of
-663 figures, and the model followed none of them.
+nearer the driven value. In rt-18 the drivers moved 361 (ss), 329 (tt) and 308 (ff) of
+659 figures in each grade, and the model followed none of them.
 
-In rt-15 ``make handoff`` ran every check through, copied the GDS and wrote
-``SHA256SUMS``, and it ended with ``handoff: PASS``.
+In rt-18 ``make handoff`` ran every check through for both grades, copied the GDS and
+wrote ``SHA256SUMS``, and it ended with ``handoff: PASS``.
 
 The timing model needs care at the top:
 
@@ -643,7 +764,7 @@ The timing model needs care at the top:
   own driving cells and wire loads.
 * Setup and hold carry the block's own derates (5%, and 10% on paths through an
   SRAM), because ``write_timing_model`` leaves derates out and ``make handoff`` writes
-  them back into setup and hold (by up to 0.393 ns at ss in rt-15). The delay arcs
+  them back into setup and hold (by up to 0.316 ns at ss in rt-18). The delay arcs
   carry none, so derate the instance like a cell at the top.
 * Setup and hold are single values, taken at 0 ns input transition.
 * An output pin's capacitance in the model is the block's own wire, which the arcs
@@ -665,18 +786,24 @@ Caveats
 * The delay arcs of the timing models carry no derate. Only setup and hold have the
   block's derates put back (see Views).
 * The timing models cover the functional mode only. For scan shift at the chip level,
-  use the netlist with the SPEF and ``valemount_des_shift.sdc``.
-* Power is measured at ss, tt and ff by the power run (pwr-3), and at tt only by the
-  sign-off command. 64 mW of every total is the 8 mW for each SRAM that the
-  sign-off limits add whatever the activity. Both take their activity from simulations
-  without cell delays, so glitch power is left out.
+  use the netlist with the SPEF and the shift constraints of the grade.
+* Power is measured at ss, tt and ff by the power runs (pwr-4 at 75 MHz, pwr-5 at
+  90 MHz), and at tt only by the sign-off command. 64 mW of every total is the 8 mW for
+  each SRAM that the sign-off limits add whatever the activity. Both take their activity
+  from simulations without cell delays, so glitch power is left out. Only the 75 MHz
+  grade has a power target.
 * The fwd_clk side (the aligner and the write side of the forward FIFO) has no clock
-  gate. It runs whenever fwd_clk runs and draws 2.25 mW at tt at idle (pwr-3).
+  gate. It runs whenever fwd_clk runs, in both grades, and draws 2.25 mW at tt at idle
+  (pwr-4).
 * The IR drop is computed with every met5 strap fed along its whole length, since no
   bump positions are known (see Supply).
+* The trunk allowances of regions 2 and 6 (see Core clock trunk latency) were set from
+  the routing of an earlier attempt at this layout. They hold in rt-18, but a layout
+  routed differently may need them set again.
 * The placer keeps the decoder, the forward FIFO and the aligner in the upper left leg,
   not in the decoder band under the PHY receive pins that the plan gives them. Every
-  timing and clock target holds with this placement in rt-15 and so-10.
+  timing and clock target holds with this placement in rt-18 in both grades
+  (so-14, so-15).
 * No orientation of the abstract has been checked by placing it in a test top.
 * The views come from the routed database of the flow. The closure ECOs eco-1 and
   eco-2 are not part of the hand-off (``runs/eco-1.rst``, ``runs/eco-2.rst``).

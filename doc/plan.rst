@@ -573,7 +573,7 @@ phases, since the three periods are otherwise commensurate and would repeat one 
 relation. Clocks are only ever slowed, because the power check allows no clock faster
 than its constrained period. Each grade's sign-off runs the bench at its own core_clk
 period, and the slot latency with the routed delays is measured for each. In rt-15 it
-was 250.8 ns at 75 MHz. The 90 MHz figure will come from the layout run rt-17.
+was 250.8 ns at 75 MHz. The figures of both grades on the release layout rt-18 are in the README.
 
 Throughput
 ----------
@@ -596,7 +596,7 @@ utilization at the floorplan is 45%.
 Both grades share the floorplan, the macro and pin placement, the grid and the clock
 trunk, and one layout, closed with the 90 MHz constraints, is judged at both periods.
 The figures as built in this section name the 75 MHz layouts that they come from (rt-3,
-rt-15). The first layout closed at 90 MHz will be rt-17.
+rt-15). The first layout closed at 90 MHz is rt-16, and the release layout is rt-18.
 
 ============================ ================================================
 item                         value

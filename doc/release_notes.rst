@@ -1,6 +1,130 @@
 Valemount-DES release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds a second speed grade. The same layout is signed off with core_clk at
+75 MHz (13.333 ns) and at 90 MHz (11.111 ns, setup uncertainty 0.334 ns), each grade
+with its own sign-off configuration, constraints, timing models and bench period
+(``doc/plan.rst``, Speed grades). The other clocks, the scan shift mode, the outline,
+the pins, the ports and the registers are those of release 1.2. The ports behave the
+same cycle for cycle, except that the core copy of ``hresetn`` is released one hclk
+cycle later (``doc/interface.rst``, Resets). The 75 MHz grade keeps every target of release 1.2, its power goal of 98.0 mW
+on the workload at tt included. The 90 MHz grade has no power target.
+
+The layout is the routed run rt-18, ``make signoff SIGNOFF_RECORD=1 THREADS=8`` on a
+checkout of commit bcdd506. Its build folder held the synthesis, floorplan and placement
+of rt-17, a clean run of commit 3ebbcb4 whose inputs to those stages are the same, so
+rt-18 rebuilt the layout from the clock tree step on. After the flow the run was
+restarted on commit 6fd06c0, which changes only the sign-off design files (the reset
+type of ``hresetn``, below) and a run record, so every flow stage was up to date. Its sign-off runs are so-14
+(``signoff/valemount_des.toml``), which ended::
+
+    SIGNOFF PASS valemount_des: 29 passed; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+and so-15 (``signoff/valemount_des_90.toml``), which ended::
+
+    SIGNOFF PASS valemount_des_90: 29 passed; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+Every step of the project's own passed (``signoff: 20 passed, 0 failed``), and both
+reports name the same GDS and database. The release runs of the two configurations
+(``signoff run signoff/valemount_des.toml --release`` and ``signoff run
+signoff/valemount_des_90.toml --release`` on the same checkout and layout) have not
+been run yet.
+
+The run records are ``runs/before-90.rst`` (the 1.2 layout timed at 90 MHz),
+``runs/rt-16.rst`` (the attempts at the layout) and ``runs/rt-18.rst`` (the clean run
+rt-17, its sign-off runs so-12 and so-13, and rt-18), and the integration guide gives
+the figures of rt-18 for both grades.
+
+Changed since release 1.2, each from the before run (release 1.2's layout rt-15 timed
+at 11.111 ns, worst setup slack -1.929 ns with 79 endpoints under 0 in three classes)
+or from an attempt of rt-16:
+
+* The core copy of ``hresetn`` starts at an hclk register
+  (``u_clock_reset.hresetn_hclk_q``) and then passes the 2-stage synchronizer on
+  core_clk. From the pin, whose arrival is the 10 ns AHB input budget, the crossing kept
+  +0.414 ns under 13.333 ns (so-10) and failed by 1.808 ns under 11.111 ns. The AHB-Lite
+  slave still takes the pin directly.
+* The output register takes ``m_axis_tready`` on its enable alone, and the next beat is
+  chosen from registers. The path from TREADY into the output flops had +0.705 ns at
+  13.333 ns and -1.451 ns at 11.111 ns, with 75 endpoints under 0. The port is proven
+  equivalent to that of release 1.2 (``scripts/equiv_check.sh``).
+* The enable flops of the 17 regional gates are clocked through a chain of delay cells
+  to 0.5 ns before the trunk's target, among the leaves that feed their terms. At the
+  root they saw about 2.7 ns of clock skew against those leaves, and the line buffers'
+  enable term into ``enable_q[4]`` failed by 1.929 ns at 11.111 ns (+0.227 ns at
+  13.333 ns in so-10).
+* Constraints per grade (``constraints/func_90.sdc`` and ``shift_90.sdc`` set the period
+  and read the 75 MHz files). Every crossing bound, the scan lockup hops included, is one
+  core_clk period of the grade from either edge of the launching clock, with no hold
+  check. The held inputs of the shift mode are bounded to one period too. The hop from
+  the bc_clk flops into the fwd_clk flops of chain 7 takes the same bound, since on rt-15
+  it was timed by an edge pair of the two asynchronous clocks (+1.142 ns at 11.111 ns).
+* The flow closes the layout with the 90 MHz constraints, and ``make signoff`` judges it
+  with both configurations, each with its own power report, worst paths and slot
+  latency, and checks that both sign-off reports name the same GDS. ``make handoff``
+  writes a timing model per corner and constraints per mode for each grade beside the
+  shared layout views. ``GRADE=75`` or ``GRADE=90`` selects the grade of the other
+  targets.
+* The SRAM read buffers stay FIRM after global placement and are only sized. In the
+  first attempt of rt-16 legalization moved them by up to 12 um, and global route
+  stopped with 46 overflows, 25 of them read stubs that left the SRAM read edge through
+  a tile column with no vertical track.
+* Each read buffer is placed with its input pin straight above or below its ``dout1``
+  pin. Centred on the pin, the input lay 1.4 um off it, and 13 of the 23 overflows of
+  the second attempt were stubs whose buffer input fell into the next tile column.
+* When the clock trunk is trimmed, region 2 counts its leaf delay 0.16 ns longer and
+  region 6 0.07 ns shorter. In the third attempt of rt-16 (the layout of rt-17), region
+  2's latest sink came out only 0.18 ns under the tree step's estimate where the others
+  came out about 0.35 ns under it, and the core_clk insertion was 3.618 ns against
+  3.5 ns.
+* The sign-off design files state ``hresetn`` as an asynchronous reset of the registers
+  that it reaches. It clears the AHB registers asynchronously and, since the change
+  above, no register takes it on D, so the rtl check of so-12 (on rt-17) failed the
+  synchronous reset stated before.
+* CI runs the bench and the clock gate probes at both periods, an equivalence proof of
+  the output port against release 1.2 and a bench of the ``hresetn`` core copy
+  (``make reset-probe``), each seen to fail on a changed copy.
+
+The main figures of the two grades, against release 1.2:
+
+=============================================== ============= ============= =============
+figure                                          1.2 (so-10)   1.3, 75 MHz   1.3, 90 MHz
+                                                              (so-14)       (so-15)
+=============================================== ============= ============= =============
+setup slack, func, ss                           +0.227 ns     +1.456 ns     +0.282 ns
+hold slack, worst corner and mode               +0.073 ns     +0.086 ns     +0.086 ns
+core_clk insertion / skew, ss (clock report)    3.447 /       3.450 /       3.450 /
+                                                0.415 ns      0.377 ns      0.377 ns
+slot marker to first back-channel word, routed  250.8 ns      250.8 ns      242.7 ns
+power on the workload, tt (sign-off command)    96.63 mW      96.90 mW      98.94 mW
+                                                              (at most 98)  (no target)
+=============================================== ============= ============= =============
+
+Known limits of 1.3:
+
+* At 11.111 ns no reset of the reset_alone run falls in an SRAM access, so the clock gate
+  probes hold the rule of a reset in mid-access over the three reset runs of one start
+  state together, and not over each run as at 13.333 ns (``doc/verification.rst``).
+* The SRAMs have a typical Liberty view only, used at every corner. SRAM path figures,
+  power and IR drop are estimates in both grades.
+* The trunk allowances of regions 2 and 6 were set from the routing of rt-16 (its third
+  attempt). A layout routed differently may need them set again.
+* rt-18 took the synthesis, floorplan and placement of rt-17 from its build folder and
+  did not rebuild them from a clean checkout. Their inputs are the same at commits
+  3ebbcb4, bcdd506 and 6fd06c0.
+* The 90 MHz grade has no power target. Its power is measured (pwr-5) but not held to a
+  limit.
+* Mutants 12, 101 and 107 survive the testbench, as in 1.2 (``doc/verification.rst``).
+* The fwd_clk side (aligner and forward FIFO write side) has no clock gate, as in 1.2.
+* As in 1.2, the timing models cover the functional mode only, the abstract has been
+  checked in R0 only, the decoder, forward FIFO and aligner sit in the upper left leg,
+  and the clock gate probes run on the RTL only.
+
 Release 1.2
 -----------
 

@@ -65,6 +65,20 @@ rt-15     585d6ab          detailed rt. n/a      n/a    n/a      0          0   
 so-10     585d6ab (rt-15)  sign-off     +0.227   0      +0.073   0          0     0.543 mm2
 so-11     585d6ab (rt-15)  release      +0.227   0      +0.073   0          0     0.543 mm2
 pwr-3     585d6ab (rt-15)  power        n/a      n/a    n/a      n/a        n/a   n/a
+before-90 585d6ab (rt-15)  routed, 90   -1.929   -64.85 n/a      n/a        n/a   0.543 mm2
+rt-16a    694527b          global route +0.063   n/a    n/a      46         n/a   n/a
+rt-16b    694527b          global route +0.001   n/a    n/a      23         n/a   n/a
+rt-16     694527b          detailed rt. +0.104   0      +0.120   0          0     n/a
+rt-17     694527b          detailed rt. +0.104   0      +0.120   0          0     n/a
+so-12     694527b (rt-17)  sign-off 75  +1.382   0      +0.087   0          0     0.546 mm2
+so-13     694527b (rt-17)  sign-off 90  +0.149   0      +0.087   0          0     0.546 mm2
+rt-18     694527b          detailed rt. +0.095   0      +0.120   0          0     n/a
+so-14     694527b (rt-18)  sign-off 75  +1.456   0      +0.086   0          0     0.544 mm2
+so-15     694527b (rt-18)  sign-off 90  +0.282   0      +0.086   0          0     0.544 mm2
+pwr-4     694527b (rt-18)  power 75     n/a      n/a    n/a      n/a        n/a   n/a
+pwr-5     694527b (rt-18)  power 90     n/a      n/a    n/a      n/a        n/a   n/a
+so-16     694527b (rt-18)  release 75   +1.456   0      +0.086   0          0     0.544 mm2
+so-17     694527b (rt-18)  release 90   +0.282   0      +0.086   0          0     0.544 mm2
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -114,5 +128,14 @@ Records:
   trials cts-4g and cts-4h, run rt-15 with its sign-off run so-10, the power run pwr-3 and
   the release run so-11.
 
-``runs/signoff.csv`` holds the main figures of so-10, written by ``signoff run
---record``; the sign-off command's record check compares later runs with it.
+* ``runs/before-90.rst``: the routed layout of release 1.2 (rt-15) timed at 90 MHz, by
+  path class, before any change of the 90 MHz grade.
+* ``runs/rt-16.rst``: the first layout closed at 90 MHz and its three attempts: read stubs
+  overflowing global route twice (rt-16a, rt-16b), then the routed layout, whose region 2
+  set the core_clk insertion at 3.618 ns.
+* ``runs/rt-18.rst``: the clean run rt-17 (the layout of rt-16) with its sign-off runs
+  so-12 and so-13, the release layout rt-18 with its sign-off runs so-14 and so-15, the
+  power runs pwr-4 and pwr-5 and the release runs so-16 and so-17.
+
+``runs/signoff.csv`` holds the main figures of so-14 (rows ``valemount_des``) and so-15
+(rows ``valemount_des_90``), written by ``signoff run --record``; the sign-off command's record check compares later runs with it.

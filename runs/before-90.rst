@@ -81,7 +81,7 @@ line buffers' enable term into ``enable_q[4]``    +0.227             -1.929
 ``m_axis_tready`` into ``m_axis_tdest[0]``        +0.705             -1.451
 ================================================  =================  ================
 
-The figures after the fixes will come from the layout run rt-17.
+The figures after the fixes are those of the layout runs rt-16 and rt-18 (``runs/rt-16.rst``, ``runs/rt-18.rst``).
 
 Regional gate enables. The 17 enable flops stand beside their gates in the bank at the
 core_clk pin and are clocked from the ungated root. The registers that their terms are
@@ -127,5 +127,5 @@ What was not run
 Only setup at ss in the functional mode was timed. Not run: the tt and ff corners, hold
 at any corner, the shift mode with ``constraints/shift_90.sdc``, and the constraints of
 commit 73e2e5e. The bench, the clock report and the power report were not part of this
-run. These, and every figure after the fixes, come from the layout run rt-17, built with
-the 90 MHz constraints, and its sign-off runs so-12 (75 MHz) and so-13 (90 MHz).
+run. These, and every figure after the fixes, come from the layout runs closed with the
+90 MHz constraints (``runs/rt-16.rst``, ``runs/rt-18.rst``).
