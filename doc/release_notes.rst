@@ -30,10 +30,14 @@ and so-15 (``signoff/valemount_des_90.toml``), which ended::
     faults, record
 
 Every step of the project's own passed (``signoff: 20 passed, 0 failed``), and both
-reports name the same GDS and database. The release runs of the two configurations
-(``signoff run signoff/valemount_des.toml --release`` and ``signoff run
-signoff/valemount_des_90.toml --release`` on the same checkout and layout) have not
-been run yet.
+reports name the same GDS and database. The release runs so-16 (``signoff run
+signoff/valemount_des.toml --release``) and so-17 (``signoff run
+signoff/valemount_des_90.toml --release``), on the same checkout and layout, ended::
+
+    SIGNOFF PASS valemount_des: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS valemount_des_90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+each with its record check comparing every figure with ``runs/signoff.csv`` (17 of 17).
 
 The run records are ``runs/before-90.rst`` (the 1.2 layout timed at 90 MHz),
 ``runs/rt-16.rst`` (the attempts at the layout) and ``runs/rt-18.rst`` (the clean run

@@ -114,5 +114,15 @@ Power runs pwr-4 (75 MHz) and pwr-5 (90 MHz), ``make power-report`` in ``make si
 read 96.67 and 98.71 mW on the workload at tt and 70.39 and 70.63 mW at idle; by group and
 unit in the README and the integration guide.
 
+The release runs so-16 and so-17, ``signoff run signoff/valemount_des.toml --release -j 7
+--out build/signoff/release`` and the same for ``signoff/valemount_des_90.toml`` (``--out
+build/signoff/release_90``), side by side on the same checkout once ``runs/signoff.csv``
+had been written, ended after 22 minutes::
+
+    SIGNOFF PASS valemount_des: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS valemount_des_90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the record check 17 of 17 in each.
+
 What was not run: a fully clean rebuild of commit 6fd06c0; the gate probes on the
 netlists (as in release 1.2).
