@@ -13,8 +13,18 @@ $(error GRADE must be one of $(GRADES), not '$(GRADE)')
 endif
 grade_suffix  = $(if $(filter 75,$(1)),,_$(1))
 SUFFIX       := $(call grade_suffix,$(GRADE))
-CONFIG       := signoff/valemount_des$(SUFFIX).toml
 DESIGN_FILE  := design$(SUFFIX).json
+
+# outline: the L (l) or the compact derivative with the bottom leg cut (compact), each in a build folder of its own
+OUTLINES     := l compact
+OUTLINE      ?= l
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE must be one of $(OUTLINES), not '$(OUTLINE)')
+endif
+export OUTLINE
+OUTLINE_SUFFIX := $(if $(filter compact,$(OUTLINE)),_compact)
+BUILD        := build$(if $(filter compact,$(OUTLINE)),/compact)
+CONFIG       := signoff/valemount_des$(OUTLINE_SUFFIX)$(SUFFIX).toml
 
 # Figures of the layout alone (clock tree, trunk latency) are taken with the constraints of the grade that the
 # flow closes. They do not depend on the core_clk period.
@@ -36,7 +46,7 @@ cases:
 
 # testbench on the RTL through the sign-off command
 bench:
-	$(SIGNOFF) run $(CONFIG) --only design,bench --out build/signoff/bench$(SUFFIX) -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) --only design,bench --out $(BUILD)/signoff/bench$(SUFFIX) -j $(THREADS)
 
 # the bench's runs with the probes on RTL signals
 probes:
@@ -61,7 +71,7 @@ ci:
 
 # flow to GDS, hand-off views, the whole sign-off run and the project's own checks on the routed design
 signoff:
-	THREADS=$(THREADS) bash scripts/signoff.sh
+	THREADS=$(THREADS) OUTLINE=$(OUTLINE) bash scripts/signoff.sh
 
 clean:
 	rm -rf build/*
@@ -72,13 +82,13 @@ xcheck: $(FLOW_RESULTS)/1_synth.odb
 
 # scan shift through every chain on the newest placed netlist
 scan-sim:
-	mkdir -p build/scan
-	openroad -exit -no_init -threads 1 -log build/scan/write_netlist.log \
-		<(printf 'read_db %s\nwrite_verilog build/scan/placed.v\n' $(PLACED_DB)) > /dev/null
-	bash scripts/scan_shift_sim.sh build/scan/placed.v $(FLOW_RESULTS)/scan_chains.json
+	mkdir -p $(BUILD)/scan
+	openroad -exit -no_init -threads 1 -log $(BUILD)/scan/write_netlist.log \
+		<(printf 'read_db %s\nwrite_verilog $(BUILD)/scan/placed.v\n' $(PLACED_DB)) > /dev/null
+	SCAN_SIM_DIR=$(BUILD)/scan/sim bash scripts/scan_shift_sim.sh $(BUILD)/scan/placed.v $(FLOW_RESULTS)/scan_chains.json
 
 # ten worst setup paths of each mode at ss and hold paths at ff, on the hand-off views, with the grade's constraints
-PATHS_DIR ?= build/paths$(SUFFIX)
+PATHS_DIR ?= $(BUILD)/paths$(SUFFIX)
 PATHS_THREADS ?= 2
 PATH_CASES := func:ss_100C_1v60:setup shift:ss_100C_1v60:setup func:ff_n40C_1v95:hold shift:ff_n40C_1v95:hold
 paths:
@@ -96,7 +106,7 @@ paths:
 		| tee $(PATHS_DIR)/worst_paths.txt
 
 # endpoints that each timing exception covers, per mode, on the routed database at ss, with the grade's constraints
-EXCEPTION_DIR ?= build/exceptions$(SUFFIX)
+EXCEPTION_DIR ?= $(BUILD)/exceptions$(SUFFIX)
 exception-table:
 	mkdir -p $(EXCEPTION_DIR)
 	set -o pipefail; for mode in func shift; do \
@@ -113,6 +123,6 @@ POWER_NETLIST  ?= $(FLOW_RESULTS)/6_final.v
 POWER_DB       ?= $(HANDOFF_DIR)/valemount_des.odb
 POWER_SPEF_DIR ?= $(HANDOFF_DIR)
 power-report:
-	POWER_NETLIST=$(POWER_NETLIST) POWER_DB=$(POWER_DB) POWER_SPEF_DIR=$(POWER_SPEF_DIR) POWER_OUT=build/power$(SUFFIX) \
+	POWER_NETLIST=$(POWER_NETLIST) POWER_DB=$(POWER_DB) POWER_SPEF_DIR=$(POWER_SPEF_DIR) POWER_OUT=$(BUILD)/power$(SUFFIX) \
 		POWER_DESIGN=$(DESIGN_FILE) POWER_SDC=constraints/func$(SUFFIX).sdc \
 		POWER_THREADS=$(if $(filter-out 1 2 3 4,$(THREADS)),4,$(THREADS)) KIT_VIEWS=$(KIT_VIEWS) bash scripts/power_report.sh

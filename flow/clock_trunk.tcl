@@ -31,15 +31,13 @@ variable split_span 400.0
 # gates are clocked through a buffer.
 variable tree_regions {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 ungated}
 variable late_regions {9 10 11 12 13 14 15 16}
-# The banks' leaf trees overlap among the delay buffer's flops, and routed they came out 0.12 to 0.31 ns later
-# against the other regions than the placement estimate had them (rt-8). The trunk therefore counts their
-# leaf delay as this much longer, so that they reach their sinks earlier by as much.
-variable bank_allowance 0.25
-# Two regions routed unlike the others in rt-16: against the tree step's estimate the regions' latest sinks came
-# out 0.35 ns earlier at ss, but region 2's only 0.18 ns earlier (a leaf level of 1,370 um with nine clones and
-# two diodes) and region 6's, which set the trim target, 0.42 ns earlier. Region 2 then set the insertion at
-# 3.618 ns against 3.5. Their leaf delays are counted as this much longer (region 2) and shorter (region 6).
-variable region_allowances {2 0.16 6 -0.07}
+# Routing allowances of the regions (ns), measured on the outline's own routing: the trunk counts a region's
+# leaf delay as this much longer, so that it reaches its sinks earlier by as much. The file sets bank_allowance
+# (every bank of the delay buffer) and region_allowances (a dict by region, which takes precedence).
+variable bank_allowance 0.0
+variable region_allowances {}
+source $::env(TRUNK_CORRECTIONS)
+puts "clock_trunk: corrections from [file tail $::env(TRUNK_CORRECTIONS)], banks $bank_allowance ns, regions {$region_allowances}"
 # The enable flops of the regional gates are clocked through a chain of delay cells to this much before the
 # trunk's target (ns, at ss), among the leaves whose registers feed them. Clocked at the root, they lost about
 # 2.7 ns of every path into them (rt-15 timed at 90 MHz: -1.929 ns on the line buffers' enable term). The lead
@@ -408,8 +406,9 @@ proc allowance {region} {
   variable late_regions
   variable bank_allowance
   variable region_allowances
+  if {[dict exists $region_allowances $region]} { return [dict get $region_allowances $region] }
   if {$region in $late_regions} { return $bank_allowance }
-  return [expr {[dict exists $region_allowances $region] ? [dict get $region_allowances $region] : 0.0}]
+  return 0.0
 }
 
 # The SRAM branches have no tree below them, so their leaf delay is read here, from the last stage's input to the
@@ -697,6 +696,14 @@ proc trim {} {
   foreach region $regions {
     puts [format "clock_trunk: trimmed region %-7s %2d padding cells, latest sink %.3f ns" $region \
       [llength [dict get $padding_cells $region]] [dict get $latest $region]]
+  }
+
+  # Log each region's estimate as trimmed, without its allowance, for scripts/trunk_corrections.py to set
+  # against the routed layout.
+  estimate_parasitics -placement
+  foreach region $regions {
+    puts [format "clock_trunk: estimate region %s latest sink %.3f ns allowance %.3f ns" $region \
+      [latest_sink [dict get $sinks $region]] [allowance $region]]
   }
 }
 

@@ -39,9 +39,10 @@ export SYNTH_MEMORY_MAX_BITS   = 16384
 # ABC reads this figure in ps. A target below any reachable delay makes it map for speed.
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 
-# floorplan: the L outline, the PHY in the upper right notch
-export DIE_AREA  = 0 0 3100 0 3100 1350 1550 1350 1550 2655 0 2655
-export CORE_AREA = 1.38 2.72 3098.56 2.72 3098.56 1346.4 1548.34 1346.4 1548.34 2652.0 1.38 2652.0
+# floorplan: the outline (OUTLINE=l or compact), the PHY in the upper right notch
+OUTLINE ?= l
+export OUTLINE
+include $(PROJECT_DIR)/flow/outline_$(OUTLINE).mk
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl

@@ -1,6 +1,6 @@
 # Valemount-DES flow targets
 
-FLOW_DIR     := $(CURDIR)/build/flow
+FLOW_DIR     := $(CURDIR)/$(BUILD)/flow
 FLOW_VARIANT ?= rtl
 FLOW_RESULTS := $(FLOW_DIR)/results/sky130hd/valemount_des/$(FLOW_VARIANT)
 FLOW_LOGS    := $(FLOW_DIR)/logs/sky130hd/valemount_des/$(FLOW_VARIANT)
@@ -9,14 +9,14 @@ SC_LIB_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=$(FLOW_VARIANT) \
-	LIB_FILES="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
+	OUTLINE=$(OUTLINE) KIT_VIEWS=$(KIT_VIEWS) LIB_FILES="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
 
 FLOW_RTL       := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 SYNTH_INPUTS   := $(FLOW_RTL) \
                   constraints/flow.sdc constraints/func_90.sdc constraints/func.sdc constraints/common.sdc
-FLOOR_INPUTS   := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+FLOOR_INPUTS   := flow/outline_$(OUTLINE).mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS   := flow/read_buffers.tcl flow/place_ports.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl
-CTS_INPUTS     := flow/clock_trunk.tcl flow/post_cts.tcl
+CTS_INPUTS     := flow/clock_trunk.tcl flow/trunk_$(OUTLINE).tcl flow/post_cts.tcl
 GRT_INPUTS     := flow/global_route.tcl flow/padding.tcl
 ROUTE_INPUTS   := flow/final_report.tcl
 
@@ -30,7 +30,7 @@ CONFIG_SECTIONS_grt       := global
 CONFIG_SECTIONS_route     := detailed finish
 CONFIG_SECTIONS := $(foreach stage,synth floorplan place cts grt route,$(CONFIG_SECTIONS_$(stage)))
 
-.PHONY: kit-views synth floorplan place cts grt route eco ci-place check-floorplan early timing-report class-report layout-picture readme-picture
+.PHONY: kit-views synth floorplan place cts grt route eco trunk-corrections ci-place check-floorplan early timing-report class-report layout-picture readme-picture
 
 # kit views for the flow
 KIT_FILES := $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -100,7 +100,7 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/eco.sha
 		-log $(FLOW_DIR)/logs/sky130hd/valemount_des/eco/6_0_eco.log flow/eco.tcl > /dev/null
 	grep '^eco:' $(FLOW_DIR)/logs/sky130hd/valemount_des/eco/6_0_eco.log
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
-		FLOW_VARIANT=eco LIB_FILES="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib" \
+		FLOW_VARIANT=eco OUTLINE=$(OUTLINE) KIT_VIEWS=$(KIT_VIEWS) LIB_FILES="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib" \
 		do-6_report do-gds
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -111,11 +111,30 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/6_final.odb
 eco: $(ECO_RESULTS)/6_final.odb
 
+# Trunk corrections measured on the outline's routed layout: the hand-off copy of the database and its slow
+# corner's SPEF in a folder of their own, the clock report, and each region's routed latest sink against the tree
+# step's estimate, written to flow/trunk_OUTLINE.tcl. A change there reruns the flow from the tree step.
+TRUNK_DIR := $(CURDIR)/$(BUILD)/trunk
+TRUNK_RUN ?= unnamed
+trunk-corrections: | $(KIT_FILES)
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "trunk_corrections: FAIL $(FLOW_RESULTS)/6_final.odb is missing"; exit 1; }
+	mkdir -p $(TRUNK_DIR)
+	set -o pipefail; for step in database corner; do \
+		HANDOFF_STEP=$$step HANDOFF_CORNER=ss_100C_1v60 HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(TRUNK_DIR) \
+			KIT_VIEWS=$(KIT_VIEWS) openroad -exit -no_init -threads 4 -log $(TRUNK_DIR)/$$step.log scripts/handoff_views.tcl \
+			| grep --line-buffered -E '^(handoff_views:|Error)' || exit 1; \
+	done
+	-CLOCK_DB=$(TRUNK_DIR)/valemount_des.odb CLOCK_CORNER=ss_100C_1v60 CLOCK_MODE=func CLOCK_SDC=constraints/func_90.sdc \
+		CLOCK_PARASITICS=$(TRUNK_DIR)/valemount_des_ss_100C_1v60.spef KIT_VIEWS=$(KIT_VIEWS) \
+		openroad -exit -no_init -threads 4 scripts/clock_report.tcl > $(TRUNK_DIR)/clock_report.txt 2>&1
+	$(PYTHON) scripts/trunk_corrections.py --cts-log $(FLOW_LOGS)/4_1_cts.log --clock-report $(TRUNK_DIR)/clock_report.txt \
+		--run $(TRUNK_RUN) --outline $(OUTLINE) --out flow/trunk_$(OUTLINE).tcl --table $(TRUNK_DIR)/corrections.txt
+
 # CI: through global placement, then the flow's own checks
 CI_LOG := $(FLOW_LOGS)/ci_place_check.log
 ci-place: $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	CI_DB=3_3_place_gp.odb FLOW_RESULTS=$(FLOW_RESULTS) KIT_VIEWS=$(KIT_VIEWS) DIE_AREA="$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)" \
+	CI_DB=3_3_place_gp.odb FLOW_RESULTS=$(FLOW_RESULTS) KIT_VIEWS=$(KIT_VIEWS) DIE_AREA="$(shell sed -n 's/^export DIE_AREA *= *//p' flow/outline_$(OUTLINE).mk)" \
 		openroad -exit -no_init -threads 8 -log $(CI_LOG) scripts/ci_place_check.tcl > /dev/null
 	grep '^ci_place_check:' $(CI_LOG)
 	@if grep -E 'STA-03[6-9][0-9]|not found|no valid objects' $(CI_LOG); then \
@@ -128,13 +147,14 @@ ci-place: $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_DB := $(or $(shell ls -t $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_3_place_gp.odb 2>/dev/null | head -1),$(FLOW_RESULTS)/3_place.odb)
 
 CHECK_DB ?= $(PLACED_DB)
+CHECK_OUTLINE ?= $(OUTLINE)
 check-floorplan:
-	openroad -python -exit scripts/check_floorplan.py $(CHECK_DB) flow/config.mk
+	openroad -python -exit scripts/check_floorplan.py $(CHECK_DB) flow/config.mk $(CHECK_OUTLINE)
 
 # sign-off's early checks (constraints and taps) on the placed database, for each grade
 early:
-	signoff run signoff/valemount_des.toml --early $(PLACED_DB) -j $(or $(THREADS),8) --out build/signoff/early
-	signoff run signoff/valemount_des_90.toml --early $(PLACED_DB) -j $(or $(THREADS),8) --out build/signoff/early_90
+	signoff run signoff/valemount_des$(OUTLINE_SUFFIX).toml --early $(PLACED_DB) -j $(or $(THREADS),8) --out $(BUILD)/signoff/early
+	signoff run signoff/valemount_des$(OUTLINE_SUFFIX)_90.toml --early $(PLACED_DB) -j $(or $(THREADS),8) --out $(BUILD)/signoff/early_90
 
 TIMING_DB  ?= 3_place.odb
 TIMING_SDC ?= constraints/func_90.sdc
@@ -144,7 +164,7 @@ timing-report: $(FLOW_RESULTS)/3_place.odb
 
 # setup slack by path class at ss on the hand-off database, with the grade's constraints
 CLASS_SDC ?= constraints/func$(SUFFIX).sdc
-CLASS_DIR ?= build/classes
+CLASS_DIR ?= $(BUILD)/classes
 class-report:
 	mkdir -p $(CLASS_DIR)
 	set -o pipefail; CLASS_DB=$(HANDOFF_DIR)/valemount_des.odb CLASS_SPEF=$(HANDOFF_DIR)/valemount_des_ss_100C_1v60.spef \
@@ -159,5 +179,5 @@ layout-picture: $(FLOW_RESULTS)/3_place.odb
 # instead of drawing the placement without its clock trunk.
 README_DB ?= $(FLOW_RESULTS)/6_final.odb
 readme-picture:
-	bash scripts/layout_picture.sh $(README_DB) $(FLOW_DIR)/readme/valemount_des_layout.png 800
-	cp $(FLOW_DIR)/readme/valemount_des_layout.png doc/valemount_des_layout.png
+	bash scripts/layout_picture.sh $(README_DB) $(FLOW_DIR)/readme/valemount_des$(OUTLINE_SUFFIX)_layout.png 800
+	cp $(FLOW_DIR)/readme/valemount_des$(OUTLINE_SUFFIX)_layout.png doc/valemount_des$(OUTLINE_SUFFIX)_layout.png

@@ -3,14 +3,14 @@
 # The routed database is read, never built, from here: make route builds it.
 HANDOFF_DB         ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS        ?= $(FLOW_RESULTS)/6_final.gds
-HANDOFF_DIR        ?= $(CURDIR)/build/handoff
+HANDOFF_DIR        ?= $(CURDIR)/$(BUILD)/handoff
 HANDOFF_PARASITICS ?= extract
 HANDOFF_THREADS    ?= 4
 HANDOFF_CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES      := func shift
 HANDOFF_SLOW       := ss_100C_1v60
 HANDOFF_SIGNOFF    ?= $(HANDOFF_DIR)/signoff
-BENCH_LOGS         ?= build/signoff/valemount_des$(SUFFIX)/bench/run.test=workload,seed=*.log
+BENCH_LOGS         ?= $(BUILD)/signoff/valemount_des$(OUTLINE_SUFFIX)$(SUFFIX)/bench/run.test=workload,seed=*.log
 CLOCK_REPORT       ?= scripts/clock_report.tcl
 
 # The layout views (GDS, abstract, netlists, SPEF, database copy, trunk latency) are written once. Each grade
@@ -20,8 +20,13 @@ HANDOFF_VIEWS      := $(foreach grade,$(HANDOFF_GRADES),valemount_des$(call grad
 HANDOFF_LAYOUT_SDC := constraints/func$(call grade_suffix,$(LAYOUT_GRADE)).sdc
 
 # The parasitics do not depend on the grade, so the reference extraction runs with the 75 MHz configuration.
-HANDOFF_CONFIG     := signoff/valemount_des.toml
-HANDOFF_CONFIG_FILES := $(HANDOFF_CONFIG) signoff/valemount_des.limits.toml signoff/valemount_des_common.toml
+HANDOFF_CONFIG     := signoff/valemount_des$(OUTLINE_SUFFIX).toml
+HANDOFF_CONFIG_FILES := $(HANDOFF_CONFIG) signoff/valemount_des$(OUTLINE_SUFFIX).limits.toml signoff/valemount_des_common.toml \
+	signoff/valemount_des$(OUTLINE_SUFFIX)_files.toml
+
+# The compact outline sits 272.0 um higher than the L against the abutted PHY, so its abstract's met5 pins are the
+# L's moved down by as much (flow/outline_reference.json holds the L's, written by scripts/check_outline.py).
+OUTLINE_SHIFT      := $(if $(filter compact,$(OUTLINE)),272.0,0)
 
 HANDOFF_OPENROAD = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
 	KIT_VIEWS=$(KIT_VIEWS) openroad -exit -no_init -threads $(HANDOFF_THREADS)
@@ -94,6 +99,9 @@ handoff-checks: handoff-views
 		openroad -exit -no_init -threads $(HANDOFF_THREADS) -log $(HANDOFF_DIR)/check_lef.log scripts/check_lef.tcl \
 		| grep --line-buffered -E '^(check_lef:|Error)'
 	grep -q '^check_lef: PASS' $(HANDOFF_DIR)/check_lef.log
+	set -o pipefail; $(PYTHON) scripts/check_outline.py --reference flow/outline_reference.json --shift $(OUTLINE_SHIFT) \
+		$(HANDOFF_DIR)/valemount_des.lef | tee $(HANDOFF_DIR)/check_outline.log
+	grep -q '^check_outline: PASS' $(HANDOFF_DIR)/check_outline.log
 	set -o pipefail; $(PYTHON) scripts/check_spef.py --signoff-run $(HANDOFF_SIGNOFF) --database $(HANDOFF_DB) \
 		$(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/valemount_des_$(corner).spef \
 		--log $(corner)=$(HANDOFF_DIR)/corner_$(corner).log) | tee $(HANDOFF_DIR)/check_spef.log

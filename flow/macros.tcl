@@ -100,7 +100,12 @@ foreach {left_column right_column} [list $near_outer $near_inner $far_inner $far
 # Screen the decoder band under the rx edge, so that its cones spread over the band instead of crowding the pins.
 # Global placement and legalization both read a partial blockage (-max_density) as a full one, so the screen
 # is a soft blockage over every other row: global placement sees half of the band, legalization all of it.
-# The inner corner of the notch is the core vertex that lies on neither side of the bounding box.
+# The inner corner of the notch is the core vertex that lies on neither side of the bounding box. An outline
+# whose band is too low for the screen sets DECODER_SCREEN to 0.
+if {!$::env(DECODER_SCREEN)} {
+  puts "macros: no density screen over the decoder band"
+  return
+}
 foreach {x y} $::env(CORE_AREA) {
   if {$x > $core_left && $x < $core_right && $y > $core_bottom && $y < [$core yMax] / double($dbu)} {
     set notch_x $x

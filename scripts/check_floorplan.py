@@ -14,9 +14,6 @@ TOP_EDGE_PITCH = 6.9
 # offset of the top edge above a 6.9 um line: read pins on top (R0) or write pins on top (MX)
 TOP_EDGE_OFFSET = {"R0": 0.8, "MX": 1.74}
 TOP_EDGE_TOLERANCE = 0.05
-FLOORPLAN_UTILIZATION = (43.0, 47.0)
-PLACED_UTILIZATION_MAX = 52.0
-CORE_CLOCK_Y = (1150.0, 1250.0)
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
 SCAN_CHAINS = 8
 
@@ -25,6 +22,49 @@ PIN_SIDES = [
     (r"^(phy_rx_|fwd_clk$|fwd_rst_n$)", "notch_horizontal"),
     (r"^(phy_tx_|bc_clk$|bc_rst_n$)", "notch_vertical"),
     (r"^m_axis_", "bottom"),
+]
+
+# windows by outline
+OUTLINES = {
+    "l": {
+        "die": [(0, 0), (3100, 0), (3100, 1350), (1550, 1350), (1550, 2655), (0, 2655)],
+        "floorplan_utilization": (43.0, 47.0),
+        "placed_utilization_max": 52.0,
+        "core_clock_y": (1150.0, 1250.0),
+    },
+    # core_clk may sit as low as about 1,000 um, which keeps its gate bank's lowest row at 946 um or above,
+    # clear of the channel-1 upper SRAM (top at 940.1 um) and its row cut.
+    "compact": {
+        "die": [(0, 0), (3100, 0), (3100, 1078), (1550, 1078), (1550, 2383), (0, 2383)],
+        "floorplan_utilization": (50.0, 54.0),
+        "placed_utilization_max": 56.0,
+        "core_clock_y": (1000.0, 1250.0),
+    },
+}
+
+
+def bits(*groups):
+    names = []
+    for group in groups:
+        if isinstance(group, str):
+            names.append(group)
+        else:
+            base, width = group
+            names.extend(f"{base}[{i}]" for i in range(width))
+    return names
+
+
+# left edge
+TOP_CLEARANCE = 40.0
+AHB_PINS = bits(("ahb_haddr", 12), ("ahb_htrans", 2), "ahb_hsel", "ahb_hwrite", ("ahb_hsize", 3), ("ahb_hburst", 3),
+                ("ahb_hprot", 4), "ahb_hready", "hclk", "hresetn", ("ahb_hwdata", 32), "ahb_hreadyout", "ahb_hresp",
+                ("ahb_hrdata", 32))
+
+# PHY runs from the notch's inner corner: first pin offset, step, and half the snapping track
+RX_DATA = bits(("phy_rx_data", 32))
+PHY_RUNS = [
+    ("rx", RX_DATA[:16] + ["fwd_clk", "fwd_rst_n", "phy_rx_valid"] + RX_DATA[16:], (390.0, -0.6), (9.2, 0.0), 0.23),
+    ("back-channel", bits("bc_clk", "bc_rst_n", "phy_tx_valid", ("phy_tx_data", 8)), (-0.6, 70.0), (0.0, 6.8), 0.34),
 ]
 
 failures = []
@@ -79,12 +119,14 @@ def flow_setting(config, name):
 
 
 def main():
-    if len(sys.argv) < 2:
-        print("usage: check_floorplan.py DATABASE [CONFIG]")
+    outline = sys.argv[3] if len(sys.argv) > 3 else "l"
+    if len(sys.argv) < 2 or len(sys.argv) > 4 or outline not in OUTLINES:
+        print(f"usage: check_floorplan.py DATABASE [CONFIG [OUTLINE]], OUTLINE one of {', '.join(OUTLINES)}")
         sys.exit(2)
+    windows = OUTLINES[outline]
     database = Path(sys.argv[1])
     config_path = Path(sys.argv[2] if len(sys.argv) > 2 else "flow/config.mk")
-    print(f"check_floorplan: reading {database}")
+    print(f"check_floorplan: reading {database} against the windows of outline {outline}")
     if not database.exists() or not config_path.exists():
         report("inputs", False, f"missing {database if not database.exists() else config_path}")
         sys.exit(1)
@@ -97,8 +139,11 @@ def main():
 
     die = corners(block.getDieAreaPolygon(), dbu)
     core = corners(block.getCoreAreaPolygon(), dbu)
-    report("outline", len(die) == 6 and len(core) == 6,
-           f"die corners {die}, core corners {core}")
+    # compare the die corners in whole nanometres
+    expected_die = sorted((round(x * 1000), round(y * 1000)) for x, y in windows["die"])
+    die_matches = sorted((round(x * 1000), round(y * 1000)) for x, y in die) == expected_die
+    report("outline", len(die) == 6 and len(core) == 6 and die_matches,
+           f"die corners {die}{'' if die_matches else ', not those of outline ' + outline}, core corners {core}")
     die_area = polygon_area(die)
     core_area = polygon_area(core)
     xs = [x for x, _ in die]
@@ -131,12 +176,13 @@ def main():
         at_floorplan = utilization(floorplan.getChip().getBlock())
     else:
         at_floorplan = measured
-    low, high = FLOORPLAN_UTILIZATION
+    low, high = windows["floorplan_utilization"]
     report("utilization at floorplan", low <= at_floorplan <= high,
            f"{at_floorplan:.1f}% of the L core (target {low:.0f} to {high:.0f}%)")
     if placed:
-        report("utilization placed", measured <= PLACED_UTILIZATION_MAX,
-               f"{measured:.1f}% of the L core (at most {PLACED_UTILIZATION_MAX:.0f}%)")
+        ceiling = windows["placed_utilization_max"]
+        report("utilization placed", measured <= ceiling,
+               f"{measured:.1f}% of the L core (at most {ceiling:.0f}%)")
 
     # macros: count, keep-outs, top edges, orientation and rows
     srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM]
@@ -195,6 +241,7 @@ def main():
     notch_x, notch_y = notch if notch else (None, None)
     wrong, unplaced, layers = [], [], set()
     core_clock_y = None
+    centres, left_pins = {}, []
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -219,12 +266,47 @@ def main():
         expected = next((want for pattern, want in PIN_SIDES if re.search(pattern, name)), "unlisted")
         if side != expected:
             wrong.append(f"{name} on {side}, {expected} expected")
+        centres[name] = ((left + right) / 2, (bottom + top) / 2)
+        if side == "left":
+            left_pins.append(name)
         if name == "core_clk":
             core_clock_y = (bottom + top) / 2
     report("pins placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:5]}")
     report("pin sides", not wrong, f"{len(wrong)} on the wrong side {wrong[:5]}")
-    report("core_clk pin", core_clock_y is not None and CORE_CLOCK_Y[0] <= core_clock_y <= CORE_CLOCK_Y[1],
-           f"at y = {core_clock_y} um")
+    low, high = windows["core_clock_y"]
+    report("core_clk pin", core_clock_y is not None and low <= core_clock_y <= high,
+           f"at y = {'none' if core_clock_y is None else f'{core_clock_y:.2f}'} um (window {low:.0f} to {high:.0f})")
+
+    # left edge: clearance under the top, AHB order upward
+    die_top = max(ys)
+    highest = max(left_pins, key=lambda name: centres[name][1], default=None)
+    clearance = die_top - centres[highest][1] if highest else None
+    missing_ahb = [name for name in AHB_PINS if name not in centres]
+    placed_ahb = [name for name in AHB_PINS if name in centres]
+    out_of_order = [f"{below} at {centres[below][1]:.2f} not under {above} at {centres[above][1]:.2f}"
+                    for below, above in zip(placed_ahb, placed_ahb[1:]) if centres[below][1] >= centres[above][1]]
+    report("left pins", highest is not None and clearance >= TOP_CLEARANCE - 1e-6 and not missing_ahb and not out_of_order,
+           f"highest {highest} {clearance if clearance is None else round(clearance, 2)} um under the top "
+           f"(at least {TOP_CLEARANCE:.0f}), {len(placed_ahb)} AHB pins, {len(missing_ahb)} missing {missing_ahb[:3]}, "
+           f"{len(out_of_order)} out of order {out_of_order[:3]}")
+
+    # PHY pins: offsets from the notch's inner corner
+    worst, worst_pin, phy_problems = 0.0, None, []
+    for run, names, (start_x, start_y), (step_x, step_y), tolerance in PHY_RUNS:
+        for i, name in enumerate(names):
+            if name not in centres or notch is None:
+                phy_problems.append(f"{name} {'not placed' if notch else 'without a notch'}")
+                continue
+            offset_x = centres[name][0] - notch_x
+            offset_y = centres[name][1] - notch_y
+            deviation = max(abs(offset_x - start_x - i * step_x), abs(offset_y - start_y - i * step_y))
+            if deviation > tolerance + 1e-6:
+                phy_problems.append(f"{run} pin {name} at ({offset_x:.2f}, {offset_y:.2f}) off by {deviation:.3f}")
+            if deviation > worst:
+                worst, worst_pin = deviation, name
+    report("PHY pin offsets", not phy_problems,
+           f"worst deviation {worst:.3f} um at {worst_pin} (half a track: 0.23 rx, 0.34 back-channel), "
+           f"{len(phy_problems)} outside {phy_problems[:3]}")
 
     # routing layers: settings, pins, and any signal wire
     minimum = flow_setting(config, "MIN_ROUTING_LAYER")

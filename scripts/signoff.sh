@@ -3,12 +3,21 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The outline (l or compact) picks the build folder, the configurations and the floorplan windows.
 threads=${THREADS:-8}
-results=build/flow/results/sky130hd/valemount_des/rtl
-handoff=build/handoff
-step_logs=build/signoff/own
+outline=${OUTLINE:-l}
+case $outline in
+  l) build=build; outline_suffix="" ;;
+  compact) build=build/compact; outline_suffix=_compact ;;
+  *) echo "signoff: unknown outline '$outline'"; exit 2 ;;
+esac
+export OUTLINE=$outline
+results=$build/flow/results/sky130hd/valemount_des/rtl
+handoff=$build/handoff
+step_logs=$build/signoff/own
 source scripts/steps.sh
 mkdir -p $step_logs
+echo "signoff: outline $outline, build folder $build"
 
 # Both speed grades are judged on the one layout, each with its own configuration, constraints and bench
 # period. The 75 MHz grade's files have no suffix.
@@ -17,7 +26,8 @@ suffix() {
   [ "$1" = 75 ] || echo "_$1"
 }
 
-# flow to GDS and the hand-off views of both grades (SIGNOFF_REUSE_LAYOUT=1 judges the routed layout already in build/)
+# flow to GDS and the hand-off views of both grades (SIGNOFF_REUSE_LAYOUT=1 judges the routed layout already in
+# the build folder)
 if [ -z "${SIGNOFF_REUSE_LAYOUT:-}" ]; then
   step flow make route THREADS="$threads"
 fi
@@ -28,19 +38,31 @@ for grade in "${grades[@]}"; do
   step paths_$grade make paths GRADE=$grade
 done
 
-# every check of the sign-off command, one configuration after the other, each with its grade's power report
-# beside it (SIGNOFF_RECORD=1 renews the configuration's rows of runs/signoff.csv)
+# Every check of the sign-off command, both configurations side by side (SIGNOFF_RECORD=1 renews their rows of
+# runs/signoff.csv), then each grade's power report.
+names=()
 for grade in "${grades[@]}"; do
-  name=valemount_des$(suffix $grade)
-  make power-report GRADE=$grade THREADS=4 > $step_logs/power_${grade}_run.log 2>&1 &
-  power_job=$!
-  step signoff_$grade signoff run signoff/$name.toml --out build/signoff/$name -j "$threads" ${SIGNOFF_RECORD:+--record}
-  step power_$grade finish_job $power_job $step_logs/power_${grade}_run.log
+  names+=(valemount_des$outline_suffix$(suffix $grade))
 done
+signoff run signoff/${names[1]}.toml --out $build/signoff/${names[1]} -j "$threads" ${SIGNOFF_RECORD:+--record} \
+  > $step_logs/signoff_${grades[1]}_run.log 2>&1 &
+signoff_job=$!
+step signoff_${grades[0]} signoff run signoff/${names[0]}.toml --out $build/signoff/${names[0]} -j "$threads" ${SIGNOFF_RECORD:+--record}
+step signoff_${grades[1]} finish_job $signoff_job $step_logs/signoff_${grades[1]}_run.log
+
+# The two runs write runs/signoff.csv on their own, so look that each left its rows.
+if [ -n "${SIGNOFF_RECORD:-}" ]; then
+  step record_rows bash -c 'for name in "$@"; do rows=$(grep -c "^$name," runs/signoff.csv); \
+    echo "record_rows: $name: $rows rows"; [ "$rows" -gt 0 ] || exit 1; done' record_rows "${names[@]}"
+fi
+make power-report GRADE=${grades[1]} THREADS=4 > $step_logs/power_${grades[1]}_run.log 2>&1 &
+power_job=$!
+step power_${grades[0]} make power-report GRADE=${grades[0]} THREADS=4
+step power_${grades[1]} finish_job $power_job $step_logs/power_${grades[1]}_run.log
 
 # Compare the layout files (GDS and database) that the two reports name, by their sha256, since both grades
 # must be judged on the one layout.
-step same_layout python3 - build/signoff/valemount_des/report.json build/signoff/valemount_des_90/report.json <<'EOF_PY'
+step same_layout python3 - $build/signoff/${names[0]}/report.json $build/signoff/${names[1]}/report.json <<'EOF_PY'
 import json
 import sys
 
@@ -65,22 +87,22 @@ EOF_PY
 for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
   for mode in func shift; do
     step clock_${mode}_$corner env CLOCK_DB=$handoff/valemount_des.odb CLOCK_CORNER=$corner CLOCK_MODE=$mode \
-      CLOCK_SDC=constraints/${mode}_90.sdc CLOCK_PARASITICS=$handoff/valemount_des_$corner.spef KIT_VIEWS=build/flow/kit \
+      CLOCK_SDC=constraints/${mode}_90.sdc CLOCK_PARASITICS=$handoff/valemount_des_$corner.spef KIT_VIEWS=$build/flow/kit \
       openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl
   done
 done
 
-# utilization of the L and the floorplan targets on the final database
+# utilization of the outline and the floorplan targets on the final database
 step floorplan make check-floorplan CHECK_DB=$results/6_final.odb
 
 # slot latency with the routed path delays, from the bench's workload runs of each grade's sign-off run
 for grade in "${grades[@]}"; do
-  name=valemount_des$(suffix $grade)
-  step slot_latency_$grade make slot-latency GRADE=$grade BENCH_LOGS="build/signoff/$name/bench/run.test=workload,seed=*.log"
+  name=valemount_des$outline_suffix$(suffix $grade)
+  step slot_latency_$grade make slot-latency GRADE=$grade BENCH_LOGS="$build/signoff/$name/bench/run.test=workload,seed=*.log"
 done
 
 # scan shift and the four-state reset check on the final netlist
-step scan_shift bash scripts/scan_shift_sim.sh $results/6_final.v $results/scan_chains.json
-step xcheck bash scripts/xcheck.sh $results/6_final.v
+step scan_shift env SCAN_SIM_DIR=$build/scan/sim bash scripts/scan_shift_sim.sh $results/6_final.v $results/scan_chains.json
+step xcheck env XCHECK_DIR=$build/xcheck bash scripts/xcheck.sh $results/6_final.v
 
 step_summary signoff

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-out=build/xcheck
+out=${XCHECK_DIR:-build/xcheck}
 mkdir -p $out
 
 # Icarus needs the SRAM array declared before its first use, and the access messages are dropped.

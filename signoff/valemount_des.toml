@@ -1,6 +1,7 @@
-# Valemount-DES, 75 MHz grade: core_clk at 13.333 ns. The settings shared with the 90 MHz grade are in
-# signoff/valemount_des_common.toml.
-include = ["signoff/valemount_des.limits.toml", "signoff/valemount_des_common.toml"]
+# Valemount-DES, 75 MHz grade on the L: core_clk at 13.333 ns. The settings shared with the 90 MHz grade and the
+# compact outline are in signoff/valemount_des_common.toml.
+include = ["signoff/valemount_des.limits.toml", "signoff/valemount_des_common.toml",
+  "signoff/valemount_des_files.toml"]
 design = "design.json"
 
 [[mode]]

@@ -1,7 +1,8 @@
 # Valemount-DES, 90 MHz grade: core_clk at 11.111 ns, every other clock as in the 75 MHz grade. The bench runs
 # at the period of design_90.json. The settings shared with the 75 MHz grade are in
 # signoff/valemount_des_common.toml.
-include = ["signoff/valemount_des_90.limits.toml", "signoff/valemount_des_common.toml"]
+include = ["signoff/valemount_des_90.limits.toml", "signoff/valemount_des_common.toml",
+  "signoff/valemount_des_files.toml"]
 design = "design_90.json"
 
 [[mode]]

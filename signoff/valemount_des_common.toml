@@ -1,19 +1,10 @@
-# Valemount-DES sign-off settings of both speed grades, included by signoff/valemount_des.toml (75 MHz) and
-# signoff/valemount_des_90.toml (90 MHz). One layout serves both grades: each configuration names the same files
-# and differs only in its locked limits, its design file (the bench's core_clk period) and its constraints.
+# Valemount-DES sign-off settings of both speed grades and both outlines, included by every configuration. One
+# layout of an outline serves both grades: the configurations of an outline name the same files (those of the L
+# in signoff/valemount_des_files.toml, those of the compact outline in signoff/valemount_des_compact_files.toml)
+# and differ only in their locked limits, their design file (the bench's core_clk period) and their constraints.
 
 # a flat block of 44,000 cells and eight SRAMs: every tool gets three times its usual time
 patience = 3
-
-[files]
-synth = "build/flow/results/sky130hd/valemount_des/rtl/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/valemount_des/rtl/6_final.odb"
-gds = "build/flow/results/sky130hd/valemount_des/rtl/6_final.gds"
-
-# The flow reads a run-time copy of the SRAM LEF with antenna gate areas on its inputs (scripts/kit_views.sh).
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_lb*/u_sram_*/u_macro/addr0", "u_lb*/u_sram_*/u_macro/addr1", "u_lb*/u_sram_*/u_macro/wmask0"]

@@ -1,0 +1,19 @@
+# Valemount-DES, 75 MHz grade on the compact outline (the L with its bottom leg cut by 272.0 um): core_clk at
+# 13.333 ns. The settings shared with the other configurations are in signoff/valemount_des_common.toml.
+include = ["signoff/valemount_des_compact.limits.toml", "signoff/valemount_des_common.toml",
+  "signoff/valemount_des_compact_files.toml"]
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Release 1.2 recovers power: the workload at tt must stay 30% below the 140.0 mW of release 1.1 (so-7).
+[[goal]]
+figure = "power_mw"
+max = 98.0
+
