@@ -43,7 +43,7 @@ def main():
     # routed latest sinks at ss
     routed = {}
     for line in Path(arguments.clock_report).read_text().splitlines():
-        if "trunk latency," not in line:
+        if not line.startswith("clock_report: trunk latency,"):
             continue
         match = ROUTED.match(line.strip())
         if not match:
