@@ -14,6 +14,11 @@ TOP_EDGE_PITCH = 6.9
 # offset of the top edge above a 6.9 um line: read pins on top (R0) or write pins on top (MX)
 TOP_EDGE_OFFSET = {"R0": 0.8, "MX": 1.74}
 TOP_EDGE_TOLERANCE = 0.05
+# regional gates, their enable flops, the root mux, the bank's buffers, the delay row and each trunk's first stage
+BANK_CELLS = re.compile(r"^(u_gate_bank/(u_gate\d+/|enable_q)|u_clock_reset/u_core_clk_mux/|clock_enable|clock_banks$"
+                        r"|clock_trunk_[^_]+_0$)")
+BANK_CLEARANCE = 5.5
+BANK_REACH = 300.0
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
 SCAN_CHAINS = 8
 
@@ -307,6 +312,19 @@ def main():
     report("PHY pin offsets", not phy_problems,
            f"worst deviation {worst:.3f} um at {worst_pin} (half a track: 0.23 rx, 0.34 back-channel), "
            f"{len(phy_problems)} outside {phy_problems[:3]}")
+
+    # The gate bank, its buffers and the enable flops' delay row stand clear of the upper SRAM row and its row cut,
+    # and near the core_clk pin, so that legalization leaves them where the trunk script put them.
+    bank = [inst for inst in block.getInsts() if BANK_CELLS.match(inst.getName()) and inst.isPlaced()]
+    sram_top = max((box[3] for box in boxes.values()), default=None)
+    if bank and sram_top is not None and core_clock_y is not None:
+        lowest = min(inst.getBBox().yMin() / dbu for inst in bank)
+        farthest = max(abs((inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 / dbu - core_clock_y) for inst in bank)
+        report("gate bank", lowest >= sram_top + BANK_CLEARANCE and farthest <= BANK_REACH,
+               f"{len(bank)} cells, lowest at y = {lowest:.2f} um (at least {sram_top + BANK_CLEARANCE:.2f}, the upper "
+               f"SRAM top plus {BANK_CLEARANCE}), farthest {farthest:.0f} um from core_clk (at most {BANK_REACH:.0f})")
+    elif placed:
+        report("gate bank", False, f"{len(bank)} bank cells placed, SRAM top {sram_top}, core_clk at {core_clock_y}")
 
     # routing layers: settings, pins, and any signal wire
     minimum = flow_setting(config, "MIN_ROUTING_LAYER")
