@@ -13,6 +13,11 @@ mutant check. Rows V1 to V6 come from the review of the 90 MHz speed grade of re
 RTL, flow and constraint changes that it and the before run (``runs/before-90.rst``)
 led to. Bench runs are named by their plusargs (``doc/verification.rst`` lists them).
 Runs so-14 and so-15 are the sign-off runs of the layout run rt-18 at 75 MHz and 90 MHz.
+Rows D1 to D4 come from the review of the compact outline (release 1.4) against the
+requirements, the locked limits and the scripts and figures of release 1.3, and rows K1
+to K4 review the flow and script changes that the derivative brought. The compact outline's
+first layout is rt-20 and its release layout rt-22, with the sign-off runs so-22 (75 MHz)
+and so-23 (90 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -394,3 +399,90 @@ Runs so-14 and so-15 are the sign-off runs of the layout run rt-18 at 75 MHz and
        sign-off command compares with the constraints.
      - The sign-off command's constraint checks in both configurations (so-14, so-15).
        The exception tables of both grades list every bound at its grade's period.
+   * - D1
+     - high
+     - The same cells, taps and macros over the cut L's core (5.338 mm2) give 51.9% at
+       the floorplan, while the floorplan check held every layout to the L's window of
+       43 to 47% at the floorplan and at most 52% placed.
+     - The 45% start belongs to the L, which stays built and signed off. The compact
+       outline has its own windows, 50 to 54% at the floorplan and at most 56% placed
+       (53.8% routed in rt-20), and ``scripts/check_floorplan.py`` takes the outline's
+       name and checks the die polygon against the outline's.
+     - The floorplan check on both outlines in CI at placement and in ``make signoff`` on
+       each routed database. CI also checks each placed database against the other
+       outline's windows and passes only if the outline and the utilization fail there.
+   * - D2
+     - medium
+     - Moving every left-edge pin down with the upper leg puts core_clk at y = 929.9 um,
+       10 um under the top of the channel-1 upper SRAM. The gate bank built at the pin's
+       height would land on the macro, legalization would move about 30 clock cells, and
+       the trunk's balance would be lost.
+     - The test pins, core_clk and the GPIO inputs keep the L's heights (core_clk at
+       1,199.86 um, the bank from 1,156 um), and only the AHB run's pitch shrinks from
+       10.88 to 9.52 um to fit under the top edge.
+     - The floorplan check's core_clk window (1,000 to 1,250 um on the compact outline),
+       its gate bank item (every bank cell at least 5.5 um above the upper SRAM row and
+       within 300 um of core_clk; seen to fail with one gate moved to 900 um) and the
+       gate arrival in the clock report (rt-20: 0.808 ns at most).
+   * - D3
+     - high
+     - A cut of 270 um moves the block's origin 270 um against the abutted PHY.
+       270 = 9 x 27.2 + 25.2, so every met5 strap falls 2.0 um off the chip's line of
+       its net, and the notch's edge falls off the row grid and the vertical edge's pins
+       off the track grid.
+     - The cut is 272.0 um: 10 strap pitches, 100 rows and 400 met3 tracks. The bottom
+       leg is 1,078.0 um high and the box 3,100 x 2,383 um (7,387,300 um2, under the
+       ceiling of 7,400,000 um2).
+     - ``make handoff`` runs ``scripts/check_outline.py`` on the abstract against the
+       L's met5 pins and PHY pins (``flow/outline_reference.json``, from rt-18's
+       abstract): the compact abstract's straps moved up by 272.0 um lie on the L's lines
+       of the same net, and every PHY pin keeps its layer and offset from the notch's
+       inner corner. Seen to fail at a shift of 0 and of 270 um.
+   * - D4
+     - medium
+     - Release 1.3 meets the 3.5 ns insertion at ss by 50 ps only with three corrections
+       taken from earlier routing (banks +0.25 ns, region 2 +0.16 ns, region 6 -0.07 ns).
+       A compact trunk built with none, or with the L's, misses on its first layout.
+     - The tree step starts from the L's corrections as estimates. The first routed
+       compact layout (rt-20) measures each region's routed latest sink against the tree
+       step's estimate, and ``make trunk-corrections`` writes the compact outline's own
+       corrections, with which the layout is rebuilt from the tree step.
+     - rt-20 with the L's corrections: insertion 3.443 ns, skew 0.636 ns at ss (fails;
+       region 2 routed 0.46 ns earlier than estimated, against 0.18 ns on the L). The
+       table of estimated and routed sinks per region in ``runs/rt-20.rst``. The clock
+       report at ss, tt and ff on rt-22.
+   * - K1
+     - medium
+     - The L's scripts placed the PHY pins, the trunk's allowances and the hand-off and
+       sign-off files at the L's coordinates and folders, so a second outline would have
+       moved its PHY pins against the notch, taken the L's allowances and overwritten the
+       L's build.
+     - ``OUTLINE=l`` or ``compact`` selects the outline file, the build folder
+       (``build/`` or ``build/compact/``) and the sign-off configurations. ``flow/pins.tcl``
+       places the PHY pins from the notch corner that it finds in the die polygon, and
+       the trunk script reads ``flow/trunk_OUTLINE.tcl``.
+     - rt-21: the L built with the scripts of release 1.4 through global route equals
+       release 1.3 (databases byte for byte through the tree step, DEF and route guides
+       after global route). The floorplan check's PHY pin offsets on both outlines.
+   * - K2
+     - low
+     - The configurations of both grades shared one ``[files]`` table, so a compact
+       configuration could not name its own build.
+     - ``[files]`` and the SRAM LEF moved to ``signoff/valemount_des_files.toml`` and
+       ``signoff/valemount_des_compact_files.toml``, and each configuration includes the
+       one of its outline beside the shared settings.
+     - ``signoff lock`` and the sign-off runs of all four configurations on one checkout
+       (release runs).
+   * - K3
+     - low
+     - ``make signoff`` ran the two grades' sign-off runs one after the other, about 45
+       minutes of a clean run.
+     - The two runs go side by side, and with ``SIGNOFF_RECORD=1`` a step checks that each
+       left its rows in ``runs/signoff.csv``.
+     - rt-22's ``make signoff``.
+   * - K4
+     - low
+     - The band's density screen would cover the 134 um left over the far upper SRAM row,
+       where the write pins, the rx input buffers and the trunk need the room.
+     - ``DECODER_SCREEN = 0`` in ``flow/outline_compact.mk``; the L keeps its screen.
+     - Global route of rt-20 and rt-22 with no overflow.

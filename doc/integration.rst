@@ -59,6 +59,49 @@ The floorplan, the pins and the supply grid are built as in release 1.2, and the
 abstract of rt-18 is the same file as that of rt-15, byte for byte. A chip floorplan
 made for release 1.2 therefore holds for both grades of release 1.3.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+Release 1.4 adds a compact outline of the same block: the L with its bottom leg cut by
+272.0 um, for a chip that needs the area. The RTL, the SRAMs, the ports, the pins of the
+PHY, the clocks and both grades are those of the L, and each outline has its own layout
+and views. Take every view of a copy from one outline and one grade (see Views).
+
+================================== ================================ ================================
+item                               L                                compact
+================================== ================================ ================================
+bounding box                       3,100 x 2,655 um (8.231 mm2)     3,100 x 2,383 um (7.387 mm2)
+outline                            (0, 0), (3100, 0), (3100, 1350), (0, 0), (3100, 0), (3100, 1078),
+                                   (1550, 1350), (1550, 2655),      (1550, 1078), (1550, 2383),
+                                   (0, 2655)                        (0, 2383)
+area of the L                      6.208 mm2                        5.365 mm2
+notch, free for the PHY            x = 1,550 to 3,100,              x = 1,550 to 3,100,
+                                   y = 1,350 to 2,655               y = 1,078 to 2,383
+notch's inner corner               (1550, 1350)                     (1550, 1078)
+forward PHY pins (met2)            y = 1,350 edge, x = 1,940.05 to  y = 1,078 edge, x = 1,940.05 to
+                                   2,252.85                         2,252.85
+back-channel PHY pins (met3)       x = 1,550 edge, y = 1,420.18 to  x = 1,550 edge, y = 1,148.18 to
+                                   1,488.18                         1,216.18
+PHY pins from the notch corner     rx run from (+390.05, -0.6),     the same offsets
+                                   back-channel run from
+                                   (-0.6, +70.18)
+met5 pins, each net                97 straps, 49 across the whole   87 straps, 39 across the whole
+                                   width                            width
+lowest VSS / VDD strap centre      16.32 / 29.92 um                 16.32 / 29.92 um
+highest VSS / VDD strap centre     2,627.52 / 2,641.12 um           2,355.52 / 2,369.12 um
+AHB pins (left edge, met3)         y = 1,439.90 to 2,462.62 um,     y = 1,439.90 to 2,334.78 um,
+                                   10.88 um apart                   9.52 um apart
+other left-edge pins, AXI pins     as listed under Pins             the same positions
+================================== ================================ ================================
+
+With both outlines abutted to the same PHY, the compact block's origin lies 272.0 um
+higher on the chip than the L's. Its met5 pins are then the L's lines moved down by
+272.0 um in the block's frame, 10 pitches of 27.2 um, so they land on the same chip grid
+lines (``make handoff`` checks both against a reference written from the L's abstract
+of release 1.3). In MX and R180 the compact's highest VSS strap lies at Y + 2,366.68 um.
+The forward and back-channel pins keep their order, layers and offsets from the notch's
+inner corner, so one PHY abuts either outline.
+
 Orientations
 ~~~~~~~~~~~~
 

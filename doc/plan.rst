@@ -723,6 +723,82 @@ net (97 of each) and the met4 straps 1.6 um wide at 27.14 um. The SRAM supplies
 (``vccd1``, ``vssd1`` on met4) join the met5 straps through a macro grid. The static
 drop must not exceed 3% per rail with 8 mW for each SRAM.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact outline is a derivative of release 1.3 that takes back the area of the
+decoder band, which the L leaves nearly empty (Placement as built). It has the same RTL,
+SRAMs, pins, interface, clocks, modes and speed grades, and its bottom leg is 272.0 um
+lower. The flow builds it with ``OUTLINE=compact`` in ``build/compact/``, beside the L,
+which stays the default build and is unchanged (``flow/outline_l.mk`` and
+``flow/outline_compact.mk`` hold the two polygons and the settings that differ).
+
+============================ ================================== ==================================
+item                         L                                  compact
+============================ ================================== ==================================
+die bounding box             3,100 x 2,655 um (8,230,500 um2)   3,100 x 2,383 um (7,387,300 um2)
+outline                      (0, 0), (3100, 0), (3100, 1350),   (0, 0), (3100, 0), (3100, 1078),
+                             (1550, 1350), (1550, 2655),        (1550, 1078), (1550, 2383),
+                             (0, 2655)                          (0, 2383)
+notch                        1,550 x 1,305 um                   1,550 x 1,305 um
+area of the L                6.208 mm2 (core 6.181 mm2)         5.365 mm2 (core 5.338 mm2)
+utilization at floorplan     45.0%                              51.9%
+floorplan check windows      43 to 47%, placed at most 52%      50 to 54%, placed at most 56%
+core over the upper row      406 um under the notch             134 um under the notch
+decoder band screen          every other row                    none
+============================ ================================== ==================================
+
+The cut is 272.0 um because that is 10 met5 strap pitches (27.2 um), 100 rows (2.72 um)
+and 400 met3 tracks (0.68 um). With the PHY abutted at the notch the compact block sits
+272.0 um higher on the chip than the L, so its met5 straps stay on the chip grid's lines
+and the rows and the pins of the notch's vertical edge stay on their grids. A cut of 270
+um would put every strap 2.0 um off the chip's line of its net. The block still needs the
+full width of 3,100 um for its two SRAM groups, and the utilization rises to 51.9% at the
+floorplan because the cells, taps and macros are the same.
+
+The SRAM rows, orientations and channels are those of the L. Over the upper row (top at
+940.14 um) 134 um of core remain under the notch, shared by the upper row's write pins,
+the input buffers of the rx pins and the trunk's run to the far leg, so the band gets no
+density screen.
+
+Both PHY interfaces keep their pin order, layers and offsets from the notch's inner
+corner: the rx run starts 390 um right of the corner at a 9.2 um pitch, and the
+back-channel run 70 um above it at 6.8 um (``flow/pins.tcl`` places them from the corner
+that it finds in the die polygon). On the left edge the test pins, core_clk and the GPIO
+inputs stay at the L's heights, so core_clk stays at y = 1,199.86 um and its gate bank
+between y = 1,156 and 1,244 um, clear of the channel-1 upper SRAM (top at 940.14 um) and
+of its row cut, and the distances from the test_clk pin to the domain muxes are kept. The
+AHB run keeps its start at y = 1,439.90 um and takes a pitch of 9.52 um instead of 10.88
+um, so that its last pin lies 48.2 um under the top edge. The AXI pins stay under the
+central channel.
+
+The trunk script takes each region's routing allowance from the outline's own file
+(``flow/trunk_l.tcl``, ``flow/trunk_compact.tcl``). The compact layout's allowances were
+measured on its first routed layout, which was built with the L's allowances as estimates
+(``runs/rt-20.rst``), by ``make trunk-corrections OUTLINE=compact``. That target sets each
+region's routed latest sink at ss against the tree step's estimate and writes the file,
+and a change of the file reruns the flow from the tree step. No allowance measured on the
+L's routing is kept in the compact layout.
+
+Placement as built, compact outline
+"""""""""""""""""""""""""""""""""""
+
+The forward path follows the data from the rx pins at the notch's inner corner toward
+the left edge, as on the L. The band over the far upper SRAM row is too low to hold the
+decoder (14,100 cells), so the aligner sits at the inner corner, against the notch's
+vertical edge and next to the rx pins, the forward FIFO to its left, the decoder in the
+middle of the upper leg and the demux near the left edge, above the channel-1 SRAMs,
+whose write ports face up. The line buffers' write data thus runs down from the demux
+into both SRAM groups, and the read data from the rows' shared channel into the output
+port in the central channel.
+
+COMPACT_UNIT_TABLE
+
+The columns are those of the L's table (Placement as built), with the band now at
+y = 940.14 to 1,078 um. Against the L, every forward unit sits 190 to 230 um lower,
+because the upper leg begins 272 um lower, and the units keep their order and their
+distances from the rx pins.
+
 RTL freeze
 ~~~~~~~~~~
 
