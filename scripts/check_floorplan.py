@@ -317,7 +317,11 @@ def main():
     # and near the core_clk pin, so that legalization leaves them where the trunk script put them.
     bank = [inst for inst in block.getInsts() if BANK_CELLS.match(inst.getName()) and inst.isPlaced()]
     sram_top = max((box[3] for box in boxes.values()), default=None)
-    if bank and sram_top is not None and core_clock_y is not None:
+    trunk_built = any(inst.getName().startswith("clock_trunk_") for inst in bank)
+    if placed and not trunk_built:
+        print(f"check_floorplan: gate bank: PENDING the tree step has not built the bank yet "
+              f"({len(bank)} of its cells placed by the placer)")
+    elif bank and sram_top is not None and core_clock_y is not None:
         lowest = min(inst.getBBox().yMin() / dbu for inst in bank)
         farthest = max(abs((inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 / dbu - core_clock_y) for inst in bank)
         report("gate bank", lowest >= sram_top + BANK_CLEARANCE and farthest <= BANK_REACH,
