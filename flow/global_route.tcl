@@ -23,8 +23,10 @@ proc ::repair_design_helper {} {
 # carries more coupling than the global-route estimate: in rt-5 an o21ai_1 at the SRAM channel (u_output/_1532_)
 # read 0.523 ns here and 0.794 ns at sign-off, 52% more, beyond the 30% slew margin. So every driver of strength
 # 0 or 1 whose loads see more than the given slew (ns; 0.45 is 60% of the 0.75 ns limit, and 1.52 times it is
-# 0.68 ns) is sized up to strength 2, or 4 where no 2 exists.
+# 0.68 ns) is sized up to strength 2, or 4 where no 2 exists. An outline whose channels are more crowded also
+# lists strength 2 in WEAK_DRIVER_STRENGTHS, whose drivers go to strength 4.
 proc ::upsize_weak_drivers {limit} {
+  set weak [expr {[info exists ::env(WEAK_DRIVER_STRENGTHS)] ? $::env(WEAK_DRIVER_STRENGTHS) : "0 1"}]
   set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}]
   set sized 0
   foreach net [[ord::get_db_block] getNets] {
@@ -34,7 +36,7 @@ proc ::upsize_weak_drivers {limit} {
     set inst [$driver getInst]
     if {[$inst isDoNotTouch]} continue
     set master [[$inst getMaster] getName]
-    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_[01]$} $master -> base]} continue
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $master -> base strength] || $strength ni $weak} continue
     if {[regexp {clk|dl|conb|diode|tap|fill|decap} $base]} continue
     set slew 0.0
     foreach iterm [$net getITerms] {
@@ -43,8 +45,9 @@ proc ::upsize_weak_drivers {limit} {
       if {$value ne "" && $value > $slew} { set slew $value }
     }
     if {$slew <= $limit} continue
-    foreach strength {2 4} {
-      set candidate ${base}_$strength
+    foreach larger {2 4} {
+      if {$larger <= $strength} continue
+      set candidate ${base}_$larger
       if {[get_lib_cells -quiet */$candidate] eq ""} continue
       set barred 0
       foreach pattern $dont_use {

@@ -12,3 +12,7 @@ export DECODER_SCREEN = 0
 
 # trunk corrections, measured on this outline's routing
 export TRUNK_CORRECTIONS = $(PROJECT_DIR)/flow/trunk_compact.tcl
+
+# Drivers of strength 2 are sized up after global route too (flow/global_route.tcl): in rt-20 a buf_2 on a
+# 320 um net and an a21oi_2 in the output port's channel read 0.99 and 0.85 ns of slew at sign-off.
+export WEAK_DRIVER_STRENGTHS = 0 1 2
