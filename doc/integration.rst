@@ -720,9 +720,26 @@ database, one for each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), and on
 each corner and each mode of each grade. It never builds the layout, which ``make
 route`` does.
 
-The views of the layout serve both grades. Each grade has its own timing models and
-constraints, and the 75 MHz files keep the names of release 1.2. Take every view of a
-copy from one row of the grade columns:
+Each outline has its own layout and views, built in its own folder: ``make handoff``
+writes the L's to ``build/handoff/`` and ``make handoff OUTLINE=compact`` the compact
+outline's to ``build/compact/handoff/``, under the same file names. Do not mix views of
+the two folders in one copy: the GDS, abstract, netlists, parasitics, timing models and
+trunk latency of one outline do not fit the other.
+
+======================= ======================================= =======================================
+outline and grade       views                                   sign-off configuration
+======================= ======================================= =======================================
+L, 75 MHz               ``build/handoff/``, 75 MHz files        ``signoff/valemount_des.toml``
+L, 90 MHz               ``build/handoff/``, ``_90`` files       ``signoff/valemount_des_90.toml``
+compact, 75 MHz         ``build/compact/handoff/``, 75 MHz      ``signoff/valemount_des_compact.toml``
+                        files
+compact, 90 MHz         ``build/compact/handoff/``, ``_90``     ``signoff/valemount_des_compact_90.toml``
+                        files
+======================= ======================================= =======================================
+
+Within one outline the views of the layout serve both grades. Each grade has its own
+timing models and constraints, and the 75 MHz files keep the names of release 1.2. Take
+every view of a copy from one row of the grade columns:
 
 ======================= ============================================ ============================================
 view                    75 MHz                                       90 MHz

@@ -16,3 +16,6 @@ export TRUNK_CORRECTIONS = $(PROJECT_DIR)/flow/trunk_compact.tcl
 # Drivers of strength 2 are sized up after global route too (flow/global_route.tcl): in rt-20 a buf_2 on a
 # 320 um net and an a21oi_2 in the output port's channel read 0.99 and 0.85 ns of slew at sign-off.
 export WEAK_DRIVER_STRENGTHS = 0 1 2
+
+# no track reserve in the routing cells along the SRAM edges (flow/global_route.tcl)
+export SRAM_EDGE_FULL_TRACKS = 1
