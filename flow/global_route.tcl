@@ -135,28 +135,13 @@ unset_case_analysis [get_ports scan_mode]
 # overall.
 set_global_routing_layer_adjustment met1-met4 0.1
 
-# An outline that sets SRAM_EDGE_FULL_TRACKS keeps no reserve in the routing cells along each SRAM's top and
-# bottom edge, where the macro leaves one or two vertical tracks a cell and the 10% reserve rounds a single
-# track down to none. In rt-23 four such cells overflowed by one track (read stubs of u_lb2/u_sram_even at its
-# top edge, the upper row's write side), where rt-20 and rt-22 had routed the same placement with no overflow.
+# An outline that sets SRAM_EDGE_FULL_TRACKS keeps no track reserve at all. Along the SRAMs' top and bottom
+# edges the macro leaves one or two vertical tracks in a routing cell, and the 10% reserve rounds a single track
+# down to none: in rt-23 four such cells overflowed by one track (read stubs of u_lb2/u_sram_even at its top
+# edge, the upper row's write side), where rt-20 and rt-22 had routed the same placement with none. Taking the
+# reserve off those cells alone (set_global_routing_region_adjustment) multiplied the layers' resources seventyfold
+# in the router's report and overflowed in 61 places.
 if {[info exists ::env(SRAM_EDGE_FULL_TRACKS)] && $::env(SRAM_EDGE_FULL_TRACKS)} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set cell_height 6.9
-  set edges 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] / double($dbu)}]
-    set right [expr {[$box xMax] / double($dbu)}]
-    foreach edge [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] {
-      set bottom [expr {$cell_height * floor($edge / $cell_height) - $cell_height}]
-      set top [expr {$cell_height * ceil($edge / $cell_height) + $cell_height}]
-      foreach layer {met1 met2 met3 met4} {
-        set_global_routing_region_adjustment [list $left $bottom $right $top] -layer $layer -adjustment 0.0
-      }
-      incr edges
-    }
-  }
-  puts "global_route: no track reserve along $edges SRAM edges"
+  set_global_routing_layer_adjustment met1-met4 0.0
+  puts "global_route: no track reserve on this outline"
 }
