@@ -34,7 +34,13 @@ Cause and fix
 The locked limits gained the compact outline's two files after release 1.3 was tagged,
 so a checkout of ``v1.3`` no longer holds every locked file. Nothing in the layout or in
 the L's limits changed. Release 1.4 carries the locked files (commit a465ab6), and the L's
-configurations were run again on that layout with the checkout of commit c3ea37a, as
-so-22 (75 MHz) and so-23 (90 MHz), before the compact outline's sign-off; the release runs
-of release 1.4 judge it a third time (``runs/rt-23.rst``). The L's rows of
+configurations were run again on rt-19's layout (its build folder, linked into a clean
+checkout of commit c3ea37a) before the compact outline's sign-off, side by side at 4
+threads each::
+
+    so-22  SIGNOFF PASS valemount_des: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    so-23  SIGNOFF PASS valemount_des_90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the lock check passing and the record check 17 of 17 in each. The release runs of
+release 1.4 judge the layout once more (``runs/rt-23.rst``). The L's rows of
 ``runs/signoff.csv`` stay those of so-14 and so-15, since rt-19 moved none of them.
