@@ -15,9 +15,9 @@ led to. Bench runs are named by their plusargs (``doc/verification.rst`` lists t
 Runs so-14 and so-15 are the sign-off runs of the layout run rt-18 at 75 MHz and 90 MHz.
 Rows D1 to D4 come from the review of the compact outline (release 1.4) against the
 requirements, the locked limits and the scripts and figures of release 1.3, and rows K1
-to K4 review the flow and script changes that the derivative brought. The compact outline's
-first layout is rt-20 and its release layout rt-22, with the sign-off runs so-22 (75 MHz)
-and so-23 (90 MHz).
+to K7 review the flow and script changes that the derivative brought. The compact outline's
+first layout is rt-20 and its release layout rt-24, with the sign-off runs so-24 (75 MHz)
+and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -449,8 +449,9 @@ and so-23 (90 MHz).
        corrections, with which the layout is rebuilt from the tree step.
      - rt-20 with the L's corrections: insertion 3.443 ns, skew 0.636 ns at ss (fails;
        region 2 routed 0.46 ns earlier than estimated, against 0.18 ns on the L). The
-       table of estimated and routed sinks per region in ``runs/rt-20.rst``. The clock
-       report at ss, tt and ff on rt-22.
+       table of estimated and routed sinks per region in ``runs/rt-20.rst``. rt-22 with
+       every measured correction: 3.379 ns and 0.383 ns. The clock report at ss, tt and
+       ff on rt-24.
    * - K1
      - medium
      - The L's scripts placed the PHY pins, the trunk's allowances and the hand-off and
@@ -479,10 +480,36 @@ and so-23 (90 MHz).
        minutes of a clean run.
      - The two runs go side by side, and with ``SIGNOFF_RECORD=1`` a step checks that each
        left its rows in ``runs/signoff.csv``.
-     - rt-22's ``make signoff``.
+     - rt-24's ``make signoff``.
    * - K4
      - low
      - The band's density screen would cover the 134 um left over the far upper SRAM row,
        where the write pins, the rx input buffers and the trunk need the room.
      - ``DECODER_SCREEN = 0`` in ``flow/outline_compact.mk``; the L keeps its screen.
-     - Global route of rt-20 and rt-22 with no overflow.
+     - Global route of rt-20, rt-22 and rt-24 with no overflow.
+   * - K5
+     - medium
+     - With every measured correction (rt-22) the SRAM branches came out as late as the
+       registers, and the SRAM read from the falling edge into the output register, with
+       +0.071 ns at 90 MHz in rt-20, lost its margin (+0.06 ns without the derate in
+       rt-22).
+     - The SRAM branches keep no allowance (``scripts/trunk_corrections.py``); the
+       register regions take theirs.
+     - Functional setup at ss in so-25 (rt-24).
+   * - K6
+     - medium
+     - After global route only drivers of strength 0 and 1 were sized up. In rt-20 a
+       ``buf_2`` on a 320 um net and an ``a21oi_2`` in the output port's channel read 0.99
+       and 0.85 ns at sign-off (limit 0.75 ns).
+     - ``WEAK_DRIVER_STRENGTHS = 0 1 2`` on the compact outline: strength 2 goes to 4 where
+       its loads see more than 0.45 ns (1,033 drivers in rt-24, against 561 in rt-20).
+     - The sign-off command's slew check at ss in both modes (so-24, so-25).
+   * - K7
+     - high
+     - Global route of rt-23 stopped with four cells over by one track at the SRAMs' top
+       edges, on the placement that rt-20 and rt-22 had routed with none: the 10% track
+       reserve rounds a cell's single vertical track down to none.
+     - No track reserve on the compact outline (``SRAM_EDGE_FULL_TRACKS``). Taking the
+       reserve off the cells along the SRAM edges alone overflowed in 61 places.
+     - Global route of rt-23's tree rerun with each fix, and of rt-24 (no overflow).
+       Detailed routing and the sign-off command's routing and DRC checks on rt-24.

@@ -778,7 +778,17 @@ measured on its first routed layout, which was built with the L's allowances as 
 (``runs/rt-20.rst``), by ``make trunk-corrections OUTLINE=compact``. That target sets each
 region's routed latest sink at ss against the tree step's estimate and writes the file,
 and a change of the file reruns the flow from the tree step. No allowance measured on the
-L's routing is kept in the compact layout.
+L's routing is kept in the compact layout. The SRAM branches keep none: routed, they come
+out 0.13 to 0.19 ns earlier than the median register region, and that is the margin of
+the SRAM read, which launches on the falling edge and is caught by the output register
+half a cycle later.
+
+Two routing settings differ from the L's. Global route keeps no track reserve, since
+along the SRAMs' top and bottom edges a routing cell has one or two vertical tracks and
+the L's 10% reserve rounds a single track down to none (``runs/rt-23.rst``). After global
+route, drivers of strength 2 whose loads see more than 0.45 ns are sized up as well as
+those of strength 0 and 1, since the upper leg is denser and its routed wires longer than
+the estimate (``runs/rt-20.rst``).
 
 Placement as built, compact outline
 """""""""""""""""""""""""""""""""""
@@ -792,12 +802,24 @@ whose write ports face up. The line buffers' write data thus runs down from the 
 into both SRAM groups, and the read data from the rows' shared channel into the output
 port in the central channel.
 
-COMPACT_UNIT_TABLE
+============================= ====== ============== ================================ ========= ====
+unit (rt-24)                  cells  centroid (um)  bounding box (um)                upper leg band
+============================= ====== ============== ================================ ========= ====
+rx aligner (``u_aligner``)    2,027  (1,469, 1,220) (1,334, 1,059) to (2,246, 1,334) 97%       3%
+forward FIFO (``u_fwd_fifo``) 1,740  (1,298, 1,385) (771, 1,269) to (1,458, 1,497)   100%      0%
+RS decoder (``u_decoder``)    14,107 (850, 1,424)   (406, 1,130) to (1,242, 1,832)   100%      0%
+packet demux (``u_demux``)    1,334  (329, 1,413)   (241, 953) to (456, 1,633)       92%       0%
+output port (``u_output``)    1,929  (1,505, 537)   (13, 26) to (3,087, 1,008)       0%        0%
+============================= ====== ============== ================================ ========= ====
 
-The columns are those of the L's table (Placement as built), with the band now at
-y = 940.14 to 1,078 um. Against the L, every forward unit sits 190 to 230 um lower,
-because the upper leg begins 272 um lower, and the units keep their order and their
-distances from the rx pins.
+The columns are those of the L's table (Placement as built), here with the upper leg at
+y > 1,078 um and the band at y = 940.14 to 1,078 um; ``scripts/unit_table.py`` writes the
+table from a database. Against the L (rt-18) the aligner and the forward FIFO lie about
+225 um lower, as the rx pins do (272 um), and the decoder and the demux, which reach
+down toward the SRAM rows, about 120 um lower, so the forward path is shorter than on the
+L. The band holds 272 logic cells: 142 of line buffer 3 (its write side, over the upper
+row), 59 of the aligner, 33 input buffers of the rx pins, 19 of line buffer 2 and 19 that
+the flow added or the clock roots.
 
 RTL freeze
 ~~~~~~~~~~

@@ -1,6 +1,53 @@
 Valemount-DES release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 adds a derivative of the block on a compact outline: the L with its bottom
+leg cut from 1,350 to 1,078 um, so that the bounding box is 3,100 x 2,383 um
+(7,387,300 um2, against 8,230,500 um2). The RTL, the SRAMs, the pins of the PHY, the
+interface, the clocks, the modes and both speed grades are those of release 1.3, and the
+L of release 1.3 stays the default build and stays signed off. Each outline has its own
+layout, views and sign-off configurations (``doc/plan.rst``, Compact outline;
+``doc/integration.rst``, Compact outline).
+
+The L was rebuilt first, from a clean checkout of ``v1.3`` (rt-19): the same layout, every
+figure the same, and both sign-off runs failed only the lock check, since the lock had
+gained the compact outline's limits. On the checkout of release 1.4 its configurations pass
+(so-22 and so-23, 30 checks each).
+
+@COMPACT_RESULT@
+
+Changed since release 1.3:
+
+* ``OUTLINE=l`` (default) or ``OUTLINE=compact`` selects the outline file
+  (``flow/outline_l.mk``, ``flow/outline_compact.mk``), the build folder (``build/`` or
+  ``build/compact/``) and the sign-off configurations of every target that builds or reads a
+  layout. ``signoff/valemount_des_compact.toml`` (75 MHz) and
+  ``signoff/valemount_des_compact_90.toml`` (90 MHz) include the locked compact limits;
+  the ``[files]`` of each outline moved into a file of their own.
+* The pins script places both PHY interfaces from the notch's inner corner that it finds
+  in the die polygon, and fits the AHB run under the top edge (9.52 um apart on the
+  compact outline). core_clk, its gate bank and the test pins keep the L's heights.
+* The trunk script reads its routing allowances from the outline's file
+  (``flow/trunk_l.tcl`` with the L's values, ``flow/trunk_compact.tcl`` written by ``make
+  trunk-corrections`` from the first compact layout, rt-20) and logs each region's
+  estimate for that measurement. The SRAM branches keep no allowance on the compact outline.
+* On the compact outline only: no density screen over the decoder band, drivers of
+  strength 2 sized up after global route as well, and no track reserve in global routing.
+* The floorplan check takes the outline's windows (die polygon, utilization 50 to 54% at
+  the floorplan and at most 56% placed on the compact outline, the core_clk window), and
+  checks the left-edge pins, the PHY pin offsets and the gate bank's rows. ``make handoff``
+  checks the abstract's met5 pins and PHY pins against the L's
+  (``scripts/check_outline.py``).
+* ``make signoff`` runs the two grades' sign-off runs side by side.
+* CI places both outlines and checks each against the other's windows.
+
+The L's flow inputs changed with these scripts, and rt-21 showed that they build the same L:
+its databases equal rt-19's byte for byte through the tree step, and its DEF and route
+guides after global route.
+
 Release 1.3
 -----------
 

@@ -79,6 +79,17 @@ pwr-4     694527b (rt-18)  power 75     n/a      n/a    n/a      n/a        n/a 
 pwr-5     694527b (rt-18)  power 90     n/a      n/a    n/a      n/a        n/a   n/a
 so-16     694527b (rt-18)  release 75   +1.456   0      +0.086   0          0     0.544 mm2
 so-17     694527b (rt-18)  release 90   +0.282   0      +0.086   0          0     0.544 mm2
+rt-19     694527b          detailed rt. +0.095   0      +0.120   0          0     n/a
+so-18     694527b (rt-19)  sign-off 75  +1.456   0      +0.086   0          0     0.544 mm2
+so-19     694527b (rt-19)  sign-off 90  +0.282   0      +0.086   0          0     0.544 mm2
+rt-20     694527b          compact, rt. +0.144   0      +0.120   0          0     n/a
+so-21     694527b (rt-20)  compact 90   +0.071   0      +0.089   0          0     0.545 mm2
+rt-21     694527b          L, global rt n/a      n/a    n/a      0          n/a   n/a
+rt-22     694527b          compact, rt. +0.015   0      +0.120   0          0     n/a
+so-22     694527b (rt-19)  sign-off 75  +1.456   0      +0.086   0          0     0.544 mm2
+so-23     694527b (rt-19)  sign-off 90  +0.282   0      +0.086   0          0     0.544 mm2
+rt-23     694527b          compact, grt n/a      n/a    n/a      26         n/a   n/a
+@RT24_ROWS@
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -137,5 +148,18 @@ Records:
   so-12 and so-13, the release layout rt-18 with its sign-off runs so-14 and so-15, the
   power runs pwr-4 and pwr-5 and the release runs so-16 and so-17.
 
-``runs/signoff.csv`` holds the main figures of so-14 (rows ``valemount_des``) and so-15
-(rows ``valemount_des_90``), written by ``signoff run --record``; the sign-off command's record check compares later runs with it.
+* ``runs/rt-19.rst``: release 1.3 rebuilt from a clean checkout (rt-19), its sign-off runs
+  so-18 and so-19, which failed only the lock check, and so-22 and so-23 on the checkout of
+  release 1.4.
+* ``runs/rt-20.rst``: the first layout of the compact outline, the table of its regions'
+  estimated and routed latest sinks, and its 90 MHz sign-off run so-21 (so-20 was stopped).
+* ``runs/rt-21.rst``: the L built with the scripts of release 1.4 through global route, equal
+  to release 1.3.
+* ``runs/rt-23.rst``: the compact runs rt-22 (every measured correction, stopped after the
+  flow), rt-23 (stopped in global route) and the release layout rt-24 with its sign-off runs
+  so-24 and so-25 and the release runs so-26 to so-29.
+
+``runs/signoff.csv`` holds the main figures of so-14 (rows ``valemount_des``), so-15
+(rows ``valemount_des_90``), so-24 (rows ``valemount_des_compact``) and so-25 (rows
+``valemount_des_compact_90``), written by ``signoff run --record``; the sign-off command's
+record check compares later runs with it.

@@ -61,3 +61,24 @@ commit 14bfd39)
 no reserve on the outline (commit fda6ac5)     no overflow (met1 19.5%, met2 17.5%,     yes
                                                met3 9.8%, met4 3.0% used)
 ============================================== ======================================== ===========
+
+rt-24 (commit fda6ac5, the release layout of the compact outline)
+-----------------------------------------------------------------
+
+rt-24 is ``make signoff OUTLINE=compact SIGNOFF_RECORD=1 THREADS=8`` on a clean checkout
+with an empty build folder and an empty HOME, started at 21:15 UTC on commit 14bfd39. The
+checkout was brought to commit fda6ac5 during placement, before the flow reached global
+route, which is the only stage whose inputs differ between the two commits; every stage
+ran once, in this folder, from the files of fda6ac5. Its synthesis, floorplan, placement
+and tree step equal rt-23's, and its global route that of the fix trial above::
+
+    met1            901525        175438           19.46%             0 /  0 /  0
+    met2            814816        142390           17.48%             0 /  0 /  0
+    met3            609084         59867            9.83%             0 /  0 /  0
+    met4            403911         12211            3.02%             0 /  0 /  0
+
+The repair after global route sized 1,033 weak drivers and ended at +0.006 ns at 90 MHz
+(``m_axis_tready`` into the output port's entry count). Detailed routing took 43 minutes
+and ended with 0 violations, and antenna repair found none. The flow took 68 minutes.
+
+@RT24_RESULT@

@@ -29,3 +29,33 @@ valemount_des_90,setup_slack_ns,0.281746
 valemount_des_90,synth_cells,38907
 valemount_des_90,timed_endpoints,38578
 valemount_des_90,wire_length_um,2.71848e+06
+valemount_des_compact,bench_drain_cycles,480
+valemount_des_compact,bench_slot_latency_ns,230.9
+valemount_des_compact,cell_area_um2,546698
+valemount_des_compact,core_area_um2,7.36286e+06
+valemount_des_compact,die_area_um2,7.3873e+06
+valemount_des_compact,excepted_endpoints,24538
+valemount_des_compact,exceptions,23
+valemount_des_compact,hold_slack_ns,0.081648
+valemount_des_compact,max_delays_ns,13.333
+valemount_des_compact,period_ns,13.333
+valemount_des_compact,power_mw,97.2073
+valemount_des_compact,setup_slack_ns,1.08433
+valemount_des_compact,synth_cells,38907
+valemount_des_compact,timed_endpoints,38598
+valemount_des_compact,wire_length_um,2.7495e+06
+valemount_des_compact_90,bench_drain_cycles,480
+valemount_des_compact_90,bench_slot_latency_ns,227.8
+valemount_des_compact_90,cell_area_um2,546698
+valemount_des_compact_90,core_area_um2,7.36286e+06
+valemount_des_compact_90,die_area_um2,7.3873e+06
+valemount_des_compact_90,excepted_endpoints,24538
+valemount_des_compact_90,exceptions,23
+valemount_des_compact_90,hold_slack_ns,0.081648
+valemount_des_compact_90,max_delays_ns,11.111
+valemount_des_compact_90,period_ns,11.111
+valemount_des_compact_90,power_mw,99.3062
+valemount_des_compact_90,setup_slack_ns,0.039335
+valemount_des_compact_90,synth_cells,38907
+valemount_des_compact_90,timed_endpoints,38598
+valemount_des_compact_90,wire_length_um,2.7495e+06

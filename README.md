@@ -125,7 +125,7 @@ the floorplan and scan check with the outline's own windows, the same check agai
 outline's windows (which must fail on the outline and its utilization), the scan shift
 simulation and `signoff run --early` of both grades' configurations on the placed database,
 with the four-state reset check once. It ends with a line `ci: N passed, M failed`. On a
-clean checkout of commit @CI_COMMIT@ it passed @CI_RESULT@.
+clean checkout of commit b44dbb4 it passed 17 of 17 in 20 minutes at 4 threads, beside a layout run at 8 threads.
 
 ## Sign-off
 
