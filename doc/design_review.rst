@@ -495,7 +495,8 @@ and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
        rt-22).
      - The SRAM branches keep no allowance (``scripts/trunk_corrections.py``); the
        register regions take theirs.
-     - Functional setup at ss in so-25 (rt-24).
+     - Functional setup at ss in so-25 (rt-24): +0.039 ns on the SRAM read, +0.061 ns on
+       ``m_axis_tready``.
    * - K6
      - medium
      - After global route only drivers of strength 0 and 1 were sized up. In rt-20 a
@@ -503,7 +504,9 @@ and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
        and 0.85 ns at sign-off (limit 0.75 ns).
      - ``WEAK_DRIVER_STRENGTHS = 0 1 2`` on the compact outline: strength 2 goes to 4 where
        its loads see more than 0.45 ns (1,033 drivers in rt-24, against 561 in rt-20).
-     - The sign-off command's slew check at ss in both modes (so-24, so-25).
+     - The sign-off command's slew check at ss in both modes (so-24, so-25): the buf_2 net
+       passes, and the a21oi_2 net still reads 0.841 ns at its four pins, listed in
+       ``signoff/pending``.
    * - K7
      - high
      - Global route of rt-23 stopped with four cells over by one track at the SRAMs' top

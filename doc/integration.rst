@@ -9,7 +9,10 @@ two inner edges. The fabric, the core clock and the test signals enter on the le
 edge, and the video stream leaves on the bottom edge.
 
 This guide gives what you need to place, supply, clock, time and test a copy of release
-1.3. The ports and registers are specified in ``doc/interface.rst`` and the design in
+1.4, on either of its two outlines (see Compact outline). Where a section gives the L's
+figures only, those of the compact outline are in the run record of its layout rt-24
+(``runs/rt-23.rst``), and its power below. The compact outline is not signed off: one net
+of its output port is over the slew limit at ss (Caveats). The L is that of release 1.3. The ports and registers are specified in ``doc/interface.rst`` and the design in
 ``doc/plan.rst``. Release 1.3 is one layout in two speed grades, with core_clk at 75 MHz
 (13.333 ns) or at 90 MHz (11.111 ns). The grades share the layout and every view drawn
 from it, and each has its own timing models and constraints (see Views). The other
@@ -320,6 +323,46 @@ The smaller units are ``u_framer``, ``u_gate_bank``, ``u_gpio``, ``u_clock_reset
 part after the clock trunk (``u_fwd_fifo`` and ``u_aligner``, 2.25 mW at tt at 75 MHz
 and 2.26 mW at 90 MHz), because it has no clock gate and the aligner keeps searching
 for a marker.
+
+Power of the compact outline
+""""""""""""""""""""""""""""
+
+The power runs of rt-24 (``make power-report OUTLINE=compact GRADE=75`` and ``GRADE=90``
+in its ``make signoff``) measured the compact layout in the same way:
+
+============================ =============== =============== =============== =============== =============== ===============
+mW, 75 / 90 MHz (rt-24)      workload ss     workload tt     workload ff     idle ss         idle tt         idle ff
+============================ =============== =============== =============== =============== =============== ===============
+SRAM (estimate)              2.90 / 2.90     2.90 / 2.90     2.90 / 2.90     0.14 / 0.14     0.14 / 0.14     0.14 / 0.14
+SRAM constant                64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00
+clock network                8.39 / 9.24     10.22 / 11.26   11.60 / 12.79   2.71 / 2.88     3.29 / 3.49     3.73 / 3.96
+sequential                   8.88 / 9.60     11.66 / 12.61   13.45 / 14.54   2.58 / 2.64     3.19 / 3.26     3.68 / 3.76
+combinational                6.90 / 6.98     8.20 / 8.30     8.99 / 9.10     0.15 / 0.15     0.01 / 0.01     0.02 / 0.02
+total                        91.06 / 92.72   96.97 / 99.07   100.93 / 103.33 69.58 / 69.80   70.63 / 70.91   71.57 / 71.88
+============================ =============== =============== =============== =============== =============== ===============
+
+Against the L the workload at tt draws 0.30 mW more at 75 MHz and 0.36 mW more at 90 MHz,
+most of it in the clock network (0.20 and 0.24 mW), whose trunk the corrections of the
+compact outline pad differently. The sign-off command read 97.21 mW at 75 MHz (so-24),
+under the goal of 98.0 mW, and 99.31 mW at 90 MHz (so-25).
+
+======================================= ============ ============ ============ ============
+unit, mW, tt (rt-24)                    workload 75  workload 90  idle 75      idle 90
+======================================= ============ ============ ============ ============
+top level (clock trunk and trees)       12.765       13.840       3.219        3.406
+``u_decoder``                           5.611        6.048        0.004        0.004
+``u_lb0`` to ``u_lb3`` (estimate)       4.924        4.926        0.144        0.144
+``u_counters``                          0.205        0.241        0.090        0.108
+``u_fwd_fifo``                          2.596        2.622        1.778        1.789
+``u_aligner``                           1.412        1.412        0.474        0.474
+``u_demux``                             1.265        1.405        0.001        0.001
+``u_cmd_queue``                         1.038        1.182        0.001        0.001
+``u_resp_fifo``                         0.899        1.071        0.064        0.070
+``u_output``                            1.271        1.272        0.003        0.003
+``u_ahb``                               0.455        0.455        0.442        0.442
+seven smaller units                     0.526        0.595        0.415        0.468
+total                                   32.967       35.069       6.635        6.910
+======================================= ============ ============ ============ ============
 
 IR drop
 ~~~~~~~
@@ -865,5 +908,12 @@ Caveats
   timing and clock target holds with this placement in rt-18 in both grades
   (so-14, so-15).
 * No orientation of the abstract has been checked by placing it in a test top.
+* The compact outline is not signed off. On rt-24 one net, driven by ``u_output/_1294_``
+  in the output port's channel, reads 0.841 ns at its four pins at ss against the 0.75 ns
+  slew limit, in both modes (so-24, so-25). Its setup at 90 MHz has +0.039 ns at ss and its
+  core_clk insertion 3.457 ns at ss.
+* The compact outline's trunk allowances were measured on its first layout, rt-20
+  (``flow/trunk_compact.tcl``). The SRAM branches keep none, so they are clocked 0.05 to
+  0.3 ns before the register regions at ss.
 * The views come from the routed database of the flow. The closure ECOs eco-1 and
   eco-2 are not part of the hand-off (``runs/eco-1.rst``, ``runs/eco-2.rst``).

@@ -17,7 +17,21 @@ figure the same, and both sign-off runs failed only the lock check, since the lo
 gained the compact outline's limits. On the checkout of release 1.4 its configurations pass
 (so-22 and so-23, 30 checks each).
 
-@COMPACT_RESULT@
+The compact outline's layout is rt-24, ``make signoff OUTLINE=compact SIGNOFF_RECORD=1
+THREADS=8`` from an empty build folder (``runs/rt-23.rst``). It is not signed off. Its
+sign-off runs so-24 (``signoff/valemount_des_compact.toml``) and so-25
+(``signoff/valemount_des_compact_90.toml``) ended::
+
+    SIGNOFF FAIL valemount_des_compact (not signed off): 28 passed; failed: electrical
+    SIGNOFF FAIL valemount_des_compact_90 (not signed off): 28 passed; failed: electrical
+
+with one net of the output port (``u_output/_1294_``) at 0.841 ns against the 0.75 ns slew
+limit at ss. Every other target holds at both grades, the 75 MHz power goal included
+(97.21 mW against 98.0 mW), and every step of the project's own passed. Three layouts
+missed a target (rt-20, rt-22 and rt-24), so the miss stands in ``signoff/pending`` and
+the release carries it. Worst setup slack at ss: +1.084 ns at 75 MHz and +0.039 ns at
+90 MHz. core_clk insertion at ss 3.457 ns, skew 0.371 ns. Utilization 51.9% at the
+floorplan and 53.8% routed on 5.338 mm2 of core.
 
 Changed since release 1.3:
 

@@ -89,7 +89,10 @@ rt-22     694527b          compact, rt. +0.015   0      +0.120   0          0   
 so-22     694527b (rt-19)  sign-off 75  +1.456   0      +0.086   0          0     0.544 mm2
 so-23     694527b (rt-19)  sign-off 90  +0.282   0      +0.086   0          0     0.544 mm2
 rt-23     694527b          compact, grt n/a      n/a    n/a      26         n/a   n/a
-@RT24_ROWS@
+rt-24     694527b          compact, rt. +0.006   0      +0.120   0          0     n/a
+so-24     694527b (rt-24)  compact 75   +1.084   0      +0.082   0          0     0.547 mm2
+so-25     694527b (rt-24)  compact 90   +0.039   0      +0.082   0          0     0.547 mm2
+@RELEASE_ROWS@
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:

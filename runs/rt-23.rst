@@ -81,4 +81,70 @@ The repair after global route sized 1,033 weak drivers and ended at +0.006 ns at
 (``m_axis_tready`` into the output port's entry count). Detailed routing took 43 minutes
 and ended with 0 violations, and antenna repair found none. The flow took 68 minutes.
 
-@RT24_RESULT@
+The hand-off views of both grades passed every check of ``make handoff``, among them the
+abstract against the L's::
+
+    check_outline: PASS valemount_des.lef moved up by 272 um: 174 met5 straps and 174 lines on the reference's, 46 PHY pins at the reference's offsets
+
+The two sign-off runs, side by side, each failed one check::
+
+    so-24  SIGNOFF FAIL valemount_des_compact (not signed off): 28 passed; failed: electrical
+    so-25  SIGNOFF FAIL valemount_des_compact_90 (not signed off): 28 passed; failed: electrical
+
+            fail slew/func/ss_100C_1v60: 4 pins over; worst u_output/_2001_/A 0.8414 ns (at most 0.75),
+                 u_output/skid_data_q[1][54]$_DFFE_PP_/D 0.8414 ns (at most 0.75)
+
+(the same in the shift mode). The four pins are the loads and the output of one net,
+driven by ``u_output/_1294_``, an ``a21oi_2`` in the output port's channel. It is the net
+that rt-20 had at 0.85 ns. The size-up after global route left its driver at strength 2,
+although 1,033 other drivers were sized; at the end of rt-20's global route, after the
+size-up, the net read 0.72 ns in the estimate. Both runs wrote their figures to
+``runs/signoff.csv`` (``--record``). Every own step passed: ``signoff: 19 passed, 2
+failed``, the two being the sign-off runs, in 126 minutes.
+
+================================================ ================= =================
+figure (rt-24 against rt-18)                     compact           L
+================================================ ================= =================
+setup, func, ss, 75 / 90 MHz                     +1.084 / +0.039   +1.456 / +0.282
+setup, func, tt and ff, 90 MHz                   +2.272 / +3.199   +2.399 / +3.256
+hold, func, ss / tt / ff                         +0.103 / +0.196 / +0.136 / +0.153 /
+                                                 +0.082            +0.086
+setup / hold, shift, ss, 90 MHz                  +6.651 / +0.540   +4.908 / +0.469
+core_clk insertion, ss / tt / ff                 3.457 / 1.932 /   3.450 / 1.930 /
+                                                 1.300             1.294
+core_clk skew, ss / tt / ff                      0.371 / 0.212 /   0.377 / 0.221 /
+                                                 0.170             0.164
+gate arrival at most, gated share                0.813, 98.64%     0.813, 98.64%
+fwd_clk insertion / skew, ss                     2.170 / 0.076     2.162 / 0.078
+test_clk port skew, shift, ss                    1.143             1.131
+clock-pin slew, tt                               137 ps            128 ps
+slew at ss                                       4 pins over,      none over,
+                                                 0.841             0.697
+slot latency, 75 / 90 MHz                        250.2 / 242.1     250.8 / 242.7
+power, tt, workload, 75 / 90 MHz (sign-off)      97.21 / 99.31     96.90 / 98.94
+IR drop, worst rail                              0.040%            0.040%
+cell area, wire length                           546,698 um2,      544,400 um2,
+                                                 2,749,500 um      2,718,500 um
+utilization at floorplan / routed                51.9% / 53.8%     45.0% / 46.7%
+================================================ ================= =================
+
+By path class the worst setup paths at 90 MHz are those of the L: the SRAM read from the
+falling edge into the output register (+0.039 ns, typical-only view; +0.447 ns on the L)
+and ``m_axis_tready`` into the output port's entry count (+0.061 ns; +0.282 ns on the L).
+The SRAM branches stay earlier than the register regions (SRAM clock pins at 3.144 to
+3.325 ns, the register regions' latest sinks at 3.378 to 3.457 ns), and the read paths still
+have 0.41 ns less than on the L; that difference was not traced further.
+
+Estimated against routed latest sinks of rt-24
+----------------------------------------------
+
+With the corrections measured on rt-20, the register regions' latest sinks lay between
+3.378 and 3.457 ns at ss (rt-20: 3.111 to 3.443 ns), region 2 setting the insertion. The
+corrections are kept as measured on rt-20: a second measurement on rt-24 was not made
+into a third layout.
+
+Release runs
+------------
+
+@RELEASE_RESULT@
+

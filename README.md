@@ -21,34 +21,43 @@ grades.
 
 ## Status
 
-@STATUS@
+Release 1.4 has two outlines. **The L is signed off at both speed grades**: the clean
+rebuild of release 1.3 (rt-19) built the same layout, and on the checkout of release 1.4 its
+configurations ended `SIGNOFF PASS valemount_des: 30 passed` (so-22) and `SIGNOFF PASS
+valemount_des_90: 30 passed` (so-23). **The compact outline is not signed off.** Its clean
+run rt-24 (`make signoff OUTLINE=compact SIGNOFF_RECORD=1 THREADS=8`, commit fda6ac5) meets
+every target but one at both grades: one net of the output port reads 0.841 ns against the
+0.75 ns slew limit at ss, so so-24 and so-25 each ended `SIGNOFF FAIL ...: 28 passed;
+failed: electrical`. That miss, after three layouts (rt-20, rt-22, rt-24), stands in
+`signoff/pending`. The release runs of all four configurations on one checkout are
+@RELEASE_RUNS@
 
 | target | limit | L, 75 MHz (so-22) | L, 90 MHz (so-23) | compact, 75 MHz (so-24) | compact, 90 MHz (so-25) |
 |---|---|---|---|---|---|
-| setup slack, func, ss / tt / ff | >= 0 | +1.456 / +3.483 / +4.371 ns | +0.282 / +2.399 / +3.256 ns | @C75_SETUP_FUNC@ | @C90_SETUP_FUNC@ |
-| hold slack, func, ss / tt / ff | >= 0 | +0.136 / +0.153 / +0.086 ns | +0.136 / +0.153 / +0.086 ns | @C75_HOLD_FUNC@ | @C90_HOLD_FUNC@ |
-| setup slack, shift, ss / tt / ff | >= 0 | +7.130 / +9.956 / +11.159 ns | +4.908 / +7.734 / +8.937 ns | @C75_SETUP_SHIFT@ | @C90_SETUP_SHIFT@ |
-| hold slack, shift, ss / tt / ff | >= 0 | +0.469 / +0.174 / +0.086 ns | +0.469 / +0.174 / +0.086 ns | @C75_HOLD_SHIFT@ | @C90_HOLD_SHIFT@ |
-| port budgets (PHY at the pin, AXI 6.0 ns, AHB 10 ns, scan), func | specification | met | met | @C75_PORTS@ | @C90_PORTS@ |
-| port skew at the port registers, shift, ss | <= 1.2 ns | 1.131 ns | same layout | @C_PORTSKEW@ | same layout |
-| core_clk insertion delay, ss / tt / ff (SRAM pins included) | <= 3.5 ns | 3.450 / 1.930 / 1.294 ns | same layout | @C_INSERTION@ | same layout |
-| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | 0.377 / 0.221 / 0.164 ns | same layout | @C_SKEW@ | same layout |
-| clock arrival at every regional gate (17), ss | <= 1.2 ns | 0.813 ns at most | same layout | @C_GATES@ | same layout |
-| core flops behind a regional gate | >= 90% | 98.64% | same layout | @C_GATED@ | same layout |
-| fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.162 / 0.078 ns | same layout | @C_FWD@ | same layout |
-| clock-pin slew at tt | <= 150 ps | 128 ps | same layout | @C_CLKSLEW@ | same layout |
-| slew limit (0.75 ns), ss | none over | none over, worst 0.697 ns | none over | @C_SLEW@ | @C90_SLEW@ |
-| SRAM output load (27.56 fF) | none over | none over, worst 6.98 fF at tt | same layout | @C_SRAMLOAD@ | same layout |
-| forward slot marker to first back-channel word, pin to pin | <= 360 ns | 250.8 ns (bench worst plus routed delays) | 242.7 ns | @C75_SLOT@ | @C90_SLOT@ |
-| drain of a 1,920-pixel line | <= 480 cycles | 480 cycles | 480 cycles | @C75_DRAIN@ | @C90_DRAIN@ |
-| static IR drop per rail (8 mW per SRAM) | <= 3% | 0.040% (0.71 mV) | same | @C_IR@ | same |
-| power on the workload, tt | 75 MHz: <= 98.0 mW | 96.9 mW | 98.9 mW (no target) | @C75_POWER@ | @C90_POWER@ |
-| DRC, LVS, antenna, router violations | 0 | 0, clean, 0, 0 | same layout | @C_DRC@ | same layout |
+| setup slack, func, ss / tt / ff | >= 0 | +1.456 / +3.483 / +4.371 ns | +0.282 / +2.399 / +3.256 ns | +1.084 / +3.317 / +4.244 ns | +0.039 / +2.272 / +3.199 ns |
+| hold slack, func, ss / tt / ff | >= 0 | +0.136 / +0.153 / +0.086 ns | +0.136 / +0.153 / +0.086 ns | +0.103 / +0.196 / +0.082 ns | +0.103 / +0.196 / +0.082 ns |
+| setup slack, shift, ss / tt / ff | >= 0 | +7.130 / +9.956 / +11.159 ns | +4.908 / +7.734 / +8.937 ns | +8.873 / +10.952 / +11.811 ns | +6.651 / +8.730 / +9.589 ns |
+| hold slack, shift, ss / tt / ff | >= 0 | +0.469 / +0.174 / +0.086 ns | +0.469 / +0.174 / +0.086 ns | +0.540 / +0.211 / +0.093 ns | +0.540 / +0.211 / +0.093 ns |
+| port budgets (PHY at the pin, AXI 6.0 ns, AHB 10 ns, scan), func | specification | met | met | met | met |
+| port skew at the port registers, shift, ss | <= 1.2 ns | 1.131 ns | same layout | 1.143 ns | same layout |
+| core_clk insertion delay, ss / tt / ff (SRAM pins included) | <= 3.5 ns | 3.450 / 1.930 / 1.294 ns | same layout | 3.457 / 1.932 / 1.300 ns | same layout |
+| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | 0.377 / 0.221 / 0.164 ns | same layout | 0.371 / 0.212 / 0.170 ns | same layout |
+| clock arrival at every regional gate (17), ss | <= 1.2 ns | 0.813 ns at most | same layout | 0.813 ns at most | same layout |
+| core flops behind a regional gate | >= 90% | 98.64% | same layout | 98.64% | same layout |
+| fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.162 / 0.078 ns | same layout | 2.170 / 0.076 ns | same layout |
+| clock-pin slew at tt | <= 150 ps | 128 ps | same layout | 137 ps | same layout |
+| slew limit (0.75 ns), ss | none over | none over, worst 0.697 ns | none over | **4 pins of one net over, 0.841 ns** (listed in `signoff/pending`) | the same 4 pins over |
+| SRAM output load (27.56 fF) | none over | none over, worst 6.98 fF at tt | same layout | none over, worst 6.92 fF at tt | same layout |
+| forward slot marker to first back-channel word, pin to pin | <= 360 ns | 250.8 ns (bench worst plus routed delays) | 242.7 ns | 250.2 ns | 242.1 ns |
+| drain of a 1,920-pixel line | <= 480 cycles | 480 cycles | 480 cycles | 480 cycles | 480 cycles |
+| static IR drop per rail (8 mW per SRAM) | <= 3% | 0.040% (0.71 mV) | same | 0.040% (0.71 mV) | same |
+| power on the workload, tt | 75 MHz: <= 98.0 mW | 96.9 mW | 98.9 mW (no target) | 97.2 mW | 99.3 mW (no target) |
+| DRC, LVS, antenna, router violations | 0 | 0, clean, 0, 0 | same layout | 0, clean, 0, 0 | same layout |
 | die area (bounding box) | <= 8,230,500 um2 (L), <= 7,400,000 um2 (compact) | 8,230,500 um2 | same | 7,387,300 um2 | same |
-| placed cells, cell area | | 46,122 cells, 0.544 mm2 | same | @C_CELLS@ | same |
-| utilization, at floorplan / routed | 45% (L), about 52% (compact) | 45.0% / 46.7% | same | 51.9% / @C_UTIL@ | same |
-| scan chains, shift through every chain (final netlist) | 8 chains | 8 of 8 pass | same | @C_SCAN@ | same |
-| no control output unknown after reset (final netlist) | none | none | same | @C_XCHECK@ | same |
+| placed cells, cell area | | 46,122 cells, 0.544 mm2 | same | 46,317 cells, 0.547 mm2 | same |
+| utilization, at floorplan / routed | 45% (L), about 52% (compact) | 45.0% / 46.7% | same | 51.9% / 53.8% | same |
+| scan chains, shift through every chain (final netlist) | 8 chains | 8 of 8 pass | same | 8 of 8 pass | same |
+| no control output unknown after reset (final netlist) | none | none | same | none | same |
 | RTL coverage, lines / branches | >= 90% | 100% / 100% (one listed exclusion) | same RTL | same RTL | same RTL |
 | mutants caught, general / control | >= 85% / 70% | 97% / 90% | same RTL | same RTL | same RTL |
 
@@ -67,8 +76,8 @@ pwr-5; compact: rt-24). Only the 75 MHz grade has a power target.
 |---|---|---|---|---|---|---|
 | L, 75 MHz | 90.82 | 96.67 | 100.63 | 69.38 | 70.39 | 71.31 |
 | L, 90 MHz | 92.43 | 98.71 | 102.97 | 69.57 | 70.63 | 71.57 |
-| compact, 75 MHz | @P75@ |
-| compact, 90 MHz | @P90@ |
+| compact, 75 MHz | 91.06 | 96.97 | 100.93 | 69.58 | 70.63 | 71.57 |
+| compact, 90 MHz | 92.72 | 99.07 | 103.33 | 69.80 | 70.91 | 71.88 |
 
 Of each total, 64.0 mW is the 8 mW for each SRAM that the sign-off limits add whatever the
 activity. The power by group and by unit for each outline and grade is in the integration
@@ -76,11 +85,43 @@ guide (`doc/integration.rst`, Power).
 
 What is closed:
 
-@CLOSED@
+* The L of release 1.3 at both grades, unchanged: rebuilt from a clean checkout of `v1.3`
+  (rt-19, the same DEF and netlist as rt-18) and signed off on the checkout of release 1.4
+  (so-22, so-23). The scripts of release 1.4 build the same L (rt-21: equal through global
+  route).
+* The compact outline: 3,100 x 2,383 um (7,387,300 um2 against the ceiling of 7,400,000 um2),
+  51.9% utilization at the floorplan and 53.8% routed, with the PHY pins at the L's offsets
+  from the notch corner and the met5 pins on the L's lines moved by 272.0 um (checked by
+  `make handoff`). At both grades every target but the one listed below holds on rt-24:
+  setup and hold at every corner in both modes, the port budgets, core_clk insertion and
+  skew over both legs at every corner, gate arrival, gated share, fwd_clk, test_clk port
+  skew in shift, clock-pin slew at tt, SRAM output load, slot latency, drain, IR drop, DRC,
+  LVS, antennas, and the 75 MHz power goal (97.2 mW against 98.0 mW). Every script of the
+  project's own passed (`signoff: 19 passed, 2 failed`, the two failures being the sign-off
+  runs).
+* The trunk of the compact outline carries only corrections measured on its own routing
+  (rt-20, `runs/rt-20.rst`), with the table of estimated against routed sinks per region.
+* Every own script that reads an outline, its layout or its build folder takes `OUTLINE`; CI
+  places both outlines and checks each against the other's floorplan windows.
 
 What is open, or known and left as it is:
 
-@OPEN@
+* **The compact outline is not signed off**: one net, `u_output/_1294_` (an `a21oi_2` in
+  the output port's channel driving two skid-buffer flops and a `nand2`), reads 0.841 ns at
+  its four pins against the 0.75 ns slew limit at ss in both modes (so-24, so-25). Three
+  layouts missed a target (rt-20: core_clk skew 0.636 ns and seven pins up to 0.99 ns; rt-22:
+  functional setup at 90 MHz; rt-24: this net), and the miss stands in `signoff/pending`. The
+  size-up after global route left this driver at strength 2. An ECO on the routed database
+  (sizing the driver) was not run in this release.
+* The compact outline's margins are thin: setup at 90 MHz +0.039 ns at ss (SRAM read from
+  the falling edge, typical-only view) and core_clk insertion 3.457 ns at ss against 3.5 ns.
+* rt-24 was started on commit 14bfd39 and its checkout moved to fda6ac5 during placement,
+  before the global-route stage, the only stage whose inputs differ (`runs/rt-23.rst`).
+* The L keeps the notes of release 1.3: region 2 and 6 allowances from rt-16's routing with
+  50 ps of insertion margin, the 90 MHz gate-probe group rule for the reset runs, the fwd_clk
+  side without a clock gate (about 2.3 mW at idle), mutants 12, 101 and 107 surviving, and the
+  decoder, FIFO and aligner in the upper-left leg. The IR drop is fed over all met5 straps,
+  since no bump positions are known.
 
 ## RTL freeze
 
@@ -146,7 +187,7 @@ database, and the project's own scripts: clock figures at every corner and mode
 (`scripts/clock_report.tcl`), the floorplan and utilization check with the outline's
 windows, slot latency with the routed delays for each grade (`scripts/slot_latency.tcl`),
 the scan shift simulation and the four-state check on the final netlist. It ends with a line
-`signoff: N passed, M failed`. From a clean checkout it takes about @SIGNOFF_TIME@ minutes at
+`signoff: N passed, M failed`. From a clean checkout it takes about 125 (compact, rt-24) to 140 (L, rt-19) minutes at
 8 threads. `signoff run CONFIG --release` applies the release bars. The constraints set no
 `set_max_transition -clock_path`, so no clock-path slew check of the project's own is
 needed; the clock report reads the clock slew against the design limit anyway.
