@@ -33,6 +33,13 @@ the release carries it. Worst setup slack at ss: +1.084 ns at 75 MHz and +0.039 
 90 MHz. core_clk insertion at ss 3.457 ns, skew 0.371 ns. Utilization 51.9% at the
 floorplan and 53.8% routed on 5.338 mm2 of core.
 
+The release runs (``signoff run CONFIG --release``) judged all four configurations on one
+checkout of commit d10f4fb: so-26 (``valemount_des``) and so-27 (``valemount_des_90``)
+ended ``SIGNOFF PASS ...: 30 passed``, and so-28 (``valemount_des_compact``) and so-29
+(``valemount_des_compact_90``) ``SIGNOFF FAIL ...: 29 passed; failed: electrical``, each
+with its record check 17 of 17. The run records are ``runs/rt-19.rst``, ``runs/rt-20.rst``,
+``runs/rt-21.rst`` and ``runs/rt-23.rst``.
+
 Changed since release 1.3:
 
 * ``OUTLINE=l`` (default) or ``OUTLINE=compact`` selects the outline file

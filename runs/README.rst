@@ -92,7 +92,10 @@ rt-23     694527b          compact, grt n/a      n/a    n/a      26         n/a 
 rt-24     694527b          compact, rt. +0.006   0      +0.120   0          0     n/a
 so-24     694527b (rt-24)  compact 75   +1.084   0      +0.082   0          0     0.547 mm2
 so-25     694527b (rt-24)  compact 90   +0.039   0      +0.082   0          0     0.547 mm2
-@RELEASE_ROWS@
+so-26     694527b (rt-19)  release 75   +1.456   0      +0.086   0          0     0.544 mm2
+so-27     694527b (rt-19)  release 90   +0.282   0      +0.086   0          0     0.544 mm2
+so-28     694527b (rt-24)  release c75  +1.084   0      +0.082   0          0     0.547 mm2
+so-29     694527b (rt-24)  release c90  +0.039   0      +0.082   0          0     0.547 mm2
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:

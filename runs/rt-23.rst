@@ -146,5 +146,17 @@ into a third layout.
 Release runs
 ------------
 
-@RELEASE_RESULT@
+The release runs ran ``signoff run CONFIG --release`` for all four configurations on one
+clean checkout of commit d10f4fb, whose build folder held rt-19's L and rt-24's compact
+layout (linked, not rebuilt). The L's pair ran side by side at 3 threads each, and the
+compact pair at 4 threads each after it, once a first start of all four together had run
+short of memory (that start of the compact pair was stopped and is not counted)::
+
+    so-26  SIGNOFF PASS valemount_des: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    so-27  SIGNOFF PASS valemount_des_90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    so-28  SIGNOFF FAIL valemount_des_compact (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+    so-29  SIGNOFF FAIL valemount_des_compact_90 (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+Each record check compared 17 of 17 figures with ``runs/signoff.csv``. The compact
+configurations fail the release bars, since the slew item is open.
 

@@ -30,7 +30,7 @@ every target but one at both grades: one net of the output port reads 0.841 ns a
 0.75 ns slew limit at ss, so so-24 and so-25 each ended `SIGNOFF FAIL ...: 28 passed;
 failed: electrical`. That miss, after three layouts (rt-20, rt-22, rt-24), stands in
 `signoff/pending`. The release runs of all four configurations on one checkout are
-@RELEASE_RUNS@
+so-26 and so-27 for the L, `SIGNOFF PASS valemount_des: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS valemount_des_90: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and so-28 and so-29 for the compact outline, `SIGNOFF FAIL valemount_des_compact (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF FAIL valemount_des_compact_90 (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults`, since `--release` allows nothing open (commit d10f4fb; later commits change documents and run records only).
 
 | target | limit | L, 75 MHz (so-22) | L, 90 MHz (so-23) | compact, 75 MHz (so-24) | compact, 90 MHz (so-25) |
 |---|---|---|---|---|---|
@@ -199,10 +199,11 @@ and writes the file again, which reruns the flow from the tree step.
 
 ## Releases
 
-Release 1.4 is tagged `v1.4` (commit @REL_COMMIT@): the L of release 1.3, rebuilt from a clean
-checkout as rt-19 and judged again as so-22 and so-23, and the compact outline's layout
-rt-24 with its sign-off runs so-24 and so-25; the release runs so-26 to so-29 ran `signoff
-run CONFIG --release` for all four configurations on one checkout.
+Release 1.4 is tagged `v1.4`: the L of release 1.3, rebuilt from a clean checkout as rt-19
+and judged again as so-22 and so-23, and the compact outline's layout rt-24 with its
+sign-off runs so-24 and so-25, not signed off (one listed miss). The release runs so-26 to
+so-29 ran `signoff run CONFIG --release` for all four configurations on one checkout of
+commit d10f4fb: the L's pass, the compact outline's fail on the listed item.
 
 Release 1.3 is tagged `v1.3`: the signed-off layout of rt-18 for both grades (commit
 6fd06c0), with the sign-off runs so-14 (75 MHz) and so-15 (90 MHz) and the release runs
