@@ -78,7 +78,8 @@ export CTS_ARGS               = -clk_nets {clock_tap_0 clock_tap_1 clock_tap_2 c
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_check.tcl
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl

@@ -17,7 +17,7 @@ SYNTH_INPUTS   := $(FLOW_RTL) \
 FLOOR_INPUTS   := flow/outline_$(OUTLINE).mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS   := flow/read_buffers.tcl flow/place_ports.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl
 CTS_INPUTS     := flow/clock_trunk.tcl flow/trunk_$(OUTLINE).tcl flow/post_cts.tcl
-GRT_INPUTS     := flow/global_route.tcl flow/padding.tcl
+GRT_INPUTS     := flow/global_route.tcl flow/global_route_check.tcl flow/padding.tcl
 ROUTE_INPUTS   := flow/final_report.tcl
 
 # Each stage's stamp takes the sections of flow/config.mk that no earlier stage reads, named by the first

@@ -23,45 +23,109 @@ proc ::repair_design_helper {} {
 # carries more coupling than the global-route estimate: in rt-5 an o21ai_1 at the SRAM channel (u_output/_1532_)
 # read 0.523 ns here and 0.794 ns at sign-off, 52% more, beyond the 30% slew margin. So every driver of strength
 # 0 or 1 whose loads see more than the given slew (ns; 0.45 is 60% of the 0.75 ns limit, and 1.52 times it is
-# 0.68 ns) is sized up to strength 2, or 4 where no 2 exists. An outline whose channels are more crowded also
-# lists strength 2 in WEAK_DRIVER_STRENGTHS, whose drivers go to strength 4.
-proc ::upsize_weak_drivers {limit} {
+# 0.68 ns) is sized up to the next strength. An outline whose channels are more crowded also lists strength 2 in
+# WEAK_DRIVER_STRENGTHS. A driver that the screen has sized stays screened.
+set ::screened_drivers [dict create]
+
+proc ::weak_driver_slew {net} {
   set weak [expr {[info exists ::env(WEAK_DRIVER_STRENGTHS)] ? $::env(WEAK_DRIVER_STRENGTHS) : "0 1"}]
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} { return {} }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return {} }
+  set inst [$driver getInst]
+  if {[$inst isDoNotTouch]} { return {} }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $master -> base strength]} { return {} }
+  if {$strength ni $weak && ![dict exists $::screened_drivers [$inst getName]]} { return {} }
+  if {[regexp {clk|dl|conb|diode|tap|fill|decap} $base]} { return {} }
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$value ne "" && $value > $slew} { set slew $value }
+  }
+  return [list $inst $base $strength $slew]
+}
+
+proc ::larger_strength {base strength} {
   set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}]
+  foreach larger {2 4 6 8 12 16} {
+    if {$larger <= $strength} continue
+    set candidate ${base}_$larger
+    if {[get_lib_cells -quiet */$candidate] eq ""} continue
+    set barred 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $candidate]} { set barred 1 }
+    }
+    if {!$barred} { return $candidate }
+  }
+  return ""
+}
+
+proc ::upsize_weak_drivers {limit} {
   set sized 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {[$inst isDoNotTouch]} continue
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $master -> base strength] || $strength ni $weak} continue
-    if {[regexp {clk|dl|conb|diode|tap|fill|decap} $base]} continue
-    set slew 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-      if {$value ne "" && $value > $slew} { set slew $value }
+    set entry [::weak_driver_slew $net]
+    if {$entry eq "" || [lindex $entry 3] <= $limit} continue
+    lassign $entry inst base strength
+    set target [::larger_strength $base $strength]
+    if {$target eq ""} continue
+    if {[catch {replace_cell [$inst getName] $target} message]} {
+      error "global_route: cannot size [$inst getName] to $target: $message"
     }
-    if {$slew <= $limit} continue
-    foreach larger {2 4} {
-      if {$larger <= $strength} continue
-      set candidate ${base}_$larger
-      if {[get_lib_cells -quiet */$candidate] eq ""} continue
-      set barred 0
-      foreach pattern $dont_use {
-        if {[string match $pattern $candidate]} { set barred 1 }
-      }
-      if {$barred} continue
-      if {[catch {replace_cell [$inst getName] $candidate} message]} {
-        error "global_route: cannot size [$inst getName] to $candidate: $message"
-      }
-      incr sized
+    dict set ::screened_drivers [$inst getName] 1
+    incr sized
+  }
+  puts "global_route: $sized drivers over [format %.2f $limit] ns of slew sized up"
+  return $sized
+}
+
+# Screen again after the timing repair, until no screened driver is over the limit. Its buffer removal can undo
+# what repair_design buffered: in rt-24 it took out the buf_2 behind u_output/_1294_ (an a21oi_2), whose net then
+# read 0.72 ns here, past the screen, and 0.841 ns at sign-off.
+proc ::screen_weak_drivers {limit} {
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    estimate_parasitics -global_routing
+    if {[::upsize_weak_drivers $limit] == 0} break
+  }
+}
+
+# Screen once more after antenna repair, since the incremental routes and the diodes move the estimate, and
+# route what was sized. Fail the stage if a screened driver that has a larger strength is still over the limit.
+proc ::check_weak_drivers {limit} {
+  set rerouted 0
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    if {[::upsize_weak_drivers $limit] == 0} {
+      global_route -end_incremental
       break
     }
+    detailed_placement
+    global_route -end_incremental
+    set rerouted 1
   }
-  puts "global_route: $sized weak drivers over [format %.2f $limit] ns of slew sized up"
+  if {$rerouted} {
+    estimate_parasitics -global_routing
+    write_guides $::env(RESULTS_DIR)/route.guide
+  }
+  set over 0
+  foreach net [[ord::get_db_block] getNets] {
+    set entry [::weak_driver_slew $net]
+    if {$entry eq "" || [lindex $entry 3] <= $limit} continue
+    lassign $entry inst base strength slew
+    set line [format "global_route: %s (%s_%s) drives %s at %.3f ns" [$inst getName] $base $strength [$net getName] $slew]
+    if {[::larger_strength $base $strength] eq ""} {
+      puts "$line, at its largest strength"
+      continue
+    }
+    puts $line
+    incr over
+  }
+  if {$over > 0} {
+    error "global_route: $over screened drivers over [format %.2f $limit] ns of slew after global route"
+  }
+  puts "global_route: no screened driver over [format %.2f $limit] ns of slew that can be sized up"
 }
 
 # Global route can take an SRAM branch's long net round the macros: in rt-10 the net from one macro's buffer to
@@ -115,6 +179,7 @@ if {[info commands ::orfs_repair_timing_helper] eq ""} {
   proc ::repair_timing_helper {args} {
     ::trim_sram_branches
     ::orfs_repair_timing_helper {*}$args
+    ::screen_weak_drivers 0.45
     set released 0
     foreach net [[ord::get_db_block] getNets] {
       if {[$net isDoNotTouch]} {
