@@ -15,7 +15,8 @@ led to. Bench runs are named by their plusargs (``doc/verification.rst`` lists t
 Runs so-14 and so-15 are the sign-off runs of the layout run rt-18 at 75 MHz and 90 MHz.
 Rows D1 to D4 come from the review of the compact outline (release 1.4) against the
 requirements, the locked limits and the scripts and figures of release 1.3, and rows K1
-to K7 review the flow and script changes that the derivative brought. The compact outline's
+to K7 review the flow and script changes that the derivative brought. Rows K8 and K9 come
+from release 1.4.1, which rebuilt both outlines (rt-25 compact, rt-26 L). The compact outline's
 first layout is rt-20 and its release layout rt-24, with the sign-off runs so-24 (75 MHz)
 and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
 
@@ -516,3 +517,26 @@ and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
        reserve off the cells along the SRAM edges alone overflowed in 61 places.
      - Global route of rt-23's tree rerun with each fix, and of rt-24 (no overflow).
        Detailed routing and the sign-off command's routing and DRC checks on rt-24.
+   * - K8
+     - high
+     - The weak-driver screen ran once, after ``repair_design``. The timing repair then
+       removed the ``buf_2`` behind ``u_output/_1294_`` (``a21oi_2``), whose net went from
+       0.26 to 0.72 ns in the estimate and routed at 0.841 ns (so-24, so-25). 171 weak
+       drivers were over the screen at the end of rt-24's global route.
+     - The screen runs again after the timing repair and after antenna repair, until none
+       is over, a sized driver stays screened, and the stage fails if one that can still be
+       sized is left over (``runs/rt-25.rst``).
+     - grt-5 (the trace), grt-6 (the check failing on both outlines), grt-9, and the slew
+       check of the sign-off command on rt-25 and rt-26 (so-30 to so-33): no pin over at any
+       corner, the net at 0.479 ns at ss.
+   * - K9
+     - medium
+     - The compact outline closed 90 MHz at +0.039 ns against +0.282 ns on the L. The SRAM
+       read into the output register lost 1.06 ns on the pair ``dout1[22]`` to
+       ``m_axis_tdata[54]``, 0.42 ns of it in the unbuffered ``a21oi_2`` of K8. The
+       ``m_axis_tready`` class has the same geometry on both outlines and differs by the
+       clock leaf of each count bit (0.019 ns averaged over the ten bits).
+     - The fix of K8. No floorplan, pin or placement change, since the outlines place the
+       SRAMs, the AXI pins and the TREADY path at the same coordinates.
+     - STA of rt-24 and rt-19 at 90 MHz with the sign-off parasitics (``runs/rt-25.rst``),
+       and setup at ss in so-33: +0.065 ns, the SRAM read pair no longer the worst.

@@ -9,34 +9,37 @@ two inner edges. The fabric, the core clock and the test signals enter on the le
 edge, and the video stream leaves on the bottom edge.
 
 This guide gives what you need to place, supply, clock, time and test a copy of release
-1.4, on either of its two outlines (see Compact outline). Where a section gives the L's
-figures only, those of the compact outline are in the run record of its layout rt-24
-(``runs/rt-23.rst``), and its power below. The compact outline is not signed off: one net
-of its output port is over the slew limit at ss (Caveats). The L is that of release 1.3. The ports and registers are specified in ``doc/interface.rst`` and the design in
-``doc/plan.rst``. Release 1.3 is one layout in two speed grades, with core_clk at 75 MHz
-(13.333 ns) or at 90 MHz (11.111 ns). The grades share the layout and every view drawn
-from it, and each has its own timing models and constraints (see Views). The other
-clocks, the outline, the pins, the ports and the registers are those of release 1.2,
-and the ports behave the same in both grades, cycle for cycle. The core copy of
-``hresetn`` is released one hclk cycle later than in release 1.2 (see Resets).
+1.4.1, on either of its two outlines (see Compact outline). Where a section gives the
+L's figures only, those of the compact outline are in the run record of its layout rt-25
+(``runs/rt-25.rst``), and its power below. Both outlines are signed off in both grades
+(release runs so-34 to so-37). The L keeps the placement
+and clock tree of release 1.3 and has new routing. The ports and registers are specified
+in ``doc/interface.rst`` and the design in ``doc/plan.rst``. Release 1.3 is one layout
+in two speed grades, with core_clk at 75 MHz (13.333 ns) or at 90 MHz (11.111 ns). The
+grades share the layout and every view drawn from it, and each has its own timing models
+and constraints (see Views). The other clocks, the outline, the pins, the ports and the
+registers are those of release 1.2, and the ports behave the same in both grades, cycle
+for cycle. The core copy of ``hresetn`` is released one hclk cycle later than in release
+1.2 (see Resets).
 
-The block is signed off in both grades. Every figure below comes from the routed run
-rt-18, from its sign-off runs so-14 (75 MHz, ``signoff/valemount_des.toml``) and so-15
-(90 MHz, ``signoff/valemount_des_90.toml``), or from its power runs pwr-4 (75 MHz) and
-pwr-5 (90 MHz), as each table says. A figure that depends on the core_clk period is
-given for each grade. Run rt-18 is ``make signoff SIGNOFF_RECORD=1 THREADS=8`` on a
-checkout of commit bcdd506. Its build folder held the synthesis, floorplan and placement
-of rt-17, a clean run of commit 3ebbcb4 whose inputs to those stages are the same, so
-the flow ran from the clock tree step on (``runs/rt-18.rst``, and ``runs/rt-16.rst`` for
-the attempts before it). The layout was closed with the 90 MHz constraints. After the
-flow the run was restarted on commit 6fd06c0, which changes only the sign-off design
-files and a run record, so the flow found every stage up to date, and the views and
-checks below come from that checkout. Run so-14 ended ``SIGNOFF PASS valemount_des: 29
-passed`` and so-15 ``SIGNOFF PASS valemount_des_90: 29 passed``, both reports name the
-same GDS and database, and all 20 steps of ``make signoff`` passed, among them the
-hand-off views and their checks, the power runs, the clock reports, the floorplan check,
-the slot latency of each grade and the scan shift and X simulations. Figures of release
-1.2 (rt-15, so-10 and pwr-3) are given for comparison only.
+The L is signed off in both grades. Every figure of the L below comes from the routed
+run rt-26, from its sign-off runs so-30 (75 MHz, ``signoff/valemount_des.toml``) and
+so-31 (90 MHz, ``signoff/valemount_des_90.toml``), or from the power runs of rt-26, as
+each table says. A figure that depends on the core_clk period is given for each grade.
+Run rt-26 is ``make signoff SIGNOFF_RECORD=1 THREADS=8`` on a clean checkout of commit
+d58d700, and every stage of the flow ran in it (``runs/rt-25.rst``). Against release 1.4
+that commit changes only the global-route stage, whose weak-driver screen now runs again
+after the timing repair and after antenna repair. The placement and clock tree databases
+of rt-26 are byte for byte those of rt-19, the clean rebuild of release 1.3 that built
+the layout of rt-18 again, and so are the abstract, the supply grid and the scan chains.
+The L of release 1.4.1 therefore differs from that of release 1.3 only from the global
+route on. The layout was closed with the 90 MHz constraints. Run so-30 ended ``SIGNOFF
+PASS valemount_des: 29 passed`` and so-31 ``SIGNOFF PASS valemount_des_90: 29 passed``,
+both reports name the same GDS and database, and all 21 steps of ``make signoff``
+passed, among them the hand-off views and their checks, the power runs, the clock
+reports, the floorplan check, the slot latency of each grade and the scan shift and X
+simulations. Figures of release 1.2 (rt-15, so-10 and pwr-3) are given for comparison
+only.
 Coordinates are in um in the block's own frame, in R0 with the origin at the lower
 left corner of the bounding box.
 
@@ -59,8 +62,11 @@ abstract                           ``CLASS BLOCK``, ``SIZE 3100 BY 2655``, no
 ================================== ===================================================
 
 The floorplan, the pins and the supply grid are built as in release 1.2, and the
-abstract of rt-18 is the same file as that of rt-15, byte for byte. A chip floorplan
-made for release 1.2 therefore holds for both grades of release 1.3.
+abstract of rt-18 is the same file as that of rt-15, byte for byte. The abstract of
+rt-26 is that file again, and its supply grid is the same, so every figure that this
+guide gives from rt-18 for the outline, the keep-out, the pins and the supply holds for
+the L of release 1.4.1 as well. A chip floorplan made for release 1.2 therefore holds
+for both grades of releases 1.3 and 1.4.1.
 
 Compact outline
 ~~~~~~~~~~~~~~~
@@ -234,8 +240,8 @@ R180. Either must lie on a VSS line of your grid.
 Power
 ~~~~~
 
-Runs pwr-4 (75 MHz) and pwr-5 (90 MHz) measured the power of rt-18 at the three
-corners, on the workload and at idle. Each is ``make power-report GRADE=75`` or
+The power runs of rt-26 measured the power of the L at the three corners, on the
+workload and at idle. Each is ``make power-report GRADE=75`` or
 ``GRADE=90``, which ``make signoff`` runs on the hand-off views (the final netlist, the
 hand-off database and each corner's SPEF) in the functional mode with propagated clocks
 and the grade's constraints. The workload is the testbench run ``test=workload,seed=1``
@@ -250,14 +256,14 @@ add whatever the activity. The clock network is every cell on a clock path
 
 ============================ =============== =============== =============== =============== =============== ===============
 mW, 75 / 90 MHz              workload ss     workload tt     workload ff     idle ss         idle tt         idle ff
-(pwr-4 / pwr-5)
+(rt-26)
 ============================ =============== =============== =============== =============== =============== ===============
 SRAM (estimate)              2.90 / 2.90     2.90 / 2.90     2.90 / 2.90     0.14 / 0.14     0.14 / 0.14     0.14 / 0.14
 SRAM constant                64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00
-clock network                8.22 / 9.05     10.02 / 11.02   11.39 / 12.55   2.52 / 2.65     3.05 / 3.21     3.47 / 3.66
+clock network                8.22 / 9.04     10.01 / 11.02   11.39 / 12.54   2.52 / 2.65     3.05 / 3.21     3.47 / 3.66
 sequential                   8.85 / 9.57     11.62 / 12.57   13.41 / 14.50   2.58 / 2.64     3.19 / 3.26     3.68 / 3.76
-combinational                6.85 / 6.92     8.14 / 8.22     8.93 / 9.03     0.14 / 0.14     0.01 / 0.01     0.02 / 0.02
-total                        90.82 / 92.43   96.67 / 98.71   100.63 / 102.97 69.38 / 69.57   70.39 / 70.63   71.31 / 71.57
+combinational                6.87 / 6.93     8.16 / 8.24     8.96 / 9.05     0.14 / 0.14     0.01 / 0.01     0.02 / 0.02
+total                        90.83 / 92.44   96.69 / 98.73   100.65 / 102.99 69.38 / 69.57   70.39 / 70.63   71.31 / 71.57
 ============================ =============== =============== =============== =============== =============== ===============
 
 The same work is done in both grades, since the link sets the traffic. At 90 MHz the
@@ -268,32 +274,32 @@ network draws 10% more at 90 MHz and the sequential cells 8% more.
 
 The sign-off command computes its own figure at tt on the same workload, from a
 simulation of its own and with the same SRAM constant. The 75 MHz configuration holds
-it to 98.0 mW, 30% below release 1.1, and so-14 met it with 96.90 mW. The 90 MHz
-configuration sets no power target, and so-15 measured 98.94 mW. Against release 1.2
+it to 98.0 mW, 30% below release 1.1, and so-30 met it with 96.92 mW. The 90 MHz
+configuration sets no power target, and so-31 measured 98.96 mW. Against release 1.2
 the workload power at tt is:
 
-========================================== ============ ============ ============
-tt, workload, mW                           release 1.2  1.3, 75 MHz  1.3, 90 MHz
-========================================== ============ ============ ============
-power run (pwr-3 on rt-15, pwr-4, pwr-5)
-SRAM (estimate)                            2.90         2.90         2.90
-SRAM constant                              64.00        64.00        64.00
-clock network                              9.96         10.02        11.02
-sequential                                 11.61        11.62        12.57
-combinational                              7.44         8.14         8.22
-total                                      95.91        96.67        98.71
-sign-off command (so-10, so-14, so-15)
-total (``power_mw``)                       96.63        96.90        98.94
-clock network (``clock_power_mw``)         9.86         9.92         10.92
-SRAMs with constant (``macro_power_mw``)   66.92        66.91        66.91
-========================================== ============ ============ ============
+========================================== ============= ============= =============
+tt, workload, mW                           release 1.2   1.4.1, 75 MHz 1.4.1, 90 MHz
+========================================== ============= ============= =============
+power run (pwr-3 on rt-15, rt-26)
+SRAM (estimate)                            2.90          2.90          2.90
+SRAM constant                              64.00         64.00         64.00
+clock network                              9.96          10.01         11.02
+sequential                                 11.61         11.62         12.57
+combinational                              7.44          8.16          8.24
+total                                      95.91         96.69         98.73
+sign-off command (so-10, so-30, so-31)
+total (``power_mw``)                       96.63         96.92         98.96
+clock network (``clock_power_mw``)         9.86          9.91          10.92
+SRAMs with constant (``macro_power_mw``)   66.92         66.91         66.91
+========================================== ============= ============= =============
 
-At 75 MHz the workload power at tt rose by 0.76 mW against release 1.2 (pwr-3 to
-pwr-4), most of it in the output port (0.64 mW), whose output register now takes
-TREADY on its enable alone and holds the next beat in registers. The sign-off figure is
-0.23 mW above the power run at both periods (0.72 mW in 1.2). The difference lies
-mostly in the combinational cells (8.45 against 8.14 mW at 75 MHz) and has not been
-traced further.
+At 75 MHz the workload power at tt is 0.78 mW above release 1.2 (pwr-3 against the power
+run of rt-26), most of it in the output port (0.64 mW), whose output register takes
+TREADY on its enable alone since release 1.3 and holds the next beat in registers. The
+sign-off figure is 0.23 mW above the power run at both periods (0.72 mW in 1.2). The
+difference lies mostly in the combinational cells (8.48 against 8.16 mW at 75 MHz) and
+has not been traced further.
 
 By unit, at tt, the Liberty power of the cells under each top-level instance (without
 the SRAM constant) is as follows. The top level holds the clock trunk and tree cells,
@@ -301,21 +307,21 @@ and each line buffer contains its SRAMs and their port gates, so its figures are
 estimates. The totals are those of the power runs, and the units are rounded.
 
 ======================================= ============ ============ ============ ============
-unit, mW (pwr-4, pwr-5)                 workload 75  workload 90  idle 75      idle 90
+unit, mW, tt (rt-26)                    workload 75  workload 90  idle 75      idle 90
 ======================================= ============ ============ ============ ============
-top level (clock trunk and trees)       12.553       13.580       2.980        3.128
-``u_decoder``                           5.546        5.972        0.004        0.004
-``u_lb0`` to ``u_lb3`` (estimate)       5.000        5.002        0.144        0.144
+top level (clock trunk and trees)       12.549       13.575       2.979        3.127
+``u_decoder``                           5.553        5.980        0.004        0.004
+``u_lb0`` to ``u_lb3`` (estimate)       5.008        5.009        0.144        0.144
 ``u_counters``                          0.205        0.241        0.090        0.108
-``u_fwd_fifo``                          2.587        2.614        1.778        1.789
-``u_aligner``                           1.385        1.385        0.474        0.474
-``u_demux``                             1.241        1.382        0.001        0.001
+``u_fwd_fifo``                          2.588        2.614        1.778        1.789
+``u_aligner``                           1.389        1.389        0.474        0.474
+``u_demux``                             1.243        1.383        0.001        0.001
 ``u_cmd_queue``                         1.038        1.182        0.001        0.001
 ``u_resp_fifo``                         0.899        1.071        0.064        0.070
-``u_output``                            1.229        1.230        0.003        0.003
+``u_output``                            1.231        1.232        0.003        0.003
 ``u_ahb``                               0.455        0.455        0.442        0.442
 seven smaller units                     0.528        0.598        0.415        0.468
-total                                   32.666       34.712       6.396        6.632
+total                                   32.686       34.729       6.395        6.631
 ======================================= ============ ============ ============ ============
 
 The smaller units are ``u_framer``, ``u_gate_bank``, ``u_gpio``, ``u_clock_reset``,
@@ -327,41 +333,41 @@ for a marker.
 Power of the compact outline
 """"""""""""""""""""""""""""
 
-The power runs of rt-24 (``make power-report OUTLINE=compact GRADE=75`` and ``GRADE=90``
+The power runs of rt-25 (``make power-report OUTLINE=compact GRADE=75`` and ``GRADE=90``
 in its ``make signoff``) measured the compact layout in the same way:
 
 ============================ =============== =============== =============== =============== =============== ===============
-mW, 75 / 90 MHz (rt-24)      workload ss     workload tt     workload ff     idle ss         idle tt         idle ff
+mW, 75 / 90 MHz (rt-25)      workload ss     workload tt     workload ff     idle ss         idle tt         idle ff
 ============================ =============== =============== =============== =============== =============== ===============
 SRAM (estimate)              2.90 / 2.90     2.90 / 2.90     2.90 / 2.90     0.14 / 0.14     0.14 / 0.14     0.14 / 0.14
 SRAM constant                64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00
-clock network                8.39 / 9.24     10.22 / 11.26   11.60 / 12.79   2.71 / 2.88     3.29 / 3.49     3.73 / 3.96
-sequential                   8.88 / 9.60     11.66 / 12.61   13.45 / 14.54   2.58 / 2.64     3.19 / 3.26     3.68 / 3.76
-combinational                6.90 / 6.98     8.20 / 8.30     8.99 / 9.10     0.15 / 0.15     0.01 / 0.01     0.02 / 0.02
-total                        91.06 / 92.72   96.97 / 99.07   100.93 / 103.33 69.58 / 69.80   70.63 / 70.91   71.57 / 71.88
+clock network                8.39 / 9.25     10.22 / 11.27   11.60 / 12.79   2.72 / 2.88     3.29 / 3.49     3.74 / 3.96
+sequential                   8.88 / 9.60     11.66 / 12.61   13.45 / 14.55   2.58 / 2.64     3.19 / 3.26     3.68 / 3.76
+combinational                6.91 / 7.00     8.22 / 8.31     9.01 / 9.12     0.15 / 0.15     0.01 / 0.01     0.02 / 0.02
+total                        91.08 / 92.74   96.99 / 99.09   100.95 / 103.35 69.59 / 69.81   70.64 / 70.91   71.57 / 71.88
 ============================ =============== =============== =============== =============== =============== ===============
 
-Against the L the workload at tt draws 0.30 mW more at 75 MHz and 0.36 mW more at 90 MHz,
-most of it in the clock network (0.20 and 0.24 mW), whose trunk the corrections of the
-compact outline pad differently. The sign-off command read 97.21 mW at 75 MHz (so-24),
-under the goal of 98.0 mW, and 99.31 mW at 90 MHz (so-25).
+Against the L the workload at tt draws 0.31 mW more at 75 MHz and 0.36 mW more at 90 MHz,
+most of it in the clock network (0.21 and 0.25 mW), whose trunk the corrections of the
+compact outline pad differently. The sign-off command read 97.23 mW at 75 MHz (so-32),
+under the goal of 98.0 mW, and 99.33 mW at 90 MHz (so-33).
 
 ======================================= ============ ============ ============ ============
-unit, mW, tt (rt-24)                    workload 75  workload 90  idle 75      idle 90
+unit, mW, tt (rt-25)                    workload 75  workload 90  idle 75      idle 90
 ======================================= ============ ============ ============ ============
-top level (clock trunk and trees)       12.765       13.840       3.219        3.406
-``u_decoder``                           5.611        6.048        0.004        0.004
-``u_lb0`` to ``u_lb3`` (estimate)       4.924        4.926        0.144        0.144
+top level (clock trunk and trees)       12.772       13.847       3.224        3.411
+``u_decoder``                           5.619        6.056        0.004        0.004
+``u_lb0`` to ``u_lb3`` (estimate)       4.919        4.922        0.144        0.144
 ``u_counters``                          0.205        0.241        0.090        0.108
-``u_fwd_fifo``                          2.596        2.622        1.778        1.789
-``u_aligner``                           1.412        1.412        0.474        0.474
-``u_demux``                             1.265        1.405        0.001        0.001
+``u_fwd_fifo``                          2.597        2.622        1.778        1.789
+``u_aligner``                           1.427        1.427        0.474        0.474
+``u_demux``                             1.260        1.401        0.001        0.001
 ``u_cmd_queue``                         1.038        1.182        0.001        0.001
 ``u_resp_fifo``                         0.899        1.071        0.064        0.070
-``u_output``                            1.271        1.272        0.003        0.003
+``u_output``                            1.272        1.273        0.003        0.003
 ``u_ahb``                               0.455        0.455        0.442        0.442
 seven smaller units                     0.526        0.595        0.415        0.468
-total                                   32.967       35.069       6.635        6.910
+total                                   32.989       35.092       6.640        6.915
 ======================================= ============ ============ ============ ============
 
 IR drop
@@ -369,7 +375,7 @@ IR drop
 
 The specification allows a static drop of 3% on each rail, with 8 mW for each SRAM.
 The block itself uses 0.040% of the supply at tt on the workload (0.714 mV on VSS and
-0.698 mV on VDD) in both grades (so-14 and so-15), an estimate like the power it rests
+0.698 mV on VDD) in both grades (so-30 and so-31), an estimate like the power it rests
 on. Both worst points lie at SRAMs of the far leg (``u_lb3/u_sram_odd`` on VSS and
 ``u_lb2/u_sram_odd`` on VDD). The figure is computed with every met5 pin held at the supply over its whole
 length, so it covers the drop from the met5 straps down to the cells and nothing above
@@ -387,7 +393,7 @@ are 1, every domain runs from ``test_clk`` and every clock gate, the SRAM port g
 included, is transparent.
 
 =========== ========= ======================================== ========================================
-clock       period    root mux (rt-18)                         tree
+clock       period    root mux (rt-26)                         tree
 =========== ========= ======================================== ========================================
 core_clk    13.333 ns ``u_clock_reset/u_core_clk_mux``,        gate bank at the pin with 17 regional
             (75 MHz), ``mux2_8`` at the pin                    gates, pre-placed trunks to 17 regions
@@ -449,8 +455,8 @@ release 1.3 they are clocked through two delay cells (``clock_enable_delay_0`` a
 ``clock_enable_delay_1``, ``clkdlybuf4s50_2``) and the buffer ``clock_enable``, so that
 they are clocked shortly before the leaves whose registers feed their terms. At the
 root they lost about 2.7 ns of each path, which the 90 MHz period cannot spare. The
-tree step of rt-18 brought them to 2.865 ns at ss against a target of 2.977 ns, as
-estimated from the placement.
+tree step of rt-26, like that of rt-18, brought them to 2.865 ns at ss against a target
+of 2.977 ns, as estimated from the placement.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -464,50 +470,49 @@ The clock trees are part of the layout, so every figure of this section holds fo
 grades.
 
 ====================================== ============= ============= ============= =========
-figure (rt-18, so-14), ns              ss            tt            ff            limit
+figure (rt-26, so-30), ns              ss            tt            ff            limit
 ====================================== ============= ============= ============= =========
-core_clk insertion, latest clock pin   3.450         1.930         1.294         3.5
-core_clk skew over both legs           0.377         0.221         0.164         0.6
+core_clk insertion, latest clock pin   3.459         1.935         1.294         3.5
+core_clk skew over both legs           0.395         0.220         0.160         0.6
 core_clk at gates 0 to 8               0.479         0.273         0.187         1.2
 core_clk at bank gates 9 to 16         0.813         0.455         0.309         1.2
 core flops behind a regional gate      98.64%        98.64%        98.64%        90% min
-core_clk mean arrival                  3.310         1.844         1.231
-fwd_clk insertion / skew               2.162 / 0.078 1.219 / 0.048 0.813 / 0.034 3.0 / 0.5
-fwd_clk mean arrival                   2.129         1.198         0.798
-bc_clk insertion / skew                1.732 / 0.069 0.963 / 0.045 0.645 / 0.032
-bc_clk mean arrival                    1.702         0.943         0.630
-hclk insertion / skew                  1.592 / 0.077 0.891 / 0.051 0.596 / 0.037
-hclk mean arrival                      1.550         0.861         0.574
-test_clk insertion / skew (shift)      3.714 / 1.310 2.079 / 0.740 1.395 / 0.498
-test_clk mean arrival (shift)          3.536         1.974         1.319
+core_clk mean arrival                  3.308         1.843         1.231
+fwd_clk insertion / skew               2.154 / 0.075 1.215 / 0.046 0.812 / 0.034 3.0 / 0.5
+fwd_clk mean arrival                   2.124         1.196         0.798
+bc_clk insertion / skew                1.740 / 0.068 0.968 / 0.045 0.647 / 0.032
+bc_clk mean arrival                    1.710         0.948         0.633
+hclk insertion / skew                  1.595 / 0.078 0.893 / 0.051 0.597 / 0.037
+hclk mean arrival                      1.551         0.862         0.574
+test_clk insertion / skew (shift)      3.723 / 1.317 2.085 / 0.744 1.396 / 0.498
+test_clk mean arrival (shift)          3.536         1.974         1.320
 ====================================== ============= ============= ============= =========
 
 The insertion, skew, gate and share figures come from ``scripts/clock_report.tcl`` as
-``make signoff`` ran it in rt-18, and the mean arrivals from the sign-off clock check
-of so-14 (so-15 gives the same). Every target is met at every corner. At ss the latest
-clock pin is ``u_output/entries_left_q[4]$_DFFE_PN0P_/CLK`` in region 6 and the
-earliest is ``u_lb0/ev_overflow$_DFF_PN0_/CLK`` in region 2. The worst clock
-transition at ss is 0.602 ns, at the input of the leaf buffer
-``clkbuf_4_10_0_clock_tap_12`` in region 12, against the 0.75 ns limit. Of the 7,697
-core flops, 7,592 are behind a regional gate. The others are the synchronizers and the
-counters' event sums, which are registered on the free root, and the 17 enable flops
-behind their delay cells.
+``make signoff`` ran it in rt-26, and the mean arrivals from the sign-off clock check of
+so-30 (so-31 gives the same). Every target is met at every corner. At ss the latest
+clock pin is ``u_output/entries_left_q[4]$_DFFE_PN0P_/CLK`` in region 6 and the earliest
+is ``u_lb0/ev_overflow$_DFF_PN0_/CLK`` in region 2. The worst clock transition at ss is
+0.619 ns, at the input of the tree buffer ``clkbuf_3_6__f_clock_tap_2`` in region 2,
+against the 0.75 ns limit. Of the 7,697 core flops, 7,592 are behind a regional gate.
+The others are the synchronizers and the counters' event sums, which are registered on
+the free root, and the 17 enable flops behind their delay cells.
 
-In the functional mode the port registers of each clock lie close to its mean. At ss
-the largest distance is 0.195 ns for core_clk (at
-``u_output/m_axis_tdata[25]$_DFFE_PN0P_/CLK``), 0.022 ns for fwd_clk, 0.010 ns for
-bc_clk and 0.042 ns for hclk, against 0.5, 0.5, 1.2 and 0.6 ns allowed.
+In the functional mode the port registers of each clock lie close to its mean. At ss the
+largest distance is 0.190 ns for core_clk (at
+``u_output/m_axis_tdata[40]$_DFFE_PN0P_/CLK``), 0.017 ns for fwd_clk, 0.010 ns for
+bc_clk and 0.044 ns for hclk, against 0.5, 0.5, 1.2 and 0.6 ns allowed.
 
-The test_clk skew spans all four trees. It is smaller than in release 1.2 (2.631 ns at
-ss in rt-15), because the enable flops of the gate bank, which were the earliest sinks
-at the root, are now clocked through their delay cells. The scan chains cross between
-the trees only through lockup latches, and shift timing was met at every corner in
-so-14 and so-15. At the 129 port registers of the shift mode test_clk arrives at most
-1.131 ns away from the mean at ss (``port_skew_ns`` of so-14), against the 1.2 ns
-allowed (0.633 ns at tt and 0.421 ns at ff). The hclk port registers see it earliest,
-for example ``u_ahb/hrdata[14]$_DFF_PN0_/CLK`` at 2.405 ns against a mean of 3.536 ns.
-The shift budgets count from the mean, so at those registers they are off by up to that
-amount.
+The test_clk skew spans all four trees. It is smaller than in release 1.2 (2.631 ns
+at ss in rt-15), because the enable flops of the gate bank, which were the earliest
+sinks at the root, are now clocked through their delay cells. The scan chains cross
+between the trees only through lockup latches, and shift timing was met at every
+corner in so-30 and so-31. At the 129 port registers of the shift mode test_clk
+arrives at most 1.130 ns away from the mean at ss (``port_skew_ns`` of so-30),
+against the 1.2 ns allowed (0.634 ns at tt and 0.422 ns at ff). The hclk port
+registers see it earliest, for example ``u_ahb/hrdata[14]$_DFF_PN0_/CLK`` at 2.406 ns
+against a mean of 3.536 ns. The shift budgets count from the mean, so at those
+registers they are off by up to that amount.
 
 Core clock trunk latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -520,30 +525,30 @@ a region, add the region's register arrival to the arrival of core_clk at the bl
 pin.
 
 ============== ==================================== ======== ======== ======== ============== ============== ==============
-region (rt-18) contents                             trunk ss trunk tt trunk ff registers ss   registers tt   registers ff
+region (rt-26) contents                             trunk ss trunk tt trunk ff registers ss   registers tt   registers ff
 ============== ==================================== ======== ======== ======== ============== ============== ==============
-0              forward FIFO read side, RS decoder   1.874    1.040    0.694    3.232 to 3.380 1.806 to 1.892 1.206 to 1.263
-1              packet demux                         2.116    1.168    0.781    3.181 to 3.374 1.776 to 1.882 1.195 to 1.269
-2              line buffer 0 logic                  1.793    0.989    0.661    3.073 to 3.356 1.708 to 1.882 1.130 to 1.249
-3              line buffer 1 logic                  2.625    1.454    0.974    3.342 to 3.413 1.861 to 1.909 1.249 to 1.285
-4              line buffer 2 logic                  2.291    1.278    0.855    3.251 to 3.377 1.817 to 1.895 1.207 to 1.264
-5              line buffer 3 logic                  2.585    1.441    0.963    3.393 to 3.443 1.897 to 1.930 1.269 to 1.290
-6              output port                          2.010    1.111    0.741    3.108 to 3.450 1.725 to 1.928 1.154 to 1.288
-7              command queue, slot control          1.727    0.951    0.636    3.343 to 3.446 1.866 to 1.929 1.246 to 1.290
-8              counters                             1.957    1.075    0.720    3.341 to 3.416 1.859 to 1.905 1.242 to 1.276
-9              delay buffer bank 0                  1.934    1.069    0.719    3.158 to 3.250 1.755 to 1.812 1.168 to 1.209
-10             delay buffer bank 1                  1.992    1.099    0.737    3.198 to 3.271 1.773 to 1.818 1.182 to 1.213
-11             delay buffer bank 2                  1.976    1.090    0.732    3.229 to 3.292 1.790 to 1.831 1.191 to 1.220
-12             delay buffer bank 3                  1.826    1.001    0.669    3.225 to 3.309 1.775 to 1.828 1.175 to 1.213
-13             delay buffer bank 4                  1.832    1.008    0.673    3.218 to 3.286 1.774 to 1.817 1.175 to 1.207
-14             delay buffer bank 5                  1.841    1.013    0.677    3.223 to 3.295 1.778 to 1.825 1.181 to 1.214
-15             delay buffer bank 6                  1.934    1.067    0.717    3.193 to 3.261 1.772 to 1.814 1.177 to 1.206
-16             delay buffer bank 7 (4 entries)      2.122    1.171    0.786    3.206 to 3.252 1.773 to 1.799 1.181 to 1.198
-2, SRAMs       line buffer 0 SRAMs                  2.338    1.305    0.875    3.267 to 3.283 1.798 to 1.810 1.191 to 1.198
-3, SRAMs       line buffer 1 SRAMs                  2.356    1.321    0.888    3.258 to 3.310 1.798 to 1.832 1.189 to 1.210
-4, SRAMs       line buffer 2 SRAMs                  2.178    1.226    0.822    3.187 to 3.208 1.748 to 1.762 1.146 to 1.154
-5, SRAMs       line buffer 3 SRAMs                  2.169    1.226    0.825    3.154 to 3.172 1.737 to 1.752 1.144 to 1.152
-ungated        synchronizers, counters' event sums  2.210    1.243    0.841    3.188 to 3.376 1.799 to 1.914 1.217 to 1.294
+0              forward FIFO read side, RS decoder   1.866    1.034    0.690    3.221 to 3.377 1.799 to 1.888 1.200 to 1.259
+1              packet demux                         2.116    1.168    0.781    3.180 to 3.371 1.775 to 1.880 1.194 to 1.267
+2              line buffer 0 logic                  1.793    0.989    0.661    3.064 to 3.382 1.716 to 1.894 1.134 to 1.256
+3              line buffer 1 logic                  2.626    1.455    0.974    3.345 to 3.417 1.862 to 1.911 1.250 to 1.286
+4              line buffer 2 logic                  2.301    1.285    0.859    3.261 to 3.386 1.823 to 1.900 1.211 to 1.267
+5              line buffer 3 logic                  2.574    1.435    0.958    3.380 to 3.428 1.891 to 1.922 1.264 to 1.285
+6              output port                          2.014    1.114    0.743    3.114 to 3.459 1.730 to 1.935 1.156 to 1.292
+7              command queue, slot control          1.728    0.951    0.637    3.342 to 3.444 1.866 to 1.928 1.246 to 1.290
+8              counters                             1.958    1.076    0.721    3.337 to 3.413 1.857 to 1.904 1.241 to 1.276
+9              delay buffer bank 0                  1.935    1.069    0.719    3.164 to 3.256 1.758 to 1.815 1.170 to 1.210
+10             delay buffer bank 1                  1.992    1.099    0.737    3.198 to 3.273 1.773 to 1.819 1.181 to 1.213
+11             delay buffer bank 2                  1.960    1.080    0.726    3.203 to 3.270 1.775 to 1.819 1.182 to 1.212
+12             delay buffer bank 3                  1.827    1.001    0.669    3.216 to 3.305 1.769 to 1.824 1.172 to 1.211
+13             delay buffer bank 4                  1.833    1.008    0.674    3.221 to 3.294 1.774 to 1.821 1.176 to 1.209
+14             delay buffer bank 5                  1.843    1.015    0.678    3.230 to 3.302 1.781 to 1.828 1.183 to 1.216
+15             delay buffer bank 6                  1.933    1.067    0.716    3.190 to 3.254 1.770 to 1.810 1.176 to 1.203
+16             delay buffer bank 7 (4 entries)      2.122    1.170    0.786    3.201 to 3.246 1.770 to 1.795 1.178 to 1.197
+2, SRAMs       line buffer 0 SRAMs                  2.346    1.309    0.877    3.263 to 3.281 1.795 to 1.807 1.188 to 1.197
+3, SRAMs       line buffer 1 SRAMs                  2.351    1.316    0.884    3.247 to 3.299 1.791 to 1.822 1.184 to 1.203
+4, SRAMs       line buffer 2 SRAMs                  2.171    1.221    0.818    3.170 to 3.193 1.737 to 1.753 1.139 to 1.148
+5, SRAMs       line buffer 3 SRAMs                  2.176    1.234    0.831    3.164 to 3.187 1.747 to 1.765 1.150 to 1.161
+ungated        synchronizers, counters' event sums  2.212    1.244    0.842    3.188 to 3.378 1.798 to 1.914 1.217 to 1.294
 ============== ==================================== ======== ======== ======== ============== ============== ==============
 
 All figures are in ns. The 17 regional gates sit in a bank at the core_clk pin and are
@@ -551,16 +556,16 @@ clocked from the root, the bank gates through ``clock_banks`` (gate arrival in t
 above). The flops that register their enables sit beside them and are clocked through
 the delay cells described under Clock gates. The trunks of the banks are built to reach
 them 0.25 ns early, as a margin for the routing of their leaf trees, so their latest
-registers arrive at 3.250 to 3.309 ns at ss, before the latest of any other region.
+registers arrive at 3.246 to 3.305 ns at ss, before the latest of any other region.
 When the trunks are trimmed, region 2 counts its leaf delay 0.16 ns longer and region 6
 0.07 ns shorter, allowances taken from the routing of an earlier attempt at this layout,
 in which region 2 arrived late (3.618 ns). The figures come from
-``scripts/clock_report.tcl`` on the routed database of rt-18 with the SPEF that ``make
+``scripts/clock_report.tcl`` on the routed database of rt-26 with the SPEF that ``make
 handoff`` extracts for each corner, as ``make signoff`` ran it. ``make handoff`` writes
-the ss column to ``build/handoff/trunk_latency_ss_100C_1v60.txt``, and in rt-18 that
+the ss column to ``build/handoff/trunk_latency_ss_100C_1v60.txt``, and in rt-26 that
 file agrees with the table. The SRAM rows give the SRAMs' ``clk0`` and ``clk1`` pins
 (four in each region), each behind its port gate. The latest of them arrives at
-3.310 ns at ss, in region 3. The trunk latencies do not depend on the grade.
+3.299 ns at ss, in region 3. The trunk latencies do not depend on the grade.
 
 Port timing
 -----------
@@ -568,8 +573,8 @@ Port timing
 The port budgets in ns are the same in both grades, and only the bounds of one
 core_clk period inside the block change with the grade. Every input was timed with a
 ``sky130_fd_sc_hd__buf_4`` driving it and every output with a 10 fF load, under a
-0.75 ns limit on transitions. In so-14 and so-15 no pin is over that limit, and the
-worst is 0.697 ns at ss (an SRAM address pin). The PHY budgets count from the clock at
+0.75 ns limit on transitions. In so-30 and so-31 no pin is over that limit, and the
+worst is 0.702 ns at ss (an SRAM address pin). The PHY budgets count from the clock at
 the block's clock pin. The AXI4-Stream, AHB-Lite and scan budgets count from the mean
 clock arrival at the block's registers (see Insertion delay), so they hold at the chip
 when your logic on the other side is clocked at the block's pin arrival plus that mean.
@@ -644,21 +649,23 @@ route of a PHY clock and that of its data comes out of the PHY's own window. Rou
 ``fwd_clk`` with ``phy_rx_*`` and ``bc_clk`` with ``phy_tx_*`` as matched groups.
 
 The hand-off SDC places the mean-arrival budgets on a reference register, the one
-nearest the mean at ss. In rt-18 these are ``u_lb2/queue_words_q[22]$_DFFE_PN0P_/CLK``
-for core_clk, ``u_ahb/push_entry[0]$_DFFE_PP_/CLK`` for hclk and
-``u_decoder/u_key_equation/stage4_s0[0]$_DFFE_PP_/CLK`` for test_clk, the same in both
-grades.
+nearest the mean at ss. In rt-26 these are
+``u_decoder/u_delay_buffer/read_select[16]$_DFFE_PN0P_/CLK`` for core_clk,
+``u_ahb/push_entry[2]$_DFFE_PP_/CLK`` for hclk and
+``u_decoder/u_delay_buffer/g_entry[55].stored_word[8]$_DFFE_PP_/CLK`` for test_clk, the
+same in both grades. They follow the layout, so take them from the SDC of the views you
+use.
 
-In so-14 and so-15 every budget above was met at the three corners in both modes. The
+In so-30 and so-31 every budget above was met at the three corners in both modes. The
 worst slack of each check is:
 
 ========================================== ============================ ============================
-figure, ns                                 75 MHz (so-14)               90 MHz (so-15)
+figure, ns                                 75 MHz (so-30)               90 MHz (so-31)
 ========================================== ============================ ============================
-setup, func, ss / tt / ff                  +1.456 / +3.483 / +4.371     +0.282 / +2.399 / +3.256
-hold, func, ss / tt / ff                   +0.136 / +0.153 / +0.086     +0.136 / +0.153 / +0.086
-setup, shift, ss / tt / ff                 +7.130 / +9.956 / +11.159    +4.908 / +7.734 / +8.937
-hold, shift, ss / tt / ff                  +0.469 / +0.174 / +0.086     +0.469 / +0.174 / +0.086
+setup, func, ss / tt / ff                  +1.413 / +3.474 / +4.367     +0.259 / +2.384 / +3.248
+hold, func, ss / tt / ff                   +0.122 / +0.154 / +0.086     +0.122 / +0.154 / +0.086
+setup, shift, ss / tt / ff                 +7.144 / +9.961 / +11.161    +4.922 / +7.739 / +8.939
+hold, shift, ss / tt / ff                  +0.473 / +0.175 / +0.086     +0.473 / +0.175 / +0.086
 slot marker to first back-channel word,    250.8 (bench 235.9)          242.7 (bench 227.8)
 pin to pin, with routed delays (at most
 360 ns)
@@ -668,17 +675,19 @@ The setup figures include the recovery checks. In the shift mode the worst of th
 the recovery of ``core_rst_n``, which the shift mode holds inactive and bounds to one
 core_clk period of the grade. At 90 MHz the worst functional setup path at ss is an
 input, ``m_axis_tready`` into the output port's count register
-``u_output/entries_left_q[5]`` (+0.282 ns), and the next nine are TREADY paths as
-well. TREADY now only enables the output register, and in
-release 1.2 the same input failed by 1.451 ns when timed at 11.111 ns. Give
-``m_axis_tready`` no more than its 6.0 ns budget at 90 MHz. At 75 MHz the ten worst
-functional setup paths at ss are SRAM reads into the output port (+1.456 ns at worst, on
-the typical-only SRAM view). ``hresetn`` no longer crosses into core_clk from its pin,
-so it has left the list of worst paths. The worst hold slack at ss is at a PHY input
-(``phy_rx_data[9]``, +0.136 ns), and the worst of the block, +0.086 ns at ff, is a path
-inside it into a scan data input (``u_demux/camera_gpio[23]`` into the SCD pin of
-``u_config/channel_enable[0]``). The shift budgets count from the mean test_clk
-arrival, which the port registers miss by up to 1.131 ns at ss (see Insertion delay).
+``u_output/entries_left_q[5]`` (+0.259 ns). Of the next nine, five are TREADY paths
+as well, three are SRAM reads into the output port (+0.368 ns at worst) and one is a
+gate enable (``u_demux/lb_valid`` into ``u_gate_bank/enable_q[4]``, +0.389 ns).
+TREADY now only enables the output register, and in release 1.2 the same input failed
+by 1.451 ns when timed at 11.111 ns. Give ``m_axis_tready`` no more than its 6.0 ns
+budget at 90 MHz. At 75 MHz the ten worst functional setup paths at ss are SRAM reads
+into the output port (+1.413 ns at worst, on the typical-only SRAM view). ``hresetn``
+no longer crosses into core_clk from its pin, so it has left the list of worst paths.
+The worst hold slack at ss is at a PHY input (``phy_rx_data[9]``, +0.122 ns), and the
+worst of the block, +0.086 ns at ff, is a path inside it into a scan data input
+(``u_demux/camera_gpio[23]`` into the SCD pin of ``u_config/channel_enable[0]``). The
+shift budgets count from the mean test_clk arrival, which the port registers miss by
+up to 1.130 ns at ss (see Insertion delay).
 
 Resets
 ------
@@ -728,14 +737,14 @@ Scan
 
 Eight chains were stitched by location after placement. A chain passes from one clock
 domain into another only through a lockup latch, and no chain ends on the first stage
-of a synchronizer. The latches are inserted as ``sky130_fd_sc_hd__dlxtn_1`` and may be
-resized by repair. In rt-18 ``scan_lockup_0_0`` is a ``dlxtn_2`` and the two in chain 7
-are ``dlxtn_4`` cells. ``scan_out`` is held at 0 while ``scan_mode`` is 0. The chains
-and their shift timing are the same in both grades, since the shift mode does not
-depend on the core_clk period.
+of a synchronizer. The latches are inserted as ``sky130_fd_sc_hd__dlxtn_1`` and may
+be resized by repair. In rt-26, as in rt-18, ``scan_lockup_0_0`` is a ``dlxtn_2`` and
+the two in chain 7 are ``dlxtn_4`` cells. ``scan_out`` is held at 0 while
+``scan_mode`` is 0. The chains and their shift timing are the same in both grades,
+since the shift mode does not depend on the core_clk period.
 
 ========= =============== ================ ========== ============================= ====================================
-chain     in              out              length     domains, in chain order       lockup latches (rt-18)
+chain     in              out              length     domains, in chain order       lockup latches (rt-26)
 ========= =============== ================ ========== ============================= ====================================
 0         ``scan_in[0]``  ``scan_out[0]``  1,090      hclk, core_clk                ``scan_lockup_0_0`` (hclk to core)
 1 to 6    ``scan_in[n]``  ``scan_out[n]``  1,089 or   core_clk                      none
@@ -744,15 +753,16 @@ chain     in              out              length     domains, in chain order   
                                                                                     ``scan_lockup_7_1`` (bc to fwd)
 ========= =============== ================ ========== ============================= ====================================
 
-The chains hold 8,719 scan cells in rt-18 (chain 4 has 1,089). That is one more than in
+The chains hold 8,719 scan cells in rt-26 (chain 4 has 1,089). That is one more than in
 release 1.2, the hclk register that starts the core copy of ``hresetn``
 (``u_clock_reset/hresetn_hclk_q``). Shift runs at 25 MHz on ``test_clk`` with
 ``scan_mode`` and ``scan_en`` at 1. The block is timed in the modes func and shift
 only, so scan capture (``scan_mode`` 1, ``scan_en`` 0) has no timing of its own. The
 flow writes the chain order to ``scan_chains.json`` beside the routed database, which
 ``make handoff`` does not copy. Take it from there for pattern generation, since the
-order follows the placement and changes with every layout. In rt-18 the scan shift
-simulation of ``make signoff`` passed through all eight chains of the final netlist.
+order follows the placement and changes with every layout (rt-26 kept the order of
+rt-18, since its placement is the same). In rt-26 the scan shift simulation of ``make
+signoff`` passed through all eight chains of the final netlist.
 
 Views
 -----
@@ -801,21 +811,21 @@ sign-off configuration  ``signoff/valemount_des.toml``               ``signoff/v
 
 CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95. The constraints of the two grades
 differ only in the core_clk period, its setup uncertainty and the bounds of one core_clk
-period (the crossings and, in the shift mode, the held reset inputs). In rt-18 the
+period (the crossings and, in the shift mode, the held reset inputs). In rt-26 the
 timing models of the two grades differ only in the name of the library, because a
 model's arcs are measured from its clock pins and do not depend on the period.
 
 ======================= ======================================= ========================================= =========================================
 view                    file                                    built from                                checked against
 ======================= ======================================= ========================================= =========================================
-layout                  ``valemount_des.gds``                   the flow's final GDS with the SRAM GDS    sign-off DRC and LVS (so-14, so-15:
+layout                  ``valemount_des.gds``                   the flow's final GDS with the SRAM GDS    sign-off DRC and LVS (so-30, so-31:
                                                                 merged in                                 clean)
 abstract                ``valemount_des.lef``                   ``write_abstract_lef`` on a copy of the   checked by ``make handoff``
                                                                 routed database, with the L polygon in
                                                                 place of each whole-box obstruction
 netlist                 ``valemount_des.v``,                    ``write_verilog``, without the cells that sign-off runs the testbench on the
                         ``valemount_des.pg.v``                  have only supply pins, and with supply    routed netlist at each grade's period
-                                                                pins                                      (so-14, so-15: pass)
+                                                                pins                                      (so-30, so-31: pass)
 parasitics              ``valemount_des_CORNER.spef``           ``extract_parasitics`` with the corner's  every loaded net annotated, else
                                                                 RC rules (max, nom, min) and the kit's    ``make handoff`` fails. Also checked by
                                                                 via resistances                           ``make handoff``.
@@ -831,10 +841,10 @@ trunk latency           ``trunk_latency_ss_100C_1v60.txt``,     ``scripts/clock_
 
 Before the views are listed in ``SHA256SUMS``, ``make handoff`` checks each against
 the routed database and stops on a failure. Each check was seen to fail on a doctored
-copy of its view. The results below are those of ``make handoff`` on the views of rt-18.
+copy of its view. The results below are those of ``make handoff`` on the views of rt-26.
 
 ============= ====================================================== =====================================
-view          compared with                                          result on rt-18
+view          compared with                                          result on rt-26
 ============= ====================================================== =====================================
 abstract      read back: its outline against the die polygon, the    pass. Outline on 8 layers, 0 of 458
               notch free on every layer, every pin's name, edge,     shapes in the notch, 250 of 250 pins
@@ -844,7 +854,7 @@ parasitics    sign-off's own extraction: rules file, via             pass. Same 
               capacitance                                            417.3 pF).
 timing model  flat timing of the routed database with the same       pass at ss, tt and ff for both
               SPEF and the grade's constraints: setup and hold at    grades, within 0.010 ns (outputs
-              the inputs (derated), output delays and the clock      within 3.5 ps at ss). The model
+              the inputs (derated), output delays and the clock      within 3.6 ps at ss). The model
               tree                                                   follows none of the figures that port
                                                                      drivers move.
 constraints   each mode's SDC of each grade read back onto           pass. No warning in any of the four.
@@ -855,11 +865,12 @@ constraints   each mode's SDC of each grade read back onto           pass. No wa
 The timing model check also times the block with ``sky130_fd_sc_hd__buf_4`` port
 drivers and fails if the model, which has no drivers, follows a figure that the
 drivers move by more than 0.010 ns. A figure counts as followed when the model lies
-nearer the driven value. In rt-18 the drivers moved 361 (ss), 329 (tt) and 308 (ff) of
+nearer the driven value. In rt-26 the drivers moved 360 (ss), 329 (tt) and 308 (ff) of
 659 figures in each grade, and the model followed none of them.
 
-In rt-18 ``make handoff`` ran every check through for both grades, copied the GDS and
-wrote ``SHA256SUMS``, and it ended with ``handoff: PASS``.
+In rt-26 ``make handoff`` ran every check through for both grades, compared the abstract
+with the reference of the L's met5 lines and PHY pins, copied the GDS and wrote
+``SHA256SUMS``, and it ended with ``handoff: PASS``.
 
 The timing model needs care at the top:
 
@@ -867,7 +878,7 @@ The timing model needs care at the top:
   own driving cells and wire loads.
 * Setup and hold carry the block's own derates (5%, and 10% on paths through an
   SRAM), because ``write_timing_model`` leaves derates out and ``make handoff`` writes
-  them back into setup and hold (by up to 0.316 ns at ss in rt-18). The delay arcs
+  them back into setup and hold (by up to 0.317 ns at ss in rt-26). The delay arcs
   carry none, so derate the instance like a cell at the top.
 * Setup and hold are single values, taken at 0 ns input transition.
 * An output pin's capacitance in the model is the block's own wire, which the arcs
@@ -890,28 +901,30 @@ Caveats
   block's derates put back (see Views).
 * The timing models cover the functional mode only. For scan shift at the chip level,
   use the netlist with the SPEF and the shift constraints of the grade.
-* Power is measured at ss, tt and ff by the power runs (pwr-4 at 75 MHz, pwr-5 at
-  90 MHz), and at tt only by the sign-off command. 64 mW of every total is the 8 mW for
-  each SRAM that the sign-off limits add whatever the activity. Both take their activity
-  from simulations without cell delays, so glitch power is left out. Only the 75 MHz
-  grade has a power target.
+* Power is measured at ss, tt and ff by the power runs of rt-26 and rt-25, and at tt
+  only by the sign-off command. 64 mW of every total is the 8 mW for each SRAM that the
+  sign-off limits add whatever the activity. Both take their activity from simulations
+  without cell delays, so glitch power is left out. Only the 75 MHz grade has a power
+  target.
 * The fwd_clk side (the aligner and the write side of the forward FIFO) has no clock
   gate. It runs whenever fwd_clk runs, in both grades, and draws 2.25 mW at tt at idle
-  (pwr-4).
+  (the power run of rt-26 at 75 MHz).
 * The IR drop is computed with every met5 strap fed along its whole length, since no
   bump positions are known (see Supply).
 * The trunk allowances of regions 2 and 6 (see Core clock trunk latency) were set from
-  the routing of an earlier attempt at this layout. They hold in rt-18, but a layout
-  routed differently may need them set again.
+  the routing of an earlier attempt at this layout. They still hold in rt-26, whose
+  routing differs from that of rt-18 (core_clk insertion 3.459 ns at ss against the
+  3.5 ns limit), but another layout may need them set again.
 * The placer keeps the decoder, the forward FIFO and the aligner in the upper left leg,
   not in the decoder band under the PHY receive pins that the plan gives them. Every
-  timing and clock target holds with this placement in rt-18 in both grades
-  (so-14, so-15).
+  timing and clock target holds with this placement in rt-26 in both grades
+  (so-30, so-31).
 * No orientation of the abstract has been checked by placing it in a test top.
-* The compact outline is not signed off. On rt-24 one net, driven by ``u_output/_1294_``
-  in the output port's channel, reads 0.841 ns at its four pins at ss against the 0.75 ns
-  slew limit, in both modes (so-24, so-25). Its setup at 90 MHz has +0.039 ns at ss and its
-  core_clk insertion 3.457 ns at ss.
+* The compact outline's margins are thin: setup at 90 MHz +0.065 ns at ss
+  (``m_axis_tready`` into the output port's entry count) and core_clk insertion 3.461 ns
+  at ss. Its ``make signoff`` (rt-25) ran the sign-off step with the pending row of
+  release 1.4 still in place, so so-32 and so-33 failed on that row alone; the PASS
+  verdicts come from the release runs so-36 and so-37 on the same layout.
 * The compact outline's trunk allowances were measured on its first layout, rt-20
   (``flow/trunk_compact.tcl``). The SRAM branches keep none, so they are clocked 0.05 to
   0.3 ns before the register regions at ss.

@@ -790,6 +790,15 @@ route, drivers of strength 2 whose loads see more than 0.45 ns are sized up as w
 those of strength 0 and 1, since the upper leg is denser and its routed wires longer than
 the estimate (``runs/rt-20.rst``).
 
+On both outlines the screen runs after ``repair_design``, again after the timing repair and
+once more after antenna repair, each time until a pass sizes nothing, since the timing
+repair may remove a buffer that the screen counted on (``runs/rt-25.rst``). The screen's
+margin is set by how much the routed slew exceeds the global-route estimate. On rt-24 the
+3,037 signal nets over 0.4 ns routed at ss came out at 1.07 times their estimate at the
+median and 1.51 times at most, whatever the driver strength. With that ratio a net screened
+at 0.45 ns routes at 0.68 ns or less, and the screen could go no higher than 0.498 ns and
+still hold the 0.75 ns limit, so 0.45 ns leaves about 10% beyond the worst ratio seen.
+
 Placement as built, compact outline
 """""""""""""""""""""""""""""""""""
 

@@ -1,6 +1,81 @@
 Valemount-DES release notes
 ===========================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 signs off the compact outline of release 1.4 and rebuilds the L with the same
+flow. The RTL, the outlines, the pins, the SRAMs, the interface, the clocks, the modes and
+both speed grades are those of release 1.4. The release commit is f6565a6.
+
+The compact outline's slew net came from the global-route stage. Its driver
+(``u_output/_1294_``, ``a21oi_2``) drove a single placement buffer when the weak-driver
+screen ran, and the timing repair that follows took that buffer out, which left the driver
+on a 188 um net with three loads and no screen after it (``runs/rt-25.rst``). The screen now
+runs again after the timing repair and once more after antenna repair, each time until no
+screened driver is over 0.45 ns, and the stage fails if one that can still be sized is left
+over. The change reaches both outlines, so both were rebuilt from a clean checkout of
+commit d58d700 with empty build folders and an empty HOME at 8 threads:
+
+======== ======= ============================= ===================================================
+run      outline sign-off runs                 verdict of ``make signoff``
+======== ======= ============================= ===================================================
+rt-26    L       so-30 (75 MHz), so-31 (90)    both SIGNOFF PASS, 29 passed; 21 own steps passed
+rt-25    compact so-32 (75 MHz), so-33 (90)    both failed electrical on the pending row alone
+======== ======= ============================= ===================================================
+
+In rt-25 no pin is over the slew limit any more, and so-32 and so-33 failed one item only,
+the pending row of the slew item, since nothing failed under it ("remove the row"). The row
+was then removed (commit f6565a6), and the compact outline was judged on the same layout
+by the release runs below. Every other check and every own step of rt-25 passed.
+
+The release runs (``signoff run CONFIG --release``) judged all four configurations on one
+checkout of commit f6565a6, whose build folder held rt-26's and rt-25's layouts (linked,
+not rebuilt). All four ended ``SIGNOFF PASS``::
+
+    so-34  SIGNOFF PASS valemount_des: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    so-35  SIGNOFF PASS valemount_des_90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    so-36  SIGNOFF PASS valemount_des_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    so-37  SIGNOFF PASS valemount_des_compact_90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each record check compared 17 of 17 figures with ``runs/signoff.csv``. The L's pair ran
+side by side at 4 threads each (04:38 to 05:09), then the compact pair (05:09 to 05:42).
+
+================================ ============= ============= ============= =============
+figure                           L 75 (so-30)  L 90 (so-31)  compact 75    compact 90
+================================ ============= ============= ============= =============
+worst setup slack, func, ss      +1.413 ns     +0.259 ns     +1.148 ns     +0.065 ns
+worst hold slack, ff             +0.086 ns     +0.086 ns     +0.084 ns     +0.084 ns
+core_clk insertion at ss         3.459 ns      same layout   3.461 ns      same layout
+power on the workload at tt      96.92 mW      98.96 mW      97.23 mW      99.33 mW
+================================ ============= ============= ============= =============
+
+The compact outline's 90 MHz margin rose from +0.039 to +0.065 ns, the L's fell from +0.282
+to +0.259 ns. On both, the worst path is now ``m_axis_tready`` into the output port's entry
+count, whose geometry is the same on both outlines (``runs/rt-25.rst``). The 75 MHz power
+goal of 98.0 mW holds on both.
+
+Changed since release 1.4:
+
+* The weak-driver screen after global route runs three times, each until a pass sizes
+  nothing; a sized driver stays screened and climbs to the next strength; the stage fails
+  if a screened driver that can still be sized is left over 0.45 ns, and names one that is
+  over at its largest strength (``flow/global_route.tcl``, ``flow/global_route_check.tcl``).
+* ``signoff/pending`` is empty.
+* ``runs/signoff.csv`` holds the rows of so-30 to so-33.
+
+Known limits:
+
+* On the compact outline ``u_output/_1294_`` reaches its largest strength (``a21oi_4``)
+  and leaves global route at 0.475 ns in the estimate, over the screen; routed it reads
+  0.479 ns at ss (0.841 ns in rt-24).
+* The screen sizes loads, which raises the slew that strong drivers see (on the compact
+  outline ``u_aligner/net14922``, ``buf_4``, 0.589 ns in rt-24's estimate and 0.680 ns in
+  grt-9's). Strong drivers are not screened.
+* The compact outline's make signoff ran its sign-off step with the pending row still in
+  place; the PASS verdicts of the compact configurations come from the release runs on the
+  same layout, not from a second make signoff.
+
 Release 1.4
 -----------
 

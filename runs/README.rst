@@ -96,6 +96,21 @@ so-26     694527b (rt-19)  release 75   +1.456   0      +0.086   0          0   
 so-27     694527b (rt-19)  release 90   +0.282   0      +0.086   0          0     0.544 mm2
 so-28     694527b (rt-24)  release c75  +1.084   0      +0.082   0          0     0.547 mm2
 so-29     694527b (rt-24)  release c90  +0.039   0      +0.082   0          0     0.547 mm2
+grt-5     694527b (rt-24)  compact, grt n/a      n/a    n/a      0          n/a   n/a
+grt-6     694527b          both, grt    n/a      n/a    n/a      0          n/a   n/a
+grt-7     694527b (rt-24)  compact, grt n/a      n/a    n/a      n/a        n/a   n/a
+grt-8     694527b          both, grt    n/a      n/a    n/a      n/a        n/a   n/a
+grt-9     694527b          both, grt    n/a      n/a    n/a      0          n/a   n/a
+rt-25     694527b          compact, rt. +0.006   0      +0.120   0          0     n/a
+rt-26     694527b          L, routed    +0.095   0      +0.120   0          0     n/a
+so-30     694527b (rt-26)  L 75         +1.413   0      +0.086   0          0     0.545 mm2
+so-31     694527b (rt-26)  L 90         +0.259   0      +0.086   0          0     0.545 mm2
+so-32     694527b (rt-25)  compact 75   +1.148   0      +0.084   0          0     0.547 mm2
+so-33     694527b (rt-25)  compact 90   +0.065   0      +0.084   0          0     0.547 mm2
+so-34     694527b (rt-26)  release 75   +1.413   0      +0.086   0          0     0.545 mm2
+so-35     694527b (rt-26)  release 90   +0.259   0      +0.086   0          0     0.545 mm2
+so-36     694527b (rt-25)  release c75  +1.148   0      +0.084   0          0     0.547 mm2
+so-37     694527b (rt-25)  release c90  +0.065   0      +0.084   0          0     0.547 mm2
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -164,8 +179,12 @@ Records:
 * ``runs/rt-23.rst``: the compact runs rt-22 (every measured correction, stopped after the
   flow), rt-23 (stopped in global route) and the release layout rt-24 with its sign-off runs
   so-24 and so-25 and the release runs so-26 to so-29.
+* ``runs/rt-25.rst``: the cause of the compact outline's slew net (grt-5), the repeated
+  weak-driver screen and its trials (grt-6 to grt-9), the trace of the 90 MHz margin, and the
+  clean layouts of release 1.4.1, rt-25 (compact) and rt-26 (L), with their sign-off runs
+  so-30 to so-33 and the release runs so-34 to so-37.
 
-``runs/signoff.csv`` holds the main figures of so-14 (rows ``valemount_des``), so-15
-(rows ``valemount_des_90``), so-24 (rows ``valemount_des_compact``) and so-25 (rows
+``runs/signoff.csv`` holds the main figures of so-30 (rows ``valemount_des``), so-31
+(rows ``valemount_des_90``), so-32 (rows ``valemount_des_compact``) and so-33 (rows
 ``valemount_des_compact_90``), written by ``signoff run --record``; the sign-off command's
 record check compares later runs with it.

@@ -11,7 +11,7 @@ hardened flat on sky130hd (about 37,000 cells and eight SRAMs) on an L-shaped ou
 closing at 75 MHz and, as a faster grade of the same layout, at 90 MHz, at ss, 1.60 V,
 100 C.
 
-![Routed design of the L (rt-18): units coloured by clock region, SRAMs named, core_clk trunk in red](doc/valemount_des_layout.png)
+![Routed design of the L (rt-26): units coloured by clock region, SRAMs named, core_clk trunk in red](doc/valemount_des_layout.png)
 
 The block comes on two outlines, each with its own layout and views: the L of release 1.3
 (3,100 x 2,655 um, the picture above) and the compact derivative of release 1.4, the same L
@@ -21,63 +21,67 @@ grades.
 
 ## Status
 
-Release 1.4 has two outlines. **The L is signed off at both speed grades**: the clean
-rebuild of release 1.3 (rt-19) built the same layout, and on the checkout of release 1.4 its
-configurations ended `SIGNOFF PASS valemount_des: 30 passed` (so-22) and `SIGNOFF PASS
-valemount_des_90: 30 passed` (so-23). **The compact outline is not signed off.** Its clean
-run rt-24 (`make signoff OUTLINE=compact SIGNOFF_RECORD=1 THREADS=8`, commit fda6ac5) meets
-every target but one at both grades: one net of the output port reads 0.841 ns against the
-0.75 ns slew limit at ss, so so-24 and so-25 each ended `SIGNOFF FAIL ...: 28 passed;
-failed: electrical`. That miss, after three layouts (rt-20, rt-22, rt-24), stands in
-`signoff/pending`. The release runs of all four configurations on one checkout are
-so-26 and so-27 for the L, `SIGNOFF PASS valemount_des: 30 passed; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS valemount_des_90: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and so-28 and so-29 for the compact outline, `SIGNOFF FAIL valemount_des_compact (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF FAIL valemount_des_compact_90 (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults`, since `--release` allows nothing open (commit d10f4fb; later commits change documents and run records only).
+Release 1.4.1 has two outlines, both rebuilt from a clean checkout of commit d58d700 with
+the repeated weak-driver screen after global route. **The L is signed off at both speed
+grades**: its clean run rt-26 (`make signoff SIGNOFF_RECORD=1 THREADS=8`) ended `signoff:
+21 passed, 0 failed`, with `SIGNOFF PASS valemount_des: 29 passed` (so-30) and `SIGNOFF PASS
+valemount_des_90: 29 passed` (so-31). **The compact outline has no target missed**: its
+clean run rt-25 (`make signoff OUTLINE=compact SIGNOFF_RECORD=1 THREADS=8`) left no pin
+over the slew limit, and so-32 and so-33 failed only on the pending row of that item, since
+nothing failed under it. The row was removed (commit f6565a6), and the release runs of all
+four configurations on one checkout of that commit ended: so-34 `SIGNOFF PASS valemount_des: 30 passed`, so-35 `SIGNOFF PASS valemount_des_90: 30
+passed`, so-36 `SIGNOFF PASS valemount_des_compact: 30 passed` and so-37 `SIGNOFF PASS
+valemount_des_compact_90: 30 passed` (each with `not applicable: frozen, rebuilt, levels,
+faults` and its record check 17 of 17). **Both outlines are signed off at both grades.**
+Later commits change documents and run records only.
 
-| target | limit | L, 75 MHz (so-22) | L, 90 MHz (so-23) | compact, 75 MHz (so-24) | compact, 90 MHz (so-25) |
+| target | limit | L, 75 MHz (so-30) | L, 90 MHz (so-31) | compact, 75 MHz (so-32) | compact, 90 MHz (so-33) |
 |---|---|---|---|---|---|
-| setup slack, func, ss / tt / ff | >= 0 | +1.456 / +3.483 / +4.371 ns | +0.282 / +2.399 / +3.256 ns | +1.084 / +3.317 / +4.244 ns | +0.039 / +2.272 / +3.199 ns |
-| hold slack, func, ss / tt / ff | >= 0 | +0.136 / +0.153 / +0.086 ns | +0.136 / +0.153 / +0.086 ns | +0.103 / +0.196 / +0.082 ns | +0.103 / +0.196 / +0.082 ns |
-| setup slack, shift, ss / tt / ff | >= 0 | +7.130 / +9.956 / +11.159 ns | +4.908 / +7.734 / +8.937 ns | +8.873 / +10.952 / +11.811 ns | +6.651 / +8.730 / +9.589 ns |
-| hold slack, shift, ss / tt / ff | >= 0 | +0.469 / +0.174 / +0.086 ns | +0.469 / +0.174 / +0.086 ns | +0.540 / +0.211 / +0.093 ns | +0.540 / +0.211 / +0.093 ns |
+| setup slack, func, ss / tt / ff | >= 0 | +1.413 / +3.474 / +4.367 ns | +0.259 / +2.384 / +3.248 ns | +1.148 / +3.328 / +4.237 ns | +0.065 / +2.283 / +3.192 ns |
+| hold slack, func, ss / tt / ff | >= 0 | +0.122 / +0.154 / +0.086 ns | +0.122 / +0.154 / +0.086 ns | +0.112 / +0.199 / +0.084 ns | +0.112 / +0.199 / +0.084 ns |
+| setup slack, shift, ss / tt / ff | >= 0 | +7.144 / +9.961 / +11.161 ns | +4.922 / +7.739 / +8.939 ns | +7.310 / +10.011 / +11.141 ns | +5.088 / +7.789 / +8.919 ns |
+| hold slack, shift, ss / tt / ff | >= 0 | +0.473 / +0.175 / +0.086 ns | +0.473 / +0.175 / +0.086 ns | +0.545 / +0.214 / +0.096 ns | +0.545 / +0.214 / +0.096 ns |
 | port budgets (PHY at the pin, AXI 6.0 ns, AHB 10 ns, scan), func | specification | met | met | met | met |
-| port skew at the port registers, shift, ss | <= 1.2 ns | 1.131 ns | same layout | 1.143 ns | same layout |
-| core_clk insertion delay, ss / tt / ff (SRAM pins included) | <= 3.5 ns | 3.450 / 1.930 / 1.294 ns | same layout | 3.457 / 1.932 / 1.300 ns | same layout |
-| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | 0.377 / 0.221 / 0.164 ns | same layout | 0.371 / 0.212 / 0.170 ns | same layout |
-| clock arrival at every regional gate (17), ss | <= 1.2 ns | 0.813 ns at most | same layout | 0.813 ns at most | same layout |
+| port skew at the port registers, shift, ss | <= 1.2 ns | 1.130 ns | same layout | 1.140 ns | same layout |
+| core_clk insertion delay, ss / tt / ff (SRAM pins included) | <= 3.5 ns | 3.459 / 1.935 / 1.294 ns | same layout | 3.461 / 1.933 / 1.301 ns | same layout |
+| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | 0.395 / 0.220 / 0.160 ns | same layout | 0.383 / 0.217 / 0.172 ns | same layout |
+| clock arrival at every regional gate (17), ss | <= 1.2 ns | 0.813 ns at most | same layout | 0.814 ns at most | same layout |
 | core flops behind a regional gate | >= 90% | 98.64% | same layout | 98.64% | same layout |
-| fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.162 / 0.078 ns | same layout | 2.170 / 0.076 ns | same layout |
-| clock-pin slew at tt | <= 150 ps | 128 ps | same layout | 137 ps | same layout |
-| slew limit (0.75 ns), ss | none over | none over, worst 0.697 ns | none over | **4 pins of one net over, 0.841 ns** (listed in `signoff/pending`) | the same 4 pins over |
-| SRAM output load (27.56 fF) | none over | none over, worst 6.98 fF at tt | same layout | none over, worst 6.92 fF at tt | same layout |
+| fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.154 / 0.075 ns | same layout | 2.180 / 0.080 ns | same layout |
+| clock-pin slew at tt | <= 150 ps | 129 ps | same layout | 141 ps | same layout |
+| slew limit (0.75 ns), ss | none over | none over, worst 0.702 ns | none over | none over, worst 0.690 ns | none over |
+| SRAM output load (27.56 fF) | none over | none over, worst 6.97 fF at tt | same layout | none over, worst 6.87 fF at tt | same layout |
 | forward slot marker to first back-channel word, pin to pin | <= 360 ns | 250.8 ns (bench worst plus routed delays) | 242.7 ns | 250.2 ns | 242.1 ns |
 | drain of a 1,920-pixel line | <= 480 cycles | 480 cycles | 480 cycles | 480 cycles | 480 cycles |
 | static IR drop per rail (8 mW per SRAM) | <= 3% | 0.040% (0.71 mV) | same | 0.040% (0.71 mV) | same |
-| power on the workload, tt | 75 MHz: <= 98.0 mW | 96.9 mW | 98.9 mW (no target) | 97.2 mW | 99.3 mW (no target) |
+| power on the workload, tt | 75 MHz: <= 98.0 mW | 96.9 mW | 99.0 mW (no target) | 97.2 mW | 99.3 mW (no target) |
 | DRC, LVS, antenna, router violations | 0 | 0, clean, 0, 0 | same layout | 0, clean, 0, 0 | same layout |
 | die area (bounding box) | <= 8,230,500 um2 (L), <= 7,400,000 um2 (compact) | 8,230,500 um2 | same | 7,387,300 um2 | same |
-| placed cells, cell area | | 46,122 cells, 0.544 mm2 | same | 46,317 cells, 0.547 mm2 | same |
+| placed cells, cell area | | 46,145 cells, 0.545 mm2 | same | 46,327 cells, 0.547 mm2 | same |
 | utilization, at floorplan / routed | 45% (L), about 52% (compact) | 45.0% / 46.7% | same | 51.9% / 53.8% | same |
 | scan chains, shift through every chain (final netlist) | 8 chains | 8 of 8 pass | same | 8 of 8 pass | same |
 | no control output unknown after reset (final netlist) | none | none | same | none | same |
 | RTL coverage, lines / branches | >= 90% | 100% / 100% (one listed exclusion) | same RTL | same RTL | same RTL |
-| mutants caught, general / control | >= 85% / 70% | 97% / 90% | same RTL | same RTL | same RTL |
+| mutants caught, general / control | >= 85% / 70% | 97% / 85% | same RTL | same RTL | same RTL |
 
-The L's figures are those of rt-18 (release 1.3), which the clean rebuild rt-19 and the
-sign-off runs so-22 and so-23 of release 1.4 reproduced figure for figure. The compact
-outline's come from rt-24 and its sign-off runs so-24 and so-25. Timing uses parasitics
-extracted from the routed layout, 5% OCV and the specification's uncertainty. The SRAMs have
-a typical Liberty view only, so every figure on a path through them, and the power, are
-estimates. Valemount-DES is one flat level, so flat timing across a hierarchy does not apply.
+The L's figures come from rt-26 and its sign-off runs so-30 and so-31, the compact
+outline's from rt-25 and so-32 and so-33 (their figures stand, since those runs failed only
+on the pending row). Timing uses parasitics extracted from the routed layout, 5% OCV and the
+specification's uncertainty. The SRAMs have a typical Liberty view only, so every figure on
+a path through them, and the power, are estimates. Valemount-DES is one flat level, so flat
+timing across a hierarchy does not apply. The setup rows of the shift mode include the
+recovery checks on all four columns (release 1.4 gave the compact columns without them).
 
 Power at every corner on the workload and at idle (out of reset, every channel enabled, no
-forward traffic), from the project's own power runs in `make signoff` (L: rt-18, pwr-4 and
-pwr-5; compact: rt-24). Only the 75 MHz grade has a power target.
+forward traffic), from the project's own power runs in `make signoff` (L: rt-26; compact:
+rt-25). Only the 75 MHz grade has a power target.
 
 | mW, total | workload ss | workload tt | workload ff | idle ss | idle tt | idle ff |
 |---|---|---|---|---|---|---|
-| L, 75 MHz | 90.82 | 96.67 | 100.63 | 69.38 | 70.39 | 71.31 |
-| L, 90 MHz | 92.43 | 98.71 | 102.97 | 69.57 | 70.63 | 71.57 |
-| compact, 75 MHz | 91.06 | 96.97 | 100.93 | 69.58 | 70.63 | 71.57 |
-| compact, 90 MHz | 92.72 | 99.07 | 103.33 | 69.80 | 70.91 | 71.88 |
+| L, 75 MHz | 90.83 | 96.69 | 100.65 | 69.38 | 70.39 | 71.31 |
+| L, 90 MHz | 92.44 | 98.73 | 102.99 | 69.57 | 70.63 | 71.57 |
+| compact, 75 MHz | 91.08 | 96.99 | 100.95 | 69.59 | 70.64 | 71.57 |
+| compact, 90 MHz | 92.74 | 99.09 | 103.35 | 69.81 | 70.91 | 71.88 |
 
 Of each total, 64.0 mW is the 8 mW for each SRAM that the sign-off limits add whatever the
 activity. The power by group and by unit for each outline and grade is in the integration
@@ -85,41 +89,46 @@ guide (`doc/integration.rst`, Power).
 
 What is closed:
 
-* The L of release 1.3 at both grades, unchanged: rebuilt from a clean checkout of `v1.3`
-  (rt-19, the same DEF and netlist as rt-18) and signed off on the checkout of release 1.4
-  (so-22, so-23). The scripts of release 1.4 build the same L (rt-21: equal through global
-  route).
+* Both outlines at both grades, every target of the specification: setup and hold at every
+  corner in both modes, the port budgets, core_clk insertion and skew over both legs at every
+  corner, gate arrival, gated share, fwd_clk, test_clk port skew in shift, clock-pin slew at
+  tt, signal slew at every corner, SRAM output load, slot latency, drain, IR drop, DRC, LVS,
+  antennas, die area and the 75 MHz power goal (L 96.9 mW, compact 97.2 mW, against
+  98.0 mW). `signoff/pending` is empty.
+* The compact outline's slew net of release 1.4 (`u_output/_1294_`, 0.841 ns in rt-24): the
+  timing repair after global route had removed the buffer that the weak-driver screen
+  counted on. The screen now runs again after the repair and after antenna repair, and the
+  net reads 0.479 ns at ss in rt-25 (`runs/rt-25.rst`).
+* The 90 MHz margin of the compact outline was traced against the L's: the SRAM read class
+  lost most of it in that same driver, and the `m_axis_tready` class, now the worst on both
+  outlines, has the same geometry on both.
 * The compact outline: 3,100 x 2,383 um (7,387,300 um2 against the ceiling of 7,400,000 um2),
   51.9% utilization at the floorplan and 53.8% routed, with the PHY pins at the L's offsets
   from the notch corner and the met5 pins on the L's lines moved by 272.0 um (checked by
-  `make handoff`). At both grades every target but the one listed below holds on rt-24:
-  setup and hold at every corner in both modes, the port budgets, core_clk insertion and
-  skew over both legs at every corner, gate arrival, gated share, fwd_clk, test_clk port
-  skew in shift, clock-pin slew at tt, SRAM output load, slot latency, drain, IR drop, DRC,
-  LVS, antennas, and the 75 MHz power goal (97.2 mW against 98.0 mW). Every script of the
-  project's own passed (`signoff: 19 passed, 2 failed`, the two failures being the sign-off
-  runs).
-* The trunk of the compact outline carries only corrections measured on its own routing
-  (rt-20, `runs/rt-20.rst`), with the table of estimated against routed sinks per region.
+  `make handoff`).
 * Every own script that reads an outline, its layout or its build folder takes `OUTLINE`; CI
   places both outlines and checks each against the other's floorplan windows.
 
 What is open, or known and left as it is:
 
-* **The compact outline is not signed off**: one net, `u_output/_1294_` (an `a21oi_2` in
-  the output port's channel driving two skid-buffer flops and a `nand2`), reads 0.841 ns at
-  its four pins against the 0.75 ns slew limit at ss in both modes (so-24, so-25). Three
-  layouts missed a target (rt-20: core_clk skew 0.636 ns and seven pins up to 0.99 ns; rt-22:
-  functional setup at 90 MHz; rt-24: this net), and the miss stands in `signoff/pending`. The
-  size-up after global route left this driver at strength 2. An ECO on the routed database
-  (sizing the driver) was not run in this release.
-* The compact outline's margins are thin: setup at 90 MHz +0.039 ns at ss (SRAM read from
-  the falling edge, typical-only view) and core_clk insertion 3.457 ns at ss against 3.5 ns.
-* rt-24 was started on commit 14bfd39 and its checkout moved to fda6ac5 during placement,
-  before the global-route stage, the only stage whose inputs differ (`runs/rt-23.rst`).
-* The L keeps the notes of release 1.3: region 2 and 6 allowances from rt-16's routing with
-  50 ps of insertion margin, the 90 MHz gate-probe group rule for the reset runs, the fwd_clk
-  side without a clock gate (about 2.3 mW at idle), mutants 12, 101 and 107 surviving, and the
+* The compact outline's `make signoff` (rt-25) ran its sign-off step with the pending row
+  still in place, so it ended `signoff: 19 passed, 2 failed`, the two being the sign-off runs
+  that failed on that row alone. The PASS verdicts of the compact configurations come from
+  the release runs on the same layout, not from a second `make signoff`.
+* Margins stay thin: setup at 90 MHz +0.065 ns (compact) and +0.259 ns (L) at ss on
+  `m_axis_tready`, and core_clk insertion at ss 3.461 ns (compact) and 3.459 ns (L) against
+  3.5 ns.
+* `u_output/_1294_` on the compact outline reaches its largest strength (`a21oi_4`) and
+  leaves global route at 0.475 ns in the estimate, over the 0.45 ns screen (0.479 ns
+  routed). The screen sizes loads, which raises the slew that strong drivers see, and strong
+  drivers are not screened (worst routed 0.690 ns, compact, on an SRAM address net).
+* The control mutant share is 85% (17 of 20) in so-30 to so-33: the equivalence proof of
+  mutant 100 (adding a zero increment in the counters) was left undecided in these runs,
+  which shared the machine with the other outline's run, so it counts as a survivor, beside
+  mutants 12, 101 and 107.
+* The compact trunk corrections were measured once (rt-20). The L keeps the notes of release
+  1.3: region 2 and 6 allowances from rt-16's routing, the 90 MHz gate-probe group rule for
+  the reset runs, the fwd_clk side without a clock gate (about 2.3 mW at idle), and the
   decoder, FIFO and aligner in the upper-left leg. The IR drop is fed over all met5 straps,
   since no bump positions are known.
 
@@ -166,7 +175,7 @@ the floorplan and scan check with the outline's own windows, the same check agai
 outline's windows (which must fail on the outline and its utilization), the scan shift
 simulation and `signoff run --early` of both grades' configurations on the placed database,
 with the four-state reset check once. It ends with a line `ci: N passed, M failed`. On a
-clean checkout of commit b44dbb4 it passed 17 of 17 in 20 minutes at 4 threads, beside a layout run at 8 threads.
+clean checkout of commit d58d700 it passed 17 of 17 in 22 minutes at 4 threads, beside two layout runs at 8 threads.
 
 ## Sign-off
 
@@ -188,7 +197,7 @@ database, and the project's own scripts: clock figures at every corner and mode
 windows, slot latency with the routed delays for each grade (`scripts/slot_latency.tcl`),
 the scan shift simulation and the four-state check on the final netlist. It ends with a line
 `signoff: N passed, M failed`. From a clean checkout it takes about 125 (compact, rt-24) to 140 (L, rt-19) minutes at
-8 threads. `signoff run CONFIG --release` applies the release bars. The constraints set no
+8 threads alone, and 156 (L, rt-26) to 182 (compact, rt-25) minutes with both outlines built side by side. `signoff run CONFIG --release` applies the release bars. The constraints set no
 `set_max_transition -clock_path`, so no clock-path slew check of the project's own is
 needed; the clock report reads the clock slew against the design limit anyway.
 
@@ -198,6 +207,12 @@ region's routed latest sink against the tree step's estimate on the outline's ro
 and writes the file again, which reruns the flow from the tree step.
 
 ## Releases
+
+Release 1.4.1 (commit f6565a6): both outlines rebuilt with the repeated weak-driver screen,
+the L as rt-26 (so-30, so-31) and the compact outline as rt-25 (so-32, so-33), and the
+release runs so-34 to so-37 of all four configurations on one checkout of f6565a6, each
+`SIGNOFF PASS ...: 30 passed` (`runs/rt-25.rst`). Tags
+may not travel with a checkout, so the release notes name the commit.
 
 Release 1.4 is tagged `v1.4`: the L of release 1.3, rebuilt from a clean checkout as rt-19
 and judged again as so-22 and so-23, and the compact outline's layout rt-24 with its
