@@ -87,8 +87,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks bc_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks bc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks bc_clk] -to [get_clocks core_clk]
 
-# Command push, configuration, snapshot, response FIFO, the hresetn copy from its hclk register, and the scan
-# hops between the hclk and core_clk chains.
+# Command push, configuration, snapshot, response FIFO, the hresetn copy and the core's joint reset synchronizer,
+# both from the hclk register of hresetn, and the scan hops between the hclk and core_clk chains.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # The bound from core_clk also takes the path from scan_in[0] into the hclk chain head, whose budget is the nominal

@@ -24,7 +24,10 @@ module clock_reset (
   output logic core_reset_in_hclk_n,
   output logic fwd_reset_in_core_n,
   output logic bc_reset_in_core_n,
-  output logic hresetn_in_core_n
+  output logic hresetn_in_core_n,
+  output logic fwd_joint_reset_n,
+  output logic core_joint_reset_n,
+  output logic hclk_joint_reset_n
 );
 
   // select test_clk at every root in scan
@@ -84,7 +87,7 @@ module clock_reset (
   // copy core reset into fwd, bc and hclk
   sync_cell u_core_reset_in_fwd (
     .clk   (fwd_root),
-    .rst_n (fwd_reset_n),
+    .rst_n (fwd_joint_reset_n),
     .d     (core_rst_n),
     .q     (core_reset_in_fwd_n)
   );
@@ -137,9 +140,34 @@ module clock_reset (
     end
   end
 
+  // The far side reads the slot toggle and the FIFO pointers through synchronizers, so a reset of
+  // their own side alone must not move them while the far side runs. Their resets, and the copies
+  // that clear them, assert only while the far side's reset is asserted too.
+  reset_sync u_fwd_joint_reset_sync (
+    .clk       (fwd_root),
+    .rst_n_in  (fwd_rst_n | core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (fwd_joint_reset_n)
+  );
+
+  // In scan the core pin alone drives it, since hresetn_hclk_q shifts like any other flop.
+  reset_sync u_core_joint_reset_sync (
+    .clk       (core_root),
+    .rst_n_in  (core_rst_n | (hresetn_hclk_q & !scan_mode)),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_joint_reset_n)
+  );
+
+  reset_sync u_hclk_joint_reset_sync (
+    .clk       (hclk_root),
+    .rst_n_in  (hresetn | core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (hclk_joint_reset_n)
+  );
+
   sync_cell u_hresetn_in_core (
     .clk   (core_root),
-    .rst_n (core_reset_n),
+    .rst_n (core_joint_reset_n),
     .d     (hresetn_hclk_q),
     .q     (hresetn_in_core_n)
   );

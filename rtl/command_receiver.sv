@@ -45,10 +45,10 @@ module command_receiver (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_q <= 1'b0;
-    end else if (push) begin
+  // The result has no reset, because the AHB slave takes it on its synchronized copy of the
+  // acknowledge, which still reads high for two hclk edges after a core reset.
+  always_ff @(posedge clk) begin
+    if (push) begin
       result_q <= push_accepted;
     end
   end

@@ -108,13 +108,10 @@ module counters (
 
   assign capture = request_synced & !ack_q & hresetn_in_core_n;
 
-  // capture everything in one cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counter_shadow_q     <= '0;
-      core_status_shadow_q <= '0;
-      camera_gpio_shadow_q <= '0;
-    end else if (capture) begin
+  // Capture everything in one cycle. The shadows have no reset, because the AHB slave reads them
+  // without a synchronizer. Its valid flag masks them until the first capture after a reset.
+  always_ff @(posedge clk) begin
+    if (capture) begin
       counter_shadow_q     <= count_q;
       core_status_shadow_q <= core_status;
       camera_gpio_shadow_q <= camera_gpio;

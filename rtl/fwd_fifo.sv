@@ -16,43 +16,50 @@ module fwd_fifo (
   output logic        busy
 );
 
-  // convert a pointer to Gray code
+  // convert between binary and Gray code
   function automatic logic [4:0] to_gray(input logic [4:0] value);
     return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [4:0] to_binary(input logic [4:0] gray);
+    logic [4:0] value;
+    value[4] = gray[4];
+    for (int i = 3; i >= 0; i--) begin
+      value[i] = value[i + 1] ^ gray[i];
+    end
+    return value;
   endfunction
 
   logic [33:0] storage_q [16];
   logic [4:0]  read_gray_q;
 
-  // advance the write pointer, dropping a write when full
-  logic [4:0] write_binary_q;
+  // The write pointer is held in Gray code alone. A fwd reset clears the aligner but not this
+  // pointer, so a write cut short by it can change one bit only and still leaves a valid pointer.
   logic [4:0] write_gray_q;
+  logic [4:0] write_binary;
   logic [4:0] read_gray_sync;
-  logic [4:0] write_binary_next;
   logic       full;
   logic       accept;
 
-  assign full              = (write_gray_q == {~read_gray_sync[4:3], read_gray_sync[2:0]});
-  assign accept            = write && !full && !wr_clear;
-  assign write_binary_next = write_binary_q + 5'd1;
+  assign write_binary = to_binary(write_gray_q);
+  assign full         = (write_gray_q == {~read_gray_sync[4:3], read_gray_sync[2:0]});
+  assign accept       = write && !full && !wr_clear;
 
+  // advance the write pointer, dropping a write when full
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      write_binary_q <= '0;
-      write_gray_q   <= '0;
+      write_gray_q <= '0;
     end else if (wr_clear) begin
-      write_binary_q <= '0;
-      write_gray_q   <= '0;
+      write_gray_q <= '0;
     end else if (accept) begin
-      write_binary_q <= write_binary_next;
-      write_gray_q   <= to_gray(write_binary_next);
+      write_gray_q <= to_gray(write_binary + 5'd1);
     end
   end
 
   // store the entry
   always_ff @(posedge wr_clk) begin
     if (accept) begin
-      storage_q[write_binary_q[3:0]] <= wdata;
+      storage_q[write_binary[3:0]] <= wdata;
     end
   end
 
@@ -85,25 +92,24 @@ module fwd_fifo (
     end
   end
 
-  // advance the read pointer
+  // Advance the read pointer. A fwd reset leaves the write side as it is, and the clear empties the
+  // FIFO by taking the synchronized write pointer.
   logic [4:0] read_binary_q;
-  logic [4:0] read_binary_next;
   logic       pop;
 
-  assign empty            = rd_clear || (read_gray_q == write_gray_late_q);
-  assign pop              = read && !empty;
-  assign read_binary_next = read_binary_q + 5'd1;
+  assign empty = rd_clear || (read_gray_q == write_gray_late_q);
+  assign pop   = read && !empty;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       read_binary_q <= '0;
       read_gray_q   <= '0;
     end else if (rd_clear) begin
-      read_binary_q <= '0;
-      read_gray_q   <= '0;
+      read_binary_q <= to_binary(write_gray_late_q);
+      read_gray_q   <= write_gray_late_q;
     end else if (pop) begin
-      read_binary_q <= read_binary_next;
-      read_gray_q   <= to_gray(read_binary_next);
+      read_binary_q <= read_binary_q + 5'd1;
+      read_gray_q   <= to_gray(read_binary_q + 5'd1);
     end
   end
 

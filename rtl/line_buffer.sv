@@ -21,6 +21,7 @@ module line_buffer #(
   output logic [63:0] rd_data,
   output logic        ev_committed,
   output logic        ev_overflow,
+  output logic        line_held,
   output logic        busy
 );
 
@@ -205,6 +206,7 @@ module line_buffer #(
   assign desc_frame_start = queue_frame_q[queue_head_q];
   assign ev_committed     = ev_committed_q;
   assign ev_overflow      = ev_overflow_q;
+  assign line_held        = line_open_q && !line_discard_q;
   // Words, starts, ends and aborts come only on the bus, whose cycles the gate bank sees
   // coming, so an open line alone needs no clock. An event registered at this edge keeps
   // the clock for the next one, which ends its pulse.

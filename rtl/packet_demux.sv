@@ -12,6 +12,7 @@ module packet_demux (
   input  logic        in_codeword_start,
   input  logic        in_bad,
   input  logic [3:0]  channel_enable,
+  input  logic [3:0]  line_held,
   input  logic        resp_full,
   output logic [3:0]  lb_abort,
   output logic        lb_start,
@@ -124,7 +125,7 @@ module packet_demux (
         pointer_valid_q  <= !in_data[15];
         pointer_zero_q   <= (in_data[15:8] == 8'd0);
         pointer_one_q    <= (in_data[15:8] == 8'd1);
-        pointer_none_q   <= (in_data[15:8] == 8'hFF);
+        pointer_none_q   <= in_data[15];
         video_q          <= (in_data[31:28] == TYPE_VIDEO);
         response_q       <= (in_data[31:28] == TYPE_RESPONSE);
         gpio_q           <= (in_data[31:28] == TYPE_GPIO);
@@ -337,8 +338,12 @@ module packet_demux (
   // back-to-back responses never overrun the last free entry.
   assign resp_write = response_pending_q && !resp_full;
 
-  // register the event pulses, counting dropped lines from the abort register
-  logic zero_extra_q;
+  // Count an aborted line only where its buffer still holds it, since a line dropped for room
+  // has already counted as an overflow.
+  logic [3:0] lost_lines;
+  logic       zero_extra_q;
+
+  assign lost_lines = lb_abort & line_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -360,7 +365,7 @@ module packet_demux (
       ev_packet_dropped      <= restart && packet_open;
       ev_response_dropped    <= response_pending_q && resp_full;
       zero_extra_q           <= zero_line && line_start_flag;
-      ev_lines_dropped_error <= 3'(lb_abort[0]) + 3'(lb_abort[1]) + 3'(lb_abort[2]) + 3'(lb_abort[3])
+      ev_lines_dropped_error <= 3'(lost_lines[0]) + 3'(lost_lines[1]) + 3'(lost_lines[2]) + 3'(lost_lines[3])
                                 + 3'(zero_extra_q);
     end
   end

@@ -18,17 +18,20 @@ module response_fifo (
 );
 
   logic [31:0] entry_q [8];
-  logic [3:0]  write_binary_q;
   logic [3:0]  write_gray_q;
-  logic [3:0]  write_binary_next;
+  logic [3:0]  write_binary;
   logic [3:0]  write_gray_synced;
   logic [3:0]  write_binary_synced;
   logic        write_taken;
-  logic [3:0]  read_binary_q;
   logic [3:0]  read_gray_q;
-  logic [3:0]  read_binary_next;
+  logic [3:0]  read_binary;
   logic [3:0]  read_gray_synced;
   logic        read_taken;
+
+  // convert a Gray pointer to binary
+  function automatic logic [3:0] to_binary(input logic [3:0] gray);
+    return gray ^ (gray >> 1) ^ (gray >> 2) ^ (gray >> 3);
+  endfunction
 
   // exchange the Gray pointers
   sync_cell #(
@@ -49,14 +52,16 @@ module response_fifo (
     .q     (write_gray_synced)
   );
 
-  // write side
-  assign full              = (write_gray_q == {~read_gray_synced[3:2], read_gray_synced[1:0]});
-  assign write_taken       = write & !full & !wr_clear;
-  assign write_binary_next = write_binary_q + 4'd1;
+  // Each pointer is held in Gray code alone and is reset only while both resets are asserted.
+  // A reset of one side alone cuts a write or read short, which can change one bit only, and the
+  // other side's clear empties the FIFO by taking the synchronized pointer of the side that stayed.
+  assign write_binary = to_binary(write_gray_q);
+  assign full         = (write_gray_q == {~read_gray_synced[3:2], read_gray_synced[1:0]});
+  assign write_taken  = write & !full & !wr_clear;
 
   always_ff @(posedge wr_clk) begin
     if (write_taken) begin
-      entry_q[write_binary_q[2:0]] <= wdata;
+      entry_q[write_binary[2:0]] <= wdata;
     end
   end
 
@@ -64,44 +69,33 @@ module response_fifo (
   // permit to 0 and so keeps this gated clock running.
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      write_binary_q <= '0;
-      write_gray_q   <= '0;
+      write_gray_q <= '0;
     end else if (wr_clear) begin
-      write_binary_q <= '0;
-      write_gray_q   <= '0;
+      write_gray_q <= read_gray_synced;
     end else if (write_taken) begin
-      write_binary_q <= write_binary_next;
-      write_gray_q   <= write_binary_next ^ (write_binary_next >> 1);
+      write_gray_q <= (write_binary + 4'd1) ^ ((write_binary + 4'd1) >> 1);
     end
   end
 
   // read side
-  // The write side is cleared a cycle before the read pointer, so the clear itself reads as empty.
-  assign empty            = rd_clear | (read_gray_q == write_gray_synced);
-  assign read_taken       = read & !empty;
-  assign read_binary_next = read_binary_q + 4'd1;
+  assign read_binary = to_binary(read_gray_q);
+  assign empty       = rd_clear | (read_gray_q == write_gray_synced);
+  assign read_taken  = read & !empty;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      read_binary_q <= '0;
-      read_gray_q   <= '0;
+      read_gray_q <= '0;
     end else if (rd_clear) begin
-      read_binary_q <= '0;
-      read_gray_q   <= '0;
+      read_gray_q <= write_gray_synced;
     end else if (read_taken) begin
-      read_binary_q <= read_binary_next;
-      read_gray_q   <= read_binary_next ^ (read_binary_next >> 1);
+      read_gray_q <= (read_binary + 4'd1) ^ ((read_binary + 4'd1) >> 1);
     end
   end
 
-  assign rdata = entry_q[read_binary_q[2:0]];
+  assign rdata = entry_q[read_binary[2:0]];
 
   // count the entries from the synchronized write pointer
-  assign write_binary_synced[3] = write_gray_synced[3];
-  assign write_binary_synced[2] = write_binary_synced[3] ^ write_gray_synced[2];
-  assign write_binary_synced[1] = write_binary_synced[2] ^ write_gray_synced[1];
-  assign write_binary_synced[0] = write_binary_synced[1] ^ write_gray_synced[0];
-
-  assign level = rd_clear ? 4'd0 : write_binary_synced - read_binary_q;
+  assign write_binary_synced = to_binary(write_gray_synced);
+  assign level               = rd_clear ? 4'd0 : write_binary_synced - read_binary;
 
 endmodule

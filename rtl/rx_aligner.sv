@@ -3,6 +3,7 @@
 module rx_aligner (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        toggle_rst_n,
   input  logic        core_reset_in_fwd_n,
   input  logic [31:0] phy_rx_data,
   input  logic        phy_rx_valid,
@@ -183,20 +184,26 @@ module rx_aligner (
     end
   end
 
-  // write the frame words and flip the slot toggle
+  // write the frame words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write <= 1'b0;
       fifo_wdata <= '0;
-      toggle_q   <= 1'b0;
     end else begin
       fifo_write <= frame_word;
       if (frame_word) begin
         fifo_wdata <= {at_header && lock_pending_q, at_header, aligned_q};
       end
-      if (frame_word && at_header && header_good && aligned_q[31]) begin
-        toggle_q <= !toggle_q;
-      end
+    end
+  end
+
+  // The toggle keeps its level through a fwd reset alone, since the core would take its fall as
+  // a slot. Only a reset that also holds the core in reset clears it.
+  always_ff @(posedge clk or negedge toggle_rst_n) begin
+    if (!toggle_rst_n) begin
+      toggle_q <= 1'b0;
+    end else if (frame_word && at_header && header_good && aligned_q[31]) begin
+      toggle_q <= !toggle_q;
     end
   end
 

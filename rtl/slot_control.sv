@@ -5,7 +5,6 @@ module slot_control (
   input  logic        clk_free,
   input  logic        rst_n,
   input  logic        slot_toggle,
-  input  logic        fwd_reset_in_core_n,
   input  logic        bc_reset_in_core_n,
   input  logic [63:0] head,
   input  logic        empty,
@@ -77,8 +76,7 @@ module slot_control (
     end
   end
 
-  // A fwd reset drops the toggle to its reset level, which must not read as a slot.
-  assign slot_edge = armed & fwd_reset_in_core_n & (toggle_synced ^ toggle_seen_q);
+  assign slot_edge = armed & (toggle_synced ^ toggle_seen_q);
 
   // decide the slot
   assign transfer_open = request_q | ack_synced;

@@ -57,6 +57,9 @@ module valemount_des #(
   logic fwd_reset_in_core_n;
   logic bc_reset_in_core_n;
   logic hresetn_in_core_n;
+  logic fwd_joint_reset_n;
+  logic core_joint_reset_n;
+  logic hclk_joint_reset_n;
 
   // regional clocks and busy terms
   logic [8:0] region_clk;
@@ -92,6 +95,7 @@ module valemount_des #(
   logic        decoded_bad;
 
   logic [3:0]  lb_abort;
+  logic [3:0]  line_held;
   logic        lb_start;
   logic        lb_valid;
   logic        lb_end;
@@ -191,7 +195,10 @@ module valemount_des #(
     .core_reset_in_hclk_n (core_reset_in_hclk_n),
     .fwd_reset_in_core_n  (fwd_reset_in_core_n),
     .bc_reset_in_core_n   (bc_reset_in_core_n),
-    .hresetn_in_core_n    (hresetn_in_core_n)
+    .hresetn_in_core_n    (hresetn_in_core_n),
+    .fwd_joint_reset_n    (fwd_joint_reset_n),
+    .core_joint_reset_n   (core_joint_reset_n),
+    .hclk_joint_reset_n   (hclk_joint_reset_n)
   );
 
   // Region 0 also clocks the forward FIFO read side, so its busy joins the decoder's.
@@ -219,6 +226,7 @@ module valemount_des #(
   rx_aligner u_aligner (
     .clk                 (fwd_root),
     .rst_n               (fwd_reset_n),
+    .toggle_rst_n        (fwd_joint_reset_n),
     .core_reset_in_fwd_n (core_reset_in_fwd_n),
     .phy_rx_data         (phy_rx_data),
     .phy_rx_valid        (phy_rx_valid),
@@ -229,7 +237,7 @@ module valemount_des #(
 
   fwd_fifo u_fwd_fifo (
     .wr_clk      (fwd_root),
-    .wr_rst_n    (fwd_reset_n),
+    .wr_rst_n    (fwd_joint_reset_n),
     .wr_clear    (!core_reset_in_fwd_n),
     .write       (fifo_write),
     .wdata       (fifo_wdata),
@@ -279,6 +287,7 @@ module valemount_des #(
     .in_codeword_start      (decoded_codeword_start),
     .in_bad                 (decoded_bad),
     .channel_enable         (channel_enable),
+    .line_held              (line_held),
     .resp_full              (resp_full),
     .lb_abort               (lb_abort),
     .lb_start               (lb_start),
@@ -325,6 +334,7 @@ module valemount_des #(
     .rd_data          (rd_data[0]),
     .ev_committed     (ev_committed[0]),
     .ev_overflow      (ev_overflow[0]),
+    .line_held        (line_held[0]),
     .busy             (line_busy[0])
   );
 
@@ -349,6 +359,7 @@ module valemount_des #(
     .rd_data          (rd_data[1]),
     .ev_committed     (ev_committed[1]),
     .ev_overflow      (ev_overflow[1]),
+    .line_held        (line_held[1]),
     .busy             (line_busy[1])
   );
 
@@ -373,6 +384,7 @@ module valemount_des #(
     .rd_data          (rd_data[2]),
     .ev_committed     (ev_committed[2]),
     .ev_overflow      (ev_overflow[2]),
+    .line_held        (line_held[2]),
     .busy             (line_busy[2])
   );
 
@@ -397,6 +409,7 @@ module valemount_des #(
     .rd_data          (rd_data[3]),
     .ev_committed     (ev_committed[3]),
     .ev_overflow      (ev_overflow[3]),
+    .line_held        (line_held[3]),
     .busy             (line_busy[3])
   );
 
@@ -468,7 +481,6 @@ module valemount_des #(
     .clk_free            (core_root),
     .rst_n               (core_reset_n),
     .slot_toggle         (slot_toggle),
-    .fwd_reset_in_core_n (fwd_reset_in_core_n),
     .bc_reset_in_core_n  (bc_reset_in_core_n),
     .head                (queue_head),
     .empty               (queue_empty),
@@ -500,13 +512,13 @@ module valemount_des #(
   response_fifo u_resp_fifo (
     .wr_clk      (region_clk[1]),
     .wr_clk_free (core_root),
-    .wr_rst_n    (core_reset_n),
+    .wr_rst_n    (core_joint_reset_n),
     .wr_clear    (!hresetn_in_core_n),
     .write       (resp_write),
     .wdata       (resp_data),
     .full        (resp_full),
     .rd_clk      (hclk_root),
-    .rd_rst_n    (ahb_reset_n),
+    .rd_rst_n    (hclk_joint_reset_n),
     .rd_clear    (!core_reset_in_hclk_n),
     .read        (response_read),
     .rdata       (response_data),

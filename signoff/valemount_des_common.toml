@@ -63,7 +63,7 @@ reason = "asynchronous inputs, each through its own two-stage synchronizer on th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_aligner.slot_toggle"]
-reason = "slot toggle from fwd_clk, edge detected in core_clk after two stages"
+reason = "slot toggle from fwd_clk, edge detected in core_clk after two stages. Only the joint reset of fwd_clk, asserted while core_rst_n is asserted too, clears it, so its edges are granting headers alone"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -85,28 +85,33 @@ scheme = "synchroniser"
 from = ["u_ahb.snapshot_request", "u_counters.snapshot_ack"]
 reason = "request and acknowledge levels of the four-phase counter snapshot between hclk and core_clk"
 
-# Synthesis merges the top bit of each binary pointer with its Gray twin, so that bit goes by the binary name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fwd_fifo.write_gray_q", "u_fwd_fifo.write_binary_q[4]", "u_fwd_fifo.read_gray_q"]
-reason = "Gray pointers of the forward FIFO, one bit changing per step"
+from = ["u_fwd_fifo.write_gray_q", "u_fwd_fifo.read_gray_q"]
+reason = "Gray pointers of the forward FIFO, one bit changing per step. A fwd reset alone leaves the write pointer as it is, and the read side empties the FIFO by taking the synchronized write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_resp_fifo.write_gray_q", "u_resp_fifo.write_binary_q[3]", "u_resp_fifo.read_gray_q", "u_resp_fifo.read_binary_q[3]"]
-reason = "Gray pointers of the response FIFO, one bit changing per step"
+from = ["u_resp_fifo.write_gray_q", "u_resp_fifo.read_gray_q"]
+reason = "Gray pointers of the response FIFO, one bit changing per step. Only the joint resets clear them, and a reset of one side alone is answered by the other side's clear, which takes the synchronized pointer"
 
 # resets
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fwd_rst_n", "bc_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released by a two-stage reset synchronizer in its own domain. The copies in the other domains pass two-stage synchronizers and clear synchronously."
+reason = "asserted asynchronously and released by a two-stage reset synchronizer in its own domain. The copies in the other domains pass two-stage synchronizers and clear synchronously. core_rst_n also enters the joint reset synchronizers of fwd_clk and hclk, which assert only while fwd_rst_n or hresetn is asserted too."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_reset.hresetn_hclk_q"]
 reason = "the core copy of hresetn, from the hclk register that falls with hresetn and rises on the first hclk edge after its release, through a two-stage synchronizer on core_clk applied as a synchronous clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.hresetn_hclk_q"]
+modes = ["func"]
+reason = "the hclk register of hresetn asserts the core's joint reset synchronizer, with core_rst_n, at once, and the synchronizer releases it after two core_clk edges"
 
 # held words
 [[crossing]]
@@ -132,7 +137,7 @@ reason = "64-bit command entry, held while the push request is high and written 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cmd_receiver.push_result"]
-reason = "push result, held with the acknowledge and taken by the AHB slave on the synchronized acknowledge"
+reason = "push result, held with the acknowledge and taken by the AHB slave on the synchronized acknowledge. It has no reset, so a core reset cannot change it while the synchronized acknowledge is still high"
 
 [[crossing]]
 scheme = "qualified"
@@ -142,7 +147,7 @@ reason = "configuration fields, held from the request until the acknowledge fall
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.counter_shadow", "u_counters.core_status_shadow", "u_counters.camera_gpio_shadow"]
-reason = "snapshot shadows, loaded only on a synchronized request and read by the AHB slave once the synchronized acknowledge has marked them valid"
+reason = "snapshot shadows, loaded only on a synchronized request and read by the AHB slave once the synchronized acknowledge has marked them valid. They have no reset, so a core reset cannot change them while the valid flag still stands"
 
 [[coverage.exclude]]
 module = "ahb_slave"
