@@ -707,7 +707,9 @@ can also be asserted alone later. The interface specification gives the outcome 
 each reset alone. The minimum length is the same in both grades. It covers the longest
 sequence that a reset must clear (a reset copy into bc_clk followed by a handshake
 between core and bc, 280 ns at 75 MHz and 273 ns at 90 MHz) with a margin of more than
-3. core_clk may stop while ``core_rst_n`` is asserted. ``hresetn`` must meet the 10 ns
+3. core_clk may stop while ``core_rst_n`` is asserted. The other clocks must run at their
+rated frequencies while any reset is asserted, since the far side of each crossing is
+cleared on its own clock. ``hresetn`` must meet the 10 ns
 AHB input budget, because the slave takes it without a synchronizer.
 
 The core copy of ``hresetn`` starts at an hclk register (``u_clock_reset.hresetn_hclk_q``)
@@ -726,7 +728,8 @@ grade   assertion release
 
 Until then, a write that needs the core (CONFIG, CLOCK_GATE, CMD_HIGH or SNAPSHOT)
 waits in its data phase and then ends as usual, and an I2C read response that arrives
-from the link is not kept (``doc/interface.rst``, Resets). The AHB-Lite slave itself
+from the link is not kept, and counts in ``responses_dropped`` only if it found the FIFO
+full (``doc/interface.rst``, Resets). The AHB-Lite slave itself
 serves the first address phase after ``hresetn`` rises, as in release 1.2.
 
 While ``scan_mode`` is 1 the reset synchronizers are bypassed, so the resets act

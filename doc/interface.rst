@@ -66,8 +66,12 @@ phy_tx_*                      16 ns output delay, 1.5 ns hold, against bc_clk at
 m_axis_* outputs              6.0 ns output delay on core_clk
 m_axis_tready                 6.0 ns input delay on core_clk
 ahb_* and hresetn             10 ns input and output delay on hclk
-gpio_in, core_rst_n,          asynchronous
-fwd_rst_n, bc_rst_n
+gpio_in                       asynchronous. A level is sampled only if it lasts at
+                              least 15 ns at 75 MHz or 13 ns at 90 MHz (one core_clk
+                              period plus setup and hold). A shorter pulse may be
+                              missed.
+core_rst_n, fwd_rst_n,        asynchronous
+bc_rst_n
 ============================= =====================================================
 
 AXI4-Stream
@@ -157,7 +161,7 @@ index name                         counts
 
 A restart counts the open packet in ``packets_dropped`` only when a packet was open.
 A line that was open at a restart counts in ``lines_dropped_error``. A line of zero
-words counts in ``lines_dropped_error`` at its end.
+words counts in ``lines_dropped_error`` at its end, also when four descriptors are queued.
 
 Requests that meet
 ------------------
@@ -172,7 +176,9 @@ counter read while the counter increments        the read returns the snapshot. 
                                                  Counters are never cleared by a snapshot.
 SNAPSHOT write                                   the data phase waits until the core has
                                                  captured, then OKAY. COUNTER, CORE_STATUS and
-                                                 CAMERA_GPIO change only then.
+                                                 CAMERA_GPIO change only then. After hresetn,
+                                                 and from the fourth hclk cycle of a core
+                                                 reset, they read 0 until the next snapshot.
 CMD_HIGH write with a free entry                 the data phase waits until the core has pushed
                                                  the entry, then OKAY
 CMD_HIGH write to a full queue                   the data phase waits for the core's answer,
@@ -200,8 +206,10 @@ CLOCK_GATE bit set while its region is busy      nothing changes at the ports. T
 access that needs the core while it is in        ERROR, and nothing changes. These are writes
 reset (``STATUS.core_reset`` = 1)                of CONFIG, CLOCK_GATE, CMD_HIGH and SNAPSHOT,
                                                  and reads of RESPONSE.
-access waiting for the core when the core        ERROR
-enters reset
+access waiting for the core when the core        ERROR. A CMD_HIGH that ends in this way may
+enters reset                                     already have been pushed, and its command may
+                                                 still go out in a frame decided before the
+                                                 reset.
 ================================================ ===============================================
 
 Resets
@@ -210,7 +218,9 @@ Resets
 Each reset must be held asserted for at least 1.0 us in both grades.
 ``STATUS.core_reset`` falls at most 5 hclk cycles (100 ns) after ``core_rst_n`` rises,
 and an access that needs the core gets ERROR until then. The first address phase after
-``hresetn`` rises is served. core_clk may stop while ``core_rst_n`` is asserted. From
+``hresetn`` rises is served. core_clk may stop while ``core_rst_n`` is asserted. The other
+clocks must run at their rated frequencies while any reset is asserted, since the far side
+of each crossing is cleared on its own clock. From
 the fourth hclk cycle of the reset on, ``STATUS`` reads ``core_reset`` = 1 and
 ``response_level`` = 0 whether or not core_clk runs.
 
@@ -230,7 +240,7 @@ Until the copy is released, the core side of the configuration, command push,
 snapshot and response crossings stays cleared. A CONFIG, CLOCK_GATE, CMD_HIGH or
 SNAPSHOT write in those cycles waits in its data phase until the core takes it, and
 then ends as usual. An I2C read response that arrives from the link in those cycles is
-not kept.
+not kept, and counts in ``responses_dropped`` only if it found the FIFO full.
 
 ============ ========================================================================================
 reset alone  outcome
@@ -239,21 +249,25 @@ core_rst_n   The whole core domain is cleared: decoder, demux, line buffers (com
              lost), output port (TVALID falls), command queue (queued commands are lost), slot
              control, GPIO mask and counters. The forward FIFO is emptied on both sides, and the
              aligner keeps its lock. After release the demux waits for a good header with a
-             first_header pointer. The response FIFO is emptied on both sides. CONFIG and
-             CLOCK_GATE return to their reset values, since the configuration crossing is cleared
-             on both sides. A back frame that has started finishes, and no new frame starts until
-             a slot arrives after release. An AHB access waiting for the core ends with ERROR.
-fwd_rst_n    The aligner returns to hunt and the forward FIFO is emptied on both sides. In the
-             core, the decoder discards the partial frame and the demux restarts as for a loss of
-             lock: open lines are dropped and counted. Committed lines still drain. The next lock
-             counts in ``locks``. A slot toggle caught in flight is lost.
+             first_header pointer. The response FIFO is emptied. CONFIG and CLOCK_GATE return to
+             their reset values, since the configuration crossing is cleared on both sides. A back
+             frame that has started finishes, and so does a frame whose slot was decided before
+             the reset, which can start up to four bc_clk cycles after core_rst_n falls. No other
+             frame starts until a slot arrives after release. An AHB access waiting for the core
+             ends with ERROR.
+fwd_rst_n    The aligner returns to hunt and the forward FIFO is emptied. In the core, the
+             decoder discards the partial frame and the demux restarts at once
+             (``CORE_STATUS.in_step`` falls): open lines are dropped and counted. Committed lines
+             still drain. The next lock counts in ``locks``. The slot toggle keeps its level, so
+             the reset decides no slot, and a slot whose granting header the aligner took before
+             the reset is still decided.
 bc_rst_n     The framer returns to idle at once: ``phy_tx_valid`` falls and a frame in progress
              is cut short. The core clears its open transfer to bc. A command already popped
              for that transfer is lost. Slots that arrive while bc is in reset are missed.
 hresetn      Every AHB register returns to its reset value and an access in progress is
              abandoned. In the core, the configuration returns to its reset value, a command
              push in flight is either pushed whole or not at all (never half an entry), the response
-             FIFO is emptied on both sides, and a snapshot in flight is abandoned. The core side
+             FIFO is emptied, and a snapshot in flight is abandoned. The core side
              follows within the times above. Queued commands, counters, the line buffers and the
              forward path are not affected.
 ============ ========================================================================================

@@ -95,6 +95,8 @@ bits   field                     meaning
 30:16  sequence                  frame number, increments by 1 modulo 2^15
 15:8   first_header              payload word (0 to 127) at which the first
                                  packet header of this frame starts, 255 if none
+                                 (128 to 254 are read as 255, in the pointer
+                                 check too)
 7:0    check                     CRC-8 over bits 31:8
 ====== ========================= ===============================================
 
@@ -174,7 +176,8 @@ with a good check while the demux is in step, the expected pointer is the payloa
 word of this frame at which the next packet header falls, or 255 if the open packet
 runs beyond the frame. Every one of the following events is a restart:
 
-1. the first header after the aligner gains lock,
+1. the first header after the aligner gains lock (a loss of lock alone changes
+   nothing in the core until this header),
 2. a header whose check fails,
 3. a good header whose sequence number is not the previous good header's plus 1,
 4. an uncorrectable codeword (its 33 words are discarded),
@@ -191,7 +194,9 @@ waiting for a later frame, and values from 128 to 254 are read as 255.
 A header raises at most one restart, the first that applies in the order lock start,
 failed check, sequence gap, pointer mismatch. The sequence number is compared with
 that of the previous good header, so the good header after a failed one also counts a
-sequence gap, and a lock-start header starts the sequence afresh. The pointer is
+sequence gap. A lock-start header starts the sequence afresh even when its check fails,
+so the next good header counts no gap, and the first good header after a core reset
+also starts it afresh. The pointer is
 compared only while the demux is in step. A video packet of a disabled channel drops
 that channel's open line, which counts in ``lines_dropped_error``.
 
@@ -218,7 +223,8 @@ The check is CRC-16/CCITT: polynomial 0x1021, initial value 0xFFFF, no reflectio
 final XOR. Between frames ``phy_tx_valid`` is 0 and ``phy_tx_data`` is 0x00. The
 payload of a command frame is the 64-bit queue entry. The payload of a GPIO status
 frame is the synchronized ``gpio_in`` value in bits 63:56, the mask of inputs that
-changed since the previous GPIO status frame in bits 55:48, and zeros below.
+changed since the previous GPIO status frame was decided, whether or not bc_rst_n let
+it go out whole, in bits 55:48, and zeros below.
 
 A frame takes 480 ns, well inside the 2,144 ns between forward frames, so at the
 specified clocks a slot never finds a frame going out or a transfer still open.
@@ -252,6 +258,7 @@ with the marker. Its states are:
   marker seen and expect the next marker 134 aligned words later at offset k.
 * Verify: a match at the expected position counts one more marker, and the third
   gives lock. A miss returns to hunt.
+  The hunt starts with the window after the miss, in verify and in lock.
   The frame of the third marker is the first one delivered.
 * Lock: frames are delivered at the expected positions. A match clears the miss
   count. A miss is counted, and the fourth consecutive miss returns to hunt without
@@ -259,7 +266,9 @@ with the marker. Its states are:
 
 In lock the aligner writes the header and the 132 codeword words of each frame into
 the forward FIFO, never the marker. Each entry holds the word, a header flag and a
-lock-start flag, which is set on the first header after lock is gained. A header
+lock-start flag, which is set on the first header after lock is gained that the
+forward FIFO takes, so a lock gained during a core reset is flagged on the first
+header after the release. A header
 with a good check and grant at 1 flips the slot toggle, which crosses to the core.
 
 The FIFO never fills, because the core reads one word in every cycle in which it is
@@ -275,7 +284,8 @@ pass through in order. The delay is about 74 words.
 The demux parses the packet stream as given under Packets, applies the restart
 rules, and writes the video words of each channel into its line buffer with line
 start, line end and abort indications. Video packets of a channel whose enable bit is
-0 (``CONFIG.channel_enable``) are skipped.
+0 (``CONFIG.channel_enable``) are skipped. Lines of that channel that are already
+committed are still sent.
 
 Line buffers
 ~~~~~~~~~~~~
@@ -288,7 +298,9 @@ line of odd length leaves the upper half of its last entry unused.
 A line is committed at its end into a queue of four line descriptors (first entry,
 length in words, frame start). A word that finds all 512 entries in use, or a line
 end that finds four descriptors queued, drops the line, which is counted once in
-``lines_dropped_overflow``. The rest of a dropped line is discarded.
+``lines_dropped_overflow``. The rest of a dropped line is discarded. A descriptor is
+freed when the output port issues the read of its line's last entry, and each entry is
+freed when it is read.
 
 The least line gap follows from the latency between a commit and the first read of
 that line, when the output port is idle: the commit (1 cycle), the arbiter (1), the
@@ -308,8 +320,10 @@ one whole line. Beat k of a line carries buffer words 2k (TDATA bits 31:0) and 2
 (bits 63:32). TKEEP is 0xFF, except on the last beat of a line of odd length, where it
 is 0x0F and TDATA bits 63:32 are 0. TLAST marks the last beat, TUSER the first beat of
 a line that starts a video frame, and TDEST the channel. A 2-entry skid buffer takes
-the SRAM read latency, so the port sends one beat in every cycle in which TREADY is
-1. TREADY only enables the output register: the next beat is chosen without it, from
+the SRAM read latency, so within a line the port sends one beat in every cycle in which
+TREADY is 1. Between two waiting lines it leaves one idle cycle, or two when both are of
+one channel, so one-word lines of one channel that follow each other at the full link
+rate can find four descriptors queued and be dropped. TREADY only enables the output register: the next beat is chosen without it, from
 the skid buffer when that holds a beat and else from the SRAM read that arrives. The
 path from the ``m_axis_tready`` pin therefore ends on one enable term, which its 6.0 ns
 input budget needs at 90 MHz (``runs/before-90.rst``).
@@ -507,6 +521,16 @@ acknowledge low), so a cleared request reads as idle and never as a new transfer
 Source data is held while its request is high and is not reset by the copy. The
 outcome of each reset alone is given in the interface specification.
 
+The slot toggle and the FIFO pointers are levels that the far side reads through its
+synchronizers, so a reset of their own side alone leaves them as they are. They are
+cleared only by a joint reset, which asserts while the far side's reset is asserted too
+(``u_clock_reset.u_*_joint_reset_sync``), and the far side's clear empties a FIFO by
+taking the synchronized pointer of the side that stayed. The order in which two
+synchronizers see one reset therefore never matters. A pointer that a reset of its
+neighbours can cut short in mid-step is held in Gray code alone, so that it stays
+valid. The snapshot shadows and the push result, which the AHB slave takes without a
+synchronizer once the synchronized acknowledge marks them, have no reset.
+
 Every reset must be held asserted for at least 1.0 us, in both grades. The longest
 sequence that a reset must clear is a reset copy into the bc domain (3 bc_clk cycles,
 120 ns) followed by a handshake round trip between core and bc (3 bc_clk and 3 core_clk
@@ -523,7 +547,8 @@ crossing                       direction    scheme
 ============================== ============ ======================================================
 forward FIFO                   fwd to core  Gray pointers through 2-stage synchronizers, words
                                             read by the synchronized pointer
-slot toggle                    fwd to core  2-stage synchronizer, edge detect in core
+slot toggle                    fwd to core  2-stage synchronizer, edge detect in core, cleared
+                                            only by the joint reset
 slot request and frame         core to bc   four-phase handshake, 72-bit frame held
 command push                   hclk to core four-phase handshake, 64-bit entry held, result held
 configuration                  hclk to core four-phase handshake, held fields
@@ -550,7 +575,9 @@ Slot latency
 ------------
 
 The time from a granting header at the ``phy_rx_`` pins to the first back-channel
-word at the ``phy_tx_`` pins must not exceed 360 ns.
+word at the ``phy_tx_`` pins must not exceed 360 ns. The time counts from the fwd_clk
+edge that samples the raw word holding the header's first bit. A gap in
+``phy_rx_valid`` before the header's next raw word adds its length.
 
 ====================================================== ===================== =====================
 step                                                   worst case, 75 MHz    worst case, 90 MHz
