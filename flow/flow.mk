@@ -30,7 +30,7 @@ CONFIG_SECTIONS_grt       := global
 CONFIG_SECTIONS_route     := detailed finish
 CONFIG_SECTIONS := $(foreach stage,synth floorplan place cts grt route,$(CONFIG_SECTIONS_$(stage)))
 
-.PHONY: kit-views synth floorplan place cts grt route eco trunk-corrections ci-place check-floorplan early timing-report class-report layout-picture readme-picture
+.PHONY: kit-views synth floorplan place cts grt route trunk-corrections ci-place check-floorplan early timing-report class-report layout-picture readme-picture
 
 # kit views for the flow
 KIT_FILES := $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -84,32 +84,12 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish do-gds
 
-# closure ECO on the routed database: its hand-off copy with the parasitics extracted from it, then a buffer
-# on each slow signal net, incremental route, fill, and the final report and GDS of the variant eco
-ECO_RESULTS := $(FLOW_DIR)/results/sky130hd/valemount_des/eco
-ECO_SPEF    := $(FLOW_DIR)/eco_parasitics
-ECO_INPUTS  := flow/eco.tcl
-STAMP_INPUTS_eco = $(STAMPS)/route.sha $(ECO_INPUTS)
-
-$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/eco.sha
-	$(MAKE) --no-print-directory handoff-views HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(ECO_SPEF)
-	mkdir -p $(ECO_RESULTS) $(FLOW_DIR)/logs/sky130hd/valemount_des/eco
-	ECO_IN=$(ECO_SPEF)/valemount_des.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
-		ECO_SPEF_SLOW=$(ECO_SPEF)/valemount_des_ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_SPEF)/valemount_des_ff_n40C_1v95.spef \
-		KIT_VIEWS=$(KIT_VIEWS) openroad -exit -no_init -threads 8 \
-		-log $(FLOW_DIR)/logs/sky130hd/valemount_des/eco/6_0_eco.log flow/eco.tcl > /dev/null
-	grep '^eco:' $(FLOW_DIR)/logs/sky130hd/valemount_des/eco/6_0_eco.log
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
-		FLOW_VARIANT=eco OUTLINE=$(OUTLINE) KIT_VIEWS=$(KIT_VIEWS) LIB_FILES="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib" \
-		do-6_report do-gds
-
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/6_final.odb
-eco: $(ECO_RESULTS)/6_final.odb
 
 # Trunk corrections measured on the outline's routed layout: the hand-off copy of the database and its slow
 # corner's SPEF in a folder of their own, the clock report, and each region's routed latest sink against the tree
