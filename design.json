@@ -107,7 +107,8 @@
       "+test=reset_all +seed=8",
       "+test=workload +seed=9",
       "+test=errors +seed=11",
-      "+test=scan_capture +seed=12"
+      "+test=scan_capture +seed=12",
+      "+test=mends +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

@@ -18,6 +18,33 @@ def check_word(index, mode=lb.MODE_READY, enable=0xF):
     return index | (mode << 8) | (enable << 12)
 
 
+def checked_case(seed, **options):
+    """Start a case with two frames of fill; return its random source, payload, stream, checkpoint count
+    and checkpoint maker."""
+    rng = random.Random(seed)
+    payload = lb.Payload(rng)
+    stream = lb.Stream(payload, rng, **options)
+    payload.fill(2 * FRAME)
+    checkpoint = [0]
+
+    def check_here(mode=lb.MODE_READY, enable=0xF):
+        payload.fill_to_frame()
+        frame = len(payload.words) // FRAME
+        checkpoint[0] += 1
+        stream.change(frame, check=check_word(checkpoint[0], mode, enable))
+        return frame
+
+    return rng, payload, stream, checkpoint, check_here
+
+
+def close_case(payload, length):
+    """Close a case with one clean line on every channel and a frame of fill after the last check."""
+    for channel in range(4):
+        payload.video_line(channel, length + channel)
+    payload.fill_to_frame()
+    payload.fill(FRAME)
+
+
 def pick_errors(rng, count, flagged):
     """Random error pattern of count symbols whose decode is flagged or not."""
     zero = [0] * vm.RS_N
@@ -66,18 +93,7 @@ def build_workload(seed):
 
 # errors: every restart rule, decoder outcome and aligner case
 def build_errors(seed):
-    rng = random.Random(seed)
-    payload = lb.Payload(rng)
-    stream = lb.Stream(payload, rng, grant=lambda f: f % 2)
-    payload.fill(2 * FRAME)
-    checkpoint = [0]
-
-    def check_here(mode=lb.MODE_READY, enable=0xF):
-        payload.fill_to_frame()
-        frame = len(payload.words) // FRAME
-        checkpoint[0] += 1
-        stream.change(frame, check=check_word(checkpoint[0], mode, enable))
-        return frame
+    rng, payload, stream, checkpoint, check_here = checked_case(seed, grant=lambda f: f % 2)
 
     # clean lines, short and long, odd and even
     payload.video_line(0, 100, frame_start=1)
@@ -282,17 +298,7 @@ def link_index(position):
 
 # backpressure: TREADY patterns, held TREADY with overflow, least line gap
 def build_backpressure(seed):
-    rng = random.Random(seed)
-    payload = lb.Payload(rng)
-    stream = lb.Stream(payload, rng)
-    payload.fill(2 * FRAME)
-    checkpoint = [0]
-
-    def check_here(mode, enable=0xF):
-        payload.fill_to_frame()
-        frame = len(payload.words) // FRAME
-        checkpoint[0] += 1
-        stream.change(frame, check=check_word(checkpoint[0], mode, enable))
+    rng, payload, stream, _, check_here = checked_case(seed)
 
     check_here(lb.MODE_PATTERN)
     for block in range(3):
@@ -331,26 +337,13 @@ def build_backpressure(seed):
                 count += 1
             payload.fill(count)
     check_here(lb.MODE_READY)
-    for channel in range(4):
-        payload.video_line(channel, 96 + channel)
-    payload.fill_to_frame()
-    payload.fill(FRAME)
+    close_case(payload, 96)
     return stream.build()
 
 
 # registers: unread responses, gate permits in traffic, channel enables
 def build_registers(seed):
-    rng = random.Random(seed)
-    payload = lb.Payload(rng)
-    stream = lb.Stream(payload, rng)
-    payload.fill(2 * FRAME)
-    checkpoint = [0]
-
-    def check_here(mode=lb.MODE_READY, enable=0xF):
-        payload.fill_to_frame()
-        frame = len(payload.words) // FRAME
-        checkpoint[0] += 1
-        stream.change(frame, check=check_word(checkpoint[0], mode, enable))
+    rng, payload, stream, _, check_here = checked_case(seed)
 
     check_here()
     for i in range(9):
@@ -364,10 +357,152 @@ def build_registers(seed):
     for channel in range(4):
         payload.video_line(channel, 50 + channel)
     check_here()
-    for channel in range(4):
-        payload.video_line(channel, 70 + channel)
-    payload.fill_to_frame()
-    payload.fill(FRAME)
+    close_case(payload, 70)
+    return stream.build()
+
+
+# pointer_high: first_header values from 128 to 254 over frames that a long packet covers
+def build_pointer_high(seed):
+    rng, payload, stream, _, check_here = checked_case(seed, grant=lambda f: f % 2)
+
+    def split_line(channel, fill_words, count):
+        words = payload.line_words(channel, count)
+        payload.packet(vm.TYPE_VIDEO, words[:1], channel, line_start=1, frame_start=1)
+        payload.packet(vm.TYPE_FILL, [rng.getrandbits(32) for _ in range(fill_words)])
+        payload.packet(vm.TYPE_VIDEO, words[1:], channel, line_end=1)
+
+    # one-word line start, fill of 300 to 1,500 words, line end, on every channel
+    check_here()
+    for channel, fill_words in enumerate((300, 1500, rng.randint(301, 1499), rng.randint(301, 1499))):
+        split_line(channel, fill_words, rng.randint(20, 200))
+        payload.video_line(channel, rng.randint(30, 90))
+    check_here()
+
+    # fill ending on the last word of a frame, so the next header is payload word 0
+    payload.fill_to(len(payload.words) + 40)
+    split_line(1, 4 * FRAME - 43, 77)
+    payload.response(2)
+    payload.video_line(2, 64)
+    check_here()
+
+    # failed check inside the fill: no resume until a frame with a real pointer
+    words = payload.line_words(3, 90)
+    payload.packet(vm.TYPE_VIDEO, words[:1], 3, line_start=1)
+    fill_start = len(payload.words)
+    payload.packet(vm.TYPE_FILL, [rng.getrandbits(32) for _ in range(1000)])
+    stream.change(fill_start // FRAME + 2, header_xor=0x00040000)
+    payload.packet(vm.TYPE_VIDEO, words[1:], 3, line_end=1)
+    payload.video_line(0, 50)
+    check_here()
+
+    # pointer from 128 to 254 in a frame where a header starts: mismatch, then no resume there
+    payload.video_line(2, 400, packet_words=(60, 100))
+    frame = len(payload.words) // FRAME - 1
+    stream.change(frame, first_header=rng.randint(128, 254))
+    payload.video_line(1, 70)
+    check_here()
+
+    close_case(payload, 60)
+
+    # give every delivered frame without a packet header a pointer from 128 to 254
+    values = [128, 254]
+    for frame in range(2, len(payload.words) // FRAME):
+        if payload.first_header(frame) == 255 and "first_header" not in stream.changes.get(frame, {}):
+            stream.change(frame, first_header=values.pop(0) if values else rng.randint(128, 254))
+    return stream.build()
+
+
+# overflow_abort: a line dropped for room and then aborted before its end packet
+def build_overflow_abort(seed):
+    _, payload, stream, _, check_here = checked_case(seed)
+
+    # Three committed lines take 450 of the 512 entries, so a 600-word line finds no room
+    # near its 125th word, well before any abort, which comes after its 150th.
+    def dropped_line():
+        for _ in range(3):
+            payload.video_line(0, 300, packet_words=(100, 150))
+        words = payload.line_words(0, 600)
+        start = len(payload.words)
+        payload.packet(vm.TYPE_VIDEO, words[:300], 0, line_start=1)
+        return words, start
+
+    def held_line(channel):
+        words = payload.line_words(channel, 80)
+        payload.packet(vm.TYPE_VIDEO, words[:40], channel, line_start=1)
+        return words
+
+    check_here(lb.MODE_HELD)
+
+    # restart by a failed check, with a held line open on channel 1
+    control = held_line(1)
+    words, start = dropped_line()
+    stream.change((start + 150) // FRAME + 1, header_xor=0x00040000)
+    payload.packet(vm.TYPE_VIDEO, words[300:], 0, line_end=1)
+    payload.packet(vm.TYPE_VIDEO, control[40:], 1, line_end=1)
+    payload.video_line(2, 120)
+    payload.video_line(3, 90)
+    check_here(lb.MODE_HELD)
+
+    # repeated line start on channel 0
+    words, _ = dropped_line()
+    payload.video_line(0, 40)
+    payload.packet(vm.TYPE_VIDEO, words[300:], 0, line_end=1)
+    payload.video_line(1, 60)
+    check_here(lb.MODE_HELD)
+
+    # video packets of channels 0 and 2 after CONFIG has disabled them
+    control = held_line(2)
+    words, _ = dropped_line()
+    check_here(lb.MODE_HELD, enable=0xA)
+    payload.video_line(1, 30)
+    payload.packet(vm.TYPE_VIDEO, words[300:], 0, line_end=1)
+    payload.packet(vm.TYPE_VIDEO, control[40:], 2, line_end=1)
+    payload.video_line(3, 50)
+    check_here(lb.MODE_READY)
+
+    close_case(payload, 80)
+    return stream.build()
+
+
+# zero_packets: video packets of zero words that open, continue or end a line
+def build_zero_packets(seed):
+    _, payload, stream, _, check_here = checked_case(seed)
+
+    # empty lines opened by an empty packet, with other packets between
+    payload.packet(vm.TYPE_VIDEO, [], 1, line_start=1, frame_start=1)
+    payload.response(1)
+    payload.packet(vm.TYPE_VIDEO, [], 1, line_end=1)
+    payload.packet(vm.TYPE_VIDEO, [], 3, line_start=1)
+    payload.packet(vm.TYPE_VIDEO, [], 3)
+    payload.gpio(1)
+    payload.packet(vm.TYPE_VIDEO, [], 3, line_end=1)
+    payload.packet(vm.TYPE_VIDEO, [], 2, line_end=1)
+    payload.video_line(0, 40)
+    check_here()
+
+    # empty packets without line_end inside lines that carry words
+    words = payload.line_words(2, 50)
+    payload.packet(vm.TYPE_VIDEO, words[:20], 2, line_start=1)
+    payload.packet(vm.TYPE_VIDEO, [], 2)
+    payload.response(1)
+    payload.packet(vm.TYPE_VIDEO, words[20:], 2, line_end=1)
+    words = payload.line_words(1, 31)
+    payload.packet(vm.TYPE_VIDEO, [], 1, line_start=1)
+    payload.packet(vm.TYPE_VIDEO, words[:11], 1)
+    payload.packet(vm.TYPE_VIDEO, [], 1)
+    payload.packet(vm.TYPE_VIDEO, words[11:], 1)
+    payload.packet(vm.TYPE_VIDEO, [], 1, line_end=1)
+    check_here(lb.MODE_HELD)
+
+    # empty line on a channel with four descriptors queued
+    for _ in range(4):
+        payload.video_line(0, 40, packet_words=(40, 40))
+    payload.packet(vm.TYPE_VIDEO, [], 0, line_start=1)
+    payload.packet(vm.TYPE_VIDEO, [], 0, line_end=1)
+    payload.video_line(3, 30)
+    check_here()
+
+    close_case(payload, 50)
     return stream.build()
 
 
@@ -399,12 +534,15 @@ def main():
         ("traffic", build_traffic, 13),
         ("backpressure", build_backpressure, 14),
         ("registers", build_registers, 15),
+        ("pointer_high", build_pointer_high, 17),
+        ("overflow_abort", build_overflow_abort, 18),
+        ("zero_packets", build_zero_packets, 19),
     ]
     for name, builder, seed in builders:
         print("building %s" % name, flush=True)
         stream = builder(seed)
         outcome = stream.run_model()
-        if name == "backpressure":
+        if name in ("backpressure", "overflow_abort"):
             other = builder(seed).run_model(prefetch=4)
             if other["lines"] != outcome["lines"] or other["checks"] != outcome["checks"]:
                 raise SystemExit("backpressure case depends on the read-ahead depth")

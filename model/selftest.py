@@ -170,5 +170,73 @@ counters = outcome["final"]["counters"]
 check("failed header drops the open line", counters[1] == 1 and counters[10] == 1 and counters[8] == 1 and
       not outcome["lines"], str(counters))
 
+# demux: first_header values from 128 to 254 read as 255
+def high_pointer_outcome(header_xor_frame=None):
+    payload = lb.Payload(random.Random(8))
+    payload.fill(2 * 128)
+    words = payload.line_words(2, 50)
+    payload.packet(vm.TYPE_VIDEO, words[:1], 2, line_start=1)
+    payload.packet(vm.TYPE_FILL, [0] * 600)
+    payload.packet(vm.TYPE_VIDEO, words[1:], 2, line_end=1)
+    payload.video_line(3, 40)
+    payload.fill_to_frame()
+    stream = lb.Stream(payload, random.Random(9))
+    for frame in range(3, 6):
+        stream.change(frame, first_header=(128, 254, 200)[frame - 3])
+    if header_xor_frame is not None:
+        stream.change(header_xor_frame, header_xor=1)
+    try:
+        return stream.build().run_model()
+    except ValueError as error:
+        print("  model refused the stream: %s" % error)
+        return None
+
+
+outcome = high_pointer_outcome()
+check("pointers from 128 to 254 match an open packet beyond the frame", outcome is not None and
+      outcome["final"]["counters"][7] == 0 and len(outcome["lines"]) == 2,
+      outcome and str(outcome["final"]["counters"]))
+outcome = high_pointer_outcome(4)
+check("pointers from 128 to 254 give no resume point", outcome is not None and
+      outcome["final"]["counters"][2] == 1 and outcome["final"]["counters"][10] == 1 and
+      len(outcome["lines"]) == 1, outcome and str(outcome["final"]["counters"]))
+
+
+# line buffer: a line dropped for room and then aborted counts once
+def aborted_overflow_outcome(abort):
+    payload = lb.Payload(random.Random(10))
+    payload.fill(2 * 128)
+    stream = lb.Stream(payload, random.Random(11))
+    stream.change(2, check=1 | (vm.MODE_HELD << 8) | (0xF << 12))
+    for _ in range(3):
+        payload.video_line(0, 300, packet_words=(300, 300))
+    words = payload.line_words(0, 600)
+    payload.packet(vm.TYPE_VIDEO, words[:300], 0, line_start=1)
+    if abort == "restart":
+        stream.change(len(payload.words) // 128, header_xor=1)
+    if abort == "line start":
+        payload.video_line(0, 20)
+    if abort == "disable":
+        payload.fill_to_frame()
+        stream.change(len(payload.words) // 128, check=2 | (vm.MODE_HELD << 8) | (0xE << 12))
+    payload.packet(vm.TYPE_VIDEO, words[300:], 0, line_end=1)
+    payload.fill_to_frame()
+    stream.change(len(payload.words) // 128, check=3 | (vm.MODE_READY << 8) | (0xF << 12))
+    payload.video_line(0, 30)
+    payload.fill_to_frame()
+    try:
+        return stream.build().run_model()
+    except ValueError as error:
+        print("  model refused the stream: %s" % error)
+        return None
+
+
+for abort in ("restart", "line start", "disable"):
+    outcome = aborted_overflow_outcome(abort)
+    check("line dropped for room, then by a %s, counts once" % abort, outcome is not None and
+          outcome["final"]["counters"][11] == 1 and outcome["final"]["counters"][10] == 0 and
+          len(outcome["lines"]) == (5 if abort == "line start" else 4),
+          outcome and str(outcome["final"]["counters"]))
+
 print("%d passed, %d failed" % (results["passed"], results["failed"]))
 sys.exit(1 if results["failed"] else 0)

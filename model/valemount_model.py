@@ -421,11 +421,13 @@ class LineBuffers:
         line["words"].append(word)
 
     def line_abort(self, channel):
+        """Return True when the buffer still held the line, which a drop for room has not."""
         line = self.open[channel]
-        if line["dropped"]:
-            raise ValueError("restart of a line already dropped for overflow")
-        self.used[channel] -= line["entries"]
         self.open[channel] = None
+        if line["dropped"]:
+            return False
+        self.used[channel] -= line["entries"]
+        return True
 
     def line_end(self, channel):
         """Return 'committed', 'overflow' or 'empty'."""
@@ -503,18 +505,19 @@ class Receiver:
             self.counters[8] += 1
         self.packet = None
         for channel in sorted(self.open_lines):
-            self.counters[10] += 1
-            self.buffers.line_abort(channel)
-        self.open_lines = set()
+            self._drop_line(channel)
         self.in_step = False
+
+    def _drop_line(self, channel):
+        self.open_lines.discard(channel)
+        if self.buffers.line_abort(channel):
+            self.counters[10] += 1
 
     def _resume(self, first_header):
         if first_header == 255:
             self.in_step = False
             self.waiting_next_frame = True
             return
-        if first_header > 127:
-            raise ValueError("first_header out of range")
         self.in_step = True
         self.waiting_next_frame = False
         self.skip_words = first_header
@@ -528,6 +531,8 @@ class Receiver:
     def frame(self, delivered):
         """Take one delivered frame; return True when it grants a slot."""
         good, grant, sequence, first_header = header_fields(delivered["header"])
+        if first_header > 127:
+            first_header = 255
         slot = False
         if not good:
             self.counters[1] += 1
@@ -600,12 +605,14 @@ class Receiver:
         fields = packet_fields(word)
         fields["remaining"] = fields["length"]
         fields["active"] = False
-        if fields["type"] == TYPE_VIDEO and (self.channel_enable >> fields["channel"]) & 1:
-            channel = fields["channel"]
+        channel = fields["channel"]
+        enabled = (self.channel_enable >> channel) & 1
+        if fields["type"] == TYPE_VIDEO and not enabled and channel in self.open_lines:
+            self._drop_line(channel)
+        if fields["type"] == TYPE_VIDEO and enabled:
+            if fields["line_start"] and channel in self.open_lines:
+                self._drop_line(channel)
             if fields["line_start"]:
-                if channel in self.open_lines:
-                    self.counters[10] += 1
-                    self.buffers.line_abort(channel)
                 self.open_lines.add(channel)
                 self.buffers.line_start(channel, fields["frame_start"])
             fields["active"] = channel in self.open_lines
