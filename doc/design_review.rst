@@ -16,7 +16,9 @@ Runs so-14 and so-15 are the sign-off runs of the layout run rt-18 at 75 MHz and
 Rows D1 to D4 come from the review of the compact outline (release 1.4) against the
 requirements, the locked limits and the scripts and figures of release 1.3, and rows K1
 to K7 review the flow and script changes that the derivative brought. Rows K8 and K9 come
-from release 1.4.1, which rebuilt both outlines (rt-25 compact, rt-26 L). The compact outline's
+from release 1.4.1, which rebuilt both outlines (rt-25 compact, rt-26 L). Rows E1 to E5 come
+from release 1.5, which mends four RTL defects (commit 5455c9b), and from its layouts rt-27
+(L) and rt-28 (compact). The compact outline's
 first layout is rt-20 and its release layout rt-24, with the sign-off runs so-24 (75 MHz)
 and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
 
@@ -540,3 +542,48 @@ and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
        SRAMs, the AXI pins and the TREADY path at the same coordinates.
      - STA of rt-24 and rt-19 at 90 MHz with the sign-off parasitics (``runs/rt-25.rst``),
        and setup at ss in so-33: +0.065 ns, the SRAM read pair no longer the worst.
+   * - E1
+     - high
+     - A first_header of 128 to 254 inside a long packet counted as a pointer mismatch and
+       restarted the demux, which dropped the fill packet and the open line. The demux
+       compared the field as itself; only 255 meant none. The reference model did the same.
+     - The demux reads bit 15 as none (values 128 to 255), in the pointer check as in the
+       resume rule, and so does the model.
+     - Part pointer_high of ``+test=mends +seed=13`` (``doc/verification.rst``, Mended
+       defects).
+   * - E2
+     - medium
+     - A line dropped for room was counted again in ``lines_dropped_error`` when a restart,
+       a repeated line start or a packet of a disabled channel aborted it, since the demux
+       still held it open.
+     - An abort counts only where the line buffer still holds the line (``line_held``, open
+       and not discarded), wherever the abort comes from.
+     - Part overflow_abort, all three cases.
+   * - E3
+     - high
+     - fwd_rst_n alone could send a back frame in no slot: it cleared the slot toggle at once,
+       and the core masked the edge with its own copy of the reset through a separate
+       synchronizer, which could arrive a cycle later. The forward FIFO's write pointer and
+       the response FIFO's pointers crossed the same way (a reset of one side moved a
+       pointer under the running far side).
+     - The toggle and the FIFO pointers are cleared only by joint resets, asserted while the
+       far side's reset is asserted too. A reset of one side alone is answered by the far
+       side's clear, which takes the synchronized pointer. A pointer that a reset of its
+       neighbours can cut short is held in Gray code alone.
+     - Part fwd_reset_slot with the probe bench's skew of 1, 3 and 6 ns, and the probe bench's
+       FIFO models.
+   * - E4
+     - medium
+     - The snapshot shadows and the push result were cleared by the core reset while the AHB
+       slave could still take them without a synchronizer, so a read could return a mixture.
+     - They have no reset. The valid flag masks the shadows until the next snapshot.
+     - Part snapshot_reset_read with the probe bench's sampling-window monitor.
+   * - E5
+     - high
+     - The layouts of the mended RTL missed targets that release 1.4.1 met: setup at 90 MHz
+       on the SRAM read into the output register (L -0.046 ns, compact -0.124 ns),
+       core_clk insertion (3.668 and 3.551 ns) and skew on the L (0.774 ns), and clock-pin
+       slew at tt on the compact outline's framer (158 ps).
+     - None yet. The trunk corrections measured on rt-27 and rt-28 (``runs/rt-27.rst``) are
+       the next layout's input. The misses stand in ``signoff/pending``.
+     - rt-27, rt-28 and the sign-off runs so-38 to so-41.

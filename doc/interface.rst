@@ -151,7 +151,8 @@ index name                         counts
 7     pointer_mismatches           restarts on a first_header mismatch
 8     packets_dropped              open packets dropped by a restart
 9     lines_committed              lines committed to a line buffer, all channels
-10    lines_dropped_error          lines dropped by a restart or a repeated line start
+10    lines_dropped_error          lines dropped by a restart, a repeated line start or a
+                                   video packet of a disabled channel
 11    lines_dropped_overflow       lines dropped for lack of buffer room or descriptors
 12    responses_dropped            responses that found the response FIFO full
 13    slots_granted                slots that sent a frame
@@ -160,7 +161,8 @@ index name                         counts
 ===== ============================ =========================================================
 
 A restart counts the open packet in ``packets_dropped`` only when a packet was open.
-A line that was open at a restart counts in ``lines_dropped_error``. A line of zero
+A line that was open at a restart counts in ``lines_dropped_error``, unless it was
+already dropped for room and counted in ``lines_dropped_overflow``. A line of zero
 words counts in ``lines_dropped_error`` at its end, also when four descriptors are queued.
 
 Requests that meet

@@ -185,7 +185,8 @@ runs beyond the frame. Every one of the following events is a restart:
    mismatch).
 
 On a restart the demux drops the open packet, drops every open video line of every
-channel (each counted in ``lines_dropped_error``), and ignores video packets without
+channel (each counted in ``lines_dropped_error``, unless it was already dropped for
+room), and ignores video packets without
 ``line_start`` on a channel until that channel's next line start. Parsing resumes at
 the first_header word of the restarting frame for events 1, 3 and 5, and of the next
 frame with a good header for events 2 and 4. A first_header of 255 leaves the demux
@@ -198,7 +199,8 @@ sequence gap. A lock-start header starts the sequence afresh even when its check
 so the next good header counts no gap, and the first good header after a core reset
 also starts it afresh. The pointer is
 compared only while the demux is in step. A video packet of a disabled channel drops
-that channel's open line, which counts in ``lines_dropped_error``.
+that channel's open line, which counts in ``lines_dropped_error`` unless it was already
+dropped for room.
 
 After a core reset the decoder frames codewords from the next header, so a reset that
 catches the link inside a frame counts no codeword errors.

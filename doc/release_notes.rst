@@ -1,6 +1,34 @@
 Valemount-DES release notes
 ===========================
 
+Release 1.5 (not signed off)
+----------------------------
+
+Release 1.5 mends four defects of the RTL (commit 5455c9b). The outlines, pins, SRAMs,
+interface, clocks, modes and speed grades are those of release 1.4.1.
+
+* The demux reads a first_header of 128 to 254 as 255 in the in-step pointer check too, so
+  the headers of frames inside a long packet no longer restart it.
+* An abort counts in ``lines_dropped_error`` only where the line buffer still holds the line,
+  so a line dropped for room counts once, in ``lines_dropped_overflow``.
+* The slot toggle, the forward FIFO's write pointer and both response FIFO pointers are
+  cleared only by joint resets, which assert while the far side's reset is asserted too. A
+  reset of one side alone is answered by the far side's clear, which takes the synchronized
+  pointer. fwd_rst_n alone therefore no longer sends a back frame in no slot, and the slot
+  toggle keeps its level through it.
+* The snapshot shadows and the push result have no reset, so a read in the cycles of a core
+  reset returns the snapshot or 0 and never a mixture.
+
+The reference model shared the first two faults and is mended alike. The bench gains the run
+``+test=mends +seed=13`` with a test for each defect (``doc/verification.rst``, Mended
+defects). The closure ECO script of runs eco-1 and eco-2 leaves the build for ``eco/``.
+
+Both outlines were laid out from clean checkouts of 5455c9b (rt-27, rt-28,
+``runs/rt-27.rst``). They miss setup at 90 MHz on the SRAM read into the output register,
+core_clk insertion (and skew on the L) and, on the compact outline, clock-pin slew at tt.
+These stand in ``signoff/pending``, so release 1.5 is not signed off, and release 1.4.1
+stays the signed-off release.
+
 Release 1.4.1
 -------------
 

@@ -111,6 +111,12 @@ so-34     694527b (rt-26)  release 75   +1.413   0      +0.086   0          0   
 so-35     694527b (rt-26)  release 90   +0.259   0      +0.086   0          0     0.545 mm2
 so-36     694527b (rt-25)  release c75  +1.148   0      +0.084   0          0     0.547 mm2
 so-37     694527b (rt-25)  release c90  +0.065   0      +0.084   0          0     0.547 mm2
+rt-27     5455c9b          L, routed    n/a      n/a    n/a      0          0     n/a
+rt-28     5455c9b          compact, rt. n/a      n/a    n/a      0          0     n/a
+so-38     5455c9b (rt-27)  L 75         +0.999   0      +0.056   0          0     0.542 mm2
+so-39     5455c9b (rt-27)  L 90         -0.046   -0.046 +0.056   0          0     0.542 mm2
+so-40     5455c9b (rt-28)  compact 75   +0.921   0      +0.098   0          0     0.544 mm2
+so-41     5455c9b (rt-28)  compact 90   -0.124   -0.145 +0.098   0          0     0.544 mm2
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -183,8 +189,11 @@ Records:
   weak-driver screen and its trials (grt-6 to grt-9), the trace of the 90 MHz margin, and the
   clean layouts of release 1.4.1, rt-25 (compact) and rt-26 (L), with their sign-off runs
   so-30 to so-33 and the release runs so-34 to so-37.
+* ``runs/rt-27.rst``: the layouts of the mended RTL of release 1.5, rt-27 (L) and rt-28
+  (compact), their misses and the trunk corrections measured on them, with the sign-off runs
+  so-38 to so-41.
 
-``runs/signoff.csv`` holds the main figures of so-30 (rows ``valemount_des``), so-31
-(rows ``valemount_des_90``), so-32 (rows ``valemount_des_compact``) and so-33 (rows
+``runs/signoff.csv`` holds the main figures of so-38 (rows ``valemount_des``), so-39
+(rows ``valemount_des_90``), so-40 (rows ``valemount_des_compact``) and so-41 (rows
 ``valemount_des_compact_90``), written by ``signoff run --record``; the sign-off command's
 record check compares later runs with it.

@@ -21,116 +21,94 @@ grades.
 
 ## Status
 
-Release 1.4.1 has two outlines, both rebuilt from a clean checkout of commit d58d700 with
-the repeated weak-driver screen after global route. **The L is signed off at both speed
-grades**: its clean run rt-26 (`make signoff SIGNOFF_RECORD=1 THREADS=8`) ended `signoff:
-21 passed, 0 failed`, with `SIGNOFF PASS valemount_des: 29 passed` (so-30) and `SIGNOFF PASS
-valemount_des_90: 29 passed` (so-31). **The compact outline has no target missed**: its
-clean run rt-25 (`make signoff OUTLINE=compact SIGNOFF_RECORD=1 THREADS=8`) left no pin
-over the slew limit, and so-32 and so-33 failed only on the pending row of that item, since
-nothing failed under it. The row was removed (commit f6565a6), and the release runs of all
-four configurations on one checkout of that commit ended: so-34 `SIGNOFF PASS valemount_des: 30 passed`, so-35 `SIGNOFF PASS valemount_des_90: 30
-passed`, so-36 `SIGNOFF PASS valemount_des_compact: 30 passed` and so-37 `SIGNOFF PASS
-valemount_des_compact_90: 30 passed` (each with `not applicable: frozen, rebuilt, levels,
-faults` and its record check 17 of 17). **Both outlines are signed off at both grades.**
-Later commits change documents and run records only.
+The RTL at the head is that of release 1.5, which mends four defects (commit 5455c9b,
+`doc/release_notes.rst`): the demux reads a first_header of 128 to 254 as 255 in the pointer
+check too, a line dropped for room counts only once, the slot toggle and the FIFO pointers
+take joint resets so that a reset of one side never moves them under a running far side, and
+the shadows that the AHB slave samples have no reset. The bench has a test for each (the run
+`+test=mends +seed=13`), which fails on the RTL before the mends.
 
-| target | limit | L, 75 MHz (so-30) | L, 90 MHz (so-31) | compact, 75 MHz (so-32) | compact, 90 MHz (so-33) |
+**Release 1.5 is not signed off.** Its layouts, rt-27 (L) and rt-28 (compact), are `make
+signoff SIGNOFF_RECORD=1 THREADS=8` on clean checkouts of commit 5455c9b, and they miss
+targets that release 1.4.1 met:
+
+* setup at 90 MHz on the SRAM read into the output register: L -0.046 ns (one endpoint),
+  compact -0.124 ns (two endpoints), at ss
+* core_clk insertion at ss: L 3.668 ns, compact 3.551 ns (limit 3.5 ns), and core_clk skew
+  over both legs on the L: 0.774 ns (limit 0.6 ns)
+* clock-pin slew at tt on the compact outline: 158 ps at 23 pins of the framer's frame
+  register (limit 150 ps)
+
+Each stands in `signoff/pending` with its cause (`runs/rt-27.rst`). Every other target is met
+on both outlines. The layout runs' own sign-off step ran all four sign-off runs at once, and memory ran out:
+the kernel ended one router of each routing check and the L's 75 MHz run. The sign-off runs
+of record are therefore so-39 (L, 90 MHz), so-40 and so-41 (compact, 75 and 90 MHz) from
+the layout runs (commit 5455c9b), and so-38 (L, 75 MHz), a `signoff run
+signoff/valemount_des.toml --record` on a checkout of commit 5b8f99b whose build folder
+linked rt-27's results: so-38 ended `SIGNOFF PASS valemount_des: 29 passed`, so-39 `SIGNOFF FAIL
+valemount_des_90: 27 passed; failed: routing, slack`, so-40 `SIGNOFF FAIL
+valemount_des_compact: 28 passed; failed: clocks` and so-41 `SIGNOFF FAIL
+valemount_des_compact_90: 26 passed; failed: routing, slack, clocks`. The L at 75 MHz thus
+passes every check of the sign-off command, but the project's own clock report misses
+core_clk insertion and skew on that layout, so no configuration of release 1.5 is signed
+off.
+
+**The last signed-off release is 1.4.1** (commit f6565a6, both outlines at both grades, RTL
+before the mends). Its layouts, views and figures are in `doc/release_notes.rst` and
+`runs/rt-25.rst`. It carries the four defects above.
+
+| target | limit | L, 75 MHz (so-38) | L, 90 MHz (so-39) | compact, 75 MHz (so-40) | compact, 90 MHz (so-41) |
 |---|---|---|---|---|---|
-| setup slack, func, ss / tt / ff | >= 0 | +1.413 / +3.474 / +4.367 ns | +0.259 / +2.384 / +3.248 ns | +1.148 / +3.328 / +4.237 ns | +0.065 / +2.283 / +3.192 ns |
-| hold slack, func, ss / tt / ff | >= 0 | +0.122 / +0.154 / +0.086 ns | +0.122 / +0.154 / +0.086 ns | +0.112 / +0.199 / +0.084 ns | +0.112 / +0.199 / +0.084 ns |
-| setup slack, shift, ss / tt / ff | >= 0 | +7.144 / +9.961 / +11.161 ns | +4.922 / +7.739 / +8.939 ns | +7.310 / +10.011 / +11.141 ns | +5.088 / +7.789 / +8.919 ns |
-| hold slack, shift, ss / tt / ff | >= 0 | +0.473 / +0.175 / +0.086 ns | +0.473 / +0.175 / +0.086 ns | +0.545 / +0.214 / +0.096 ns | +0.545 / +0.214 / +0.096 ns |
-| port budgets (PHY at the pin, AXI 6.0 ns, AHB 10 ns, scan), func | specification | met | met | met | met |
-| port skew at the port registers, shift, ss | <= 1.2 ns | 1.130 ns | same layout | 1.140 ns | same layout |
-| core_clk insertion delay, ss / tt / ff (SRAM pins included) | <= 3.5 ns | 3.459 / 1.935 / 1.294 ns | same layout | 3.461 / 1.933 / 1.301 ns | same layout |
-| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | 0.395 / 0.220 / 0.160 ns | same layout | 0.383 / 0.217 / 0.172 ns | same layout |
-| clock arrival at every regional gate (17), ss | <= 1.2 ns | 0.813 ns at most | same layout | 0.814 ns at most | same layout |
-| core flops behind a regional gate | >= 90% | 98.64% | same layout | 98.64% | same layout |
-| fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.154 / 0.075 ns | same layout | 2.180 / 0.080 ns | same layout |
-| clock-pin slew at tt | <= 150 ps | 129 ps | same layout | 141 ps | same layout |
-| slew limit (0.75 ns), ss | none over | none over, worst 0.702 ns | none over | none over, worst 0.690 ns | none over |
-| SRAM output load (27.56 fF) | none over | none over, worst 6.97 fF at tt | same layout | none over, worst 6.87 fF at tt | same layout |
-| forward slot marker to first back-channel word, pin to pin | <= 360 ns | 250.8 ns (bench worst plus routed delays) | 242.7 ns | 250.2 ns | 242.1 ns |
+| setup slack, func, ss / tt / ff | >= 0 | +0.999 / +3.199 / +4.165 ns | **-0.046** / +2.154 / +3.120 ns | +0.921 / +3.121 / +4.134 ns | **-0.124** / +2.076 / +3.089 ns |
+| hold slack, func, ss / tt / ff | >= 0 | +0.056 / +0.147 / +0.076 ns | +0.056 / +0.147 / +0.076 ns | +0.214 / +0.166 / +0.098 ns | +0.214 / +0.166 / +0.098 ns |
+| setup slack, shift, ss / tt / ff | >= 0 | +7.930 / +10.396 / +11.416 ns | +5.708 / +8.174 / +9.194 ns | +7.140 / +9.962 / +11.153 ns | +4.918 / +7.740 / +8.931 ns |
+| hold slack, shift, ss / tt / ff | >= 0 | +0.379 / +0.147 / +0.076 ns | +0.379 / +0.147 / +0.076 ns | +0.514 / +0.209 / +0.102 ns | +0.514 / +0.209 / +0.102 ns |
+| port skew at the port registers, shift, ss | <= 1.2 ns | 1.123 ns | same layout | 1.111 ns | same layout |
+| core_clk insertion, ss / tt / ff (SRAM pins included) | <= 3.5 ns | **3.668** / 2.065 / 1.361 ns | same layout | **3.551** / 1.992 / 1.340 ns | same layout |
+| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | **0.774** / 0.457 / 0.283 ns | same layout | 0.577 / 0.331 / 0.235 ns | same layout |
+| clock arrival at every regional gate (17), ss | <= 1.2 ns | 0.822 ns at most | same layout | 0.820 ns at most | same layout |
+| core flops behind a regional gate | >= 90% | 98.61% | same layout | 98.61% | same layout |
+| fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.168 / 0.074 ns | same layout | 2.185 / 0.085 ns | same layout |
+| clock-pin slew at tt | <= 150 ps | 135 ps | same layout | **158 ps** | same layout |
+| slew limit (0.75 ns) and SRAM output load, every corner | none over | none over | none over | none over | none over |
+| forward slot marker to first back-channel word, pin to pin | <= 360 ns | 250.2 ns | 242.1 ns | 250.8 ns | 242.7 ns |
 | drain of a 1,920-pixel line | <= 480 cycles | 480 cycles | 480 cycles | 480 cycles | 480 cycles |
 | static IR drop per rail (8 mW per SRAM) | <= 3% | 0.040% (0.71 mV) | same | 0.040% (0.71 mV) | same |
-| power on the workload, tt | 75 MHz: <= 98.0 mW | 96.9 mW | 99.0 mW (no target) | 97.2 mW | 99.3 mW (no target) |
-| DRC, LVS, antenna, router violations | 0 | 0, clean, 0, 0 | same layout | 0, clean, 0, 0 | same layout |
+| power on the workload, tt | 75 MHz: <= 98.0 mW | 96.8 mW | no target | 97.1 mW | no target |
+| DRC, LVS, antenna | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| router check (rules, opens, shorts) | pass | pass | not judged (router ended by the OOM killer) | pass | not judged (router ended by the OOM killer) |
 | die area (bounding box) | <= 8,230,500 um2 (L), <= 7,400,000 um2 (compact) | 8,230,500 um2 | same | 7,387,300 um2 | same |
-| placed cells, cell area | | 46,145 cells, 0.545 mm2 | same | 46,327 cells, 0.547 mm2 | same |
-| utilization, at floorplan / routed | 45% (L), about 52% (compact) | 45.0% / 46.7% | same | 51.9% / 53.8% | same |
+| placed cells, cell area | | 44,923 cells, 0.542 mm2 | same | 45,005 cells, 0.544 mm2 | same |
 | scan chains, shift through every chain (final netlist) | 8 chains | 8 of 8 pass | same | 8 of 8 pass | same |
 | no control output unknown after reset (final netlist) | none | none | same | none | same |
 | RTL coverage, lines / branches | >= 90% | 100% / 100% (one listed exclusion) | same RTL | same RTL | same RTL |
-| mutants caught, general / control | >= 85% / 70% | 97% / 85% | same RTL | same RTL | same RTL |
+| mutants caught, general / control | >= 85% / 70% | 90% / 90% (27 of 30, 18 of 20) | 90% / 75% (bench before the mends run) | 90% / 75% (same) | 90% / 75% (same) |
 
-The L's figures come from rt-26 and its sign-off runs so-30 and so-31, the compact
-outline's from rt-25 and so-32 and so-33 (their figures stand, since those runs failed only
-on the pending row). Timing uses parasitics extracted from the routed layout, 5% OCV and the
-specification's uncertainty. The SRAMs have a typical Liberty view only, so every figure on
-a path through them, and the power, are estimates. Valemount-DES is one flat level, so flat
-timing across a hierarchy does not apply. The setup rows of the shift mode include the
-recovery checks on all four columns (release 1.4 gave the compact columns without them).
-
-Power at every corner on the workload and at idle (out of reset, every channel enabled, no
-forward traffic), from the project's own power runs in `make signoff` (L: rt-26; compact:
-rt-25). Only the 75 MHz grade has a power target.
-
-| mW, total | workload ss | workload tt | workload ff | idle ss | idle tt | idle ff |
-|---|---|---|---|---|---|---|
-| L, 75 MHz | 90.83 | 96.69 | 100.65 | 69.38 | 70.39 | 71.31 |
-| L, 90 MHz | 92.44 | 98.73 | 102.99 | 69.57 | 70.63 | 71.57 |
-| compact, 75 MHz | 91.08 | 96.99 | 100.95 | 69.59 | 70.64 | 71.57 |
-| compact, 90 MHz | 92.74 | 99.09 | 103.35 | 69.81 | 70.91 | 71.88 |
-
-Of each total, 64.0 mW is the 8 mW for each SRAM that the sign-off limits add whatever the
-activity. The power by group and by unit for each outline and grade is in the integration
-guide (`doc/integration.rst`, Power).
+Timing uses parasitics extracted from the routed layout, 5% OCV and the specification's
+uncertainty. The SRAMs have a typical Liberty view only, so every figure on a path through
+them, and the power, are estimates. Valemount-DES is one flat level, so flat timing across a
+hierarchy does not apply.
 
 What is closed:
 
-* Both outlines at both grades, every target of the specification: setup and hold at every
-  corner in both modes, the port budgets, core_clk insertion and skew over both legs at every
-  corner, gate arrival, gated share, fwd_clk, test_clk port skew in shift, clock-pin slew at
-  tt, signal slew at every corner, SRAM output load, slot latency, drain, IR drop, DRC, LVS,
-  antennas, die area and the 75 MHz power goal (L 96.9 mW, compact 97.2 mW, against
-  98.0 mW). `signoff/pending` is empty.
-* The compact outline's slew net of release 1.4 (`u_output/_1294_`, 0.841 ns in rt-24): the
-  timing repair after global route had removed the buffer that the weak-driver screen
-  counted on. The screen now runs again after the repair and after antenna repair, and the
-  net reads 0.479 ns at ss in rt-25 (`runs/rt-25.rst`).
-* The 90 MHz margin of the compact outline was traced against the L's: the SRAM read class
-  lost most of it in that same driver, and the `m_axis_tready` class, now the worst on both
-  outlines, has the same geometry on both.
-* The compact outline: 3,100 x 2,383 um (7,387,300 um2 against the ceiling of 7,400,000 um2),
-  51.9% utilization at the floorplan and 53.8% routed, with the PHY pins at the L's offsets
-  from the notch corner and the met5 pins on the L's lines moved by 272.0 um (checked by
-  `make handoff`).
-* Every own script that reads an outline, its layout or its build folder takes `OUTLINE`; CI
-  places both outlines and checks each against the other's floorplan windows.
+* The four RTL defects, each with its test in the bench (`doc/verification.rst`, Mended
+  defects), and the reference model's two shared faults.
+* On both outlines of the mended RTL: setup at 75 MHz, hold at every corner in both modes,
+  the port budgets, port skew, fwd_clk, signal slew and load, slot latency, drain, IR drop,
+  DRC, LVS, antennas, die area, the 75 MHz power goal, the scan shift through every chain and
+  the four-state reset check.
 
 What is open, or known and left as it is:
 
-* The compact outline's `make signoff` (rt-25) ran its sign-off step with the pending row
-  still in place, so it ended `signoff: 19 passed, 2 failed`, the two being the sign-off runs
-  that failed on that row alone. The PASS verdicts of the compact configurations come from
-  the release runs on the same layout, not from a second `make signoff`.
-* Margins stay thin: setup at 90 MHz +0.065 ns (compact) and +0.259 ns (L) at ss on
-  `m_axis_tready`, and core_clk insertion at ss 3.461 ns (compact) and 3.459 ns (L) against
-  3.5 ns.
-* `u_output/_1294_` on the compact outline reaches its largest strength (`a21oi_4`) and
-  leaves global route at 0.475 ns in the estimate, over the 0.45 ns screen (0.479 ns
-  routed). The screen sizes loads, which raises the slew that strong drivers see, and strong
-  drivers are not screened (worst routed 0.690 ns, compact, on an SRAM address net).
-* The control mutant share is 85% (17 of 20) in so-30 to so-33: the equivalence proof of
-  mutant 100 (adding a zero increment in the counters) was left undecided in these runs,
-  which shared the machine with the other outline's run, so it counts as a survivor, beside
-  mutants 12, 101 and 107.
-* The compact trunk corrections were measured once (rt-20). The L keeps the notes of release
-  1.3: region 2 and 6 allowances from rt-16's routing, the 90 MHz gate-probe group rule for
-  the reset runs, the fwd_clk side without a clock gate (about 2.3 mW at idle), and the
-  decoder, FIFO and aligner in the upper-left leg. The IR drop is fed over all met5 straps,
-  since no bump positions are known.
+* The misses listed above, in `signoff/pending`. `make trunk-corrections` on rt-27 and rt-28
+  measured new trunk allowances (region 6 of the L +0.15 ns, median shifts 0.330 and
+  0.309 ns), which no layout has taken yet; taking region 6 earlier also takes the capture
+  clock of the 90 MHz SRAM read paths earlier.
+* The plain bench, and so the sign-off command's bench check, passes on the RTL before the
+  mends for the two reset-crossing defects; only the probe bench (`make probes`, in CI)
+  fails there. Mutant 104 cannot be made visible at the ports.
+* The compact trunk corrections in `flow/trunk_compact.tcl` were measured on rt-20 and the
+  L's on rt-16, both for the netlist before the mends.
 
 ## RTL freeze
 
@@ -145,6 +123,12 @@ outline, pins, ports and registers stay those of the freeze.
 Release 1.3 changes it for the 90 MHz grade at commit 694527b: the core copy of `hresetn`
 starts at an hclk register (one more register, its release one hclk cycle later) and the
 output register takes TREADY on its enable alone (equal to release 1.2 cycle for cycle).
+Release 1.5 changes it at commit 5455c9b to mend four defects: a first_header of 128 to 254
+is read as 255 in the pointer check too, a line dropped for room no longer counts again in
+`lines_dropped_error` when the demux aborts it, the slot toggle and the FIFO pointers are
+cleared only by joint resets (so a reset of one side alone never moves them under a running
+far side), and the snapshot shadows and the push result have no reset. The ports, pins and
+outlines stay those of release 1.4.
 
 ## Tools
 
@@ -208,6 +192,9 @@ and writes the file again, which reruns the flow from the tree step.
 
 ## Releases
 
+Release 1.5 (RTL commit 5455c9b) mends four RTL defects and is not signed off: its layouts
+rt-27 and rt-28 miss the targets listed under Status (`runs/rt-27.rst`).
+
 Release 1.4.1 (commit f6565a6): both outlines rebuilt with the repeated weak-driver screen,
 the L as rt-26 (so-30, so-31) and the compact outline as rt-25 (so-32, so-33), and the
 release runs so-34 to so-37 of all four configurations on one checkout of f6565a6, each
@@ -252,6 +239,7 @@ signed off. `doc/release_notes.rst` lists what each contains and its known limit
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, verification |
 | `runs/` | table of runs, a record of each run that decided something, `signoff.csv` |
+| `eco/` | the closure ECO script of runs eco-1 and eco-2 (not adopted), outside make and CI. It runs at commit 24673cf, where it is `flow/eco.tcl` behind `make eco` |
 
 ## Main targets
 
@@ -260,7 +248,6 @@ signed off. `doc/release_notes.rst` lists what each contains and its known limit
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` | flow stages under `build/flow/` (`OUTLINE=compact`: `build/compact/flow/`), each rerun when the content of its inputs changes |
 | `make trunk-corrections OUTLINE=compact` | the trunk allowances measured on the outline's routed layout |
 | `make handoff`, `make slot-latency GRADE=75\|90` | hand-off views of both grades in `build/handoff/` (`OUTLINE=compact`: `build/compact/handoff/`), slot latency with routed delays |
-| `make eco` | the closure ECO on the routed database (variant eco; second version, not adopted) |
 | `make paths GRADE=75\|90` | the ten worst setup paths of each mode at ss and hold paths at ff, from the hand-off views, with the grade's constraints |
 | `make class-report GRADE=75\|90` | setup slack at ss by path class on the hand-off database |
 | `make equiv`, `make reset-probe` | the output port proved equal to release 1.2's, the hresetn core copy at both periods |
