@@ -159,7 +159,8 @@ the floorplan and scan check with the outline's own windows, the same check agai
 outline's windows (which must fail on the outline and its utilization), the scan shift
 simulation and `signoff run --early` of both grades' configurations on the placed database,
 with the four-state reset check once. It ends with a line `ci: N passed, M failed`. On a
-clean checkout of commit d58d700 it passed 17 of 17 in 22 minutes at 4 threads, beside two layout runs at 8 threads.
+clean checkout of commit 5b8f99b it passed 17 of 17 in 83 minutes at 4 threads, beside a sign-off run and other
+simulations; the testbench's builds take most of it (the bench check alone 53 minutes with its mutants).
 
 ## Sign-off
 
