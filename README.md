@@ -26,7 +26,8 @@ The RTL at the head is that of release 1.5, which mends four defects (commit 545
 check too, a line dropped for room counts only once, the slot toggle and the FIFO pointers
 take joint resets so that a reset of one side never moves them under a running far side, and
 the shadows that the AHB slave samples have no reset. The bench has a test for each (the run
-`+test=mends +seed=13`), which fails on the RTL before the mends.
+`+test=mends +seed=13`), which fails on the RTL before the mends; for the two reset-crossing
+defects only the probe bench, which adds the skew, shows the fault.
 
 **Release 1.5 is not signed off.** Its layouts, rt-27 (L) and rt-28 (compact), are `make
 signoff SIGNOFF_RECORD=1 THREADS=8` on clean checkouts of commit 5455c9b, and they miss
