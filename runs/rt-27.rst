@@ -106,6 +106,35 @@ them and with that run: mutants 27 of 30 in the general draw and 18 of 20 in con
 (survivors 12, 15, 27, 98, 104; ``doc/verification.rst``), coverage 100% of lines and
 branches.
 
+ECO trial (eco-3), not adopted
+------------------------------
+
+``eco/read_path_sizing/`` holds an ECO that was run on copies of rt-27's and rt-28's
+hand-off databases and SPEF, outside the build and outside the repository's checkout. It
+sizes one weak driver at a time on the failing paths (strength 2 or less, output slew over
+0.2 ns, no clock or trunk net), places it at the nearest site clear of other nets' met1,
+and routes only the changed nets while every other net is held as special wiring, so that
+the router cannot rewire the trunk (the failure of eco-2). It changed ``u_output/_1393_``
+(``a21oi_2`` to ``a21oi_4``) on the L, and ``u_output/_1353_`` (``a21oi_2`` to ``a21oi_4``)
+and ``u_output/_1459_`` (``nor2_1`` to ``nor2_2``) on the compact outline. The project's
+hand-off extraction then annotated every loaded net, the router's rule check found 0 new
+markers, no clock or trunk net changed, and OpenSTA with the sign-off settings gave at ss,
+func, 90 MHz:
+
+============================ ========== ==========
+endpoint                     before     after
+============================ ========== ==========
+L ``m_axis_tdata[42]``       -0.046 ns  +0.148 ns
+compact ``m_axis_tdata[47]`` -0.124 ns  +0.108 ns
+compact ``m_axis_tdata[32]`` -0.022 ns  +0.088 ns
+============================ ========== ==========
+
+Worst setup slack at ss, 90 MHz, after the ECO: +0.083 ns (L) and +0.084 ns (compact); no
+hold violation at any corner. No GDS was written and the sign-off command was not run on the
+results, and the ECO does not touch the core_clk insertion, skew or clock-pin slew misses.
+It relies on router behaviour that OpenROAD does not document (held nets as special wiring,
+the design kept across commands of a session), so it is kept here and not made a stage.
+
 Not done
 --------
 

@@ -242,6 +242,7 @@ signed off. `doc/release_notes.rst` lists what each contains and its known limit
 | `doc/` | specification, interface, design review, verification |
 | `runs/` | table of runs, a record of each run that decided something, `signoff.csv` |
 | `eco/` | the closure ECO script of runs eco-1 and eco-2 (not adopted), outside make and CI. It runs at commit 24673cf, where it is `flow/eco.tcl` behind `make eco` |
+| `eco/read_path_sizing/` | the sizing ECO trial eco-3 on rt-27 and rt-28 (not adopted, outside make and CI, `runs/rt-27.rst`); `run_eco.sh` runs it from a scratch folder holding a checkout in `src/` and the hand-off database and SPEF in `before/` |
 
 ## Main targets
 
