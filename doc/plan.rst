@@ -323,10 +323,11 @@ one whole line. Beat k of a line carries buffer words 2k (TDATA bits 31:0) and 2
 is 0x0F and TDATA bits 63:32 are 0. TLAST marks the last beat, TUSER the first beat of
 a line that starts a video frame, and TDEST the channel. A 2-entry skid buffer takes
 the SRAM read latency, so within a line the port sends one beat in every cycle in which
-TREADY is 1. Between two waiting lines it leaves one idle cycle, or two when both are of
-one channel, so one-word lines of one channel that follow each other at the full link
-rate can find four descriptors queued and be dropped. TREADY only enables the output register: the next beat is chosen without it, from
-the skid buffer when that holds a beat and else from the SRAM read that arrives. The
+TREADY is 1. With TREADY at 1, it leaves one idle cycle between two waiting lines, or two
+when both are of one channel. After a cycle with TREADY at 0, the gaps that follow can be
+shorter, down to none. So one-word lines of one channel that follow each other at the full
+link rate can find four descriptors queued and be dropped. TREADY only enables the output
+register: the next beat is chosen without it, from the skid buffer when that holds a beat and else from the SRAM read that arrives. The
 path from the ``m_axis_tready`` pin therefore ends on one enable term, which its 6.0 ns
 input budget needs at 90 MHz (``runs/before-90.rst``).
 
