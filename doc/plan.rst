@@ -464,7 +464,19 @@ with open outputs beside a stage's input, never on a gate's output) until trunk
 delay plus leaf delay is equal. The padding is set again once the leaf trees are
 built, from their real arrivals, because the trial trees that the trunk is first
 balanced against differ from the built ones by up to 0.3 ns. The match is checked at
-the fast corner too.
+the fast corner too. Where the padding of a region swings between two counts from one
+round to the next, the trim keeps the smaller count, so that a region ends early rather
+than late against the target.
+
+The leaf trees are split once they are built, in every tree (fwd_clk, bc_clk and hclk
+too). A leaf net whose clock pins see more than 0.18 ns of slew at the slow corner, or
+whose sinks span more than 400 um, gets clones of its buffer on the same input, each
+driving one part of the sinks. A region's registers can lie in two groups on either side
+of an SRAM row (the read and write sides of a line buffer, the data and control registers
+of the output port), and the tree builder then gives one buffer leaf buffers in both
+groups. A branch net whose loads fall into groups more than 200 um apart therefore gets a
+clone beside its buffer for each group. The root buffer's net stays whole, since a clone
+on the tap net would take the trunk's wire to one group alone.
 
 ============================================== ==========
 core_clk target                                limit
@@ -803,12 +815,14 @@ um, so that its last pin lies 48.2 um under the top edge. The AXI pins stay unde
 central channel.
 
 The trunk script takes each region's routing allowance from the outline's own file
-(``flow/trunk_l.tcl``, ``flow/trunk_compact.tcl``). The compact layout's allowances were
-measured on its first routed layout, which was built with the L's allowances as estimates
-(``runs/rt-20.rst``), by ``make trunk-corrections OUTLINE=compact``. That target sets each
+(``flow/trunk_l.tcl``, ``flow/trunk_compact.tcl``). ``make trunk-corrections`` sets each
 region's routed latest sink at ss against the tree step's estimate and writes the file,
-and a change of the file reruns the flow from the tree step. No allowance measured on the
-L's routing is kept in the compact layout. The SRAM branches keep none: routed, they come
+and a change of the file reruns the flow from the tree step. The allowances in use were
+measured on rt-27 (L) and rt-28 (compact outline), the layouts of release 1.5's RTL before
+the branch nets were split. The regions whose leaf trees the split changes keep none
+(``TRUNK_KEEP_NONE``), since their measured shift belongs to the old trees: regions 1, 2,
+4, 6 and the ungated sinks on the L, regions 2, 4, 6 and the ungated sinks on the compact
+outline. No allowance measured on one outline is used on the other. The SRAM branches keep none: routed, they come
 out 0.13 to 0.19 ns earlier than the median register region, and that is the margin of
 the SRAM read, which launches on the falling edge and is caught by the output register
 half a cycle later.
@@ -828,6 +842,16 @@ margin is set by how much the routed slew exceeds the global-route estimate. On 
 median and 1.51 times at most, whatever the driver strength. With that ratio a net screened
 at 0.45 ns routes at 0.68 ns or less, and the screen could go no higher than 0.498 ns and
 still hold the 0.75 ns limit, so 0.45 ns leaves about 10% beyond the worst ratio seen.
+
+The slew screen does not see a weak driver whose routed wire is slow but whose estimated
+edge is fast. On rt-27 an ``a21oi_2`` on the SRAM read into the output register took
+0.18 ns at global route and 0.56 ns routed, and its path lost 0.25 ns. In the same passes
+as the screen, every driver of strength 2 or less whose setup slack at global route is
+under 0.4 ns, and whose output edge is slower than 0.15 ns, is therefore sized up one
+strength, to strength 4 at most. About 110 drivers qualify on either outline. Before this
+repair the constraints are read again, so that the port budgets count from the mean clock
+arrival of the global-route estimate, as at sign-off, and not from the one after the tree
+step. Global route gets 100 rounds to remove overflow instead of 30.
 
 Placement as built, compact outline
 """""""""""""""""""""""""""""""""""

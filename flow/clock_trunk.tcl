@@ -48,6 +48,8 @@ variable tap_nets {}
 foreach region [concat $tree_regions fwd bc hclk] {
   lappend tap_nets clock_tap_$region
 }
+# Trees whose nets are split once built (split_leaves)
+variable split_trees [concat $tree_regions fwd bc hclk]
 variable cts_args [list -clk_nets $tap_nets -apply_ndr none -no_insertion_delay -dont_use_dummy_load]
 if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} {
   set cts_args $::env(CTS_ARGS)
@@ -548,17 +550,147 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# Nets of the tree builder below a tap that drive only its buffers, without the net of the tree's root buffer
+# (the one on the tap net).
+proc branch_nets {net {depth 0}} {
+  set branches {}
+  set buffers_only 1
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]] && [$inst getFirstOutput] ne "NULL"} {
+      set branches [concat $branches [branch_nets [[$inst getFirstOutput] getNet] [expr {$depth + 1}]]]
+    } else {
+      set buffers_only 0
+    }
+  }
+  if {$buffers_only && $depth >= 2} { lappend branches $net }
+  return $branches
+}
+
+# The largest gap between points {x y ...} along either axis: {gap axis index}, the cut falling after the point
+# at that index once the points are sorted along the axis.
+proc largest_gap {points} {
+  set best [list 0.0 0 0]
+  foreach axis {0 1} {
+    set sorted [lsort -real -index $axis $points]
+    for {set k 0} {$k + 1 < [llength $sorted]} {incr k} {
+      set gap [expr {[lindex $sorted [expr {$k + 1}] $axis] - [lindex $sorted $k $axis]}]
+      if {$gap > [lindex $best 0]} { set best [list $gap $axis $k] }
+    }
+  }
+  return $best
+}
+
+# Cut points into groups that lie more than the given gap (um) apart along an axis, the widest gap first, into
+# as many parts as allowed.
+proc cut_at_gaps {points limit most} {
+  set parts [list $points]
+  while {[llength $parts] < $most} {
+    set widest -1
+    set cut {}
+    for {set k 0} {$k < [llength $parts]} {incr k} {
+      set part [lindex $parts $k]
+      if {[llength $part] < 2} continue
+      set gap [largest_gap $part]
+      if {[lindex $gap 0] > $limit && ($widest < 0 || [lindex $gap 0] > [lindex $cut 0])} {
+        set widest $k
+        set cut $gap
+      }
+    }
+    if {$widest < 0} break
+    lassign $cut gap axis index
+    set part [lsort -real -index $axis [lindex $parts $widest]]
+    set parts [lreplace $parts $widest $widest [lrange $part 0 $index] [lrange $part [expr {$index + 1}] end]]
+  }
+  return $parts
+}
+
+# Give a buffer of the tree builder clones on its input net, each driving one group of its loads, the buffer
+# itself keeping the first. With "beside", the clones stand next to the buffer, so that the net above gains only
+# their input pins and each group keeps the buffer's distance to the root. With "middle", the buffer and each
+# clone go to the middle of their group. Groups hold points {x y iterm}.
+proc split_buffer {net groups where} {
+  set block [ord::get_db_block]
+  set buffer [[$net getFirstOutput] getInst]
+  set input [[$buffer findITerm A] getNet]
+  lassign [pin_location [$buffer findITerm A]] x0 y0
+  for {set part 0} {$part < [llength $groups]} {incr part} {
+    set group [lindex $groups $part]
+    if {$where eq "middle"} {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    } else {
+      set x $x0
+      set y [expr {$y0 + 10.0 * $part}]
+    }
+    lassign [cell_centre [free_cell_near $x $y]] x y
+    if {$part == 0} {
+      if {$where eq "middle"} { place_centered $buffer $x $y }
+      continue
+    }
+    set index $part
+    while {[$block findInst [$buffer getName]_part$index] ne "NULL" || [$block findNet [$net getName]_part$index] ne "NULL"} {
+      incr index
+    }
+    set clone [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_part$index]
+    place_centered $clone $x $y
+    set output [odb::dbNet_create $block [$net getName]_part$index]
+    $output setSigType CLOCK
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$clone findITerm A] connect $input
+    [$clone findITerm X] connect $output
+  }
+}
+
+# The tree builder's buffers below the root may drive two groups of loads far apart: in rt-27 region 6 of the
+# L (the output port) had its registers in two groups 500 um apart, and two of its second-level buffers each
+# drove leaf buffers in both over 1,000 um of wire (0.68 and 0.77 ns at ss against 0.42 ns for the others), so
+# its sinks spread over 0.69 ns routed and set both the core_clk insertion and the skew. Such a branch net is
+# cut where its loads lie more than the split gap apart, and each group gets its own clone of the buffer. A net
+# whose loads spread evenly stays whole: cut by its span alone, region 0's part of five leaf buffers came out
+# 0.2 ns earlier than its siblings of 17 (cts-29b). The root buffer's net stays whole, since a clone on
+# the tap net would take the trunk's wire to one group alone.
+variable split_gap 200.0
+proc split_branches {trees} {
+  variable split_gap
+  set block [ord::get_db_block]
+  set split 0
+  foreach region $trees {
+    set tap [$block findNet clock_tap_$region]
+    if {$tap eq "NULL"} continue
+    foreach net [branch_nets $tap] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+      set points [lmap iterm [loads_of $net] {concat [pin_location $iterm] [list $iterm]}]
+      if {[llength $points] < 2} continue
+      set groups [cut_at_gaps $points $split_gap 4]
+      if {[llength $groups] < 2} continue
+      split_buffer $net $groups beside
+      puts [format "clock_trunk: split branch %s (%d buffers, gap %.0f um) into %d" [$net getName] [llength $points] \
+        [lindex [largest_gap $points] 0] [llength $groups]]
+      incr split
+    }
+  }
+  return $split
+}
+
 # Split every leaf net of the tree builder whose clock pins see more slew than the limit (ns, at the slow
 # corner): its buffer gets clones on the same input, and each drives one part of the sinks, cut along the
 # longer side of their bounding box. The sinks keep their depth in the tree, so only the net above gets
-# slower, by the clones' input load.
+# slower, by the clones' input load. Every tree is split alike, the trees of fwd_clk, bc_clk and hclk too: in
+# rt-28 a leaf net of the framer's bc_clk registers, never split, spanned 512 um and its 23 clock pins read
+# 158 ps at tt. The branch nets are split first.
 proc split_leaves {limit} {
-  variable tree_regions
+  variable split_trees
   variable split_span
   set block [ord::get_db_block]
+  set split [split_branches $split_trees]
   estimate_parasitics -placement
-  set split 0
-  foreach region $tree_regions {
+  foreach region $split_trees {
     foreach net [leaf_nets [$block findNet clock_tap_$region]] {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
@@ -584,34 +716,12 @@ proc split_leaves {limit} {
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
       set points [lsort -real -index $axis $points]
       set size [expr {int(ceil([llength $points] / double($parts)))}]
-      set buffer [$driver getInst]
-      set input [[$buffer findITerm A] getNet]
+      set groups {}
       for {set part 0} {$part < $parts} {incr part} {
         set group [lrange $points [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-        if {[llength $group] == 0} continue
-        set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
-        lassign [cell_centre [free_cell_near $x $y]] x y
-        if {$part == 0} {
-          place_centered $buffer $x $y
-          continue
-        }
-        set index $part
-        while {[$block findInst [$buffer getName]_part$index] ne "NULL" || [$block findNet [$net getName]_part$index] ne "NULL"} {
-          incr index
-        }
-        set clone [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_part$index]
-        place_centered $clone $x $y
-        set output [odb::dbNet_create $block [$net getName]_part$index]
-        $output setSigType CLOCK
-        foreach point $group {
-          set iterm [lindex $point 2]
-          $iterm disconnect
-          $iterm connect $output
-        }
-        [$clone findITerm A] connect $input
-        [$clone findITerm X] connect $output
+        if {[llength $group] > 0} { lappend groups $group }
       }
+      split_buffer $net $groups middle
       puts [format "clock_trunk: split %s (%d sinks, %.3f ns, %.0f um) into %d" [$net getName] [llength $sinks] $slew \
         $span $parts]
       incr split
@@ -620,7 +730,7 @@ proc split_leaves {limit} {
   if {$split > 0} {
     detailed_placement
   }
-  puts "clock_trunk: $split leaf nets split"
+  puts "clock_trunk: $split nets split"
   return $split
 }
 
@@ -649,7 +759,11 @@ proc trim {} {
     $net setDoNotTouch 0
   }
   set_propagated_clock [all_clocks]
-  for {set round 0} {$round < 5} {incr round} {
+  # A region whose padding swings back and forth between two counts ends on the smaller one: it then reaches its
+  # sinks a little early rather than late. Ended on the larger one after five rounds, region 6 of rt-27 was left
+  # 0.094 ns later than the target (3.852 against 3.758 ns), and routed it set the core_clk insertion.
+  set last_change [dict create]
+  for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
     set latest {}
     foreach region $regions {
@@ -673,6 +787,10 @@ proc trim {} {
       if {$change == 0 && $short < -0.6 * [dict get $sensitivities $region]} {
         set change -1
       }
+      if {$change > 0 && [dict exists $last_change $region] && [dict get $last_change $region] < 0} {
+        set change 0
+      }
+      if {$change != 0} { dict set last_change $region $change }
       if {$change > 0} {
         set change [add_padding $region $change]
       } elseif {$change < 0} {
@@ -693,9 +811,11 @@ proc trim {} {
   foreach net $trunk_nets {
     if {![string match clock_tap_* [$net getName]]} { $net setDoNotTouch 1 }
   }
+  estimate_parasitics -placement
   foreach region $regions {
-    puts [format "clock_trunk: trimmed region %-7s %2d padding cells, latest sink %.3f ns" $region \
-      [llength [dict get $padding_cells $region]] [dict get $latest $region]]
+    puts [format "clock_trunk: trimmed region %-7s %2d padding cells, latest sink %.3f ns against %.3f ns" $region \
+      [llength [dict get $padding_cells $region]] [expr {[latest_sink [dict get $sinks $region]] + [allowance $region]}] \
+      $target]
   }
 
   # Log each region's estimate as trimmed, without its allowance, for scripts/trunk_corrections.py to set

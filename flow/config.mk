@@ -78,6 +78,9 @@ export CTS_ARGS               = -clk_nets {clock_tap_0 clock_tap_1 clock_tap_2 c
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 
 # global route
+# The router gets 100 rounds to take out overflow, not 30: on the compact outline with the leaf trees split by
+# group (grt-30d) it left four routing cells along the SRAMs' top edges over by one track after 30, and none after 33.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_check.tcl
 

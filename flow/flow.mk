@@ -96,6 +96,8 @@ route: $(FLOW_RESULTS)/6_final.odb
 # step's estimate, written to flow/trunk_OUTLINE.tcl. A change there reruns the flow from the tree step.
 TRUNK_DIR := $(CURDIR)/$(BUILD)/trunk
 TRUNK_RUN ?= unnamed
+# regions whose leaf trees the flow now builds otherwise than in the measured run keep no allowance
+TRUNK_KEEP_NONE ?=
 trunk-corrections: | $(KIT_FILES)
 	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "trunk_corrections: FAIL $(FLOW_RESULTS)/6_final.odb is missing"; exit 1; }
 	mkdir -p $(TRUNK_DIR)
@@ -108,7 +110,8 @@ trunk-corrections: | $(KIT_FILES)
 		CLOCK_PARASITICS=$(TRUNK_DIR)/valemount_des_ss_100C_1v60.spef KIT_VIEWS=$(KIT_VIEWS) \
 		openroad -exit -no_init -threads 4 scripts/clock_report.tcl > $(TRUNK_DIR)/clock_report.txt 2>&1
 	$(PYTHON) scripts/trunk_corrections.py --cts-log $(FLOW_LOGS)/4_1_cts.log --clock-report $(TRUNK_DIR)/clock_report.txt \
-		--run $(TRUNK_RUN) --outline $(OUTLINE) --out flow/trunk_$(OUTLINE).tcl --table $(TRUNK_DIR)/corrections.txt
+		--run $(TRUNK_RUN) --outline $(OUTLINE) --out flow/trunk_$(OUTLINE).tcl --table $(TRUNK_DIR)/corrections.txt \
+		--keep-none "$(TRUNK_KEEP_NONE)"
 
 # CI: through global placement, then the flow's own checks
 CI_LOG := $(FLOW_LOGS)/ci_place_check.log

@@ -62,31 +62,68 @@ proc ::larger_strength {base strength} {
   return ""
 }
 
+# Size a driver up to its next strength and keep it screened. Returns 1 if it was sized.
+proc ::size_up {inst base strength} {
+  set target [::larger_strength $base $strength]
+  if {$target eq ""} { return 0 }
+  if {[catch {replace_cell [$inst getName] $target} message]} {
+    error "global_route: cannot size [$inst getName] to $target: $message"
+  }
+  dict set ::screened_drivers [$inst getName] 1
+  return 1
+}
+
 proc ::upsize_weak_drivers {limit} {
   set sized 0
   foreach net [[ord::get_db_block] getNets] {
     set entry [::weak_driver_slew $net]
     if {$entry eq "" || [lindex $entry 3] <= $limit} continue
     lassign $entry inst base strength
-    set target [::larger_strength $base $strength]
-    if {$target eq ""} continue
-    if {[catch {replace_cell [$inst getName] $target} message]} {
-      error "global_route: cannot size [$inst getName] to $target: $message"
-    }
-    dict set ::screened_drivers [$inst getName] 1
-    incr sized
+    incr sized [::size_up $inst $base $strength]
   }
   puts "global_route: $sized drivers over [format %.2f $limit] ns of slew sized up"
   return $sized
 }
 
+# Weak drivers on near-critical paths. Routed, a weak driver in a crowded channel can take far longer than this
+# estimate even where its slew stays under the screen: in rt-27 u_output/_1393_ (a21oi_2, on the SRAM read into
+# m_axis_tdata[42], 0.42 ns of slew here) took 0.184 ns here and 0.56 ns routed, and its path went from +0.207 ns
+# here to -0.046 ns at sign-off at 90 MHz; rt-28's worst path went from +0.12 to -0.124 ns through an a21oi_2 and a
+# buf_2. So every driver of strength 2 or less whose setup slack here is under the given slack (ns; 0.4 covers the
+# 0.25 ns lost) and whose output edge is slower than the given slew (ns; a fast edge gains little and only loads
+# its fan-in) is sized up one strength a pass, to strength 4 at most: about 110 drivers on either outline of rt-27
+# and rt-28 qualify.
+proc ::size_critical_drivers {slack_limit slew_floor} {
+  set sized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch]} continue
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} [[$inst getMaster] getName] -> base strength]} continue
+    if {$strength > 2 || [regexp {clk|dl|conb|diode|tap|fill|decap} $base]} continue
+    set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    set slack [get_property $pin slack_max]
+    set slew [get_property $pin slew_max]
+    if {$slack eq "" || $slew eq "" || $slack >= $slack_limit || $slew <= $slew_floor} continue
+    incr sized [::size_up $inst $base $strength]
+  }
+  puts "global_route: $sized drivers under [format %.2f $slack_limit] ns of setup slack sized up"
+  return $sized
+}
+
 # Screen again after the timing repair, until no screened driver is over the limit. Its buffer removal can undo
 # what repair_design buffered: in rt-24 it took out the buf_2 behind u_output/_1294_ (an a21oi_2), whose net then
-# read 0.72 ns here, past the screen, and 0.841 ns at sign-off.
+# read 0.72 ns here, past the screen, and 0.841 ns at sign-off. The drivers on near-critical paths are sized in
+# the same passes.
 proc ::screen_weak_drivers {limit} {
   for {set pass 1} {$pass <= 8} {incr pass} {
     estimate_parasitics -global_routing
-    if {[::upsize_weak_drivers $limit] == 0} break
+    set sized [::upsize_weak_drivers $limit]
+    estimate_parasitics -global_routing
+    incr sized [::size_critical_drivers 0.4 0.15]
+    if {$sized == 0} break
   }
 }
 
@@ -177,6 +214,14 @@ proc ::trim_sram_branches {} {
 if {[info commands ::orfs_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
   proc ::repair_timing_helper {args} {
+    # Read the constraints again, so that the port budgets count from the mean clock arrival of this estimate, as
+    # at sign-off, and not from the one after the tree step: in grt-29d the output port's entry count read
+    # -0.12 ns from m_axis_tready against the budget's new reference and +0.2 ns against the old one.
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_mode]
+    estimate_parasitics -global_routing
     ::trim_sram_branches
     ::orfs_repair_timing_helper {*}$args
     ::screen_weak_drivers 0.45
