@@ -113,17 +113,24 @@ proc ::size_critical_drivers {slack_limit slew_floor} {
   return $sized
 }
 
+# Size the drivers on near-critical paths before the timing repair, which then repairs what their larger input
+# pins cost the gates ahead of them: sized after it, they left m_axis_tready into the output port's entry count at
+# -0.10 ns (L) and -0.31 ns (compact outline) in this estimate at 90 MHz (rt-29a, rt-30a), where the repair had
+# left +0.16 ns.
+proc ::size_critical_passes {} {
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    estimate_parasitics -global_routing
+    if {[::size_critical_drivers 0.4 0.15] == 0} break
+  }
+}
+
 # Screen again after the timing repair, until no screened driver is over the limit. Its buffer removal can undo
 # what repair_design buffered: in rt-24 it took out the buf_2 behind u_output/_1294_ (an a21oi_2), whose net then
-# read 0.72 ns here, past the screen, and 0.841 ns at sign-off. The drivers on near-critical paths are sized in
-# the same passes.
+# read 0.72 ns here, past the screen, and 0.841 ns at sign-off.
 proc ::screen_weak_drivers {limit} {
   for {set pass 1} {$pass <= 8} {incr pass} {
     estimate_parasitics -global_routing
-    set sized [::upsize_weak_drivers $limit]
-    estimate_parasitics -global_routing
-    incr sized [::size_critical_drivers 0.4 0.15]
-    if {$sized == 0} break
+    if {[::upsize_weak_drivers $limit] == 0} break
   }
 }
 
@@ -215,14 +222,15 @@ if {[info commands ::orfs_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
   proc ::repair_timing_helper {args} {
     # Read the constraints again, so that the port budgets count from the mean clock arrival of this estimate, as
-    # at sign-off, and not from the one after the tree step: in grt-29d the output port's entry count read
-    # -0.12 ns from m_axis_tready against the budget's new reference and +0.2 ns against the old one.
+    # at sign-off, and not from the one that the tree step found on placement parasitics.
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
     unset_case_analysis [get_ports scan_mode]
     estimate_parasitics -global_routing
     ::trim_sram_branches
+    ::size_critical_passes
+    estimate_parasitics -global_routing
     ::orfs_repair_timing_helper {*}$args
     ::screen_weak_drivers 0.45
     set released 0
