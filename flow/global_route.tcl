@@ -14,9 +14,18 @@ set ::env(SETUP_SLACK_MARGIN) 0.15
 # between two buf_12 read 0.82 to 0.92 ns of slew at ss against 0.41 to 0.49 ns in the global-route estimate
 # (runs/rt-4.rst), beyond what the slew margin covers. The stock helper takes no wire length.
 proc ::repair_design_helper {} {
+  # Read the constraints again, so that the port budgets count from the mean clock arrival of this estimate, as
+  # at sign-off, and not from the one that the tree step found on placement parasitics.
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_mode]
+  estimate_parasitics -global_routing
+
   puts "Perform buffer insertion and gate resizing..."
   log_cmd repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -max_wire_length 500
   ::upsize_weak_drivers 0.45
+  ::size_critical_passes
 }
 
 # The slew at a weak driver's loads follows its wire's capacitance closely, and routed wire in crowded channels
@@ -113,10 +122,12 @@ proc ::size_critical_drivers {slack_limit slew_floor} {
   return $sized
 }
 
-# Size the drivers on near-critical paths before the timing repair, which then repairs what their larger input
-# pins cost the gates ahead of them: sized after it, they left m_axis_tready into the output port's entry count at
-# -0.10 ns (L) and -0.31 ns (compact outline) in this estimate at 90 MHz (rt-29a, rt-30a), where the repair had
-# left +0.16 ns.
+# Size the drivers on near-critical paths with the design repair, ahead of the timing repair, which then repairs
+# what their larger input pins cost the gates ahead of them: sized after it, they left m_axis_tready into the
+# output port's entry count at -0.10 ns (L) and -0.31 ns (compact outline) in this estimate at 90 MHz (rt-29a,
+# rt-30a), where the repair had left +0.16 ns. Sized between the two, the routes of the changed pins were not
+# renewed and the timing repair stopped (EST-0104, rt-29b, rt-30b); the flow reroutes them after the design
+# repair.
 proc ::size_critical_passes {} {
   for {set pass 1} {$pass <= 8} {incr pass} {
     estimate_parasitics -global_routing
@@ -221,16 +232,7 @@ proc ::trim_sram_branches {} {
 if {[info commands ::orfs_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
   proc ::repair_timing_helper {args} {
-    # Read the constraints again, so that the port budgets count from the mean clock arrival of this estimate, as
-    # at sign-off, and not from the one that the tree step found on placement parasitics.
-    set ::clock_tree_built 1
-    read_sdc $::env(FLOW_SDC)
-    set_propagated_clock [all_clocks]
-    unset_case_analysis [get_ports scan_mode]
-    estimate_parasitics -global_routing
     ::trim_sram_branches
-    ::size_critical_passes
-    estimate_parasitics -global_routing
     ::orfs_repair_timing_helper {*}$args
     ::screen_weak_drivers 0.45
     set released 0
