@@ -845,14 +845,11 @@ still hold the 0.75 ns limit, so 0.45 ns leaves about 10% beyond the worst ratio
 
 The slew screen does not see a weak driver whose routed wire is slow but whose estimated
 edge is fast. On rt-27 an ``a21oi_2`` on the SRAM read into the output register took
-0.18 ns at global route and 0.56 ns routed, and its path lost 0.25 ns. With the design
-repair at global route, every driver of strength 2 or less whose setup slack is under
-0.4 ns, and whose output edge is slower than 0.15 ns, is therefore sized up one strength,
-to strength 4 at most, and the timing repair then makes up what the larger input pins cost
-the gates ahead of them. About 110 drivers qualify on either outline. The constraints are
-read again before these repairs, so that the port budgets count from the mean clock arrival
-of the global-route estimate, as at sign-off. Global route gets 100 rounds to remove
-overflow instead of 30.
+0.18 ns at global route and 0.56 ns routed, and its path lost 0.25 ns between the repair
+at global route and sign-off. That repair therefore works to a setup margin of 0.4 ns, not
+0.15 ns. Before it the constraints are read again, so that the port budgets count from the
+mean clock arrival of the global-route estimate, as at sign-off. Global route gets 100
+rounds to remove overflow instead of 30.
 
 Placement as built, compact outline
 """""""""""""""""""""""""""""""""""

@@ -6,26 +6,20 @@ source [file join [file dirname [info script]] padding.tcl]
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 25
 set ::env(HOLD_SLACK_MARGIN) 0.12
-# Routed, the worst SRAM read path (half a cycle from the falling edge) read 0.063 ns less than after this repair
-# (rt-3: +0.092 here, +0.029 at sign-off), so setup is repaired to 0.15 ns.
-set ::env(SETUP_SLACK_MARGIN) 0.15
+# Routed, a path through a weak driver in a crowded channel can read far less than after this repair: in rt-27 the
+# SRAM read into m_axis_tdata[42] went from +0.207 ns here to -0.046 ns at sign-off at 90 MHz, its a21oi_2 taking
+# 0.184 ns here and 0.56 ns routed, and rt-28's worst path from +0.12 to -0.124 ns. So setup is repaired to 0.4 ns.
+# Sizing such drivers by rule ahead of the repair stopped it on EST-0104 (rt-29b, rt-29c), and after it slowed the
+# gates ahead of them (rt-29a).
+set ::env(SETUP_SLACK_MARGIN) 0.4
 
 # Bound every signal wire to 500 um in that repair. Routed, the nets of 900 um that repair at placement had left
 # between two buf_12 read 0.82 to 0.92 ns of slew at ss against 0.41 to 0.49 ns in the global-route estimate
 # (runs/rt-4.rst), beyond what the slew margin covers. The stock helper takes no wire length.
 proc ::repair_design_helper {} {
-  # Read the constraints again, so that the port budgets count from the mean clock arrival of this estimate, as
-  # at sign-off, and not from the one that the tree step found on placement parasitics.
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
-  unset_case_analysis [get_ports scan_mode]
-  estimate_parasitics -global_routing
-
   puts "Perform buffer insertion and gate resizing..."
   log_cmd repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -max_wire_length 500
   ::upsize_weak_drivers 0.45
-  ::size_critical_passes
 }
 
 # The slew at a weak driver's loads follows its wire's capacitance closely, and routed wire in crowded channels
@@ -71,68 +65,22 @@ proc ::larger_strength {base strength} {
   return ""
 }
 
-# Size a driver up to its next strength and keep it screened. Returns 1 if it was sized.
-proc ::size_up {inst base strength} {
-  set target [::larger_strength $base $strength]
-  if {$target eq ""} { return 0 }
-  if {[catch {replace_cell [$inst getName] $target} message]} {
-    error "global_route: cannot size [$inst getName] to $target: $message"
-  }
-  dict set ::screened_drivers [$inst getName] 1
-  return 1
-}
-
 proc ::upsize_weak_drivers {limit} {
   set sized 0
   foreach net [[ord::get_db_block] getNets] {
     set entry [::weak_driver_slew $net]
     if {$entry eq "" || [lindex $entry 3] <= $limit} continue
     lassign $entry inst base strength
-    incr sized [::size_up $inst $base $strength]
+    set target [::larger_strength $base $strength]
+    if {$target eq ""} continue
+    if {[catch {replace_cell [$inst getName] $target} message]} {
+      error "global_route: cannot size [$inst getName] to $target: $message"
+    }
+    dict set ::screened_drivers [$inst getName] 1
+    incr sized
   }
   puts "global_route: $sized drivers over [format %.2f $limit] ns of slew sized up"
   return $sized
-}
-
-# Weak drivers on near-critical paths. Routed, a weak driver in a crowded channel can take far longer than this
-# estimate even where its slew stays under the screen: in rt-27 u_output/_1393_ (a21oi_2, on the SRAM read into
-# m_axis_tdata[42], 0.42 ns of slew here) took 0.184 ns here and 0.56 ns routed, and its path went from +0.207 ns
-# here to -0.046 ns at sign-off at 90 MHz; rt-28's worst path went from +0.12 to -0.124 ns through an a21oi_2 and a
-# buf_2. So every driver of strength 2 or less whose setup slack here is under the given slack (ns; 0.4 covers the
-# 0.25 ns lost) and whose output edge is slower than the given slew (ns; a fast edge gains little and only loads
-# its fan-in) is sized up one strength a pass, to strength 4 at most: about 110 drivers on either outline of rt-27
-# and rt-28 qualify.
-proc ::size_critical_drivers {slack_limit slew_floor} {
-  set sized 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {[$inst isDoNotTouch]} continue
-    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} [[$inst getMaster] getName] -> base strength]} continue
-    if {$strength > 2 || [regexp {clk|dl|conb|diode|tap|fill|decap} $base]} continue
-    set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
-    set slack [get_property $pin slack_max]
-    set slew [get_property $pin slew_max]
-    if {$slack eq "" || $slew eq "" || $slack >= $slack_limit || $slew <= $slew_floor} continue
-    incr sized [::size_up $inst $base $strength]
-  }
-  puts "global_route: $sized drivers under [format %.2f $slack_limit] ns of setup slack sized up"
-  return $sized
-}
-
-# Size the drivers on near-critical paths with the design repair, ahead of the timing repair, which then repairs
-# what their larger input pins cost the gates ahead of them: sized after it, they left m_axis_tready into the
-# output port's entry count at -0.10 ns (L) and -0.31 ns (compact outline) in this estimate at 90 MHz (rt-29a,
-# rt-30a), where the repair had left +0.16 ns. Sized between the two, the routes of the changed pins were not
-# renewed and the timing repair stopped (EST-0104, rt-29b, rt-30b); the flow reroutes them after the design
-# repair.
-proc ::size_critical_passes {} {
-  for {set pass 1} {$pass <= 8} {incr pass} {
-    estimate_parasitics -global_routing
-    if {[::size_critical_drivers 0.4 0.15] == 0} break
-  }
 }
 
 # Screen again after the timing repair, until no screened driver is over the limit. Its buffer removal can undo
@@ -232,6 +180,13 @@ proc ::trim_sram_branches {} {
 if {[info commands ::orfs_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
   proc ::repair_timing_helper {args} {
+    # Read the constraints again, so that the port budgets count from the mean clock arrival of this estimate, as
+    # at sign-off, and not from the one that the tree step found on placement parasitics.
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_mode]
+    estimate_parasitics -global_routing
     ::trim_sram_branches
     ::orfs_repair_timing_helper {*}$args
     ::screen_weak_drivers 0.45
