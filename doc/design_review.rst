@@ -16,9 +16,9 @@ Runs so-14 and so-15 are the sign-off runs of the layout run rt-18 at 75 MHz and
 Rows D1 to D4 come from the review of the compact outline (release 1.4) against the
 requirements, the locked limits and the scripts and figures of release 1.3, and rows K1
 to K7 review the flow and script changes that the derivative brought. Rows K8 and K9 come
-from release 1.4.1, which rebuilt both outlines (rt-25 compact, rt-26 L). Rows E1 to E5 come
+from release 1.4.1, which rebuilt both outlines (rt-25 compact, rt-26 L). Rows E1 to E6 come
 from release 1.5, which mends four RTL defects (commit 5455c9b), and from its layouts rt-27
-(L) and rt-28 (compact). The compact outline's
+and rt-29 (L) and rt-28 and rt-30 (compact). The compact outline's
 first layout is rt-20 and its release layout rt-24, with the sign-off runs so-24 (75 MHz)
 and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
 
@@ -584,6 +584,20 @@ and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
        on the SRAM read into the output register (L -0.046 ns, compact -0.124 ns),
        core_clk insertion (3.668 and 3.551 ns) and skew on the L (0.774 ns), and clock-pin
        slew at tt on the compact outline's framer (158 ps).
-     - None yet. The trunk corrections measured on rt-27 and rt-28 (``runs/rt-27.rst``) are
-       the next layout's input. The misses stand in ``signoff/pending``.
-     - rt-27, rt-28 and the sign-off runs so-38 to so-41.
+     - The flow of commit de839f9 (``runs/rt-29.rst``): a branch net of the tree builder
+       whose loads lie in groups more than 200 um apart gets a clone of its buffer for each
+       group, the leaf nets of every tree are split, the trunk trim ends on the smaller
+       padding count, the trunk allowances come from rt-27 and rt-28, and global route
+       repairs setup to a 0.4 ns margin against the constraints read again. The L still
+       misses core_clk insertion (row E6).
+     - rt-29, rt-30, their clock reports and the sign-off runs so-42 to so-45.
+   * - E6
+     - medium
+     - Regions whose leaf trees the split rebuilt were given no trunk allowance, on the view
+       that their measured shift belonged to the old trees. Region 6 of the L routed
+       0.139 ns earlier than its estimate against a median of 0.315 ns on rt-29, much as on
+       rt-27 (0.184 against 0.330 ns), so its shift belongs to its place in the output
+       port's channel, and the L missed core_clk insertion (3.564 ns).
+     - None yet. ``make trunk-corrections`` on rt-29 gives region 6 +0.18 ns; the next
+       layout of the L takes it. The miss stands in ``signoff/pending``.
+     - rt-29 (clock report at ss).

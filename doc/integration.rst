@@ -9,45 +9,56 @@ two inner edges. The fabric, the core clock and the test signals enter on the le
 edge, and the video stream leaves on the bottom edge.
 
 This guide gives what you need to place, supply, clock, time and test a copy of release
-1.4.1, on either of its two outlines (see Compact outline). Where a section gives the
-L's figures only, those of the compact outline are in the run record of its layout rt-25
-(``runs/rt-25.rst``), and its power below. Both outlines are signed off in both grades
-(release runs so-34 to so-37). The L keeps the placement
-and clock tree of release 1.3 and has new routing. The ports and registers are specified
-in ``doc/interface.rst`` and the design in ``doc/plan.rst``. Release 1.3 is one layout
-in two speed grades, with core_clk at 75 MHz (13.333 ns) or at 90 MHz (11.111 ns). The
+1.5, on either of its two outlines (see Compact outline). Where a section gives the L's
+figures only, those of the compact outline are in the run record of its layout rt-30
+(``runs/rt-29.rst``).
+The power of the compact outline below is still that of rt-25, its layout of release
+1.4.1. The L of release 1.5 is not signed off, because core_clk misses its insertion
+limit (see Caveats). The compact outline of release 1.5 is signed off: so-44 (75 MHz) ended ``SIGNOFF PASS
+valemount_des_compact: 29 passed`` and so-45 (90 MHz) ``SIGNOFF PASS
+valemount_des_compact_90: 29 passed``. Both outlines have a new placement and clock
+tree for the RTL of release 1.5. The ports and registers are specified in
+``doc/interface.rst`` and the design in ``doc/plan.rst``. Release 1.3 is one layout in
+two speed grades, with core_clk at 75 MHz (13.333 ns) or at 90 MHz (11.111 ns). The
 grades share the layout and every view drawn from it, and each has its own timing models
 and constraints (see Views). The other clocks, the outline, the pins, the ports and the
 registers are those of release 1.2, and the ports behave the same in both grades, cycle
 for cycle. The core copy of ``hresetn`` is released one hclk cycle later than in release
 1.2 (see Resets).
 
-The L is signed off in both grades. Every figure of the L below comes from the routed
-run rt-26, from its sign-off runs so-30 (75 MHz, ``signoff/valemount_des.toml``) and
-so-31 (90 MHz, ``signoff/valemount_des_90.toml``), or from the power runs of rt-26, as
-each table says. A figure that depends on the core_clk period is given for each grade.
-Run rt-26 is ``make signoff SIGNOFF_RECORD=1 THREADS=8`` on a clean checkout of commit
-d58d700, and every stage of the flow ran in it (``runs/rt-25.rst``). Against release 1.4
-that commit changes only the global-route stage, whose weak-driver screen now runs again
-after the timing repair and after antenna repair. The placement and clock tree databases
-of rt-26 are byte for byte those of rt-19, the clean rebuild of release 1.3 that built
-the layout of rt-18 again, and so are the abstract, the supply grid and the scan chains.
-The L of release 1.4.1 therefore differs from that of release 1.3 only from the global
-route on. The layout was closed with the 90 MHz constraints. Run so-30 ended ``SIGNOFF
-PASS valemount_des: 29 passed`` and so-31 ``SIGNOFF PASS valemount_des_90: 29 passed``,
-both reports name the same GDS and database, and all 21 steps of ``make signoff``
-passed, among them the hand-off views and their checks, the power runs, the clock
-reports, the floorplan check, the slot latency of each grade and the scan shift and X
-simulations. Figures of release 1.2 (rt-15, so-10 and pwr-3) are given for comparison
-only.
-Coordinates are in um in the block's own frame, in R0 with the origin at the lower
-left corner of the bounding box.
+Every figure of the L below comes from the routed run rt-29, from its sign-off runs
+so-42 (75 MHz, ``signoff/valemount_des.toml``) and so-43 (90 MHz,
+``signoff/valemount_des_90.toml``), or from the power runs of rt-29, as each table says.
+A figure that depends on the core_clk period is given for each grade. Run rt-29 is
+``make signoff SIGNOFF_RECORD=1 THREADS=8`` on a clean checkout of commit de839f9.
+Synthesis, floorplan and placement were taken from the build folder of rt-27, the first
+layout of release 1.5, because their inputs did not change, and the tree step and global
+route ran on the same flow before it was committed. The placement database of rt-29 is
+therefore byte for byte that of rt-27, and so are the abstract, the supply grid and the
+scan chains. The placement and the scan chains are not those of release 1.4.1, whose RTL
+differs. Against release 1.4.1 the flow splits the leaf trees by group, so that a branch
+net whose loads lie in groups more than 200 um apart gets a clone of its buffer for each
+group, and it splits the leaf nets of every tree, those of fwd_clk, bc_clk and hclk
+included. The trunk trim ends on the smaller padding count when a region's padding
+swings between two, and the trunk allowances are measured on rt-27 and rt-28 (see Core
+clock trunk latency). Global route reads the constraints again and repairs setup to a
+margin of 0.4 ns instead of 0.15 ns, with 100 congestion rounds instead of 30. The
+layout was closed with the 90 MHz constraints. Run so-42 ended ``SIGNOFF PASS
+valemount_des: 29 passed`` and so-43 ``SIGNOFF PASS valemount_des_90: 29 passed``, and
+both reports name the same GDS and database. Of the 21 steps of ``make signoff``, 20
+passed, among them the hand-off views and their checks, the power runs, the floorplan
+check, the slot latency of each grade and the scan shift and X simulations. The clock
+report at ss failed, because core_clk reaches its latest register 3.564 ns after the
+block pin against the 3.5 ns limit, so the L of release 1.5 is not signed off (see
+Caveats). Figures of release 1.2 (rt-15, so-10 and pwr-3) are given for comparison only.
+Coordinates are in um in the block's own frame, in R0 with the origin at the lower left
+corner of the bounding box.
 
 Outline
 -------
 
 ================================== ===================================================
-item                               value (rt-18)
+item                               value (rt-29)
 ================================== ===================================================
 bounding box                       3,100 x 2,655 um (8.231 mm2)
 outline                            L with corners (0, 0), (3100, 0), (3100, 1350),
@@ -61,12 +72,11 @@ abstract                           ``CLASS BLOCK``, ``SIZE 3100 BY 2655``, no
                                    pwell, li1 and met1 to met5 drawn as the L polygon
 ================================== ===================================================
 
-The floorplan, the pins and the supply grid are built as in release 1.2, and the
-abstract of rt-18 is the same file as that of rt-15, byte for byte. The abstract of
-rt-26 is that file again, and its supply grid is the same, so every figure that this
-guide gives from rt-18 for the outline, the keep-out, the pins and the supply holds for
-the L of release 1.4.1 as well. A chip floorplan made for release 1.2 therefore holds
-for both grades of releases 1.3 and 1.4.1.
+The floorplan, the pins and the supply grid are built as in release 1.2. The abstract
+of rt-29 is the same file as that of rt-27, byte for byte, and every figure that this
+guide gives from rt-29 for the outline, the keep-out, the pins and the supply is the one
+it gave for release 1.4.1. A chip floorplan made for release 1.2 therefore holds for
+both grades of release 1.5.
 
 Compact outline
 ~~~~~~~~~~~~~~~
@@ -142,7 +152,7 @@ outside the L and keep each layer's minimum spacing to the two inner edges, apar
 from the wires that land on the pins.
 
 ============ ====================================================================
-inner edge   what the block has at the edge (rt-18)
+inner edge   what the block has at the edge (rt-29)
 ============ ====================================================================
 vertical     the edge x = 1,550 um runs from y = 1,350 to 2,655 um. Back-channel
              pins on met3 at y = 1,420.18 to 1,488.18 reach 1.2 um into the
@@ -164,7 +174,7 @@ horizontal edges. The position is the pin's centre along its edge, and bit 0 of 
 bus lies at the first position given.
 
 ================================ =========== ===== ======================== ==============================
-pins                             edge        layer position (rt-18)         connects to
+pins                             edge        layer position (rt-29)         connects to
 ================================ =========== ===== ======================== ==============================
 ``test_clk``                     left        met3  y = 989.74               chip test clock, 25 MHz
 ``scan_mode``, ``scan_en``       left        met3  y = 996.54, 1,003.34     chip test control
@@ -217,7 +227,7 @@ pins. The SRAM supply rings (``vccd1``, ``vssd1`` on met4) join the met5 straps 
 a macro grid.
 
 ================================ =================================================================
-item (rt-18)                     value
+item (rt-29)                     value
 ================================ =================================================================
 met5 pins                        97 straps for each net, 1.6 um wide. VSS centres at
                                  y = 16.32 + 27.2 k um and VDD centres at y = 29.92 + 27.2 k um,
@@ -240,7 +250,7 @@ R180. Either must lie on a VSS line of your grid.
 Power
 ~~~~~
 
-The power runs of rt-26 measured the power of the L at the three corners, on the
+The power runs of rt-29 measured the power of the L at the three corners, on the
 workload and at idle. Each is ``make power-report GRADE=75`` or
 ``GRADE=90``, which ``make signoff`` runs on the hand-off views (the final netlist, the
 hand-off database and each corner's SPEF) in the functional mode with propagated clocks
@@ -256,14 +266,14 @@ add whatever the activity. The clock network is every cell on a clock path
 
 ============================ =============== =============== =============== =============== =============== ===============
 mW, 75 / 90 MHz              workload ss     workload tt     workload ff     idle ss         idle tt         idle ff
-(rt-26)
+(rt-29)
 ============================ =============== =============== =============== =============== =============== ===============
 SRAM (estimate)              2.90 / 2.90     2.90 / 2.90     2.90 / 2.90     0.14 / 0.14     0.14 / 0.14     0.14 / 0.14
 SRAM constant                64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00
-clock network                8.22 / 9.04     10.01 / 11.02   11.39 / 12.54   2.52 / 2.65     3.05 / 3.21     3.47 / 3.66
-sequential                   8.85 / 9.57     11.62 / 12.57   13.41 / 14.50   2.58 / 2.64     3.19 / 3.26     3.68 / 3.76
-combinational                6.87 / 6.93     8.16 / 8.24     8.96 / 9.05     0.14 / 0.14     0.01 / 0.01     0.02 / 0.02
-total                        90.83 / 92.44   96.69 / 98.73   100.65 / 102.99 69.38 / 69.57   70.39 / 70.63   71.31 / 71.57
+clock network                8.54 / 9.36     10.39 / 11.40   11.79 / 12.94   2.62 / 2.76     3.18 / 3.35     3.62 / 3.81
+sequential                   8.83 / 9.55     11.61 / 12.55   13.39 / 14.49   2.58 / 2.64     3.19 / 3.26     3.68 / 3.76
+combinational                6.83 / 6.91     8.11 / 8.21     8.91 / 9.02     0.14 / 0.14     0.01 / 0.01     0.02 / 0.02
+total                        91.10 / 92.72   97.01 / 99.06   100.99 / 103.34 69.49 / 69.68   70.52 / 70.77   71.45 / 71.73
 ============================ =============== =============== =============== =============== =============== ===============
 
 The same work is done in both grades, since the link sets the traffic. At 90 MHz the
@@ -274,31 +284,31 @@ network draws 10% more at 90 MHz and the sequential cells 8% more.
 
 The sign-off command computes its own figure at tt on the same workload, from a
 simulation of its own and with the same SRAM constant. The 75 MHz configuration holds
-it to 98.0 mW, 30% below release 1.1, and so-30 met it with 96.92 mW. The 90 MHz
-configuration sets no power target, and so-31 measured 98.96 mW. Against release 1.2
+it to 98.0 mW, 30% below release 1.1, and so-42 met it with 97.24 mW. The 90 MHz
+configuration sets no power target, and so-43 measured 99.29 mW. Against release 1.2
 the workload power at tt is:
 
 ========================================== ============= ============= =============
-tt, workload, mW                           release 1.2   1.4.1, 75 MHz 1.4.1, 90 MHz
+tt, workload, mW                           release 1.2   1.5, 75 MHz   1.5, 90 MHz
 ========================================== ============= ============= =============
-power run (pwr-3 on rt-15, rt-26)
+power run (pwr-3 on rt-15, rt-29)
 SRAM (estimate)                            2.90          2.90          2.90
 SRAM constant                              64.00         64.00         64.00
-clock network                              9.96          10.01         11.02
-sequential                                 11.61         11.62         12.57
-combinational                              7.44          8.16          8.24
-total                                      95.91         96.69         98.73
-sign-off command (so-10, so-30, so-31)
-total (``power_mw``)                       96.63         96.92         98.96
-clock network (``clock_power_mw``)         9.86          9.91          10.92
+clock network                              9.96          10.39         11.40
+sequential                                 11.61         11.61         12.55
+combinational                              7.44          8.11          8.21
+total                                      95.91         97.01         99.06
+sign-off command (so-10, so-42, so-43)
+total (``power_mw``)                       96.63         97.24         99.29
+clock network (``clock_power_mw``)         9.86          10.28         11.30
 SRAMs with constant (``macro_power_mw``)   66.92         66.91         66.91
 ========================================== ============= ============= =============
 
-At 75 MHz the workload power at tt is 0.78 mW above release 1.2 (pwr-3 against the power
-run of rt-26), most of it in the output port (0.64 mW), whose output register takes
+At 75 MHz the workload power at tt is 1.10 mW above release 1.2 (pwr-3 against the power
+run of rt-29), most of it in the output port (0.65 mW), whose output register takes
 TREADY on its enable alone since release 1.3 and holds the next beat in registers. The
 sign-off figure is 0.23 mW above the power run at both periods (0.72 mW in 1.2). The
-difference lies mostly in the combinational cells (8.48 against 8.16 mW at 75 MHz) and
+difference lies mostly in the combinational cells (8.44 against 8.11 mW at 75 MHz) and
 has not been traced further.
 
 By unit, at tt, the Liberty power of the cells under each top-level instance (without
@@ -307,27 +317,27 @@ and each line buffer contains its SRAMs and their port gates, so its figures are
 estimates. The totals are those of the power runs, and the units are rounded.
 
 ======================================= ============ ============ ============ ============
-unit, mW, tt (rt-26)                    workload 75  workload 90  idle 75      idle 90
+unit, mW, tt (rt-29)                    workload 75  workload 90  idle 75      idle 90
 ======================================= ============ ============ ============ ============
-top level (clock trunk and trees)       12.549       13.575       2.979        3.127
-``u_decoder``                           5.553        5.980        0.004        0.004
-``u_lb0`` to ``u_lb3`` (estimate)       5.008        5.009        0.144        0.144
-``u_counters``                          0.205        0.241        0.090        0.108
-``u_fwd_fifo``                          2.588        2.614        1.778        1.789
-``u_aligner``                           1.389        1.389        0.474        0.474
-``u_demux``                             1.243        1.383        0.001        0.001
+top level (clock trunk and trees)       12.883       13.924       3.111        3.268
+``u_decoder``                           5.572        6.000        0.004        0.004
+``u_lb0`` to ``u_lb3`` (estimate)       4.970        4.972        0.143        0.143
+``u_counters``                          0.207        0.243        0.089        0.107
+``u_fwd_fifo``                          2.552        2.576        1.766        1.777
+``u_aligner``                           1.398        1.398        0.474        0.474
+``u_demux``                             1.260        1.400        0.001        0.001
 ``u_cmd_queue``                         1.038        1.182        0.001        0.001
-``u_resp_fifo``                         0.899        1.071        0.064        0.070
-``u_output``                            1.231        1.232        0.003        0.003
-``u_ahb``                               0.455        0.455        0.442        0.442
-seven smaller units                     0.528        0.598        0.415        0.468
-total                                   32.686       34.729       6.395        6.631
+``u_resp_fifo``                         0.883        1.053        0.057        0.062
+``u_output``                            1.243        1.244        0.003        0.003
+``u_ahb``                               0.454        0.454        0.442        0.442
+seven smaller units                     0.545        0.613        0.434        0.488
+total                                   33.006       35.060       6.525        6.769
 ======================================= ============ ============ ============ ============
 
 The smaller units are ``u_framer``, ``u_gate_bank``, ``u_gpio``, ``u_clock_reset``,
 ``u_slot``, ``u_config`` and ``u_cmd_receiver``. At idle the fwd_clk side is the largest
-part after the clock trunk (``u_fwd_fifo`` and ``u_aligner``, 2.25 mW at tt at 75 MHz
-and 2.26 mW at 90 MHz), because it has no clock gate and the aligner keeps searching
+part after the clock trunk (``u_fwd_fifo`` and ``u_aligner``, 2.24 mW at tt at 75 MHz
+and 2.25 mW at 90 MHz), because it has no clock gate and the aligner keeps searching
 for a marker.
 
 Power of the compact outline
@@ -347,10 +357,11 @@ combinational                6.91 / 7.00     8.22 / 8.31     9.01 / 9.12     0.1
 total                        91.08 / 92.74   96.99 / 99.09   100.95 / 103.35 69.59 / 69.81   70.64 / 70.91   71.57 / 71.88
 ============================ =============== =============== =============== =============== =============== ===============
 
-Against the L the workload at tt draws 0.31 mW more at 75 MHz and 0.36 mW more at 90 MHz,
-most of it in the clock network (0.21 and 0.25 mW), whose trunk the corrections of the
-compact outline pad differently. The sign-off command read 97.23 mW at 75 MHz (so-32),
-under the goal of 98.0 mW, and 99.33 mW at 90 MHz (so-33).
+Against the L of release 1.4.1 (the power runs of rt-26), rt-25 drew 0.31 mW more on the
+workload at tt at 75 MHz and 0.36 mW more at 90 MHz, most of it in the clock network
+(0.21 and 0.25 mW), whose trunk the corrections of the compact outline pad differently.
+The sign-off command read 97.23 mW at 75 MHz on rt-25 (so-32), under the goal of
+98.0 mW, and 99.43 mW at 90 MHz on rt-30 (so-45).
 
 ======================================= ============ ============ ============ ============
 unit, mW, tt (rt-25)                    workload 75  workload 90  idle 75      idle 90
@@ -375,7 +386,7 @@ IR drop
 
 The specification allows a static drop of 3% on each rail, with 8 mW for each SRAM.
 The block itself uses 0.040% of the supply at tt on the workload (0.714 mV on VSS and
-0.698 mV on VDD) in both grades (so-30 and so-31), an estimate like the power it rests
+0.698 mV on VDD) in both grades (so-42 and so-43), an estimate like the power it rests
 on. Both worst points lie at SRAMs of the far leg (``u_lb3/u_sram_odd`` on VSS and
 ``u_lb2/u_sram_odd`` on VDD). The figure is computed with every met5 pin held at the supply over its whole
 length, so it covers the drop from the met5 straps down to the cells and nothing above
@@ -393,7 +404,7 @@ are 1, every domain runs from ``test_clk`` and every clock gate, the SRAM port g
 included, is transparent.
 
 =========== ========= ======================================== ========================================
-clock       period    root mux (rt-26)                         tree
+clock       period    root mux (rt-29)                         tree
 =========== ========= ======================================== ========================================
 core_clk    13.333 ns ``u_clock_reset/u_core_clk_mux``,        gate bank at the pin with 17 regional
             (75 MHz), ``mux2_8`` at the pin                    gates, pre-placed trunks to 17 regions
@@ -415,7 +426,7 @@ times every crossing inside itself, in each grade with a bound of one core_clk p
 You only need to balance each clock against the chip logic that exchanges data with
 the block on it. The core_clk period must never be shorter than that of the grade whose
 views you use. A copy timed with the 90 MHz views can also run at 75 MHz, since the
-75 MHz grade is signed off on the same layout.
+75 MHz grade is timed on the same layout.
 
 The ``test_clk`` input buffer drives the core_clk mux directly and each of the other
 three muxes through two ``clkbuf_16`` stages (``clock_test_fwd_0`` and
@@ -455,8 +466,8 @@ release 1.3 they are clocked through two delay cells (``clock_enable_delay_0`` a
 ``clock_enable_delay_1``, ``clkdlybuf4s50_2``) and the buffer ``clock_enable``, so that
 they are clocked shortly before the leaves whose registers feed their terms. At the
 root they lost about 2.7 ns of each path, which the 90 MHz period cannot spare. The
-tree step of rt-26, like that of rt-18, brought them to 2.865 ns at ss against a target
-of 2.977 ns, as estimated from the placement.
+tree step of rt-29 brought them to 2.866 ns at ss against a target of 3.093 ns, as
+estimated from the placement.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -470,48 +481,49 @@ The clock trees are part of the layout, so every figure of this section holds fo
 grades.
 
 ====================================== ============= ============= ============= =========
-figure (rt-26, so-30), ns              ss            tt            ff            limit
+figure (rt-29, so-42), ns              ss            tt            ff            limit
 ====================================== ============= ============= ============= =========
-core_clk insertion, latest clock pin   3.459         1.935         1.294         3.5
-core_clk skew over both legs           0.395         0.220         0.160         0.6
-core_clk at gates 0 to 8               0.479         0.273         0.187         1.2
-core_clk at bank gates 9 to 16         0.813         0.455         0.309         1.2
-core flops behind a regional gate      98.64%        98.64%        98.64%        90% min
-core_clk mean arrival                  3.308         1.843         1.231
-fwd_clk insertion / skew               2.154 / 0.075 1.215 / 0.046 0.812 / 0.034 3.0 / 0.5
-fwd_clk mean arrival                   2.124         1.196         0.798
-bc_clk insertion / skew                1.740 / 0.068 0.968 / 0.045 0.647 / 0.032
-bc_clk mean arrival                    1.710         0.948         0.633
-hclk insertion / skew                  1.595 / 0.078 0.893 / 0.051 0.597 / 0.037
-hclk mean arrival                      1.551         0.862         0.574
-test_clk insertion / skew (shift)      3.723 / 1.317 2.085 / 0.744 1.396 / 0.498
-test_clk mean arrival (shift)          3.536         1.974         1.320
+core_clk insertion, latest clock pin   3.564         2.012         1.328         3.5
+core_clk skew over both legs           0.539         0.329         0.205         0.6
+core_clk at gates 0 to 8               0.482         0.274         0.189         1.2
+core_clk at bank gates 9 to 16         0.820         0.458         0.311         1.2
+core flops behind a regional gate      98.61%        98.61%        98.61%        90% min
+core_clk mean arrival                  3.313         1.841         1.229
+fwd_clk insertion / skew               2.178 / 0.076 1.227 / 0.047 0.819 / 0.034 3.0 / 0.5
+fwd_clk mean arrival                   2.146         1.206         0.803
+bc_clk insertion / skew                1.693 / 0.076 0.948 / 0.049 0.634 / 0.036
+bc_clk mean arrival                    1.658         0.924         0.617
+hclk insertion / skew                  1.626 / 0.089 0.903 / 0.056 0.610 / 0.040
+hclk mean arrival                      1.585         0.875         0.589
+test_clk insertion / skew (shift)      3.839 / 1.412 2.168 / 0.822 1.433 / 0.526
+test_clk mean arrival (shift)          3.551         1.979         1.322
 ====================================== ============= ============= ============= =========
 
 The insertion, skew, gate and share figures come from ``scripts/clock_report.tcl`` as
-``make signoff`` ran it in rt-26, and the mean arrivals from the sign-off clock check of
-so-30 (so-31 gives the same). Every target is met at every corner. At ss the latest
-clock pin is ``u_output/entries_left_q[4]$_DFFE_PN0P_/CLK`` in region 6 and the earliest
-is ``u_lb0/ev_overflow$_DFF_PN0_/CLK`` in region 2. The worst clock transition at ss is
-0.619 ns, at the input of the tree buffer ``clkbuf_3_6__f_clock_tap_2`` in region 2,
-against the 0.75 ns limit. Of the 7,697 core flops, 7,592 are behind a regional gate.
+``make signoff`` ran it in rt-29, and the mean arrivals from the sign-off clock check of
+so-42 (so-43 gives the same). Every target is met at every corner but one: at ss
+core_clk reaches its latest clock pin, ``u_output/fetch_tag_q[4]$_DFF_PN0_/CLK`` in
+region 6, 3.564 ns after the block pin, against the 3.5 ns limit. The earliest is
+``u_lb2/line_first_q[6]$_DFFE_PN0P_/CLK`` in region 4. The worst clock transition at ss
+is 0.644 ns, at the input of the tree buffer ``clkbuf_4_4_0_clock_tap_13`` in region 13,
+against the 0.75 ns limit. Of the 7,694 core flops, 7,587 are behind a regional gate.
 The others are the synchronizers and the counters' event sums, which are registered on
 the free root, and the 17 enable flops behind their delay cells.
 
 In the functional mode the port registers of each clock lie close to its mean. At ss the
-largest distance is 0.190 ns for core_clk (at
-``u_output/m_axis_tdata[40]$_DFFE_PN0P_/CLK``), 0.017 ns for fwd_clk, 0.010 ns for
-bc_clk and 0.044 ns for hclk, against 0.5, 0.5, 1.2 and 0.6 ns allowed.
+largest distance is 0.248 ns for core_clk (at ``u_output/rd_en[3]$_DFF_PN0_/CLK``),
+0.017 ns for fwd_clk, 0.012 ns for bc_clk and 0.047 ns for hclk, against 0.5, 0.5, 1.2
+and 0.6 ns allowed.
 
 The test_clk skew spans all four trees. It is smaller than in release 1.2 (2.631 ns
 at ss in rt-15), because the enable flops of the gate bank, which were the earliest
 sinks at the root, are now clocked through their delay cells. The scan chains cross
 between the trees only through lockup latches, and shift timing was met at every
-corner in so-30 and so-31. At the 129 port registers of the shift mode test_clk
-arrives at most 1.130 ns away from the mean at ss (``port_skew_ns`` of so-30),
-against the 1.2 ns allowed (0.634 ns at tt and 0.422 ns at ff). The hclk port
-registers see it earliest, for example ``u_ahb/hrdata[14]$_DFF_PN0_/CLK`` at 2.406 ns
-against a mean of 3.536 ns. The shift budgets count from the mean, so at those
+corner in so-42 and so-43. At the 130 port registers of the shift mode test_clk
+arrives at most 1.124 ns away from the mean at ss (``port_skew_ns`` of so-42),
+against the 1.2 ns allowed (0.633 ns at tt and 0.414 ns at ff). The hclk port
+registers see it earliest, for example ``u_ahb/hrdata[18]$_DFF_PN0_/CLK`` at 2.427 ns
+against a mean of 3.551 ns. The shift budgets count from the mean, so at those
 registers they are off by up to that amount.
 
 Core clock trunk latency
@@ -525,47 +537,49 @@ a region, add the region's register arrival to the arrival of core_clk at the bl
 pin.
 
 ============== ==================================== ======== ======== ======== ============== ============== ==============
-region (rt-26) contents                             trunk ss trunk tt trunk ff registers ss   registers tt   registers ff
+region (rt-29) contents                             trunk ss trunk tt trunk ff registers ss   registers tt   registers ff
 ============== ==================================== ======== ======== ======== ============== ============== ==============
-0              forward FIFO read side, RS decoder   1.866    1.034    0.690    3.221 to 3.377 1.799 to 1.888 1.200 to 1.259
-1              packet demux                         2.116    1.168    0.781    3.180 to 3.371 1.775 to 1.880 1.194 to 1.267
-2              line buffer 0 logic                  1.793    0.989    0.661    3.064 to 3.382 1.716 to 1.894 1.134 to 1.256
-3              line buffer 1 logic                  2.626    1.455    0.974    3.345 to 3.417 1.862 to 1.911 1.250 to 1.286
-4              line buffer 2 logic                  2.301    1.285    0.859    3.261 to 3.386 1.823 to 1.900 1.211 to 1.267
-5              line buffer 3 logic                  2.574    1.435    0.958    3.380 to 3.428 1.891 to 1.922 1.264 to 1.285
-6              output port                          2.014    1.114    0.743    3.114 to 3.459 1.730 to 1.935 1.156 to 1.292
-7              command queue, slot control          1.728    0.951    0.637    3.342 to 3.444 1.866 to 1.928 1.246 to 1.290
-8              counters                             1.958    1.076    0.721    3.337 to 3.413 1.857 to 1.904 1.241 to 1.276
-9              delay buffer bank 0                  1.935    1.069    0.719    3.164 to 3.256 1.758 to 1.815 1.170 to 1.210
-10             delay buffer bank 1                  1.992    1.099    0.737    3.198 to 3.273 1.773 to 1.819 1.181 to 1.213
-11             delay buffer bank 2                  1.960    1.080    0.726    3.203 to 3.270 1.775 to 1.819 1.182 to 1.212
-12             delay buffer bank 3                  1.827    1.001    0.669    3.216 to 3.305 1.769 to 1.824 1.172 to 1.211
-13             delay buffer bank 4                  1.833    1.008    0.674    3.221 to 3.294 1.774 to 1.821 1.176 to 1.209
-14             delay buffer bank 5                  1.843    1.015    0.678    3.230 to 3.302 1.781 to 1.828 1.183 to 1.216
-15             delay buffer bank 6                  1.933    1.067    0.716    3.190 to 3.254 1.770 to 1.810 1.176 to 1.203
-16             delay buffer bank 7 (4 entries)      2.122    1.170    0.786    3.201 to 3.246 1.770 to 1.795 1.178 to 1.197
-2, SRAMs       line buffer 0 SRAMs                  2.346    1.309    0.877    3.263 to 3.281 1.795 to 1.807 1.188 to 1.197
-3, SRAMs       line buffer 1 SRAMs                  2.351    1.316    0.884    3.247 to 3.299 1.791 to 1.822 1.184 to 1.203
-4, SRAMs       line buffer 2 SRAMs                  2.171    1.221    0.818    3.170 to 3.193 1.737 to 1.753 1.139 to 1.148
-5, SRAMs       line buffer 3 SRAMs                  2.176    1.234    0.831    3.164 to 3.187 1.747 to 1.765 1.150 to 1.161
-ungated        synchronizers, counters' event sums  2.212    1.244    0.842    3.188 to 3.378 1.798 to 1.914 1.217 to 1.294
+0              forward FIFO read side, RS decoder   1.865    1.021    0.680    3.174 to 3.355 1.765 to 1.871 1.179 to 1.247
+1              packet demux                         2.170    1.194    0.799    3.147 to 3.362 1.746 to 1.875 1.175 to 1.266
+2              line buffer 0 logic                  2.070    1.139    0.763    3.185 to 3.369 1.774 to 1.880 1.193 to 1.259
+3              line buffer 1 logic                  2.644    1.469    0.986    3.327 to 3.382 1.857 to 1.895 1.250 to 1.278
+4              line buffer 2 logic                  1.899    1.049    0.702    3.025 to 3.403 1.684 to 1.910 1.123 to 1.266
+5              line buffer 3 logic                  2.432    1.348    0.902    3.231 to 3.334 1.803 to 1.870 1.206 to 1.252
+6              output port                          1.947    1.087    0.726    3.223 to 3.564 1.817 to 2.012 1.202 to 1.328
+7              command queue, slot control          1.625    0.888    0.593    3.252 to 3.364 1.807 to 1.877 1.205 to 1.254
+8              counters                             1.971    1.084    0.725    3.319 to 3.388 1.848 to 1.890 1.235 to 1.265
+9              delay buffer bank 0                  1.887    1.040    0.697    3.232 to 3.333 1.787 to 1.849 1.187 to 1.232
+10             delay buffer bank 1                  2.108    1.159    0.776    3.280 to 3.347 1.816 to 1.858 1.210 to 1.241
+11             delay buffer bank 2                  1.880    1.034    0.693    3.301 to 3.370 1.820 to 1.863 1.208 to 1.239
+12             delay buffer bank 3                  1.860    1.021    0.683    3.274 to 3.345 1.802 to 1.849 1.196 to 1.229
+13             delay buffer bank 4                  1.845    1.011    0.676    3.293 to 3.366 1.811 to 1.855 1.200 to 1.230
+14             delay buffer bank 5                  1.869    1.026    0.686    3.314 to 3.375 1.824 to 1.861 1.209 to 1.236
+15             delay buffer bank 6                  2.080    1.153    0.772    3.310 to 3.388 1.842 to 1.891 1.225 to 1.257
+16             delay buffer bank 7 (4 entries)      2.212    1.218    0.819    3.286 to 3.373 1.812 to 1.866 1.206 to 1.243
+2, SRAMs       line buffer 0 SRAMs                  2.278    1.268    0.852    3.198 to 3.234 1.756 to 1.780 1.163 to 1.177
+3, SRAMs       line buffer 1 SRAMs                  2.311    1.287    0.864    3.251 to 3.291 1.791 to 1.814 1.182 to 1.199
+4, SRAMs       line buffer 2 SRAMs                  2.188    1.233    0.829    3.194 to 3.293 1.750 to 1.802 1.151 to 1.182
+5, SRAMs       line buffer 3 SRAMs                  2.190    1.235    0.831    3.175 to 3.231 1.743 to 1.779 1.146 to 1.169
+ungated        synchronizers, counters' event sums  2.128    1.194    0.809    3.127 to 3.328 1.760 to 1.881 1.189 to 1.271
 ============== ==================================== ======== ======== ======== ============== ============== ==============
 
 All figures are in ns. The 17 regional gates sit in a bank at the core_clk pin and are
 clocked from the root, the bank gates through ``clock_banks`` (gate arrival in the table
 above). The flops that register their enables sit beside them and are clocked through
-the delay cells described under Clock gates. The trunks of the banks are built to reach
-them 0.25 ns early, as a margin for the routing of their leaf trees, so their latest
-registers arrive at 3.246 to 3.305 ns at ss, before the latest of any other region.
-When the trunks are trimmed, region 2 counts its leaf delay 0.16 ns longer and region 6
-0.07 ns shorter, allowances taken from the routing of an earlier attempt at this layout,
-in which region 2 arrived late (3.618 ns). The figures come from
-``scripts/clock_report.tcl`` on the routed database of rt-26 with the SPEF that ``make
-handoff`` extracts for each corner, as ``make signoff`` ran it. ``make handoff`` writes
-the ss column to ``build/handoff/trunk_latency_ss_100C_1v60.txt``, and in rt-26 that
-file agrees with the table. The SRAM rows give the SRAMs' ``clk0`` and ``clk1`` pins
-(four in each region), each behind its port gate. The latest of them arrives at
-3.299 ns at ss, in region 3. The trunk latencies do not depend on the grade.
+the delay cells described under Clock gates. When the trunks are trimmed, each region
+counts its leaf delay longer or shorter by an allowance measured on the routed layout of
+rt-27 (``flow/trunk_l.tcl``): the banks, regions 9 to 16, by 0.08 to 0.13 ns longer, and
+regions 0, 3, 5 and 8 by 0.03 ns at most. Regions 1, 2, 4, 6 and the ungated sinks keep
+none, because the flow now builds their leaf trees otherwise than in rt-27, and the
+banks are no longer built to arrive early. Their latest registers arrive at 3.333 to
+3.388 ns at ss. Region 6 arrives latest, at 3.564 ns (``u_output/fetch_tag_q[4]``), over
+the 3.5 ns limit. The figures come from ``scripts/clock_report.tcl`` on the routed
+database of rt-29 with the SPEF that ``make handoff`` extracts for each corner, as
+``make signoff`` ran it. ``make handoff`` writes the ss column to
+``build/handoff/trunk_latency_ss_100C_1v60.txt``, and in rt-29 that file agrees with the
+table. The SRAM rows give the SRAMs' ``clk0`` and ``clk1`` pins (four in each region),
+each behind its port gate. The latest of them arrives at 3.293 ns at ss, in region 4.
+The trunk latencies do not depend on the grade.
 
 Port timing
 -----------
@@ -573,8 +587,8 @@ Port timing
 The port budgets in ns are the same in both grades, and only the bounds of one
 core_clk period inside the block change with the grade. Every input was timed with a
 ``sky130_fd_sc_hd__buf_4`` driving it and every output with a 10 fF load, under a
-0.75 ns limit on transitions. In so-30 and so-31 no pin is over that limit, and the
-worst is 0.702 ns at ss (an SRAM address pin). The PHY budgets count from the clock at
+0.75 ns limit on transitions. In so-42 and so-43 no pin is over that limit, and the
+worst is 0.592 ns at ss (an SRAM address pin). The PHY budgets count from the clock at
 the block's clock pin. The AXI4-Stream, AHB-Lite and scan budgets count from the mean
 clock arrival at the block's registers (see Insertion delay), so they hold at the chip
 when your logic on the other side is clocked at the block's pin arrival plus that mean.
@@ -649,24 +663,22 @@ route of a PHY clock and that of its data comes out of the PHY's own window. Rou
 ``fwd_clk`` with ``phy_rx_*`` and ``bc_clk`` with ``phy_tx_*`` as matched groups.
 
 The hand-off SDC places the mean-arrival budgets on a reference register, the one
-nearest the mean at ss. In rt-26 these are
-``u_decoder/u_delay_buffer/read_select[16]$_DFFE_PN0P_/CLK`` for core_clk,
-``u_ahb/push_entry[2]$_DFFE_PP_/CLK`` for hclk and
-``u_decoder/u_delay_buffer/g_entry[55].stored_word[8]$_DFFE_PP_/CLK`` for test_clk, the
-same in both grades. They follow the layout, so take them from the SDC of the views you
-use.
+nearest the mean at ss. In rt-29 these are ``u_cmd_queue/entry_q[10][51]$_DFFE_PP_/CLK``
+for core_clk, ``u_ahb/hrdata[22]$_DFF_PN0_/CLK`` for hclk and
+``u_cmd_queue/entry_q[18][30]$_DFFE_PP_/CLK`` for test_clk, the same in both grades.
+They follow the layout, so take them from the SDC of the views you use.
 
-In so-30 and so-31 every budget above was met at the three corners in both modes. The
+In so-42 and so-43 every budget above was met at the three corners in both modes. The
 worst slack of each check is:
 
 ========================================== ============================ ============================
-figure, ns                                 75 MHz (so-30)               90 MHz (so-31)
+figure, ns                                 75 MHz (so-42)               90 MHz (so-43)
 ========================================== ============================ ============================
-setup, func, ss / tt / ff                  +1.413 / +3.474 / +4.367     +0.259 / +2.384 / +3.248
-hold, func, ss / tt / ff                   +0.122 / +0.154 / +0.086     +0.122 / +0.154 / +0.086
-setup, shift, ss / tt / ff                 +7.144 / +9.961 / +11.161    +4.922 / +7.739 / +8.939
-hold, shift, ss / tt / ff                  +0.473 / +0.175 / +0.086     +0.473 / +0.175 / +0.086
-slot marker to first back-channel word,    250.8 (bench 235.9)          242.7 (bench 227.8)
+setup, func, ss / tt / ff                  +1.516 / +3.565 / +4.408     +0.447 / +2.499 / +3.285
+hold, func, ss / tt / ff                   +0.037 / +0.160 / +0.094     +0.037 / +0.160 / +0.094
+setup, shift, ss / tt / ff                 +7.952 / +10.400 / +11.421   +5.730 / +8.178 / +9.199
+hold, shift, ss / tt / ff                  +0.522 / +0.203 / +0.094     +0.522 / +0.203 / +0.094
+slot marker to first back-channel word,    250.2 (bench 235.9)          242.1 (bench 227.8)
 pin to pin, with routed delays (at most
 360 ns)
 ========================================== ============================ ============================
@@ -675,19 +687,19 @@ The setup figures include the recovery checks. In the shift mode the worst of th
 the recovery of ``core_rst_n``, which the shift mode holds inactive and bounds to one
 core_clk period of the grade. At 90 MHz the worst functional setup path at ss is an
 input, ``m_axis_tready`` into the output port's count register
-``u_output/entries_left_q[5]`` (+0.259 ns). Of the next nine, five are TREADY paths
-as well, three are SRAM reads into the output port (+0.368 ns at worst) and one is a
-gate enable (``u_demux/lb_valid`` into ``u_gate_bank/enable_q[4]``, +0.389 ns).
-TREADY now only enables the output register, and in release 1.2 the same input failed
-by 1.451 ns when timed at 11.111 ns. Give ``m_axis_tready`` no more than its 6.0 ns
-budget at 90 MHz. At 75 MHz the ten worst functional setup paths at ss are SRAM reads
-into the output port (+1.413 ns at worst, on the typical-only SRAM view). ``hresetn``
-no longer crosses into core_clk from its pin, so it has left the list of worst paths.
-The worst hold slack at ss is at a PHY input (``phy_rx_data[9]``, +0.122 ns), and the
-worst of the block, +0.086 ns at ff, is a path inside it into a scan data input
-(``u_demux/camera_gpio[23]`` into the SCD pin of ``u_config/channel_enable[0]``). The
-shift budgets count from the mean test_clk arrival, which the port registers miss by
-up to 1.130 ns at ss (see Insertion delay).
+``u_output/entries_left_q[4]`` (+0.447 ns). Of the next nine, five are TREADY paths as
+well and four are SRAM reads into the output port (+0.471 ns at worst, on the
+typical-only SRAM view). TREADY now only enables the output register, and in release 1.2
+the same input failed by 1.451 ns when timed at 11.111 ns. Give ``m_axis_tready`` no
+more than its 6.0 ns budget at 90 MHz. At 75 MHz the ten worst functional setup paths at
+ss are SRAM reads into the output port (+1.516 ns at worst, on the typical-only SRAM
+view). ``hresetn`` no longer crosses into core_clk from its pin, so it has left the list
+of worst paths. The worst hold slack of the block is at ss, at a PHY input
+(``phy_rx_data[13]``, +0.037 ns). The worst at ff, +0.094 ns, is a path inside the block
+into a scan data input (``u_decoder/u_delay_buffer/g_entry[36].stored_word[30]`` into
+the SCD pin of ``u_decoder/u_delay_buffer/g_entry[68].stored_word[30]``). The shift
+budgets count from the mean test_clk arrival, which the port registers miss by up to
+1.124 ns at ss (see Insertion delay).
 
 Resets
 ------
@@ -739,33 +751,35 @@ Scan
 ----
 
 Eight chains were stitched by location after placement. A chain passes from one clock
-domain into another only through a lockup latch, and no chain ends on the first stage
-of a synchronizer. The latches are inserted as ``sky130_fd_sc_hd__dlxtn_1`` and may
-be resized by repair. In rt-26, as in rt-18, ``scan_lockup_0_0`` is a ``dlxtn_2`` and
-the two in chain 7 are ``dlxtn_4`` cells. ``scan_out`` is held at 0 while
-``scan_mode`` is 0. The chains and their shift timing are the same in both grades,
-since the shift mode does not depend on the core_clk period.
+domain into another only through a lockup latch, and no chain ends on the first stage of
+a synchronizer. The latches are inserted as ``sky130_fd_sc_hd__dlxtn_1`` and may be
+resized by repair. In rt-29, as in rt-27, ``scan_lockup_0_0`` is a ``dlxtn_1``,
+``scan_lockup_0_1`` a ``dlxtn_2`` and ``scan_lockup_0_2`` a ``dlxtn_4``. ``scan_out`` is
+held at 0 while ``scan_mode`` is 0. The chains and their shift timing are the same in
+both grades, since the shift mode does not depend on the core_clk period.
 
 ========= =============== ================ ========== ============================= ====================================
-chain     in              out              length     domains, in chain order       lockup latches (rt-26)
+chain     in              out              length     domains, in chain order       lockup latches (rt-29)
 ========= =============== ================ ========== ============================= ====================================
-0         ``scan_in[0]``  ``scan_out[0]``  1,090      hclk, core_clk                ``scan_lockup_0_0`` (hclk to core)
+0         ``scan_in[0]``  ``scan_out[0]``  1,089      hclk, bc_clk, fwd_clk,        ``scan_lockup_0_0`` (hclk to bc),
+                                                      core_clk                      ``scan_lockup_0_1`` (bc to fwd),
+                                                                                    ``scan_lockup_0_2`` (fwd to core)
 1 to 6    ``scan_in[n]``  ``scan_out[n]``  1,089 or   core_clk                      none
                                            1,090
-7         ``scan_in[7]``  ``scan_out[7]``  1,090      core_clk, bc_clk, fwd_clk     ``scan_lockup_7_0`` (core to bc),
-                                                                                    ``scan_lockup_7_1`` (bc to fwd)
+7         ``scan_in[7]``  ``scan_out[7]``  1,089      core_clk                      none
 ========= =============== ================ ========== ============================= ====================================
 
-The chains hold 8,719 scan cells in rt-26 (chain 4 has 1,089). That is one more than in
-release 1.2, the hclk register that starts the core copy of ``hresetn``
-(``u_clock_reset/hresetn_hclk_q``). Shift runs at 25 MHz on ``test_clk`` with
-``scan_mode`` and ``scan_en`` at 1. The block is timed in the modes func and shift
-only, so scan capture (``scan_mode`` 1, ``scan_en`` 0) has no timing of its own. The
-flow writes the chain order to ``scan_chains.json`` beside the routed database, which
-``make handoff`` does not copy. Take it from there for pattern generation, since the
-order follows the placement and changes with every layout (rt-26 kept the order of
-rt-18, since its placement is the same). In rt-26 the scan shift simulation of ``make
-signoff`` passed through all eight chains of the final netlist.
+The chains hold 8,714 scan cells in rt-29 (chains 1 and 5 have 1,090), five fewer than
+in release 1.4.1, since the RTL of release 1.5 changed registers. The hclk register that
+starts the core copy of ``hresetn`` (``u_clock_reset/hresetn_hclk_q``) is one of them.
+Shift runs at 25 MHz on ``test_clk`` with ``scan_mode`` and ``scan_en`` at 1. The block
+is timed in the modes func and shift only, so scan capture (``scan_mode`` 1,
+``scan_en`` 0) has no timing of its own. The flow writes the chain order to
+``scan_chains.json`` beside the routed database, which ``make handoff`` does not copy.
+Take it from there for pattern generation, since the order follows the placement and
+changes with every layout (rt-29 kept the order of rt-27, since its placement is the
+same). In rt-29 the scan shift simulation of ``make signoff`` passed through all eight
+chains of the final netlist.
 
 Views
 -----
@@ -814,21 +828,21 @@ sign-off configuration  ``signoff/valemount_des.toml``               ``signoff/v
 
 CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95. The constraints of the two grades
 differ only in the core_clk period, its setup uncertainty and the bounds of one core_clk
-period (the crossings and, in the shift mode, the held reset inputs). In rt-26 the
+period (the crossings and, in the shift mode, the held reset inputs). In rt-29 the
 timing models of the two grades differ only in the name of the library, because a
 model's arcs are measured from its clock pins and do not depend on the period.
 
 ======================= ======================================= ========================================= =========================================
 view                    file                                    built from                                checked against
 ======================= ======================================= ========================================= =========================================
-layout                  ``valemount_des.gds``                   the flow's final GDS with the SRAM GDS    sign-off DRC and LVS (so-30, so-31:
+layout                  ``valemount_des.gds``                   the flow's final GDS with the SRAM GDS    sign-off DRC and LVS (so-42, so-43:
                                                                 merged in                                 clean)
 abstract                ``valemount_des.lef``                   ``write_abstract_lef`` on a copy of the   checked by ``make handoff``
                                                                 routed database, with the L polygon in
                                                                 place of each whole-box obstruction
 netlist                 ``valemount_des.v``,                    ``write_verilog``, without the cells that sign-off runs the testbench on the
                         ``valemount_des.pg.v``                  have only supply pins, and with supply    routed netlist at each grade's period
-                                                                pins                                      (so-30, so-31: pass)
+                                                                pins                                      (so-42, so-43: pass)
 parasitics              ``valemount_des_CORNER.spef``           ``extract_parasitics`` with the corner's  every loaded net annotated, else
                                                                 RC rules (max, nom, min) and the kit's    ``make handoff`` fails. Also checked by
                                                                 via resistances                           ``make handoff``.
@@ -844,20 +858,20 @@ trunk latency           ``trunk_latency_ss_100C_1v60.txt``,     ``scripts/clock_
 
 Before the views are listed in ``SHA256SUMS``, ``make handoff`` checks each against
 the routed database and stops on a failure. Each check was seen to fail on a doctored
-copy of its view. The results below are those of ``make handoff`` on the views of rt-26.
+copy of its view. The results below are those of ``make handoff`` on the views of rt-29.
 
 ============= ====================================================== =====================================
-view          compared with                                          result on rt-26
+view          compared with                                          result on rt-29
 ============= ====================================================== =====================================
 abstract      read back: its outline against the die polygon, the    pass. Outline on 8 layers, 0 of 458
               notch free on every layer, every pin's name, edge,     shapes in the notch, 250 of 250 pins
               layer and position against the database's pin          agree.
 parasitics    sign-off's own extraction: rules file, via             pass. Same rules, 0.000% apart in
-              resistances, commands and each corner's total          total capacitance (509.5, 467.4 and
-              capacitance                                            417.3 pF).
+              resistances, commands and each corner's total          total capacitance (508.2, 466.3 and
+              capacitance                                            416.5 pF).
 timing model  flat timing of the routed database with the same       pass at ss, tt and ff for both
               SPEF and the grade's constraints: setup and hold at    grades, within 0.010 ns (outputs
-              the inputs (derated), output delays and the clock      within 3.6 ps at ss). The model
+              the inputs (derated), output delays and the clock      within 3.8 ps at ss). The model
               tree                                                   follows none of the figures that port
                                                                      drivers move.
 constraints   each mode's SDC of each grade read back onto           pass. No warning in any of the four.
@@ -868,10 +882,10 @@ constraints   each mode's SDC of each grade read back onto           pass. No wa
 The timing model check also times the block with ``sky130_fd_sc_hd__buf_4`` port
 drivers and fails if the model, which has no drivers, follows a figure that the
 drivers move by more than 0.010 ns. A figure counts as followed when the model lies
-nearer the driven value. In rt-26 the drivers moved 360 (ss), 329 (tt) and 308 (ff) of
+nearer the driven value. In rt-29 the drivers moved 357 (ss), 310 (tt) and 222 (ff) of
 659 figures in each grade, and the model followed none of them.
 
-In rt-26 ``make handoff`` ran every check through for both grades, compared the abstract
+In rt-29 ``make handoff`` ran every check through for both grades, compared the abstract
 with the reference of the L's met5 lines and PHY pins, copied the GDS and wrote
 ``SHA256SUMS``, and it ended with ``handoff: PASS``.
 
@@ -881,7 +895,7 @@ The timing model needs care at the top:
   own driving cells and wire loads.
 * Setup and hold carry the block's own derates (5%, and 10% on paths through an
   SRAM), because ``write_timing_model`` leaves derates out and ``make handoff`` writes
-  them back into setup and hold (by up to 0.317 ns at ss in rt-26). The delay arcs
+  them back into setup and hold (by up to 0.335 ns at ss in rt-29). The delay arcs
   carry none, so derate the instance like a cell at the top.
 * Setup and hold are single values, taken at 0 ns input transition.
 * An output pin's capacitance in the model is the block's own wire, which the arcs
@@ -904,32 +918,33 @@ Caveats
   block's derates put back (see Views).
 * The timing models cover the functional mode only. For scan shift at the chip level,
   use the netlist with the SPEF and the shift constraints of the grade.
-* Power is measured at ss, tt and ff by the power runs of rt-26 and rt-25, and at tt
+* Power is measured at ss, tt and ff by the power runs of rt-29 and rt-25, and at tt
   only by the sign-off command. 64 mW of every total is the 8 mW for each SRAM that the
   sign-off limits add whatever the activity. Both take their activity from simulations
   without cell delays, so glitch power is left out. Only the 75 MHz grade has a power
   target.
 * The fwd_clk side (the aligner and the write side of the forward FIFO) has no clock
-  gate. It runs whenever fwd_clk runs, in both grades, and draws 2.25 mW at tt at idle
-  (the power run of rt-26 at 75 MHz).
+  gate. It runs whenever fwd_clk runs, in both grades, and draws 2.24 mW at tt at idle
+  (the power run of rt-29 at 75 MHz).
 * The IR drop is computed with every met5 strap fed along its whole length, since no
   bump positions are known (see Supply).
-* The trunk allowances of regions 2 and 6 (see Core clock trunk latency) were set from
-  the routing of an earlier attempt at this layout. They still hold in rt-26, whose
-  routing differs from that of rt-18 (core_clk insertion 3.459 ns at ss against the
-  3.5 ns limit), but another layout may need them set again.
+* The L's trunk allowances (see Core clock trunk latency) were measured on the routed
+  layout of rt-27, and the regions whose leaf trees the flow now builds otherwise keep
+  none. They do not hold in rt-29: core_clk arrives at 3.564 ns at ss against the 3.5 ns
+  limit, at ``u_output/fetch_tag_q[4]`` in region 6, so the L of release 1.5 is not
+  signed off.
 * The placer keeps the decoder, the forward FIFO and the aligner in the upper left leg,
-  not in the decoder band under the PHY receive pins that the plan gives them. Every
-  timing and clock target holds with this placement in rt-26 in both grades
-  (so-30, so-31).
+  not in the decoder band under the PHY receive pins that the plan gives them. With
+  this placement every timing target holds in rt-29 in both grades (so-42, so-43), and
+  every clock target but core_clk insertion at ss.
 * No orientation of the abstract has been checked by placing it in a test top.
-* The compact outline's margins are thin: setup at 90 MHz +0.065 ns at ss
-  (``m_axis_tready`` into the output port's entry count) and core_clk insertion 3.461 ns
-  at ss. Its ``make signoff`` (rt-25) ran the sign-off step with the pending row of
-  release 1.4 still in place, so so-32 and so-33 failed on that row alone; the PASS
-  verdicts come from the release runs so-36 and so-37 on the same layout.
-* The compact outline's trunk allowances were measured on its first layout, rt-20
-  (``flow/trunk_compact.tcl``). The SRAM branches keep none, so they are clocked 0.05 to
-  0.3 ns before the register regions at ss.
+* The compact outline's margins are thin. In rt-30 setup at 90 MHz is +0.064 ns at ss
+  (so-45, an SRAM read from ``u_lb2/u_sram_odd`` into ``u_output/m_axis_tdata[47]``, on
+  the typical-only SRAM view), and core_clk reaches its latest register 3.495 ns after
+  the block pin at ss, against the 3.5 ns limit. Runs so-44 and so-45 ended ``SIGNOFF PASS``.
+* The compact outline's trunk allowances were measured on the routed layout of rt-28
+  (``flow/trunk_compact.tcl``), and regions 2, 4, 6 and the ungated sinks keep none, as
+  do the SRAM branches. In rt-30 the SRAMs are therefore clocked 0.03 to 0.20 ns before
+  the registers of their regions at ss.
 * The views come from the routed database of the flow. The closure ECOs eco-1 and
   eco-2 are not part of the hand-off (``runs/eco-1.rst``, ``runs/eco-2.rst``).

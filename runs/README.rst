@@ -117,6 +117,25 @@ so-38     5455c9b (rt-27)  L 75         +0.999   0      +0.056   0          0   
 so-39     5455c9b (rt-27)  L 90         -0.046   -0.046 +0.056   0          0     0.542 mm2
 so-40     5455c9b (rt-28)  compact 75   +0.921   0      +0.098   0          0     0.544 mm2
 so-41     5455c9b (rt-28)  compact 90   -0.124   -0.145 +0.098   0          0     0.544 mm2
+cts-29a   5455c9b (rt-27)  L, tree      n/a      n/a    n/a      n/a        n/a   n/a
+cts-29b   5455c9b (rt-27)  L, tree      n/a      n/a    n/a      n/a        n/a   n/a
+cts-29c   5455c9b (rt-27)  L, tree      n/a      n/a    n/a      n/a        n/a   n/a
+cts-29d   5455c9b (rt-27)  L, tree      n/a      n/a    n/a      n/a        n/a   n/a
+cts-30c   5455c9b (rt-28)  compact, tr. n/a      n/a    n/a      n/a        n/a   n/a
+grt-29d   5455c9b (rt-27)  L, grt       -0.12    n/a    n/a      0          n/a   n/a
+grt-30d   5455c9b (rt-28)  compact, grt stopped  n/a    n/a      4          n/a   n/a
+rt-29a    5455c9b          L, routing   stopped  n/a    n/a      0          n/a   n/a
+rt-30a    5455c9b          compact, rt. stopped  n/a    n/a      0          n/a   n/a
+rt-29b    5455c9b          L, grt       stopped  n/a    n/a      0          n/a   n/a
+rt-30b    5455c9b          compact, grt stopped  n/a    n/a      0          n/a   n/a
+rt-29c    5455c9b          L, grt       stopped  n/a    n/a      0          n/a   n/a
+rt-30c    5455c9b          compact, grt stopped  n/a    n/a      0          n/a   n/a
+rt-29     5455c9b          L, routed    n/a      n/a    n/a      0          0     n/a
+rt-30     5455c9b          compact, rt. n/a      n/a    n/a      0          0     n/a
+so-42     5455c9b (rt-29)  L 75         +1.516   0      +0.037   0          0     0.542 mm2
+so-43     5455c9b (rt-29)  L 90         +0.447   0      +0.037   0          0     0.542 mm2
+so-44     5455c9b (rt-30)  compact 75   +1.109   0      +0.071   0          0     0.543 mm2
+so-45     5455c9b (rt-30)  compact 90   +0.064   0      +0.071   0          0     0.543 mm2
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -192,8 +211,12 @@ Records:
 * ``runs/rt-27.rst``: the layouts of the mended RTL of release 1.5, rt-27 (L) and rt-28
   (compact), their misses and the trunk corrections measured on them, with the sign-off runs
   so-38 to so-41.
+* ``runs/rt-29.rst``: the causes of rt-27's and rt-28's misses, the tree trials cts-29a to
+  cts-29d and cts-30c and the global-route trials (grt-29d, grt-30d, rt-29a to rt-29c and
+  rt-30a to rt-30c), and release 1.5's layouts rt-29 (L) and rt-30 (compact) of commit
+  de839f9, with the sign-off runs so-42 to so-45.
 
-``runs/signoff.csv`` holds the main figures of so-38 (rows ``valemount_des``), so-39
-(rows ``valemount_des_90``), so-40 (rows ``valemount_des_compact``) and so-41 (rows
+``runs/signoff.csv`` holds the main figures of so-42 (rows ``valemount_des``), so-43
+(rows ``valemount_des_90``), so-44 (rows ``valemount_des_compact``) and so-45 (rows
 ``valemount_des_compact_90``), written by ``signoff run --record``; the sign-off command's
 record check compares later runs with it.

@@ -11,7 +11,7 @@ hardened flat on sky130hd (about 37,000 cells and eight SRAMs) on an L-shaped ou
 closing at 75 MHz and, as a faster grade of the same layout, at 90 MHz, at ss, 1.60 V,
 100 C.
 
-![Routed design of the L (rt-26): units coloured by clock region, SRAMs named, core_clk trunk in red](doc/valemount_des_layout.png)
+![Routed design of the L (rt-29, release 1.5): units coloured by clock region, SRAMs named, core_clk trunk in red](doc/valemount_des_layout.png)
 
 The block comes on two outlines, each with its own layout and views: the L of release 1.3
 (3,100 x 2,655 um, the picture above) and the compact derivative of release 1.4, the same L
@@ -29,87 +29,83 @@ the shadows that the AHB slave samples have no reset. The bench has a test for e
 `+test=mends +seed=13`), which fails on the RTL before the mends; for the two reset-crossing
 defects only the probe bench, which adds the skew, shows the fault.
 
-**Release 1.5 is not signed off.** Its layouts, rt-27 (L) and rt-28 (compact), are `make
-signoff SIGNOFF_RECORD=1 THREADS=8` on clean checkouts of commit 5455c9b, and they miss
-targets that release 1.4.1 met:
+Release 1.5's layouts are rt-29 (L) and rt-30 (compact outline), each `make signoff
+SIGNOFF_RECORD=1 THREADS=8` on a clean checkout of commit de839f9, the flow of which mends
+the misses of the first layouts of this RTL (rt-27 and rt-28) at their causes
+(`runs/rt-29.rst`). One outline's sign-off runs had the machine at a time. Every figure
+below comes from these runs and the commit de839f9:
 
-* setup at 90 MHz on the SRAM read into the output register: L -0.046 ns (one endpoint),
-  compact -0.124 ns (two endpoints), at ss
-* core_clk insertion at ss: L 3.668 ns, compact 3.551 ns (limit 3.5 ns), and core_clk skew
-  over both legs on the L: 0.774 ns (limit 0.6 ns)
-* clock-pin slew at tt on the compact outline: 158 ps at 23 pins of the framer's frame
-  register (limit 150 ps)
+* so-42, the L at 75 MHz: `SIGNOFF PASS valemount_des: 29 passed`
+* so-43, the L at 90 MHz: `SIGNOFF PASS valemount_des_90: 29 passed`
+* so-44, the compact outline at 75 MHz: `SIGNOFF PASS valemount_des_compact: 29 passed`
+* so-45, the compact outline at 90 MHz: `SIGNOFF PASS valemount_des_compact_90: 29 passed`
 
-Each stands in `signoff/pending` with its cause (`runs/rt-27.rst`). Every other target is met
-on both outlines. The layout runs' own sign-off step ran all four sign-off runs at once, and memory ran out:
-the kernel ended one router of each routing check and the L's 75 MHz run. The sign-off runs
-of record are therefore so-39 (L, 90 MHz), so-40 and so-41 (compact, 75 and 90 MHz) from
-the layout runs (commit 5455c9b), and so-38 (L, 75 MHz), a `signoff run
-signoff/valemount_des.toml --record` on a checkout of commit 5b8f99b whose build folder
-linked rt-27's results: so-38 ended `SIGNOFF PASS valemount_des: 29 passed`, so-39 `SIGNOFF FAIL
-valemount_des_90: 27 passed; failed: routing, slack`, so-40 `SIGNOFF FAIL
-valemount_des_compact: 28 passed; failed: clocks` and so-41 `SIGNOFF FAIL
-valemount_des_compact_90: 26 passed; failed: routing, slack, clocks`. The L at 75 MHz thus
-passes every check of the sign-off command, but the project's own clock report misses
-core_clk insertion and skew on that layout, so no configuration of release 1.5 is signed
-off.
+**The compact outline of release 1.5 is signed off** at both grades: both sign-off runs end
+`SIGNOFF PASS`, and every own check passed. Its step runner was stopped once its sign-off
+runs had ended, to save time, and the remaining steps of `make signoff` (power, clock
+reports, floorplan, slot latency, scan shift, four-state check, record and layout checks)
+ran by hand with the same commands in the same checkout (`runs/rt-29.rst`).
 
-**The last signed-off release is 1.4.1** (commit f6565a6, both outlines at both grades, RTL
-before the mends). Its layouts, views and figures are in `doc/release_notes.rst` and
-`runs/rt-25.rst`. It carries the four defects above.
+**The L of release 1.5 is not signed off.** It passes every check of the sign-off command in
+both grades, but the project's own clock report misses core_clk insertion: 3.564 ns at ss
+against 3.5 ns, at `u_output/fetch_tag_q[4]` in the output port's region, whose sinks
+routed later against the tree step's estimate than the other regions' did. That item stands
+in `signoff/pending`. The last signed-off release of the L is 1.4.1 (commit f6565a6, RTL
+before the mends, `runs/rt-25.rst`).
 
-| target | limit | L, 75 MHz (so-38) | L, 90 MHz (so-39) | compact, 75 MHz (so-40) | compact, 90 MHz (so-41) |
+| target | limit | L, 75 MHz (so-42) | L, 90 MHz (so-43) | compact, 75 MHz (so-44) | compact, 90 MHz (so-45) |
 |---|---|---|---|---|---|
-| setup slack, func, ss / tt / ff | >= 0 | +0.999 / +3.199 / +4.165 ns | **-0.046** / +2.154 / +3.120 ns | +0.921 / +3.121 / +4.134 ns | **-0.124** / +2.076 / +3.089 ns |
-| hold slack, func, ss / tt / ff | >= 0 | +0.056 / +0.147 / +0.076 ns | +0.056 / +0.147 / +0.076 ns | +0.214 / +0.166 / +0.098 ns | +0.214 / +0.166 / +0.098 ns |
-| setup slack, shift, ss / tt / ff | >= 0 | +7.930 / +10.396 / +11.416 ns | +5.708 / +8.174 / +9.194 ns | +7.140 / +9.962 / +11.153 ns | +4.918 / +7.740 / +8.931 ns |
-| hold slack, shift, ss / tt / ff | >= 0 | +0.379 / +0.147 / +0.076 ns | +0.379 / +0.147 / +0.076 ns | +0.514 / +0.209 / +0.102 ns | +0.514 / +0.209 / +0.102 ns |
-| port skew at the port registers, shift, ss | <= 1.2 ns | 1.123 ns | same layout | 1.111 ns | same layout |
-| core_clk insertion, ss / tt / ff (SRAM pins included) | <= 3.5 ns | **3.668** / 2.065 / 1.361 ns | same layout | **3.551** / 1.992 / 1.340 ns | same layout |
-| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | **0.774** / 0.457 / 0.283 ns | same layout | 0.577 / 0.331 / 0.235 ns | same layout |
-| clock arrival at every regional gate (17), ss | <= 1.2 ns | 0.822 ns at most | same layout | 0.820 ns at most | same layout |
+| setup slack, func, ss / tt / ff | >= 0 | +1.516 / +3.565 / +4.408 ns | +0.447 / +2.499 / +3.285 ns | +1.109 / +3.250 / +4.221 ns | +0.064 / +2.205 / +3.176 ns |
+| hold slack, func, ss / tt / ff | >= 0 | +0.037 / +0.160 / +0.094 ns | +0.037 / +0.160 / +0.094 ns | +0.220 / +0.163 / +0.071 ns | +0.220 / +0.163 / +0.071 ns |
+| setup slack, shift, ss / tt / ff | >= 0 | +7.952 / +10.400 / +11.421 ns | +5.730 / +8.178 / +9.199 ns | +7.126 / +9.958 / +11.153 ns | +4.904 / +7.736 / +8.931 ns |
+| hold slack, shift, ss / tt / ff | >= 0 | +0.522 / +0.203 / +0.094 ns | +0.522 / +0.203 / +0.094 ns | +0.483 / +0.172 / +0.071 ns | +0.483 / +0.172 / +0.071 ns |
+| port skew at the port registers, shift, ss | <= 1.2 ns | 1.124 ns | same layout | 1.011 ns | same layout |
+| core_clk insertion, ss / tt / ff (SRAM pins included) | <= 3.5 ns | **3.564** / 2.012 / 1.328 ns | same layout | 3.495 / 1.951 / 1.305 ns | same layout |
+| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | 0.539 / 0.329 / 0.205 ns | same layout | 0.476 / 0.262 / 0.184 ns | same layout |
+| clock arrival at every regional gate (17), ss | <= 1.2 ns | 0.820 ns at most | same layout | 0.815 ns at most | same layout |
 | core flops behind a regional gate | >= 90% | 98.61% | same layout | 98.61% | same layout |
-| fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.168 / 0.074 ns | same layout | 2.185 / 0.085 ns | same layout |
-| clock-pin slew at tt | <= 150 ps | 135 ps | same layout | **158 ps** | same layout |
+| fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.178 / 0.076 ns | same layout | 2.183 / 0.089 ns | same layout |
+| clock-pin slew at tt | <= 150 ps | 133 ps | same layout | 140 ps | same layout |
 | slew limit (0.75 ns) and SRAM output load, every corner | none over | none over | none over | none over | none over |
 | forward slot marker to first back-channel word, pin to pin | <= 360 ns | 250.2 ns | 242.1 ns | 250.8 ns | 242.7 ns |
 | drain of a 1,920-pixel line | <= 480 cycles | 480 cycles | 480 cycles | 480 cycles | 480 cycles |
 | static IR drop per rail (8 mW per SRAM) | <= 3% | 0.040% (0.71 mV) | same | 0.040% (0.71 mV) | same |
-| power on the workload, tt | 75 MHz: <= 98.0 mW | 96.8 mW | no target | 97.1 mW | no target |
+| power on the workload, tt (power report) | 75 MHz: <= 98.0 mW | 97.0 mW | no target | 97.1 mW | no target |
 | DRC, LVS, antenna | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| router check (rules, opens, shorts) | pass | pass | not judged (router ended by the OOM killer) | pass | not judged (router ended by the OOM killer) |
+| router check (rules, opens, shorts) | pass | pass | pass | pass | pass |
 | die area (bounding box) | <= 8,230,500 um2 (L), <= 7,400,000 um2 (compact) | 8,230,500 um2 | same | 7,387,300 um2 | same |
-| placed cells, cell area | | 44,923 cells, 0.542 mm2 | same | 45,005 cells, 0.544 mm2 | same |
+| placed cells, cell area |  | 44,891 cells, 0.542 mm2 | same | 44,886 cells, 0.543 mm2 | same |
 | scan chains, shift through every chain (final netlist) | 8 chains | 8 of 8 pass | same | 8 of 8 pass | same |
 | no control output unknown after reset (final netlist) | none | none | same | none | same |
 | RTL coverage, lines / branches | >= 90% | 100% / 100% (one listed exclusion) | same RTL | same RTL | same RTL |
-| mutants caught, general / control | >= 85% / 70% | 90% / 90% (27 of 30, 18 of 20) | 90% / 75% (bench before the mends run) | 90% / 75% (same) | 90% / 75% (same) |
+| mutants caught, general / control | >= 85% / 70% | 90% / 85% (27 of 30, 17 of 20) | 90% / 85% (27 of 30, 17 of 20) | 90% / 85% (27 of 30, 17 of 20) | 90% / 85% (27 of 30, 17 of 20) |
 
 Timing uses parasitics extracted from the routed layout, 5% OCV and the specification's
 uncertainty. The SRAMs have a typical Liberty view only, so every figure on a path through
 them, and the power, are estimates. Valemount-DES is one flat level, so flat timing across a
-hierarchy does not apply.
+hierarchy does not apply. The clock figures come from `scripts/clock_report.tcl` in `make
+signoff`, the power from `make power-report`.
 
 What is closed:
 
 * The four RTL defects, each with its test in the bench (`doc/verification.rst`, Mended
   defects), and the reference model's two shared faults.
-* On both outlines of the mended RTL: setup at 75 MHz, hold at every corner in both modes,
-  the port budgets, port skew, fwd_clk, signal slew and load, slot latency, drain, IR drop,
-  DRC, LVS, antennas, die area, the 75 MHz power goal, the scan shift through every chain and
-  the four-state reset check.
+* On the compact outline: every target, in both grades, of the sign-off command and of the project's own checks.
+* On the L: every check of the sign-off command in both grades, core_clk skew, fwd_clk, the
+  clock-pin slew, the 75 MHz power goal, slot latency, drain, the scan shift and the
+  four-state reset check.
 
 What is open, or known and left as it is:
 
-* The misses listed above, in `signoff/pending`. `make trunk-corrections` on rt-27 and rt-28
-  measured new trunk allowances (region 6 of the L +0.15 ns, median shifts 0.330 and
-  0.309 ns), which no layout has taken yet; taking region 6 earlier also takes the capture
-  clock of the 90 MHz SRAM read paths earlier.
+* core_clk insertion on the L, 0.064 ns over its limit (`signoff/pending`). `make
+  trunk-corrections` on rt-29 gives region 6 an allowance of +0.18 ns, which no layout has
+  taken yet (`runs/rt-29.rst`).
+* The compact outline meets core_clk insertion by 5 ps and its 90 MHz setup by 0.064 ns,
+  on the SRAM read into the output register (an estimate on the typical-only SRAM view).
 * The plain bench, and so the sign-off command's bench check, passes on the RTL before the
   mends for the two reset-crossing defects; only the probe bench (`make probes`, in CI)
-  fails there. Mutant 104 cannot be made visible at the ports.
-* The compact trunk corrections in `flow/trunk_compact.tcl` were measured on rt-20 and the
-  L's on rt-16, both for the netlist before the mends.
+  fails there. Mutant 104 cannot be made visible at the ports. In so-42 to so-45 the proof of
+  mutant 97 (a zero increment in the counters) did not finish, so it counts as a survivor.
 
 ## RTL freeze
 
@@ -188,14 +184,20 @@ the scan shift simulation and the four-state check on the final netlist. It ends
 needed; the clock report reads the clock slew against the design limit anyway.
 
 The trunk of each outline takes its routing allowances from `flow/trunk_l.tcl` or
-`flow/trunk_compact.tcl`. `make trunk-corrections OUTLINE=compact TRUNK_RUN=ID` measures each
+`flow/trunk_compact.tcl`. `make trunk-corrections OUTLINE=l|compact TRUNK_RUN=ID` measures each
 region's routed latest sink against the tree step's estimate on the outline's routed layout
-and writes the file again, which reruns the flow from the tree step.
+and writes the file again, which reruns the flow from the tree step. `TRUNK_KEEP_NONE="2 4"`
+gives the regions named no allowance, for regions whose leaf trees the flow now builds
+otherwise than in the measured layout. The files in use were written from rt-27 (L) and
+rt-28 (compact outline).
 
 ## Releases
 
-Release 1.5 (RTL commit 5455c9b) mends four RTL defects and is not signed off: its layouts
-rt-27 and rt-28 miss the targets listed under Status (`runs/rt-27.rst`).
+Release 1.5 (RTL commit 5455c9b, layouts of commit de839f9) mends four RTL defects. Its
+layouts are rt-29 (L) and rt-30 (compact outline) with the sign-off runs so-42 to so-45
+(`runs/rt-29.rst`). The compact outline is signed off at both grades. The L is not signed off: it misses core_clk insertion
+(listed under Status). The first layouts of this RTL, rt-27 and rt-28 (`runs/rt-27.rst`),
+missed the targets that the flow of de839f9 mends.
 
 Release 1.4.1 (commit f6565a6): both outlines rebuilt with the repeated weak-driver screen,
 the L as rt-26 (so-30, so-31) and the compact outline as rt-25 (so-32, so-33), and the
@@ -242,14 +244,14 @@ signed off. `doc/release_notes.rst` lists what each contains and its known limit
 | `doc/` | specification, interface, design review, verification |
 | `runs/` | table of runs, a record of each run that decided something, `signoff.csv` |
 | `eco/` | the closure ECO script of runs eco-1 and eco-2 (not adopted), outside make and CI. It runs at commit 24673cf, where it is `flow/eco.tcl` behind `make eco` |
-| `eco/read_path_sizing/` | the sizing ECO trial eco-3 on rt-27 and rt-28 (not adopted, outside make and CI, `runs/rt-27.rst`); `run_eco.sh` runs it from a scratch folder holding a checkout in `src/` and the hand-off database and SPEF in `before/` |
+| `eco/read_path_sizing/` | the sizing ECO trial eco-3 on rt-27 and rt-28 (not adopted, outside make and CI, `runs/rt-27.rst`). It runs at commit 687bf23 on the hand-off database and SPEF of rt-27 or rt-28 (layouts of commit 5455c9b); `run_eco.sh` runs it from a scratch folder holding a checkout in `src/` and those views in `before/` |
 
 ## Main targets
 
 | target | result |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` | flow stages under `build/flow/` (`OUTLINE=compact`: `build/compact/flow/`), each rerun when the content of its inputs changes |
-| `make trunk-corrections OUTLINE=compact` | the trunk allowances measured on the outline's routed layout |
+| `make trunk-corrections OUTLINE=l\|compact` | the trunk allowances measured on the outline's routed layout |
 | `make handoff`, `make slot-latency GRADE=75\|90` | hand-off views of both grades in `build/handoff/` (`OUTLINE=compact`: `build/compact/handoff/`), slot latency with routed delays |
 | `make paths GRADE=75\|90` | the ten worst setup paths of each mode at ss and hold paths at ff, from the hand-off views, with the grade's constraints |
 | `make class-report GRADE=75\|90` | setup slack at ss by path class on the hand-off database |
