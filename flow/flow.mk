@@ -18,6 +18,11 @@ FLOOR_INPUTS   := flow/outline_$(OUTLINE).mk flow/pins.tcl flow/scan_swap.tcl fl
 PLACE_INPUTS   := flow/read_buffers.tcl flow/place_ports.tcl flow/scan_stitch.tcl flow/padding.tcl flow/place_repair.tcl
 CTS_INPUTS     := flow/clock_trunk.tcl flow/trunk_$(OUTLINE).tcl flow/post_cts.tcl
 GRT_INPUTS     := flow/global_route.tcl flow/global_route_check.tcl flow/padding.tcl
+# Outlines whose global route ends with the trunk detour trim (flow/global_route_detours.tcl, which then runs
+# flow/global_route_check.tcl); the file enters their global route stamp only.
+TRUNK_DETOUR_OUTLINES := l
+GRT_DETOURS    := $(if $(filter $(OUTLINE),$(TRUNK_DETOUR_OUTLINES)),flow/global_route_detours.tcl)
+GRT_INPUTS     += $(GRT_DETOURS)
 ROUTE_INPUTS   := flow/final_report.tcl
 
 # Each stage's stamp takes the sections of flow/config.mk that no earlier stage reads, named by the first
@@ -78,7 +83,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sha
-	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_1_grt $(if $(GRT_DETOURS),POST_GLOBAL_ROUTE_TCL=$(CURDIR)/$(GRT_DETOURS))
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
