@@ -16,9 +16,9 @@ Runs so-14 and so-15 are the sign-off runs of the layout run rt-18 at 75 MHz and
 Rows D1 to D4 come from the review of the compact outline (release 1.4) against the
 requirements, the locked limits and the scripts and figures of release 1.3, and rows K1
 to K7 review the flow and script changes that the derivative brought. Rows K8 and K9 come
-from release 1.4.1, which rebuilt both outlines (rt-25 compact, rt-26 L). Rows E1 to E6 come
-from release 1.5, which mends four RTL defects (commit 5455c9b), and from its layouts rt-27
-and rt-29 (L) and rt-28 and rt-30 (compact). The compact outline's
+from release 1.4.1, which rebuilt both outlines (rt-25 compact, rt-26 L). Rows E1 to E4 come
+from release 1.5, which mends four RTL defects (commit 5455c9b), and rows E5 to E8 from its
+layouts rt-27, rt-29 and rt-31 (L) and rt-28 and rt-30 (compact). The compact outline's
 first layout is rt-20 and its release layout rt-24, with the sign-off runs so-24 (75 MHz)
 and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
 
@@ -588,8 +588,8 @@ and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
        whose loads lie in groups more than 200 um apart gets a clone of its buffer for each
        group, the leaf nets of every tree are split, the trunk trim ends on the smaller
        padding count, the trunk allowances come from rt-27 and rt-28, and global route
-       repairs setup to a 0.4 ns margin against the constraints read again. The L still
-       misses core_clk insertion (row E6).
+       repairs setup to a 0.4 ns margin against the constraints read again. The L's
+       insertion needed rows E6 and E7 as well, and still misses it (row E8).
      - rt-29, rt-30, their clock reports and the sign-off runs so-42 to so-45.
    * - E6
      - medium
@@ -598,6 +598,28 @@ and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
        0.139 ns earlier than its estimate against a median of 0.315 ns on rt-29, much as on
        rt-27 (0.184 against 0.330 ns), so its shift belongs to its place in the output
        port's channel, and the L missed core_clk insertion (3.564 ns).
-     - None yet. ``make trunk-corrections`` on rt-29 gives region 6 +0.18 ns; the next
-       layout of the L takes it. The miss stands in ``signoff/pending``.
-     - rt-29 (clock report at ss).
+     - The L's allowances come from rt-29 with no region kept at zero (commit 38923db):
+       region 6 +0.18 ns. In rt-31 region 6's latest sink routed at 3.284 ns.
+     - rt-31 (clock report at ss, ``runs/rt-31.rst``).
+   * - E7
+     - medium
+     - Global route took region 15's tap net of the L 250 um round a crowded stretch of the
+       channel after the timing repair (rt-31a), so the region's sinks read 0.137 ns later
+       than in rt-29 at global route, which the trunk allowances do not foresee.
+     - The L's global route ends with a trim that takes trunk padding off a region whose tap
+       arrives late on the global routes against the placement estimate (commit df068c7,
+       ``flow/global_route_detours.tcl``).
+     - rt-31a and rt-31 (clock report on the global routes and at ss routed).
+   * - E8
+     - medium
+     - The trunk allowances are good to about 0.1 ns, as much as the margin under the
+       insertion limit, and a padding cell is worth about twice as much routed as in the
+       tree step's estimate. rt-31's first routing gave region 9 two cells more than rt-29,
+       and its latest sink at 3.511 ns set core_clk insertion.
+     - None yet, and the L misses core_clk insertion by 0.011 ns (``signoff/pending``). A
+       trim of the padding on the extracted routes before the fill cells
+       (``eco/route_trunk_trim/``) took two cells off region 9, but the detailed router, run
+       again after a pin lost its access point, left 593 metal spacing violations on the
+       trunk nets, so it was not adopted.
+     - rt-31 (clock report at ss) and the trial of ``eco/route_trunk_trim/`` on its routed
+       database (``runs/rt-31.rst``).

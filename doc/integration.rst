@@ -11,11 +11,10 @@ edge, and the video stream leaves on the bottom edge.
 This guide gives what you need to place, supply, clock, time and test a copy of release
 1.5, on either of its two outlines (see Compact outline). Where a section gives the L's
 figures only, those of the compact outline are in the run record of its layout rt-30
-(``runs/rt-29.rst``).
-The power of the compact outline below is still that of rt-25, its layout of release
-1.4.1. The L of release 1.5 is not signed off, because core_clk misses its insertion
-limit (see Caveats). The compact outline of release 1.5 is signed off: so-44 (75 MHz) ended ``SIGNOFF PASS
-valemount_des_compact: 29 passed`` and so-45 (90 MHz) ``SIGNOFF PASS
+(``runs/rt-29.rst``). The L of release 1.5 is not signed off, because core_clk misses
+its insertion limit (see Caveats). The compact outline of release 1.5 is signed off. Its
+layout rt-30 was judged again at commit df068c7, and so-46 (75 MHz) ended ``SIGNOFF PASS
+valemount_des_compact: 29 passed`` and so-47 (90 MHz) ``SIGNOFF PASS
 valemount_des_compact_90: 29 passed``. Both outlines have a new placement and clock
 tree for the RTL of release 1.5. The ports and registers are specified in
 ``doc/interface.rst`` and the design in ``doc/plan.rst``. Release 1.3 is one layout in
@@ -26,39 +25,44 @@ registers are those of release 1.2, and the ports behave the same in both grades
 for cycle. The core copy of ``hresetn`` is released one hclk cycle later than in release
 1.2 (see Resets).
 
-Every figure of the L below comes from the routed run rt-29, from its sign-off runs
-so-42 (75 MHz, ``signoff/valemount_des.toml``) and so-43 (90 MHz,
-``signoff/valemount_des_90.toml``), or from the power runs of rt-29, as each table says.
-A figure that depends on the core_clk period is given for each grade. Run rt-29 is
-``make signoff SIGNOFF_RECORD=1 THREADS=8`` on a clean checkout of commit de839f9.
-Synthesis, floorplan and placement were taken from the build folder of rt-27, the first
-layout of release 1.5, because their inputs did not change, and the tree step and global
-route ran on the same flow before it was committed. The placement database of rt-29 is
-therefore byte for byte that of rt-27, and so are the abstract, the supply grid and the
-scan chains. The placement and the scan chains are not those of release 1.4.1, whose RTL
-differs. Against release 1.4.1 the flow splits the leaf trees by group, so that a branch
-net whose loads lie in groups more than 200 um apart gets a clone of its buffer for each
-group, and it splits the leaf nets of every tree, those of fwd_clk, bc_clk and hclk
-included. The trunk trim ends on the smaller padding count when a region's padding
-swings between two, and the trunk allowances are measured on rt-27 and rt-28 (see Core
-clock trunk latency). Global route reads the constraints again and repairs setup to a
-margin of 0.4 ns instead of 0.15 ns, with 100 congestion rounds instead of 30. The
-layout was closed with the 90 MHz constraints. Run so-42 ended ``SIGNOFF PASS
-valemount_des: 29 passed`` and so-43 ``SIGNOFF PASS valemount_des_90: 29 passed``, and
-both reports name the same GDS and database. Of the 21 steps of ``make signoff``, 20
-passed, among them the hand-off views and their checks, the power runs, the floorplan
-check, the slot latency of each grade and the scan shift and X simulations. The clock
-report at ss failed, because core_clk reaches its latest register 3.564 ns after the
-block pin against the 3.5 ns limit, so the L of release 1.5 is not signed off (see
-Caveats). Figures of release 1.2 (rt-15, so-10 and pwr-3) are given for comparison only.
-Coordinates are in um in the block's own frame, in R0 with the origin at the lower left
-corner of the bounding box.
+Every figure of the L below comes from the routed run rt-31, from its sign-off runs
+so-48 (75 MHz, ``signoff/valemount_des.toml``) and so-49 (90 MHz,
+``signoff/valemount_des_90.toml``), as each table says. The power runs and the project's
+own checks of rt-31 had not ended when this guide was written, so the power of the L,
+the clock figures at tt and ff and in the shift mode, the slot latency and the scan
+shift simulation are still those of rt-29 and say so. A figure that depends on the
+core_clk period is given for each grade. Run rt-31 is ``make signoff SIGNOFF_RECORD=1
+THREADS=8`` on a clean checkout of commit df068c7. Its build folder held the synthesis,
+floorplan and placement results of rt-29, whose inputs did not change, so their content
+stamps were equal and the run left them alone. The tree step and global route ran in
+that folder on the same content before the run. Detailed routing ran in a first ``make
+signoff`` of the same checkout, which was stopped during its hand-off step, and the run
+given here found every stage of the flow up to date. The placement database of rt-31 is
+therefore byte for byte that of rt-29 and of rt-27, the first layout of release 1.5, and
+so are the abstract, the supply grid and the scan chains. The placement and the scan
+chains are not those of release 1.4.1, whose RTL differs. Against release 1.4.1 the flow
+splits the leaf trees by group, so that a branch net whose loads lie in groups more than
+200 um apart gets a clone of its buffer for each group, and it splits the leaf nets of
+every tree, those of fwd_clk, bc_clk and hclk included. The trunk trim ends on the
+smaller padding count when a region's padding swings between two. The trunk allowances
+of the L are measured on rt-29 and those of the compact outline on rt-28 (see Core clock
+trunk latency). Global route reads the constraints again and repairs setup to a margin
+of 0.4 ns instead of 0.15 ns, with 100 congestion rounds instead of 30. On the L it ends
+by taking trunk padding off a region whose tap arrives late on the global routes. The
+layout was closed with the 90 MHz constraints. Run so-48 ended ``SIGNOFF PASS
+valemount_des: 29 passed`` and so-49 ``SIGNOFF PASS valemount_des_90: 29 passed``, and
+both reports name the same GDS and database. The hand-off views passed their checks. The
+clock report at ss, which ``make handoff`` writes, shows core_clk reaching its latest
+register 3.511 ns after the block pin against the 3.5 ns limit, so the L of release 1.5
+is not signed off (see Caveats). Figures of release 1.2 (rt-15, so-10 and pwr-3) are
+given for comparison only. Coordinates are in um in the block's own frame, in R0 with
+the origin at the lower left corner of the bounding box.
 
 Outline
 -------
 
 ================================== ===================================================
-item                               value (rt-29)
+item                               value (rt-31)
 ================================== ===================================================
 bounding box                       3,100 x 2,655 um (8.231 mm2)
 outline                            L with corners (0, 0), (3100, 0), (3100, 1350),
@@ -72,11 +76,11 @@ abstract                           ``CLASS BLOCK``, ``SIZE 3100 BY 2655``, no
                                    pwell, li1 and met1 to met5 drawn as the L polygon
 ================================== ===================================================
 
-The floorplan, the pins and the supply grid are built as in release 1.2. The abstract
-of rt-29 is the same file as that of rt-27, byte for byte, and every figure that this
-guide gives from rt-29 for the outline, the keep-out, the pins and the supply is the one
-it gave for release 1.4.1. A chip floorplan made for release 1.2 therefore holds for
-both grades of release 1.5.
+The floorplan, the pins and the supply grid are built as in release 1.2. The abstract of
+rt-31 is the same file as those of rt-29 and rt-27, byte for byte, and every figure that
+this guide gives from rt-31 for the outline, the keep-out, the pins and the supply is
+the one it gave for release 1.4.1. A chip floorplan made for release 1.2 therefore holds
+for both grades of release 1.5.
 
 Compact outline
 ~~~~~~~~~~~~~~~
@@ -152,7 +156,7 @@ outside the L and keep each layer's minimum spacing to the two inner edges, apar
 from the wires that land on the pins.
 
 ============ ====================================================================
-inner edge   what the block has at the edge (rt-29)
+inner edge   what the block has at the edge (rt-31)
 ============ ====================================================================
 vertical     the edge x = 1,550 um runs from y = 1,350 to 2,655 um. Back-channel
              pins on met3 at y = 1,420.18 to 1,488.18 reach 1.2 um into the
@@ -174,7 +178,7 @@ horizontal edges. The position is the pin's centre along its edge, and bit 0 of 
 bus lies at the first position given.
 
 ================================ =========== ===== ======================== ==============================
-pins                             edge        layer position (rt-29)         connects to
+pins                             edge        layer position (rt-31)         connects to
 ================================ =========== ===== ======================== ==============================
 ``test_clk``                     left        met3  y = 989.74               chip test clock, 25 MHz
 ``scan_mode``, ``scan_en``       left        met3  y = 996.54, 1,003.34     chip test control
@@ -227,7 +231,7 @@ pins. The SRAM supply rings (``vccd1``, ``vssd1`` on met4) join the met5 straps 
 a macro grid.
 
 ================================ =================================================================
-item (rt-29)                     value
+item (rt-31)                     value
 ================================ =================================================================
 met5 pins                        97 straps for each net, 1.6 um wide. VSS centres at
                                  y = 16.32 + 27.2 k um and VDD centres at y = 29.92 + 27.2 k um,
@@ -284,8 +288,8 @@ network draws 10% more at 90 MHz and the sequential cells 8% more.
 
 The sign-off command computes its own figure at tt on the same workload, from a
 simulation of its own and with the same SRAM constant. The 75 MHz configuration holds
-it to 98.0 mW, 30% below release 1.1, and so-42 met it with 97.24 mW. The 90 MHz
-configuration sets no power target, and so-43 measured 99.29 mW. Against release 1.2
+it to 98.0 mW, 30% below release 1.1, and so-48 met it with 97.26 mW. The 90 MHz
+configuration sets no power target, and so-49 measured 99.31 mW. Against release 1.2
 the workload power at tt is:
 
 ========================================== ============= ============= =============
@@ -298,18 +302,18 @@ clock network                              9.96          10.39         11.40
 sequential                                 11.61         11.61         12.55
 combinational                              7.44          8.11          8.21
 total                                      95.91         97.01         99.06
-sign-off command (so-10, so-42, so-43)
-total (``power_mw``)                       96.63         97.24         99.29
-clock network (``clock_power_mw``)         9.86          10.28         11.30
+sign-off command (so-10, so-48, so-49)
+total (``power_mw``)                       96.63         97.26         99.31
+clock network (``clock_power_mw``)         9.86          10.29         11.31
 SRAMs with constant (``macro_power_mw``)   66.92         66.91         66.91
 ========================================== ============= ============= =============
 
 At 75 MHz the workload power at tt is 1.10 mW above release 1.2 (pwr-3 against the power
 run of rt-29), most of it in the output port (0.65 mW), whose output register takes
 TREADY on its enable alone since release 1.3 and holds the next beat in registers. The
-sign-off figure is 0.23 mW above the power run at both periods (0.72 mW in 1.2). The
-difference lies mostly in the combinational cells (8.44 against 8.11 mW at 75 MHz) and
-has not been traced further.
+sign-off figures of rt-29 (so-42, so-43) were 0.23 mW above its power runs at both
+periods (0.72 mW in 1.2). The difference lies mostly in the combinational cells (8.44
+against 8.11 mW at 75 MHz, so-48 also reads 8.44 mW) and has not been traced further.
 
 By unit, at tt, the Liberty power of the cells under each top-level instance (without
 the SRAM constant) is as follows. The top level holds the clock trunk and tree cells,
@@ -343,42 +347,44 @@ for a marker.
 Power of the compact outline
 """"""""""""""""""""""""""""
 
-The power runs of rt-25 (``make power-report OUTLINE=compact GRADE=75`` and ``GRADE=90``
-in its ``make signoff``) measured the compact layout in the same way:
+The power runs of rt-30 in its ``make signoff`` at commit df068c7 (``make power-report
+OUTLINE=compact GRADE=75`` and ``GRADE=90``) measured the compact layout in the same way:
 
 ============================ =============== =============== =============== =============== =============== ===============
-mW, 75 / 90 MHz (rt-25)      workload ss     workload tt     workload ff     idle ss         idle tt         idle ff
+mW, 75 / 90 MHz (rt-30)      workload ss     workload tt     workload ff     idle ss         idle tt         idle ff
 ============================ =============== =============== =============== =============== =============== ===============
 SRAM (estimate)              2.90 / 2.90     2.90 / 2.90     2.90 / 2.90     0.14 / 0.14     0.14 / 0.14     0.14 / 0.14
 SRAM constant                64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00
-clock network                8.39 / 9.25     10.22 / 11.27   11.60 / 12.79   2.72 / 2.88     3.29 / 3.49     3.74 / 3.96
-sequential                   8.88 / 9.60     11.66 / 12.61   13.45 / 14.55   2.58 / 2.64     3.19 / 3.26     3.68 / 3.76
-combinational                6.91 / 7.00     8.22 / 8.31     9.01 / 9.12     0.15 / 0.15     0.01 / 0.01     0.02 / 0.02
-total                        91.08 / 92.74   96.99 / 99.09   100.95 / 103.35 69.59 / 69.81   70.64 / 70.91   71.57 / 71.88
+clock network                8.53 / 9.38     10.39 / 11.42   11.78 / 12.96   2.64 / 2.79     3.20 / 3.38     3.63 / 3.84
+sequential                   8.85 / 9.57     11.63 / 12.57   13.41 / 14.50   2.58 / 2.64     3.19 / 3.26     3.67 / 3.76
+combinational                6.91 / 6.99     8.21 / 8.31     9.00 / 9.11     0.14 / 0.14     0.01 / 0.01     0.02 / 0.02
+total                        91.19 / 92.83   97.12 / 99.20   101.08 / 103.47 69.50 / 69.71   70.54 / 70.80   71.47 / 71.76
 ============================ =============== =============== =============== =============== =============== ===============
 
-Against the L of release 1.4.1 (the power runs of rt-26), rt-25 drew 0.31 mW more on the
-workload at tt at 75 MHz and 0.36 mW more at 90 MHz, most of it in the clock network
-(0.21 and 0.25 mW), whose trunk the corrections of the compact outline pad differently.
-The sign-off command read 97.23 mW at 75 MHz on rt-25 (so-32), under the goal of
-98.0 mW, and 99.43 mW at 90 MHz on rt-30 (so-45).
+Against the L of release 1.5 (the power runs of rt-29), rt-30 drew 0.11 mW more on the
+workload at tt at 75 MHz and 0.14 mW more at 90 MHz, most of it in the combinational
+logic (about 0.1 mW in both grades). The clock networks of the two outlines differ by
+0.02 mW at most. By unit, the top level draws 0.18 mW more at 75 MHz and ``u_decoder``
+0.08 mW more, while the four line buffers draw an estimated 0.20 mW less. The sign-off
+command read 97.35 mW at 75 MHz (so-46), under the goal of 98.0 mW, and 99.43 mW at
+90 MHz (so-47).
 
 ======================================= ============ ============ ============ ============
-unit, mW, tt (rt-25)                    workload 75  workload 90  idle 75      idle 90
+unit, mW, tt (rt-30)                    workload 75  workload 90  idle 75      idle 90
 ======================================= ============ ============ ============ ============
-top level (clock trunk and trees)       12.772       13.847       3.224        3.411
-``u_decoder``                           5.619        6.056        0.004        0.004
-``u_lb0`` to ``u_lb3`` (estimate)       4.919        4.922        0.144        0.144
-``u_counters``                          0.205        0.241        0.090        0.108
-``u_fwd_fifo``                          2.597        2.622        1.778        1.789
-``u_aligner``                           1.427        1.427        0.474        0.474
-``u_demux``                             1.260        1.401        0.001        0.001
+top level (clock trunk and trees)       13.060       14.124       3.130        3.298
+``u_decoder``                           5.654        6.085        0.004        0.004
+``u_lb0`` to ``u_lb3`` (estimate)       4.775        4.777        0.143        0.143
+``u_counters``                          0.207        0.243        0.089        0.107
+``u_fwd_fifo``                          2.559        2.584        1.766        1.777
+``u_aligner``                           1.424        1.424        0.474        0.474
+``u_demux``                             1.249        1.389        0.001        0.001
 ``u_cmd_queue``                         1.038        1.182        0.001        0.001
-``u_resp_fifo``                         0.899        1.071        0.064        0.070
-``u_output``                            1.272        1.273        0.003        0.003
-``u_ahb``                               0.455        0.455        0.442        0.442
-seven smaller units                     0.526        0.595        0.415        0.468
-total                                   32.989       35.092       6.640        6.915
+``u_resp_fifo``                         0.883        1.053        0.057        0.062
+``u_output``                            1.273        1.274        0.003        0.003
+``u_ahb``                               0.454        0.454        0.442        0.442
+seven smaller units                     0.544        0.611        0.434        0.487
+total                                   33.120       35.201       6.543        6.799
 ======================================= ============ ============ ============ ============
 
 IR drop
@@ -386,7 +392,7 @@ IR drop
 
 The specification allows a static drop of 3% on each rail, with 8 mW for each SRAM.
 The block itself uses 0.040% of the supply at tt on the workload (0.714 mV on VSS and
-0.698 mV on VDD) in both grades (so-42 and so-43), an estimate like the power it rests
+0.698 mV on VDD) in both grades (so-48 and so-49), an estimate like the power it rests
 on. Both worst points lie at SRAMs of the far leg (``u_lb3/u_sram_odd`` on VSS and
 ``u_lb2/u_sram_odd`` on VDD). The figure is computed with every met5 pin held at the supply over its whole
 length, so it covers the drop from the met5 straps down to the cells and nothing above
@@ -404,7 +410,7 @@ are 1, every domain runs from ``test_clk`` and every clock gate, the SRAM port g
 included, is transparent.
 
 =========== ========= ======================================== ========================================
-clock       period    root mux (rt-29)                         tree
+clock       period    root mux (rt-31)                         tree
 =========== ========= ======================================== ========================================
 core_clk    13.333 ns ``u_clock_reset/u_core_clk_mux``,        gate bank at the pin with 17 regional
             (75 MHz), ``mux2_8`` at the pin                    gates, pre-placed trunks to 17 regions
@@ -466,7 +472,7 @@ release 1.3 they are clocked through two delay cells (``clock_enable_delay_0`` a
 ``clock_enable_delay_1``, ``clkdlybuf4s50_2``) and the buffer ``clock_enable``, so that
 they are clocked shortly before the leaves whose registers feed their terms. At the
 root they lost about 2.7 ns of each path, which the 90 MHz period cannot spare. The
-tree step of rt-29 brought them to 2.866 ns at ss against a target of 3.093 ns, as
+tree step of rt-31 brought them to 2.866 ns at ss against a target of 3.103 ns, as
 estimated from the placement.
 
 Insertion delay
@@ -481,49 +487,52 @@ The clock trees are part of the layout, so every figure of this section holds fo
 grades.
 
 ====================================== ============= ============= ============= =========
-figure (rt-29, so-42), ns              ss            tt            ff            limit
+figure (rt-31, so-48), ns              ss            tt            ff            limit
 ====================================== ============= ============= ============= =========
-core_clk insertion, latest clock pin   3.564         2.012         1.328         3.5
-core_clk skew over both legs           0.539         0.329         0.205         0.6
-core_clk at gates 0 to 8               0.482         0.274         0.189         1.2
-core_clk at bank gates 9 to 16         0.820         0.458         0.311         1.2
+core_clk insertion, latest clock pin   3.511         2.012         1.328         3.5
+core_clk skew over both legs           0.535         0.329         0.205         0.6
+core_clk at gates 0 to 8               0.479         0.274         0.189         1.2
+core_clk at bank gates 9 to 16         0.815         0.458         0.311         1.2
 core flops behind a regional gate      98.61%        98.61%        98.61%        90% min
-core_clk mean arrival                  3.313         1.841         1.229
-fwd_clk insertion / skew               2.178 / 0.076 1.227 / 0.047 0.819 / 0.034 3.0 / 0.5
-fwd_clk mean arrival                   2.146         1.206         0.803
-bc_clk insertion / skew                1.693 / 0.076 0.948 / 0.049 0.634 / 0.036
-bc_clk mean arrival                    1.658         0.924         0.617
-hclk insertion / skew                  1.626 / 0.089 0.903 / 0.056 0.610 / 0.040
-hclk mean arrival                      1.585         0.875         0.589
+core_clk mean arrival                  3.322         1.847         1.233
+fwd_clk insertion / skew               2.178 / 0.073 1.227 / 0.047 0.819 / 0.034 3.0 / 0.5
+fwd_clk mean arrival                   2.147         1.209         0.806
+bc_clk insertion / skew                1.690 / 0.075 0.948 / 0.049 0.634 / 0.036
+bc_clk mean arrival                    1.656         0.923         0.616
+hclk insertion / skew                  1.631 / 0.091 0.903 / 0.056 0.610 / 0.040
+hclk mean arrival                      1.588         0.877         0.590
 test_clk insertion / skew (shift)      3.839 / 1.412 2.168 / 0.822 1.433 / 0.526
-test_clk mean arrival (shift)          3.551         1.979         1.322
+test_clk mean arrival (shift)          3.559         1.985         1.326
 ====================================== ============= ============= ============= =========
 
-The insertion, skew, gate and share figures come from ``scripts/clock_report.tcl`` as
-``make signoff`` ran it in rt-29, and the mean arrivals from the sign-off clock check of
-so-42 (so-43 gives the same). Every target is met at every corner but one: at ss
-core_clk reaches its latest clock pin, ``u_output/fetch_tag_q[4]$_DFF_PN0_/CLK`` in
-region 6, 3.564 ns after the block pin, against the 3.5 ns limit. The earliest is
-``u_lb2/line_first_q[6]$_DFFE_PN0P_/CLK`` in region 4. The worst clock transition at ss
-is 0.644 ns, at the input of the tree buffer ``clkbuf_4_4_0_clock_tap_13`` in region 13,
-against the 0.75 ns limit. Of the 7,694 core flops, 7,587 are behind a regional gate.
-The others are the synchronizers and the counters' event sums, which are registered on
-the free root, and the 17 enable flops behind their delay cells.
+The insertion, skew, gate and share figures come from ``scripts/clock_report.tcl``. At
+ss they are those of the hand-off clock report of rt-31. The tt and ff columns and the
+test_clk row are still those of rt-29, as ``make signoff`` ran the report there, since
+rt-31's had not run. The mean arrivals come from the sign-off clock check of so-48
+(so-49 gives the same). Every target is met but one: at ss in rt-31 core_clk reaches its
+latest clock pin, ``u_decoder/u_delay_buffer/g_entry[6].stored_word[1]$_DFFE_PP_/CLK``
+in region 9, 3.511 ns after the block pin, against the 3.5 ns limit. The earliest is
+``u_output/skid_data_q[1][15]$_DFFE_PP_/CLK`` in region 6. The worst clock transition at
+ss is 0.650 ns, at the input of the tree buffer ``clkbuf_4_1_0_clock_tap_13`` in region
+13, against the 0.75 ns limit. Of the 7,694 core flops, 7,587 are behind a regional
+gate. The others are the synchronizers and the counters' event sums, which are
+registered on the free root, and the 17 enable flops behind their delay cells.
 
 In the functional mode the port registers of each clock lie close to its mean. At ss the
-largest distance is 0.248 ns for core_clk (at ``u_output/rd_en[3]$_DFF_PN0_/CLK``),
-0.017 ns for fwd_clk, 0.012 ns for bc_clk and 0.047 ns for hclk, against 0.5, 0.5, 1.2
+largest distance is 0.345 ns for core_clk (at
+``u_output/m_axis_tdata[28]$_DFFE_PN0P_/CLK``), 0.018 ns for fwd_clk, 0.012 ns for bc_clk
+and 0.048 ns for hclk, against 0.5, 0.5, 1.2
 and 0.6 ns allowed.
 
 The test_clk skew spans all four trees. It is smaller than in release 1.2 (2.631 ns
 at ss in rt-15), because the enable flops of the gate bank, which were the earliest
 sinks at the root, are now clocked through their delay cells. The scan chains cross
 between the trees only through lockup latches, and shift timing was met at every
-corner in so-42 and so-43. At the 130 port registers of the shift mode test_clk
-arrives at most 1.124 ns away from the mean at ss (``port_skew_ns`` of so-42),
-against the 1.2 ns allowed (0.633 ns at tt and 0.414 ns at ff). The hclk port
-registers see it earliest, for example ``u_ahb/hrdata[18]$_DFF_PN0_/CLK`` at 2.427 ns
-against a mean of 3.551 ns. The shift budgets count from the mean, so at those
+corner in so-48 and so-49. At the 130 port registers of the shift mode test_clk
+arrives at most 1.131 ns away from the mean at ss (``port_skew_ns`` of so-48),
+against the 1.2 ns allowed (0.637 ns at tt and 0.417 ns at ff). The hclk port
+registers see it earliest, for example ``u_ahb/hrdata[18]$_DFF_PN0_/CLK`` at 2.428 ns
+against a mean of 3.559 ns. The shift budgets count from the mean, so at those
 registers they are off by up to that amount.
 
 Core clock trunk latency
@@ -537,30 +546,30 @@ a region, add the region's register arrival to the arrival of core_clk at the bl
 pin.
 
 ============== ==================================== ======== ======== ======== ============== ============== ==============
-region (rt-29) contents                             trunk ss trunk tt trunk ff registers ss   registers tt   registers ff
+region (rt-31) contents                             trunk ss trunk tt trunk ff registers ss   registers tt   registers ff
 ============== ==================================== ======== ======== ======== ============== ============== ==============
-0              forward FIFO read side, RS decoder   1.865    1.021    0.680    3.174 to 3.355 1.765 to 1.871 1.179 to 1.247
-1              packet demux                         2.170    1.194    0.799    3.147 to 3.362 1.746 to 1.875 1.175 to 1.266
-2              line buffer 0 logic                  2.070    1.139    0.763    3.185 to 3.369 1.774 to 1.880 1.193 to 1.259
-3              line buffer 1 logic                  2.644    1.469    0.986    3.327 to 3.382 1.857 to 1.895 1.250 to 1.278
-4              line buffer 2 logic                  1.899    1.049    0.702    3.025 to 3.403 1.684 to 1.910 1.123 to 1.266
-5              line buffer 3 logic                  2.432    1.348    0.902    3.231 to 3.334 1.803 to 1.870 1.206 to 1.252
-6              output port                          1.947    1.087    0.726    3.223 to 3.564 1.817 to 2.012 1.202 to 1.328
-7              command queue, slot control          1.625    0.888    0.593    3.252 to 3.364 1.807 to 1.877 1.205 to 1.254
-8              counters                             1.971    1.084    0.725    3.319 to 3.388 1.848 to 1.890 1.235 to 1.265
-9              delay buffer bank 0                  1.887    1.040    0.697    3.232 to 3.333 1.787 to 1.849 1.187 to 1.232
-10             delay buffer bank 1                  2.108    1.159    0.776    3.280 to 3.347 1.816 to 1.858 1.210 to 1.241
-11             delay buffer bank 2                  1.880    1.034    0.693    3.301 to 3.370 1.820 to 1.863 1.208 to 1.239
-12             delay buffer bank 3                  1.860    1.021    0.683    3.274 to 3.345 1.802 to 1.849 1.196 to 1.229
-13             delay buffer bank 4                  1.845    1.011    0.676    3.293 to 3.366 1.811 to 1.855 1.200 to 1.230
-14             delay buffer bank 5                  1.869    1.026    0.686    3.314 to 3.375 1.824 to 1.861 1.209 to 1.236
-15             delay buffer bank 6                  2.080    1.153    0.772    3.310 to 3.388 1.842 to 1.891 1.225 to 1.257
-16             delay buffer bank 7 (4 entries)      2.212    1.218    0.819    3.286 to 3.373 1.812 to 1.866 1.206 to 1.243
-2, SRAMs       line buffer 0 SRAMs                  2.278    1.268    0.852    3.198 to 3.234 1.756 to 1.780 1.163 to 1.177
-3, SRAMs       line buffer 1 SRAMs                  2.311    1.287    0.864    3.251 to 3.291 1.791 to 1.814 1.182 to 1.199
-4, SRAMs       line buffer 2 SRAMs                  2.188    1.233    0.829    3.194 to 3.293 1.750 to 1.802 1.151 to 1.182
-5, SRAMs       line buffer 3 SRAMs                  2.190    1.235    0.831    3.175 to 3.231 1.743 to 1.779 1.146 to 1.169
-ungated        synchronizers, counters' event sums  2.128    1.194    0.809    3.127 to 3.328 1.760 to 1.881 1.189 to 1.271
+0              forward FIFO read side, RS decoder   1.909    1.021    0.680    3.227 to 3.394 1.765 to 1.871 1.179 to 1.247
+1              packet demux                         2.204    1.194    0.799    3.180 to 3.398 1.746 to 1.875 1.175 to 1.266
+2              line buffer 0 logic                  2.105    1.139    0.763    3.211 to 3.406 1.774 to 1.880 1.193 to 1.259
+3              line buffer 1 logic                  2.649    1.469    0.986    3.334 to 3.389 1.857 to 1.895 1.250 to 1.278
+4              line buffer 2 logic                  1.933    1.049    0.702    3.088 to 3.439 1.684 to 1.910 1.123 to 1.266
+5              line buffer 3 logic                  2.504    1.348    0.902    3.290 to 3.395 1.803 to 1.870 1.206 to 1.252
+6              output port                          1.735    1.087    0.726    2.977 to 3.284 1.817 to 2.012 1.202 to 1.328
+7              command queue, slot control          1.622    0.888    0.593    3.254 to 3.358 1.807 to 1.877 1.205 to 1.254
+8              counters                             1.969    1.084    0.725    3.312 to 3.377 1.848 to 1.890 1.235 to 1.265
+9              delay buffer bank 0                  2.029    1.040    0.697    3.411 to 3.511 1.787 to 1.849 1.187 to 1.232
+10             delay buffer bank 1                  2.144    1.159    0.776    3.323 to 3.393 1.816 to 1.858 1.210 to 1.241
+11             delay buffer bank 2                  1.890    1.034    0.693    3.315 to 3.385 1.820 to 1.863 1.208 to 1.239
+12             delay buffer bank 3                  1.909    1.021    0.683    3.339 to 3.412 1.802 to 1.849 1.196 to 1.229
+13             delay buffer bank 4                  1.867    1.011    0.676    3.320 to 3.390 1.811 to 1.855 1.200 to 1.230
+14             delay buffer bank 5                  1.835    1.026    0.686    3.270 to 3.330 1.824 to 1.861 1.209 to 1.236
+15             delay buffer bank 6                  1.972    1.153    0.772    3.251 to 3.328 1.842 to 1.891 1.225 to 1.257
+16             delay buffer bank 7 (4 entries)      2.208    1.218    0.819    3.278 to 3.365 1.812 to 1.866 1.206 to 1.243
+2, SRAMs       line buffer 0 SRAMs                  2.316    1.268    0.852    3.250 to 3.282 1.756 to 1.780 1.163 to 1.177
+3, SRAMs       line buffer 1 SRAMs                  2.315    1.287    0.864    3.227 to 3.283 1.791 to 1.814 1.182 to 1.199
+4, SRAMs       line buffer 2 SRAMs                  2.202    1.233    0.829    3.220 to 3.317 1.750 to 1.802 1.151 to 1.182
+5, SRAMs       line buffer 3 SRAMs                  2.152    1.235    0.831    3.134 to 3.149 1.743 to 1.779 1.146 to 1.169
+ungated        synchronizers, counters' event sums  2.199    1.194    0.809    3.189 to 3.393 1.760 to 1.881 1.189 to 1.271
 ============== ==================================== ======== ======== ======== ============== ============== ==============
 
 All figures are in ns. The 17 regional gates sit in a bank at the core_clk pin and are
@@ -568,18 +577,23 @@ clocked from the root, the bank gates through ``clock_banks`` (gate arrival in t
 above). The flops that register their enables sit beside them and are clocked through
 the delay cells described under Clock gates. When the trunks are trimmed, each region
 counts its leaf delay longer or shorter by an allowance measured on the routed layout of
-rt-27 (``flow/trunk_l.tcl``): the banks, regions 9 to 16, by 0.08 to 0.13 ns longer, and
-regions 0, 3, 5 and 8 by 0.03 ns at most. Regions 1, 2, 4, 6 and the ungated sinks keep
-none, because the flow now builds their leaf trees otherwise than in rt-27, and the
-banks are no longer built to arrive early. Their latest registers arrive at 3.333 to
-3.388 ns at ss. Region 6 arrives latest, at 3.564 ns (``u_output/fetch_tag_q[4]``), over
-the 3.5 ns limit. The figures come from ``scripts/clock_report.tcl`` on the routed
-database of rt-29 with the SPEF that ``make handoff`` extracts for each corner, as
-``make signoff`` ran it. ``make handoff`` writes the ss column to
-``build/handoff/trunk_latency_ss_100C_1v60.txt``, and in rt-29 that file agrees with the
-table. The SRAM rows give the SRAMs' ``clk0`` and ``clk1`` pins (four in each region),
-each behind its port gate. The latest of them arrives at 3.293 ns at ss, in region 4.
-The trunk latencies do not depend on the grade.
+rt-29 (``flow/trunk_l.tcl``): region 6 by 0.18 ns longer, the banks, regions 9 to 16, by
+0.04 to 0.11 ns longer, regions 0, 1, 3, 4, 7 and 8 by 0.03 ns at most and the ungated
+sinks by 0.05 ns shorter. Regions 2 and 5 measured 0.00 ns and keep none, as do the SRAM
+branches. The banks are no longer built to arrive early. At the end of global route, a
+region whose tap arrives later against the placement estimate than the median region's
+by more than 0.04 ns gives up trunk padding. In rt-31 region 15's tap was 0.089 ns late,
+and 5 of its 6 padding cells were taken off. The latest registers of the banks arrive at
+3.328 to 3.511 ns at ss. Region 9, the first bank, arrives latest, at 3.511 ns
+(``u_decoder/u_delay_buffer/g_entry[6].stored_word[1]``), over the 3.5 ns limit. Region
+6, the output port, reaches its latest register at 3.284 ns. The figures come from
+``scripts/clock_report.tcl`` with the SPEF that ``make handoff`` extracts for each
+corner. The ss columns are those of rt-31, from
+``build/handoff/trunk_latency_ss_100C_1v60.txt``, which ``make handoff`` writes. The tt
+and ff columns are still those of rt-29, as ``make signoff`` ran the report there. The
+SRAM rows give the SRAMs' ``clk0`` and ``clk1`` pins (four in each region), each behind
+its port gate. The latest of them arrives at 3.317 ns at ss, in region 4. The trunk
+latencies do not depend on the grade.
 
 Port timing
 -----------
@@ -587,8 +601,8 @@ Port timing
 The port budgets in ns are the same in both grades, and only the bounds of one
 core_clk period inside the block change with the grade. Every input was timed with a
 ``sky130_fd_sc_hd__buf_4`` driving it and every output with a 10 fF load, under a
-0.75 ns limit on transitions. In so-42 and so-43 no pin is over that limit, and the
-worst is 0.592 ns at ss (an SRAM address pin). The PHY budgets count from the clock at
+0.75 ns limit on transitions. In so-48 and so-49 no pin is over that limit, and the
+worst is 0.611 ns at ss (an SRAM address pin). The PHY budgets count from the clock at
 the block's clock pin. The AXI4-Stream, AHB-Lite and scan budgets count from the mean
 clock arrival at the block's registers (see Insertion delay), so they hold at the chip
 when your logic on the other side is clocked at the block's pin arrival plus that mean.
@@ -663,43 +677,45 @@ route of a PHY clock and that of its data comes out of the PHY's own window. Rou
 ``fwd_clk`` with ``phy_rx_*`` and ``bc_clk`` with ``phy_tx_*`` as matched groups.
 
 The hand-off SDC places the mean-arrival budgets on a reference register, the one
-nearest the mean at ss. In rt-29 these are ``u_cmd_queue/entry_q[10][51]$_DFFE_PP_/CLK``
-for core_clk, ``u_ahb/hrdata[22]$_DFF_PN0_/CLK`` for hclk and
-``u_cmd_queue/entry_q[18][30]$_DFFE_PP_/CLK`` for test_clk, the same in both grades.
+nearest the mean at ss. In rt-31 these are
+``u_decoder/u_delay_buffer/g_entry[60].stored_word[33]$_DFFE_PP_/CLK`` for core_clk,
+``u_ahb/push_entry[49]$_DFFE_PP_/CLK`` for hclk and
+``u_cmd_queue/entry_q[1][49]$_DFFE_PP_/CLK`` for test_clk, the same in both grades.
 They follow the layout, so take them from the SDC of the views you use.
 
-In so-42 and so-43 every budget above was met at the three corners in both modes. The
+In so-48 and so-49 every budget above was met at the three corners in both modes. The
 worst slack of each check is:
 
 ========================================== ============================ ============================
-figure, ns                                 75 MHz (so-42)               90 MHz (so-43)
+figure, ns                                 75 MHz (so-48)               90 MHz (so-49)
 ========================================== ============================ ============================
-setup, func, ss / tt / ff                  +1.516 / +3.565 / +4.408     +0.447 / +2.499 / +3.285
-hold, func, ss / tt / ff                   +0.037 / +0.160 / +0.094     +0.037 / +0.160 / +0.094
-setup, shift, ss / tt / ff                 +7.952 / +10.400 / +11.421   +5.730 / +8.178 / +9.199
-hold, shift, ss / tt / ff                  +0.522 / +0.203 / +0.094     +0.522 / +0.203 / +0.094
+setup, func, ss / tt / ff                  +1.367 / +3.475 / +4.340     +0.322 / +2.418 / +3.251
+hold, func, ss / tt / ff                   +0.038 / +0.160 / +0.065     +0.038 / +0.160 / +0.065
+setup, shift, ss / tt / ff                 +7.994 / +10.430 / +11.438   +5.772 / +8.208 / +9.216
+hold, shift, ss / tt / ff                  +0.454 / +0.167 / +0.065     +0.454 / +0.167 / +0.065
 slot marker to first back-channel word,    250.2 (bench 235.9)          242.1 (bench 227.8)
 pin to pin, with routed delays (at most
-360 ns)
+360 ns), rt-29
 ========================================== ============================ ============================
 
 The setup figures include the recovery checks. In the shift mode the worst of them is
 the recovery of ``core_rst_n``, which the shift mode holds inactive and bounds to one
 core_clk period of the grade. At 90 MHz the worst functional setup path at ss is an
-input, ``m_axis_tready`` into the output port's count register
-``u_output/entries_left_q[4]`` (+0.447 ns). Of the next nine, five are TREADY paths as
-well and four are SRAM reads into the output port (+0.471 ns at worst, on the
-typical-only SRAM view). TREADY now only enables the output register, and in release 1.2
+SRAM read, from ``u_lb0/u_sram_odd`` into ``u_output/m_axis_tdata[59]`` (+0.322 ns, on
+the typical-only SRAM view). Of the next nine, eight are inputs, ``m_axis_tready`` into
+the output port's count and entry registers (+0.353 ns at worst, into
+``u_output/entries_left_q[4]``), and one is another SRAM read into the output port
+(+0.400 ns). TREADY now only enables the output register, and in release 1.2
 the same input failed by 1.451 ns when timed at 11.111 ns. Give ``m_axis_tready`` no
 more than its 6.0 ns budget at 90 MHz. At 75 MHz the ten worst functional setup paths at
-ss are SRAM reads into the output port (+1.516 ns at worst, on the typical-only SRAM
+ss are SRAM reads into the output port (+1.367 ns at worst, on the typical-only SRAM
 view). ``hresetn`` no longer crosses into core_clk from its pin, so it has left the list
 of worst paths. The worst hold slack of the block is at ss, at a PHY input
-(``phy_rx_data[13]``, +0.037 ns). The worst at ff, +0.094 ns, is a path inside the block
-into a scan data input (``u_decoder/u_delay_buffer/g_entry[36].stored_word[30]`` into
-the SCD pin of ``u_decoder/u_delay_buffer/g_entry[68].stored_word[30]``). The shift
+(``phy_rx_data[13]``, +0.038 ns). The worst at ff, +0.065 ns, is a path inside the block
+into a scan data input (``u_decoder/u_delay_buffer/g_entry[45].stored_word[17]`` into
+the SCD pin of ``u_decoder/u_delay_buffer/g_entry[6].stored_word[17]``). The shift
 budgets count from the mean test_clk arrival, which the port registers miss by up to
-1.124 ns at ss (see Insertion delay).
+1.131 ns at ss (see Insertion delay).
 
 Resets
 ------
@@ -753,13 +769,13 @@ Scan
 Eight chains were stitched by location after placement. A chain passes from one clock
 domain into another only through a lockup latch, and no chain ends on the first stage of
 a synchronizer. The latches are inserted as ``sky130_fd_sc_hd__dlxtn_1`` and may be
-resized by repair. In rt-29, as in rt-27, ``scan_lockup_0_0`` is a ``dlxtn_1``,
+resized by repair. In rt-31, as in rt-29, ``scan_lockup_0_0`` is a ``dlxtn_1``,
 ``scan_lockup_0_1`` a ``dlxtn_2`` and ``scan_lockup_0_2`` a ``dlxtn_4``. ``scan_out`` is
 held at 0 while ``scan_mode`` is 0. The chains and their shift timing are the same in
 both grades, since the shift mode does not depend on the core_clk period.
 
 ========= =============== ================ ========== ============================= ====================================
-chain     in              out              length     domains, in chain order       lockup latches (rt-29)
+chain     in              out              length     domains, in chain order       lockup latches (rt-31)
 ========= =============== ================ ========== ============================= ====================================
 0         ``scan_in[0]``  ``scan_out[0]``  1,089      hclk, bc_clk, fwd_clk,        ``scan_lockup_0_0`` (hclk to bc),
                                                       core_clk                      ``scan_lockup_0_1`` (bc to fwd),
@@ -769,17 +785,17 @@ chain     in              out              length     domains, in chain order   
 7         ``scan_in[7]``  ``scan_out[7]``  1,089      core_clk                      none
 ========= =============== ================ ========== ============================= ====================================
 
-The chains hold 8,714 scan cells in rt-29 (chains 1 and 5 have 1,090), five fewer than
+The chains hold 8,714 scan cells in rt-31 (chains 1 and 5 have 1,090), five fewer than
 in release 1.4.1, since the RTL of release 1.5 changed registers. The hclk register that
 starts the core copy of ``hresetn`` (``u_clock_reset/hresetn_hclk_q``) is one of them.
 Shift runs at 25 MHz on ``test_clk`` with ``scan_mode`` and ``scan_en`` at 1. The block
-is timed in the modes func and shift only, so scan capture (``scan_mode`` 1,
-``scan_en`` 0) has no timing of its own. The flow writes the chain order to
-``scan_chains.json`` beside the routed database, which ``make handoff`` does not copy.
-Take it from there for pattern generation, since the order follows the placement and
-changes with every layout (rt-29 kept the order of rt-27, since its placement is the
-same). In rt-29 the scan shift simulation of ``make signoff`` passed through all eight
-chains of the final netlist.
+is timed in the modes func and shift only, so scan capture (``scan_mode`` 1, ``scan_en``
+0) has no timing of its own. The flow writes the chain order to ``scan_chains.json``
+beside the routed database, which ``make handoff`` does not copy. Take it from there for
+pattern generation, since the order follows the placement and changes with every layout
+(rt-31 kept the order of rt-29 and rt-27, since its placement is the same). In rt-29 the
+scan shift simulation of ``make signoff`` passed through all eight chains of the final
+netlist. That of rt-31 had not run when this guide was written.
 
 Views
 -----
@@ -828,21 +844,23 @@ sign-off configuration  ``signoff/valemount_des.toml``               ``signoff/v
 
 CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95. The constraints of the two grades
 differ only in the core_clk period, its setup uncertainty and the bounds of one core_clk
-period (the crossings and, in the shift mode, the held reset inputs). In rt-29 the
+period (the crossings and, in the shift mode, the held reset inputs). In rt-31 the
 timing models of the two grades differ only in the name of the library, because a
-model's arcs are measured from its clock pins and do not depend on the period.
+model's arcs are measured from its clock pins and do not depend on the period. A
+difference of rounding can remain: in rt-29 the ff models also differed by 0.01 ps, in
+the ``cell_fall`` of core_clk's ``max_clock_tree_path``.
 
 ======================= ======================================= ========================================= =========================================
 view                    file                                    built from                                checked against
 ======================= ======================================= ========================================= =========================================
-layout                  ``valemount_des.gds``                   the flow's final GDS with the SRAM GDS    sign-off DRC and LVS (so-42, so-43:
+layout                  ``valemount_des.gds``                   the flow's final GDS with the SRAM GDS    sign-off DRC and LVS (so-48, so-49:
                                                                 merged in                                 clean)
 abstract                ``valemount_des.lef``                   ``write_abstract_lef`` on a copy of the   checked by ``make handoff``
                                                                 routed database, with the L polygon in
                                                                 place of each whole-box obstruction
 netlist                 ``valemount_des.v``,                    ``write_verilog``, without the cells that sign-off runs the testbench on the
                         ``valemount_des.pg.v``                  have only supply pins, and with supply    routed netlist at each grade's period
-                                                                pins                                      (so-42, so-43: pass)
+                                                                pins                                      (so-48, so-49: pass)
 parasitics              ``valemount_des_CORNER.spef``           ``extract_parasitics`` with the corner's  every loaded net annotated, else
                                                                 RC rules (max, nom, min) and the kit's    ``make handoff`` fails. Also checked by
                                                                 via resistances                           ``make handoff``.
@@ -858,20 +876,20 @@ trunk latency           ``trunk_latency_ss_100C_1v60.txt``,     ``scripts/clock_
 
 Before the views are listed in ``SHA256SUMS``, ``make handoff`` checks each against
 the routed database and stops on a failure. Each check was seen to fail on a doctored
-copy of its view. The results below are those of ``make handoff`` on the views of rt-29.
+copy of its view. The results below are those of ``make handoff`` on the views of rt-31.
 
 ============= ====================================================== =====================================
-view          compared with                                          result on rt-29
+view          compared with                                          result on rt-31
 ============= ====================================================== =====================================
 abstract      read back: its outline against the die polygon, the    pass. Outline on 8 layers, 0 of 458
               notch free on every layer, every pin's name, edge,     shapes in the notch, 250 of 250 pins
               layer and position against the database's pin          agree.
 parasitics    sign-off's own extraction: rules file, via             pass. Same rules, 0.000% apart in
-              resistances, commands and each corner's total          total capacitance (508.2, 466.3 and
+              resistances, commands and each corner's total          total capacitance (508.3, 466.3 and
               capacitance                                            416.5 pF).
 timing model  flat timing of the routed database with the same       pass at ss, tt and ff for both
               SPEF and the grade's constraints: setup and hold at    grades, within 0.010 ns (outputs
-              the inputs (derated), output delays and the clock      within 3.8 ps at ss). The model
+              the inputs (derated), output delays and the clock      within 3.3 ps at ss). The model
               tree                                                   follows none of the figures that port
                                                                      drivers move.
 constraints   each mode's SDC of each grade read back onto           pass. No warning in any of the four.
@@ -882,10 +900,10 @@ constraints   each mode's SDC of each grade read back onto           pass. No wa
 The timing model check also times the block with ``sky130_fd_sc_hd__buf_4`` port
 drivers and fails if the model, which has no drivers, follows a figure that the
 drivers move by more than 0.010 ns. A figure counts as followed when the model lies
-nearer the driven value. In rt-29 the drivers moved 357 (ss), 310 (tt) and 222 (ff) of
+nearer the driven value. In rt-31 the drivers moved 357 (ss), 312 (tt) and 223 (ff) of
 659 figures in each grade, and the model followed none of them.
 
-In rt-29 ``make handoff`` ran every check through for both grades, compared the abstract
+In rt-31 ``make handoff`` ran every check through for both grades, compared the abstract
 with the reference of the L's met5 lines and PHY pins, copied the GDS and wrote
 ``SHA256SUMS``, and it ended with ``handoff: PASS``.
 
@@ -895,7 +913,7 @@ The timing model needs care at the top:
   own driving cells and wire loads.
 * Setup and hold carry the block's own derates (5%, and 10% on paths through an
   SRAM), because ``write_timing_model`` leaves derates out and ``make handoff`` writes
-  them back into setup and hold (by up to 0.335 ns at ss in rt-29). The delay arcs
+  them back into setup and hold (by up to 0.318 ns at ss in rt-31). The delay arcs
   carry none, so derate the instance like a cell at the top.
 * Setup and hold are single values, taken at 0 ns input transition.
 * An output pin's capacitance in the model is the block's own wire, which the arcs
@@ -918,30 +936,33 @@ Caveats
   block's derates put back (see Views).
 * The timing models cover the functional mode only. For scan shift at the chip level,
   use the netlist with the SPEF and the shift constraints of the grade.
-* Power is measured at ss, tt and ff by the power runs of rt-29 and rt-25, and at tt
-  only by the sign-off command. 64 mW of every total is the 8 mW for each SRAM that the
-  sign-off limits add whatever the activity. Both take their activity from simulations
-  without cell delays, so glitch power is left out. Only the 75 MHz grade has a power
-  target.
+* Power is measured at ss, tt and ff by the power runs of rt-29 (L) and rt-30 (compact),
+  and at tt only by the sign-off command. 64 mW of every total is the 8 mW for each SRAM
+  that the sign-off limits add whatever the activity. Both take their activity from
+  simulations without cell delays, so glitch power is left out. Only the 75 MHz grade
+  has a power target.
 * The fwd_clk side (the aligner and the write side of the forward FIFO) has no clock
   gate. It runs whenever fwd_clk runs, in both grades, and draws 2.24 mW at tt at idle
   (the power run of rt-29 at 75 MHz).
 * The IR drop is computed with every met5 strap fed along its whole length, since no
   bump positions are known (see Supply).
 * The L's trunk allowances (see Core clock trunk latency) were measured on the routed
-  layout of rt-27, and the regions whose leaf trees the flow now builds otherwise keep
-  none. They do not hold in rt-29: core_clk arrives at 3.564 ns at ss against the 3.5 ns
-  limit, at ``u_output/fetch_tag_q[4]`` in region 6, so the L of release 1.5 is not
-  signed off.
+  layout of rt-29, which has the same placement. They do not hold in rt-31 either:
+  core_clk arrives at 3.511 ns at ss against the 3.5 ns limit, at
+  ``u_decoder/u_delay_buffer/g_entry[6].stored_word[1]`` in region 9, so the L of
+  release 1.5 is not signed off. Against the tree step's estimates, region 6 routed
+  0.246 ns early (0.139 ns in rt-29) and region 9 0.145 ns early (0.243 ns in rt-29), so
+  an allowance measured on one layout can be off by about 0.1 ns on the next.
 * The placer keeps the decoder, the forward FIFO and the aligner in the upper left leg,
   not in the decoder band under the PHY receive pins that the plan gives them. With
-  this placement every timing target holds in rt-29 in both grades (so-42, so-43), and
-  every clock target but core_clk insertion at ss.
+  this placement every timing target holds in rt-31 in both grades (so-48, so-49), and
+  at ss every clock target but core_clk insertion.
 * No orientation of the abstract has been checked by placing it in a test top.
 * The compact outline's margins are thin. In rt-30 setup at 90 MHz is +0.064 ns at ss
-  (so-45, an SRAM read from ``u_lb2/u_sram_odd`` into ``u_output/m_axis_tdata[47]``, on
+  (so-47, an SRAM read from ``u_lb2/u_sram_odd`` into ``u_output/m_axis_tdata[47]``, on
   the typical-only SRAM view), and core_clk reaches its latest register 3.495 ns after
-  the block pin at ss, against the 3.5 ns limit. Runs so-44 and so-45 ended ``SIGNOFF PASS``.
+  the block pin at ss, against the 3.5 ns limit. Runs so-46 and so-47 ended ``SIGNOFF
+  PASS``.
 * The compact outline's trunk allowances were measured on the routed layout of rt-28
   (``flow/trunk_compact.tcl``), and regions 2, 4, 6 and the ungated sinks keep none, as
   do the SRAM branches. In rt-30 the SRAMs are therefore clocked 0.03 to 0.20 ns before

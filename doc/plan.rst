@@ -817,15 +817,37 @@ central channel.
 The trunk script takes each region's routing allowance from the outline's own file
 (``flow/trunk_l.tcl``, ``flow/trunk_compact.tcl``). ``make trunk-corrections`` sets each
 region's routed latest sink at ss against the tree step's estimate and writes the file,
-and a change of the file reruns the flow from the tree step. The allowances in use were
-measured on rt-27 (L) and rt-28 (compact outline), the layouts of release 1.5's RTL before
-the branch nets were split. The regions whose leaf trees the split changes keep none
-(``TRUNK_KEEP_NONE``), since their measured shift belongs to the old trees: regions 1, 2,
-4, 6 and the ungated sinks on the L, regions 2, 4, 6 and the ungated sinks on the compact
-outline. No allowance measured on one outline is used on the other. The SRAM branches keep none: routed, they come
+and a change of the file reruns the flow from the tree step. The L's allowances were
+measured on rt-29, whose trees the flow builds now, and the compact outline's on rt-28, the
+layout of release 1.5's RTL before the branch nets were split. On the compact outline the
+regions whose leaf trees the split changes keep none (``TRUNK_KEEP_NONE``), since their
+measured shift belongs to the old trees: regions 2, 4, 6 and the ungated sinks. The L once
+kept none for its rebuilt regions too, and region 6 then routed 0.18 ns later than the
+median region against its estimate, because its sinks lie on both sides of the output
+port's SRAM row, whatever its tree (``runs/rt-29.rst``). No allowance measured on one outline is used on the other. The SRAM branches keep none: routed, they come
 out 0.13 to 0.19 ns earlier than the median register region, and that is the margin of
 the SRAM read, which launches on the falling edge and is caught by the output register
 half a cycle later.
+
+Global route can still take a trunk net round a crowded channel, which no allowance
+foresees. On the L, global route therefore ends with a trim (``flow/global_route_detours.tcl``):
+a region whose tap is reached later on the global routes, against the placement estimate
+that the tree step balanced, than the median region by more than 0.04 ns gives up trunk
+padding, 0.021 ns a cell, rounded up. In rt-31 region 15's tap net went 250 um round a
+crowded stretch of the channel, and its tap came 0.089 ns late against the median, while
+every other region lay within 0.04 ns of it. Five of its six cells came off, worth 0.185 ns
+at global route, so the region ended early (``runs/rt-31.rst``).
+
+The allowances themselves are good to about 0.1 ns: measured against their estimates, the
+L's regions moved by up to 0.11 ns between rt-29 and rt-31, and a padding cell is worth
+about twice as much routed as in the tree step's estimate. That is as much as the margin
+under the insertion limit, and rt-31 missed it by 0.011 ns in region 9. A trim of the
+padding on the extracted routes after detailed routing was tried and is not part of the
+flow (``runs/rt-31.rst``).
+
+The compact outline does not run the global-route trim, since it would rerun the global
+route of the signed-off layout rt-30. On rt-30 its taps lie within 0.017 ns of the median,
+so it would take nothing off. A new layout of the compact outline should run it.
 
 Two routing settings differ from the L's. Global route keeps no track reserve, since
 along the SRAMs' top and bottom edges a routing cell has one or two vertical tracks and

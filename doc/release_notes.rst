@@ -5,8 +5,8 @@ Release 1.5
 -----------
 
 Release 1.5 mends four defects of the RTL (commit 5455c9b) and lays both outlines out again
-with a mended flow (commit de839f9). The outlines, pins, SRAMs, interface, clocks, modes and
-speed grades are those of release 1.4.1.
+with a mended flow, at commit df068c7. The outlines, pins, SRAMs, interface,
+clocks, modes and speed grades are those of release 1.4.1.
 
 * The demux reads a first_header of 128 to 254 as 255 in the in-step pointer check too, so
   the headers of frames inside a long packet no longer restart it.
@@ -26,18 +26,19 @@ defects). The closure ECO script of runs eco-1 and eco-2 leaves the build for ``
 
 The first layouts of this RTL, rt-27 and rt-28 (``runs/rt-27.rst``), missed setup at
 90 MHz on the SRAM read into the output register, core_clk insertion (and skew on the L)
-and, on the compact outline, clock-pin slew at tt. The flow of de839f9 mends each at its
-cause (``runs/rt-29.rst``):
+and, on the compact outline, clock-pin slew at tt. The flow mends each at its cause
+(``runs/rt-29.rst``, ``runs/rt-31.rst``):
 
 * A branch net of the clock tree builder whose loads lie in groups more than 200 um apart
   gets a clone of its buffer for each group, and the leaf nets of every tree, those of
   fwd_clk, bc_clk and hclk too, are split.
-* The trunk trim ends a region on the smaller padding count where the padding swings, and
-  the trunk allowances were measured on rt-27 and rt-28.
+* The trunk trim ends a region on the smaller padding count where the padding swings. The
+  L's trunk allowances were measured on rt-29, the compact outline's on rt-28.
 * Global route reads the constraints again and repairs setup to a margin of 0.4 ns, and the
-  router gets 100 rounds to remove overflow.
+  router gets 100 rounds to remove overflow. On the L it ends by taking trunk padding off a
+  region whose trunk the router took round a crowded channel.
 
-The compact outline (rt-30) is signed off at both grades (so-44, so-45). The L (rt-29) passes the sign-off command at both grades (so-42, so-43) but misses core_clk insertion, 3.564 ns against 3.5 ns, which stands in ``signoff/pending``. The L of release 1.5 is therefore not signed off, and release 1.4.1 stays the signed-off release of the L.
+The compact outline (rt-30, judged again at df068c7) is signed off at both grades (so-46, so-47). The L (rt-31) passes the sign-off command at both grades (so-48, so-49) but misses core_clk insertion, 3.511 ns against 3.5 ns in region 9, which stands in ``signoff/pending``. The L of release 1.5 is therefore not signed off, and release 1.4.1 stays the signed-off release of the L.
 
 Release 1.4.1
 -------------

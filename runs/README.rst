@@ -136,6 +136,15 @@ so-42     5455c9b (rt-29)  L 75         +1.516   0      +0.037   0          0   
 so-43     5455c9b (rt-29)  L 90         +0.447   0      +0.037   0          0     0.542 mm2
 so-44     5455c9b (rt-30)  compact 75   +1.109   0      +0.071   0          0     0.543 mm2
 so-45     5455c9b (rt-30)  compact 90   +0.064   0      +0.071   0          0     0.543 mm2
+rt-31a    5455c9b          L, grt       +0.25    n/a    n/a      0          n/a   n/a
+rt-31b    5455c9b          L, grt       n/a      n/a    n/a      0          n/a   n/a
+grt-30e   5455c9b (rt-30)  compact, grt n/a      n/a    n/a      0          n/a   n/a
+rt-31     5455c9b          L, routed    n/a      n/a    n/a      0          0     n/a
+rt-31c    5455c9b (rt-31)  L, trim      stopped  n/a    n/a      n/a        593   n/a
+so-46     5455c9b (rt-30)  compact 75   +1.109   0      +0.071   0          0     0.543 mm2
+so-47     5455c9b (rt-30)  compact 90   +0.064   0      +0.071   0          0     0.543 mm2
+so-48     5455c9b (rt-31)  L 75         +1.367   0      +0.038   0          0     0.542 mm2
+so-49     5455c9b (rt-31)  L 90         +0.322   0      +0.038   0          0     0.542 mm2
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -215,6 +224,10 @@ Records:
   cts-29d and cts-30c and the global-route trials (grt-29d, grt-30d, rt-29a to rt-29c and
   rt-30a to rt-30c), and release 1.5's layouts rt-29 (L) and rt-30 (compact) of commit
   de839f9, with the sign-off runs so-42 to so-45.
+* ``runs/rt-31.rst``: the L laid out again with the allowances of rt-29 (rt-31), the detour of
+  region 15's trunk at global route (rt-31a) and the trim that mends it (trial rt-31b, and
+  grt-30e on the compact outline), region 9's miss of core_clk insertion, the routed trim
+  trial rt-31c (not adopted), and the sign-off runs so-46 to so-49.
 
 ``runs/signoff.csv`` holds the main figures of so-42 (rows ``valemount_des``), so-43
 (rows ``valemount_des_90``), so-44 (rows ``valemount_des_compact``) and so-45 (rows

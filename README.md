@@ -11,7 +11,7 @@ hardened flat on sky130hd (about 37,000 cells and eight SRAMs) on an L-shaped ou
 closing at 75 MHz and, as a faster grade of the same layout, at 90 MHz, at ss, 1.60 V,
 100 C.
 
-![Routed design of the L (rt-29, release 1.5): units coloured by clock region, SRAMs named, core_clk trunk in red](doc/valemount_des_layout.png)
+![Routed design of the L (rt-31, release 1.5): units coloured by clock region, SRAMs named, core_clk trunk in red](doc/valemount_des_layout.png)
 
 The block comes on two outlines, each with its own layout and views: the L of release 1.3
 (3,100 x 2,655 um, the picture above) and the compact derivative of release 1.4, the same L
@@ -29,43 +29,42 @@ the shadows that the AHB slave samples have no reset. The bench has a test for e
 `+test=mends +seed=13`), which fails on the RTL before the mends; for the two reset-crossing
 defects only the probe bench, which adds the skew, shows the fault.
 
-Release 1.5's layouts are rt-29 (L) and rt-30 (compact outline), each `make signoff
-SIGNOFF_RECORD=1 THREADS=8` on a clean checkout of commit de839f9, the flow of which mends
-the misses of the first layouts of this RTL (rt-27 and rt-28) at their causes
-(`runs/rt-29.rst`). One outline's sign-off runs had the machine at a time. Every figure
-below comes from these runs and the commit de839f9:
+Release 1.5's layouts are rt-31 (L) and rt-30 (compact outline). Both were judged by `make
+signoff SIGNOFF_RECORD=1` on clean checkouts of commit df068c7, one outline's sign-off runs
+at a time: the L at 8 threads, the compact outline at 4 threads with rt-30's flow results in
+its build folder, which the content stamps left as they were (its flow inputs are those of
+the commit de839f9 that built it). The flow of these layouts mends the misses of the first
+layouts of this RTL (rt-27 and rt-28) at their causes (`runs/rt-29.rst`, `runs/rt-31.rst`).
+Every figure below comes from these runs:
 
-* so-42, the L at 75 MHz: `SIGNOFF PASS valemount_des: 29 passed`
-* so-43, the L at 90 MHz: `SIGNOFF PASS valemount_des_90: 29 passed`
-* so-44, the compact outline at 75 MHz: `SIGNOFF PASS valemount_des_compact: 29 passed`
-* so-45, the compact outline at 90 MHz: `SIGNOFF PASS valemount_des_compact_90: 29 passed`
+* so-46, the compact outline at 75 MHz: `SIGNOFF PASS valemount_des_compact: 29 passed`
+* so-47, the compact outline at 90 MHz: `SIGNOFF PASS valemount_des_compact_90: 29 passed`
+* so-48, the L at 75 MHz: `SIGNOFF PASS valemount_des: 29 passed`
+* so-49, the L at 90 MHz: `SIGNOFF PASS valemount_des_90: 29 passed`
 
 **The compact outline of release 1.5 is signed off** at both grades: both sign-off runs end
-`SIGNOFF PASS`, and every own check passed. Its step runner was stopped once its sign-off
-runs had ended, to save time, and the remaining steps of `make signoff` (power, clock
-reports, floorplan, slot latency, scan shift, four-state check, record and layout checks)
-ran by hand with the same commands in the same checkout (`runs/rt-29.rst`).
+`SIGNOFF PASS`, and its `make signoff` ended `signoff: 21 passed, 0 failed`.
 
 **The L of release 1.5 is not signed off.** It passes every check of the sign-off command in
-both grades, but the project's own clock report misses core_clk insertion: 3.564 ns at ss
-against 3.5 ns, at `u_output/fetch_tag_q[4]` in the output port's region, whose sinks
-routed later against the tree step's estimate than the other regions' did. That item stands
-in `signoff/pending`. The last signed-off release of the L is 1.4.1 (commit f6565a6, RTL
+both grades, but its `make signoff` ended `signoff: 20 passed, 1 failed`: the project's own
+clock report misses core_clk insertion, 3.511 ns at ss against 3.5 ns, at
+`u_decoder/u_delay_buffer/g_entry[6].stored_word[1]` in region 9, the first delay buffer
+bank (`signoff/pending`). The last signed-off release of the L is 1.4.1 (commit f6565a6, RTL
 before the mends, `runs/rt-25.rst`).
 
-| target | limit | L, 75 MHz (so-42) | L, 90 MHz (so-43) | compact, 75 MHz (so-44) | compact, 90 MHz (so-45) |
+| target | limit | L, 75 MHz (so-48) | L, 90 MHz (so-49) | compact, 75 MHz (so-46) | compact, 90 MHz (so-47) |
 |---|---|---|---|---|---|
-| setup slack, func, ss / tt / ff | >= 0 | +1.516 / +3.565 / +4.408 ns | +0.447 / +2.499 / +3.285 ns | +1.109 / +3.250 / +4.221 ns | +0.064 / +2.205 / +3.176 ns |
-| hold slack, func, ss / tt / ff | >= 0 | +0.037 / +0.160 / +0.094 ns | +0.037 / +0.160 / +0.094 ns | +0.220 / +0.163 / +0.071 ns | +0.220 / +0.163 / +0.071 ns |
-| setup slack, shift, ss / tt / ff | >= 0 | +7.952 / +10.400 / +11.421 ns | +5.730 / +8.178 / +9.199 ns | +7.126 / +9.958 / +11.153 ns | +4.904 / +7.736 / +8.931 ns |
-| hold slack, shift, ss / tt / ff | >= 0 | +0.522 / +0.203 / +0.094 ns | +0.522 / +0.203 / +0.094 ns | +0.483 / +0.172 / +0.071 ns | +0.483 / +0.172 / +0.071 ns |
-| port skew at the port registers, shift, ss | <= 1.2 ns | 1.124 ns | same layout | 1.011 ns | same layout |
-| core_clk insertion, ss / tt / ff (SRAM pins included) | <= 3.5 ns | **3.564** / 2.012 / 1.328 ns | same layout | 3.495 / 1.951 / 1.305 ns | same layout |
-| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | 0.539 / 0.329 / 0.205 ns | same layout | 0.476 / 0.262 / 0.184 ns | same layout |
-| clock arrival at every regional gate (17), ss | <= 1.2 ns | 0.820 ns at most | same layout | 0.815 ns at most | same layout |
+| setup slack, func, ss / tt / ff | >= 0 | +1.367 / +3.475 / +4.340 ns | +0.322 / +2.418 / +3.251 ns | +1.109 / +3.250 / +4.221 ns | +0.064 / +2.205 / +3.176 ns |
+| hold slack, func, ss / tt / ff | >= 0 | +0.038 / +0.160 / +0.065 ns | +0.038 / +0.160 / +0.065 ns | +0.220 / +0.163 / +0.071 ns | +0.220 / +0.163 / +0.071 ns |
+| setup slack, shift, ss / tt / ff | >= 0 | +7.994 / +10.430 / +11.438 ns | +5.772 / +8.208 / +9.216 ns | +7.126 / +9.958 / +11.153 ns | +4.904 / +7.736 / +8.931 ns |
+| hold slack, shift, ss / tt / ff | >= 0 | +0.454 / +0.167 / +0.065 ns | +0.454 / +0.167 / +0.065 ns | +0.483 / +0.172 / +0.071 ns | +0.483 / +0.172 / +0.071 ns |
+| port skew at the port registers, shift, ss | <= 1.2 ns | 1.131 ns | same layout | 1.011 ns | same layout |
+| core_clk insertion, ss / tt / ff (SRAM pins included) | <= 3.5 ns | **3.511** / 1.951 / 1.304 ns | same layout | 3.495 / 1.951 / 1.305 ns | same layout |
+| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | 0.535 / 0.281 / 0.193 ns | same layout | 0.476 / 0.262 / 0.184 ns | same layout |
+| clock arrival at every regional gate (17), ss | <= 1.2 ns | 0.815 ns at most | same layout | 0.815 ns at most | same layout |
 | core flops behind a regional gate | >= 90% | 98.61% | same layout | 98.61% | same layout |
-| fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.178 / 0.076 ns | same layout | 2.183 / 0.089 ns | same layout |
-| clock-pin slew at tt | <= 150 ps | 133 ps | same layout | 140 ps | same layout |
+| fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.178 / 0.073 ns | same layout | 2.183 / 0.089 ns | same layout |
+| clock-pin slew at tt | <= 150 ps | 127 ps | same layout | 140 ps | same layout |
 | slew limit (0.75 ns) and SRAM output load, every corner | none over | none over | none over | none over | none over |
 | forward slot marker to first back-channel word, pin to pin | <= 360 ns | 250.2 ns | 242.1 ns | 250.8 ns | 242.7 ns |
 | drain of a 1,920-pixel line | <= 480 cycles | 480 cycles | 480 cycles | 480 cycles | 480 cycles |
@@ -74,7 +73,7 @@ before the mends, `runs/rt-25.rst`).
 | DRC, LVS, antenna | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
 | router check (rules, opens, shorts) | pass | pass | pass | pass | pass |
 | die area (bounding box) | <= 8,230,500 um2 (L), <= 7,400,000 um2 (compact) | 8,230,500 um2 | same | 7,387,300 um2 | same |
-| placed cells, cell area |  | 44,891 cells, 0.542 mm2 | same | 44,886 cells, 0.543 mm2 | same |
+| placed cells, cell area |  | 44,904 cells, 0.542 mm2 | same | 44,886 cells, 0.543 mm2 | same |
 | scan chains, shift through every chain (final netlist) | 8 chains | 8 of 8 pass | same | 8 of 8 pass | same |
 | no control output unknown after reset (final netlist) | none | none | same | none | same |
 | RTL coverage, lines / branches | >= 90% | 100% / 100% (one listed exclusion) | same RTL | same RTL | same RTL |
@@ -91,21 +90,23 @@ What is closed:
 * The four RTL defects, each with its test in the bench (`doc/verification.rst`, Mended
   defects), and the reference model's two shared faults.
 * On the compact outline: every target, in both grades, of the sign-off command and of the project's own checks.
-* On the L: every check of the sign-off command in both grades, core_clk skew, fwd_clk, the
-  clock-pin slew, the 75 MHz power goal, slot latency, drain, the scan shift and the
-  four-state reset check.
+* On the L: every check of the sign-off command in both grades, core_clk skew, fwd_clk, the clock-pin slew, the 75 MHz power goal, slot latency, drain, the scan shift and the four-state reset check.
 
 What is open, or known and left as it is:
 
-* core_clk insertion on the L, 0.064 ns over its limit (`signoff/pending`). `make
-  trunk-corrections` on rt-29 gives region 6 an allowance of +0.18 ns, which no layout has
-  taken yet (`runs/rt-29.rst`).
-* The compact outline meets core_clk insertion by 5 ps and its 90 MHz setup by 0.064 ns,
-  on the SRAM read into the output register (an estimate on the typical-only SRAM view).
+* core_clk insertion on the L, 0.011 ns over its limit in region 9 (`signoff/pending`). The
+  trunk allowances are good to about 0.1 ns, as much as the margin under the limit, and a
+  routed trim of the padding (`eco/route_trunk_trim/`) left spacing violations, so it is not
+  part of the flow (`runs/rt-31.rst`).
+* The compact outline meets core_clk insertion by 5 ps, its 90 MHz setup by 0.064 ns on the
+  SRAM read into the output register (an estimate on the typical-only SRAM view), and its
+  core_clk slew limit by 9 ps at ss (`clock_sram_4_0`). It runs neither trunk trim of the L,
+  since either would change its signed-off layout.
 * The plain bench, and so the sign-off command's bench check, passes on the RTL before the
   mends for the two reset-crossing defects; only the probe bench (`make probes`, in CI)
-  fails there. Mutant 104 cannot be made visible at the ports. In so-42 to so-45 the proof of
-  mutant 97 (a zero increment in the counters) did not finish, so it counts as a survivor.
+  fails there. Mutant 104 cannot be made visible at the ports. In so-46 to so-49, as in
+  so-42 to so-45, the proof of mutant 97 (a zero increment in the
+  counters) did not finish, so it counts as a survivor.
 
 ## RTL freeze
 
@@ -188,16 +189,18 @@ The trunk of each outline takes its routing allowances from `flow/trunk_l.tcl` o
 region's routed latest sink against the tree step's estimate on the outline's routed layout
 and writes the file again, which reruns the flow from the tree step. `TRUNK_KEEP_NONE="2 4"`
 gives the regions named no allowance, for regions whose leaf trees the flow now builds
-otherwise than in the measured layout. The files in use were written from rt-27 (L) and
-rt-28 (compact outline).
+otherwise than in the measured layout. The files in use were written from rt-29 (L) and
+rt-28 (compact outline). On the L, global route ends with `flow/global_route_detours.tcl`,
+which takes trunk padding off a region whose trunk the router took round a crowded channel
+(`TRUNK_DETOUR_OUTLINES` in `flow/flow.mk`).
 
 ## Releases
 
-Release 1.5 (RTL commit 5455c9b, layouts of commit de839f9) mends four RTL defects. Its
-layouts are rt-29 (L) and rt-30 (compact outline) with the sign-off runs so-42 to so-45
-(`runs/rt-29.rst`). The compact outline is signed off at both grades. The L is not signed off: it misses core_clk insertion
-(listed under Status). The first layouts of this RTL, rt-27 and rt-28 (`runs/rt-27.rst`),
-missed the targets that the flow of de839f9 mends.
+Release 1.5 (RTL commit 5455c9b, layouts of commit df068c7) mends four RTL defects. Its
+layouts are rt-31 (L) and rt-30 (compact outline), judged by the sign-off runs so-46 to
+so-49 (`runs/rt-31.rst`). The compact outline is signed off at both grades; the L is not (core_clk insertion, listed under Status). The earlier layouts of this RTL, rt-27 and rt-28
+(`runs/rt-27.rst`) and rt-29 (`runs/rt-29.rst`), missed targets that the flow of df068c7
+mends.
 
 Release 1.4.1 (commit f6565a6): both outlines rebuilt with the repeated weak-driver screen,
 the L as rt-26 (so-30, so-31) and the compact outline as rt-25 (so-32, so-33), and the
@@ -245,6 +248,7 @@ signed off. `doc/release_notes.rst` lists what each contains and its known limit
 | `runs/` | table of runs, a record of each run that decided something, `signoff.csv` |
 | `eco/` | the closure ECO script of runs eco-1 and eco-2 (not adopted), outside make and CI. It runs at commit 24673cf, where it is `flow/eco.tcl` behind `make eco` |
 | `eco/read_path_sizing/` | the sizing ECO trial eco-3 on rt-27 and rt-28 (not adopted, outside make and CI, `runs/rt-27.rst`). It runs at commit 687bf23 on the hand-off database and SPEF of rt-27 or rt-28 (layouts of commit 5455c9b); `run_eco.sh` runs it from a scratch folder holding a checkout in `src/` and those views in `before/` |
+| `eco/route_trunk_trim/` | the routed trunk trim trial rt-31c on rt-31 (not adopted, outside make and CI, `runs/rt-31.rst`). It runs at commit df068c7 with `flow_mk.patch` applied and its two scripts copied to `flow/`, where `make route` then trims the routed trunks of the L before the fill cells |
 
 ## Main targets
 
