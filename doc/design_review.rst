@@ -618,8 +618,8 @@ and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
        and its latest sink at 3.511 ns set core_clk insertion.
      - None yet, and the L misses core_clk insertion by 0.011 ns (``signoff/pending``). A
        trim of the padding on the extracted routes before the fill cells
-       (``eco/route_trunk_trim/``) took two cells off region 9, but the detailed router, run
+       (``eco/route_trunk_trim/`` at commit f37fee0) took two cells off region 9, but the detailed router, run
        again after a pin lost its access point, left 593 metal spacing violations on the
        trunk nets, so it was not adopted.
-     - rt-31 (clock report at ss) and the trial of ``eco/route_trunk_trim/`` on its routed
+     - rt-31 (clock report at ss) and the trial of ``eco/route_trunk_trim/`` (commit f37fee0) on its routed
        database (``runs/rt-31.rst``).

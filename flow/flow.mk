@@ -24,6 +24,12 @@ TRUNK_DETOUR_OUTLINES := l
 GRT_DETOURS    := $(if $(filter $(OUTLINE),$(TRUNK_DETOUR_OUTLINES)),flow/global_route_detours.tcl)
 GRT_INPUTS     += $(GRT_DETOURS)
 ROUTE_INPUTS   := flow/final_report.tcl
+# Outlines whose routed trunks are trimmed before the fill cells go in (flow/route_trunk_trim.sh), a stage with a
+# stamp of its own between detailed routing and fill: the router's database becomes 5_2_route_base.odb, and the
+# trimmed one 5_2_route.odb, which the fill step reads. The compact outline is not among them (taking it would
+# change its signed-off layout rt-30).
+ROUTE_TRIM_OUTLINES := l
+ROUTE_TRIM     := $(if $(filter $(OUTLINE),$(ROUTE_TRIM_OUTLINES)),flow/route_trunk_trim.sh flow/route_trunk_latest.tcl flow/route_trunk_trim.py)
 
 # Each stage's stamp takes the sections of flow/config.mk that no earlier stage reads, named by the first
 # word of their heading (a comment after a blank line), so that a late setting reruns only the later stages.
@@ -53,6 +59,7 @@ STAMP_INPUTS_place     = $(STAMPS)/floorplan.sha $(PLACE_INPUTS) $(STAMPS)/confi
 STAMP_INPUTS_cts       = $(STAMPS)/place.sha $(CTS_INPUTS) $(STAMPS)/config.cts
 STAMP_INPUTS_grt       = $(STAMPS)/cts.sha $(GRT_INPUTS) $(STAMPS)/config.grt
 STAMP_INPUTS_route     = $(STAMPS)/grt.sha $(ROUTE_INPUTS) $(STAMPS)/config.route
+STAMP_INPUTS_trim      = $(STAMPS)/route.sha $(ROUTE_TRIM)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
@@ -85,9 +92,23 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt $(if $(GRT_DETOURS),POST_GLOBAL_ROUTE_TCL=$(CURDIR)/$(GRT_DETOURS))
 
+ifeq ($(ROUTE_TRIM),)
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish do-gds
+else
+$(FLOW_RESULTS)/5_2_route_base.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_route_base.odb $(STAMPS)/trim.sha
+	THREADS=8 bash flow/route_trunk_trim.sh $< $(FLOW_RESULTS)/5_1_grt.sdc $@ $(FLOW_RESULTS) $(FLOW_LOGS) \
+		$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-finish do-gds
+endif
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb

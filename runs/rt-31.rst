@@ -102,7 +102,7 @@ Routed trim trial
 -----------------
 
 A trim of the padding on the routed layout was tried on a copy of rt-31's build folder
-(``eco/route_trunk_trim/``, with ``flow_mk.patch`` a stage between detailed routing and the
+(``eco/route_trunk_trim/`` at commit f37fee0, with ``flow_mk.patch`` a stage between detailed routing and the
 fill cells): each region's latest sink is read on the extracted routes at ss
 (``route_trunk_latest.tcl``, in an OpenROAD session of its own), and a region later than the
 median region by more than 0.06 ns gives up trunk padding, 0.071 ns a cell, rounded up, with

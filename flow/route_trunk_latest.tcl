@@ -1,12 +1,16 @@
-# Routed trunk latency by region
+# Routed trunk latency by region (the L outline's routed trunk trim, flow/route_trunk_trim.sh)
 
-foreach lib $::env(LIB_FILES) { read_liberty $lib }
+# Reads TRIM_DB with TRIM_SDC and the slow corner's views (TRIM_LIBS), extracts the routed wires with the kit's
+# OpenRCX rules at their maximum, and prints each trunk region's latest register clock pin at ss and the median
+# region's. The extraction runs in a session of its own: extracted in the session that routes again, the wires
+# stopped the detailed router with non-orthogonal wires (DRT-1010, routed trim trial rt-31c).
+foreach lib $::env(TRIM_LIBS) { read_liberty $lib }
 read_db $::env(TRIM_DB)
 read_sdc $::env(TRIM_SDC)
 
 proc ::extract_routed {} {
   extract_parasitics -ext_model_file $::routed_rules
-  set spef [file join $::env(RESULTS_DIR) 5_3_trunk_trim.spef]
+  set spef $::env(TRIM_SPEF)
   write_spef $spef.raw
 
   # Name the divider '|', since a slash inside a flat instance name would read as a level of hierarchy.
@@ -63,7 +67,7 @@ proc ::routed_regions {} {
   return [lsort -dictionary $regions]
 }
 
-proc ::report_routed {regions label} {
+proc ::report_routed {regions} {
   set_case_analysis 0 [get_ports scan_mode]
   set ::clock_pin_arrivals [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -76,17 +80,17 @@ proc ::report_routed {regions label} {
   set count [llength $sorted]
   set median [expr {$count % 2 ? [lindex $sorted [expr {$count / 2}]] :
     ([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
-  puts [format "route_trunk_trim: %s, median region %.3f ns, latest %.3f ns" $label $median [lindex $sorted end]]
   foreach region $regions {
     puts [format "route_trunk_trim: region %-7s latest sink %.3f ns" $region [dict get $latest $region]]
   }
-  return [list $latest $median]
+  puts [format "route_trunk_trim: routed, median region %.3f ns, latest %.3f ns" $median [lindex $sorted end]]
 }
 
 # latest sinks on the extracted routes at ss, without via resistance, which the comparison between regions does not
-# need
+# need; the figures lie about 0.17 ns above the clock report's, which reads the hand-off SPEF (rt-31: median region
+# 3.561 ns here, 3.392 ns there)
 set ::routed_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 if {![file exists $::routed_rules]} { error "route_trunk_trim: no RC rules at $::routed_rules" }
 define_process_corner -ext_model_index 0 X
 ::extract_routed
-::report_routed [::routed_regions] "routed"
+::report_routed [::routed_regions]

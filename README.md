@@ -96,7 +96,7 @@ What is open, or known and left as it is:
 
 * core_clk insertion on the L, 0.011 ns over its limit in region 9 (`signoff/pending`). The
   trunk allowances are good to about 0.1 ns, as much as the margin under the limit, and a
-  routed trim of the padding (`eco/route_trunk_trim/`) left spacing violations, so it is not
+  routed trim of the padding (`eco/route_trunk_trim/`, commit f37fee0) left spacing violations, so it is not
   part of the flow (`runs/rt-31.rst`).
 * The compact outline meets core_clk insertion by 5 ps, its 90 MHz setup by 0.064 ns on the
   SRAM read into the output register (an estimate on the typical-only SRAM view), and its
@@ -248,7 +248,7 @@ signed off. `doc/release_notes.rst` lists what each contains and its known limit
 | `runs/` | table of runs, a record of each run that decided something, `signoff.csv` |
 | `eco/` | the closure ECO script of runs eco-1 and eco-2 (not adopted), outside make and CI. It runs at commit 24673cf, where it is `flow/eco.tcl` behind `make eco` |
 | `eco/read_path_sizing/` | the sizing ECO trial eco-3 on rt-27 and rt-28 (not adopted, outside make and CI, `runs/rt-27.rst`). It runs at commit 687bf23 on the hand-off database and SPEF of rt-27 or rt-28 (layouts of commit 5455c9b); `run_eco.sh` runs it from a scratch folder holding a checkout in `src/` and those views in `before/` |
-| `eco/route_trunk_trim/` | the routed trunk trim trial rt-31c on rt-31 (not adopted, outside make and CI, `runs/rt-31.rst`). It runs at commit df068c7 with `flow_mk.patch` applied and its two scripts copied to `flow/`, where `make route` then trims the routed trunks of the L before the fill cells |
+| `flow/route_trunk_trim.sh` | the L's routed trunk trim, a stage of `make route` between detailed routing and the fill cells (`flow/route_trunk_latest.tcl` measures, `flow/route_trunk_trim.py` takes padding cells off and cuts their wire branches; `runs/rt-32.rst`). The routed trim trial rt-31c that came before it (not adopted) lies at commit f37fee0 in `eco/route_trunk_trim/` |
 
 ## Main targets
 
