@@ -18,7 +18,7 @@ requirements, the locked limits and the scripts and figures of release 1.3, and 
 to K7 review the flow and script changes that the derivative brought. Rows K8 and K9 come
 from release 1.4.1, which rebuilt both outlines (rt-25 compact, rt-26 L). Rows E1 to E4 come
 from release 1.5, which mends four RTL defects (commit 5455c9b), and rows E5 to E8 from its
-layouts rt-27, rt-29 and rt-31 (L) and rt-28 and rt-30 (compact). The compact outline's
+layouts rt-27, rt-29, rt-31 and rt-32 (L) and rt-28 and rt-30 (compact). The compact outline's
 first layout is rt-20 and its release layout rt-24, with the sign-off runs so-24 (75 MHz)
 and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
 
@@ -616,10 +616,13 @@ and so-25 (90 MHz); rt-22 and rt-23 were stopped (``runs/rt-23.rst``).
        insertion limit, and a padding cell is worth about twice as much routed as in the
        tree step's estimate. rt-31's first routing gave region 9 two cells more than rt-29,
        and its latest sink at 3.511 ns set core_clk insertion.
-     - None yet, and the L misses core_clk insertion by 0.011 ns (``signoff/pending``). A
-       trim of the padding on the extracted routes before the fill cells
-       (``eco/route_trunk_trim/`` at commit f37fee0) took two cells off region 9, but the detailed router, run
-       again after a pin lost its access point, left 593 metal spacing violations on the
-       trunk nets, so it was not adopted.
-     - rt-31 (clock report at ss) and the trial of ``eco/route_trunk_trim/`` (commit f37fee0) on its routed
-       database (``runs/rt-31.rst``).
+     - The L's routing ends with a trim on the routed layout (commit 8ee4978,
+       ``flow/route_trunk_trim.sh``): a region more than 0.06 ns later than the median
+       region on the extracted routes gives up padding cells, and their wire branches are
+       cut from the routed trunk net without a router. On rt-31's routes it took two of
+       region 9's four cells off. A first trial with the detailed router (``eco/route_trunk_trim/``
+       at commit f37fee0, rt-31c) and two more (rt-32a, rt-32b) were not kept: the router
+       stopped on pins without access point, and it read the double-spacing clock nets' own
+       jogs as spacing faults and routed those nets again, or wrote them back at the
+       default width.
+     - rt-32: core_clk insertion 3.439 ns at ss, skew 0.463 ns (``runs/rt-32.rst``).

@@ -11,58 +11,60 @@ edge, and the video stream leaves on the bottom edge.
 This guide gives what you need to place, supply, clock, time and test a copy of release
 1.5, on either of its two outlines (see Compact outline). Where a section gives the L's
 figures only, those of the compact outline are in the run record of its layout rt-30
-(``runs/rt-29.rst``). The L of release 1.5 is not signed off, because core_clk misses
-its insertion limit (see Caveats). The compact outline of release 1.5 is signed off. Its
-layout rt-30 was judged again at commit df068c7, and so-46 (75 MHz) ended ``SIGNOFF PASS
-valemount_des_compact: 29 passed`` and so-47 (90 MHz) ``SIGNOFF PASS
-valemount_des_compact_90: 29 passed``. Both outlines have a new placement and clock
-tree for the RTL of release 1.5. The ports and registers are specified in
-``doc/interface.rst`` and the design in ``doc/plan.rst``. Release 1.3 is one layout in
-two speed grades, with core_clk at 75 MHz (13.333 ns) or at 90 MHz (11.111 ns). The
-grades share the layout and every view drawn from it, and each has its own timing models
-and constraints (see Views). The other clocks, the outline, the pins, the ports and the
+(``runs/rt-29.rst``). Both outlines of release 1.5 are signed off. The L's layout rt-32
+passed its sign-off runs so-50 (75 MHz) and so-51 (90 MHz) at commit 8ee4978. The
+compact outline's layout rt-30 was judged again at commit 8ee4978, and so-52 (75 MHz)
+ended ``SIGNOFF PASS valemount_des_compact: 29 passed`` and so-53 (90 MHz) ``SIGNOFF
+PASS valemount_des_compact_90: 29 passed``, with every figure equal to that of so-46 and
+so-47 at commit df068c7. Both outlines have a new placement and clock tree for the
+RTL of release 1.5. The ports and registers are specified in ``doc/interface.rst`` and
+the design in ``doc/plan.rst``. Release 1.5 comes in two speed grades, with core_clk at
+75 MHz (13.333 ns) or at 90 MHz (11.111 ns). On each outline the two grades share one
+layout and every view drawn from it, and each grade has its own timing models and
+constraints (see Views). The other clocks, the L's outline and pins, the ports and the
 registers are those of release 1.2, and the ports behave the same in both grades, cycle
 for cycle. The core copy of ``hresetn`` is released one hclk cycle later than in release
 1.2 (see Resets).
 
-Every figure of the L below comes from the routed run rt-31, from its sign-off runs
-so-48 (75 MHz, ``signoff/valemount_des.toml``) and so-49 (90 MHz,
-``signoff/valemount_des_90.toml``), as each table says. The power runs and the project's
-own checks of rt-31 had not ended when this guide was written, so the power of the L,
-the clock figures at tt and ff and in the shift mode, the slot latency and the scan
-shift simulation are still those of rt-29 and say so. A figure that depends on the
-core_clk period is given for each grade. Run rt-31 is ``make signoff SIGNOFF_RECORD=1
-THREADS=8`` on a clean checkout of commit df068c7. Its build folder held the synthesis,
-floorplan and placement results of rt-29, whose inputs did not change, so their content
-stamps were equal and the run left them alone. The tree step and global route ran in
-that folder on the same content before the run. Detailed routing ran in a first ``make
-signoff`` of the same checkout, which was stopped during its hand-off step, and the run
-given here found every stage of the flow up to date. The placement database of rt-31 is
-therefore byte for byte that of rt-29 and of rt-27, the first layout of release 1.5, and
-so are the abstract, the supply grid and the scan chains. The placement and the scan
-chains are not those of release 1.4.1, whose RTL differs. Against release 1.4.1 the flow
-splits the leaf trees by group, so that a branch net whose loads lie in groups more than
-200 um apart gets a clone of its buffer for each group, and it splits the leaf nets of
-every tree, those of fwd_clk, bc_clk and hclk included. The trunk trim ends on the
-smaller padding count when a region's padding swings between two. The trunk allowances
-of the L are measured on rt-29 and those of the compact outline on rt-28 (see Core clock
-trunk latency). Global route reads the constraints again and repairs setup to a margin
-of 0.4 ns instead of 0.15 ns, with 100 congestion rounds instead of 30. On the L it ends
-by taking trunk padding off a region whose tap arrives late on the global routes. The
-layout was closed with the 90 MHz constraints. Run so-48 ended ``SIGNOFF PASS
-valemount_des: 29 passed`` and so-49 ``SIGNOFF PASS valemount_des_90: 29 passed``, and
-both reports name the same GDS and database. The hand-off views passed their checks. The
-clock report at ss, which ``make handoff`` writes, shows core_clk reaching its latest
-register 3.511 ns after the block pin against the 3.5 ns limit, so the L of release 1.5
-is not signed off (see Caveats). Figures of release 1.2 (rt-15, so-10 and pwr-3) are
-given for comparison only. Coordinates are in um in the block's own frame, in R0 with
-the origin at the lower left corner of the bounding box.
+Every figure of the L below comes from the routed run rt-32 and from its sign-off runs
+so-50 (75 MHz, ``signoff/valemount_des.toml``) and so-51 (90 MHz,
+``signoff/valemount_des_90.toml``), as each table says. A figure that depends on the
+core_clk period is given for each grade. Layout rt-32 is the routed database of rt-31
+(commit df068c7) taken through the routed trunk trim that commit 8ee4978 adds to the
+L's ``make route`` (see Core clock trunk latency), and then through the fill cells and
+the final steps. It was judged by ``make signoff SIGNOFF_RECORD=1 THREADS=8`` on a clean
+checkout of commit 8ee4978. Its build folder held the results of rt-31, whose content
+stamps were equal up to detailed routing. The trim, the fill cells and the final steps
+ran in that folder by ``make route OUTLINE=l`` on the same content before the run, and
+the run found every stage of the flow up to date. The placement database of rt-32 is
+therefore byte for byte that of rt-31, rt-29 and rt-27, the first layout of release 1.5,
+and so are the abstract, the supply grid and the scan chains. The trim took two trunk
+padding cells off region 9, so rt-32 has 44,902 placed cells, two fewer than rt-31. The
+placement and the scan chains are not those of release 1.4.1, whose RTL differs. Against
+release 1.4.1 the flow splits the leaf trees by group, so that a branch net whose loads
+lie in groups more than 200 um apart gets a clone of its buffer for each group, and it
+splits the leaf nets of every tree, those of fwd_clk, bc_clk and hclk included. The
+trunk trim ends on the smaller padding count when a region's padding swings between
+two. The trunk allowances of the L are measured on rt-29 and those of the compact
+outline on rt-28 (see Core clock trunk latency). Global route reads the constraints
+again and repairs setup to a margin of 0.4 ns instead of 0.15 ns, with 100 congestion
+rounds instead of 30. On the L it ends by taking trunk padding off a region whose tap
+arrives late on the global routes, and after detailed routing the L's ``make route``
+takes padding off a region whose registers are clocked late on the routed wires. The
+layout was closed with the 90 MHz constraints. Run so-50 ended ``SIGNOFF PASS
+valemount_des: 29 passed`` and so-51 ``SIGNOFF PASS valemount_des_90: 29 passed``, both
+reports name the same GDS and database, and ``make signoff`` ended ``signoff: 21 passed,
+0 failed``. The hand-off views passed their checks. The clock report at ss, which ``make
+handoff`` writes, shows core_clk reaching its latest register 3.439 ns after the block
+pin, within the 3.5 ns limit. Figures of release 1.2 (rt-15, so-10 and pwr-3) are given
+for comparison only. Coordinates are in um in the block's own frame, in R0 with the
+origin at the lower left corner of the bounding box.
 
 Outline
 -------
 
 ================================== ===================================================
-item                               value (rt-31)
+item                               value (rt-32)
 ================================== ===================================================
 bounding box                       3,100 x 2,655 um (8.231 mm2)
 outline                            L with corners (0, 0), (3100, 0), (3100, 1350),
@@ -77,10 +79,10 @@ abstract                           ``CLASS BLOCK``, ``SIZE 3100 BY 2655``, no
 ================================== ===================================================
 
 The floorplan, the pins and the supply grid are built as in release 1.2. The abstract of
-rt-31 is the same file as those of rt-29 and rt-27, byte for byte, and every figure that
-this guide gives from rt-31 for the outline, the keep-out, the pins and the supply is
-the one it gave for release 1.4.1. A chip floorplan made for release 1.2 therefore holds
-for both grades of release 1.5.
+rt-32 is the same file as those of rt-31, rt-29 and rt-27, byte for byte, and every
+figure that this guide gives from rt-32 for the outline, the keep-out, the pins and the
+supply is the one it gave for release 1.4.1. A chip floorplan made for release 1.2
+therefore holds for both grades of release 1.5.
 
 Compact outline
 ~~~~~~~~~~~~~~~
@@ -156,7 +158,7 @@ outside the L and keep each layer's minimum spacing to the two inner edges, apar
 from the wires that land on the pins.
 
 ============ ====================================================================
-inner edge   what the block has at the edge (rt-31)
+inner edge   what the block has at the edge (rt-32)
 ============ ====================================================================
 vertical     the edge x = 1,550 um runs from y = 1,350 to 2,655 um. Back-channel
              pins on met3 at y = 1,420.18 to 1,488.18 reach 1.2 um into the
@@ -178,7 +180,7 @@ horizontal edges. The position is the pin's centre along its edge, and bit 0 of 
 bus lies at the first position given.
 
 ================================ =========== ===== ======================== ==============================
-pins                             edge        layer position (rt-31)         connects to
+pins                             edge        layer position (rt-32)         connects to
 ================================ =========== ===== ======================== ==============================
 ``test_clk``                     left        met3  y = 989.74               chip test clock, 25 MHz
 ``scan_mode``, ``scan_en``       left        met3  y = 996.54, 1,003.34     chip test control
@@ -231,7 +233,7 @@ pins. The SRAM supply rings (``vccd1``, ``vssd1`` on met4) join the met5 straps 
 a macro grid.
 
 ================================ =================================================================
-item (rt-31)                     value
+item (rt-32)                     value
 ================================ =================================================================
 met5 pins                        97 straps for each net, 1.6 um wide. VSS centres at
                                  y = 16.32 + 27.2 k um and VDD centres at y = 29.92 + 27.2 k um,
@@ -254,7 +256,7 @@ R180. Either must lie on a VSS line of your grid.
 Power
 ~~~~~
 
-The power runs of rt-29 measured the power of the L at the three corners, on the
+The power runs of rt-32 measured the power of the L at the three corners, on the
 workload and at idle. Each is ``make power-report GRADE=75`` or
 ``GRADE=90``, which ``make signoff`` runs on the hand-off views (the final netlist, the
 hand-off database and each corner's SPEF) in the functional mode with propagated clocks
@@ -270,14 +272,14 @@ add whatever the activity. The clock network is every cell on a clock path
 
 ============================ =============== =============== =============== =============== =============== ===============
 mW, 75 / 90 MHz              workload ss     workload tt     workload ff     idle ss         idle tt         idle ff
-(rt-29)
+(rt-32)
 ============================ =============== =============== =============== =============== =============== ===============
 SRAM (estimate)              2.90 / 2.90     2.90 / 2.90     2.90 / 2.90     0.14 / 0.14     0.14 / 0.14     0.14 / 0.14
 SRAM constant                64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00   64.00 / 64.00
-clock network                8.54 / 9.36     10.39 / 11.40   11.79 / 12.94   2.62 / 2.76     3.18 / 3.35     3.62 / 3.81
-sequential                   8.83 / 9.55     11.61 / 12.55   13.39 / 14.49   2.58 / 2.64     3.19 / 3.26     3.68 / 3.76
-combinational                6.83 / 6.91     8.11 / 8.21     8.91 / 9.02     0.14 / 0.14     0.01 / 0.01     0.02 / 0.02
-total                        91.10 / 92.72   97.01 / 99.06   100.99 / 103.34 69.49 / 69.68   70.52 / 70.77   71.45 / 71.73
+clock network                8.54 / 9.37     10.40 / 11.41   11.80 / 12.96   2.63 / 2.77     3.19 / 3.37     3.63 / 3.83
+sequential                   8.83 / 9.55     11.61 / 12.56   13.39 / 14.49   2.58 / 2.64     3.19 / 3.26     3.68 / 3.76
+combinational                6.84 / 6.91     8.12 / 8.21     8.92 / 9.03     0.14 / 0.14     0.01 / 0.01     0.02 / 0.02
+total                        91.11 / 92.73   97.02 / 99.08   101.01 / 103.37 69.50 / 69.70   70.54 / 70.78   71.46 / 71.75
 ============================ =============== =============== =============== =============== =============== ===============
 
 The same work is done in both grades, since the link sets the traffic. At 90 MHz the
@@ -288,32 +290,32 @@ network draws 10% more at 90 MHz and the sequential cells 8% more.
 
 The sign-off command computes its own figure at tt on the same workload, from a
 simulation of its own and with the same SRAM constant. The 75 MHz configuration holds
-it to 98.0 mW, 30% below release 1.1, and so-48 met it with 97.26 mW. The 90 MHz
-configuration sets no power target, and so-49 measured 99.31 mW. Against release 1.2
+it to 98.0 mW, 30% below release 1.1, and so-50 met it with 97.25 mW. The 90 MHz
+configuration sets no power target, and so-51 measured 99.31 mW. Against release 1.2
 the workload power at tt is:
 
 ========================================== ============= ============= =============
 tt, workload, mW                           release 1.2   1.5, 75 MHz   1.5, 90 MHz
 ========================================== ============= ============= =============
-power run (pwr-3 on rt-15, rt-29)
+power run (pwr-3 on rt-15, rt-32)
 SRAM (estimate)                            2.90          2.90          2.90
 SRAM constant                              64.00         64.00         64.00
-clock network                              9.96          10.39         11.40
-sequential                                 11.61         11.61         12.55
-combinational                              7.44          8.11          8.21
-total                                      95.91         97.01         99.06
-sign-off command (so-10, so-48, so-49)
-total (``power_mw``)                       96.63         97.26         99.31
+clock network                              9.96          10.40         11.41
+sequential                                 11.61         11.61         12.56
+combinational                              7.44          8.12          8.21
+total                                      95.91         97.02         99.08
+sign-off command (so-10, so-50, so-51)
+total (``power_mw``)                       96.63         97.25         99.31
 clock network (``clock_power_mw``)         9.86          10.29         11.31
 SRAMs with constant (``macro_power_mw``)   66.92         66.91         66.91
 ========================================== ============= ============= =============
 
-At 75 MHz the workload power at tt is 1.10 mW above release 1.2 (pwr-3 against the power
-run of rt-29), most of it in the output port (0.65 mW), whose output register takes
+At 75 MHz the workload power at tt is 1.11 mW above release 1.2 (pwr-3 against the power
+run of rt-32), most of it in the output port (0.66 mW), whose output register takes
 TREADY on its enable alone since release 1.3 and holds the next beat in registers. The
-sign-off figures of rt-29 (so-42, so-43) were 0.23 mW above its power runs at both
+sign-off figures of rt-32 (so-50, so-51) are 0.23 mW above its power runs at both
 periods (0.72 mW in 1.2). The difference lies mostly in the combinational cells (8.44
-against 8.11 mW at 75 MHz, so-48 also reads 8.44 mW) and has not been traced further.
+against 8.12 mW at 75 MHz) and has not been traced further.
 
 By unit, at tt, the Liberty power of the cells under each top-level instance (without
 the SRAM constant) is as follows. The top level holds the clock trunk and tree cells,
@@ -321,21 +323,21 @@ and each line buffer contains its SRAMs and their port gates, so its figures are
 estimates. The totals are those of the power runs, and the units are rounded.
 
 ======================================= ============ ============ ============ ============
-unit, mW, tt (rt-29)                    workload 75  workload 90  idle 75      idle 90
+unit, mW, tt (rt-32)                    workload 75  workload 90  idle 75      idle 90
 ======================================= ============ ============ ============ ============
-top level (clock trunk and trees)       12.883       13.924       3.111        3.268
-``u_decoder``                           5.572        6.000        0.004        0.004
-``u_lb0`` to ``u_lb3`` (estimate)       4.970        4.972        0.143        0.143
+top level (clock trunk and trees)       12.893       13.937       3.123        3.283
+``u_decoder``                           5.573        6.001        0.004        0.004
+``u_lb0`` to ``u_lb3`` (estimate)       4.971        4.973        0.143        0.143
 ``u_counters``                          0.207        0.243        0.089        0.107
-``u_fwd_fifo``                          2.552        2.576        1.766        1.777
-``u_aligner``                           1.398        1.398        0.474        0.474
-``u_demux``                             1.260        1.400        0.001        0.001
+``u_fwd_fifo``                          2.550        2.575        1.766        1.777
+``u_aligner``                           1.400        1.400        0.474        0.474
+``u_demux``                             1.262        1.402        0.001        0.001
 ``u_cmd_queue``                         1.038        1.182        0.001        0.001
 ``u_resp_fifo``                         0.883        1.053        0.057        0.062
-``u_output``                            1.243        1.244        0.003        0.003
+``u_output``                            1.246        1.247        0.003        0.003
 ``u_ahb``                               0.454        0.454        0.442        0.442
-seven smaller units                     0.545        0.613        0.434        0.488
-total                                   33.006       35.060       6.525        6.769
+seven smaller units                     0.544        0.613        0.434        0.488
+total                                   33.021       35.079       6.537        6.784
 ======================================= ============ ============ ============ ============
 
 The smaller units are ``u_framer``, ``u_gate_bank``, ``u_gpio``, ``u_clock_reset``,
@@ -347,7 +349,7 @@ for a marker.
 Power of the compact outline
 """"""""""""""""""""""""""""
 
-The power runs of rt-30 in its ``make signoff`` at commit df068c7 (``make power-report
+The power runs of rt-30 in its ``make signoff`` at commit 8ee4978 (``make power-report
 OUTLINE=compact GRADE=75`` and ``GRADE=90``) measured the compact layout in the same way:
 
 ============================ =============== =============== =============== =============== =============== ===============
@@ -361,13 +363,13 @@ combinational                6.91 / 6.99     8.21 / 8.31     9.00 / 9.11     0.1
 total                        91.19 / 92.83   97.12 / 99.20   101.08 / 103.47 69.50 / 69.71   70.54 / 70.80   71.47 / 71.76
 ============================ =============== =============== =============== =============== =============== ===============
 
-Against the L of release 1.5 (the power runs of rt-29), rt-30 drew 0.11 mW more on the
-workload at tt at 75 MHz and 0.14 mW more at 90 MHz, most of it in the combinational
+Against the L of release 1.5 (the power runs of rt-32), rt-30 drew 0.10 mW more on the
+workload at tt at 75 MHz and 0.12 mW more at 90 MHz, most of it in the combinational
 logic (about 0.1 mW in both grades). The clock networks of the two outlines differ by
-0.02 mW at most. By unit, the top level draws 0.18 mW more at 75 MHz and ``u_decoder``
+0.02 mW at most. By unit, the top level draws 0.17 mW more at 75 MHz and ``u_decoder``
 0.08 mW more, while the four line buffers draw an estimated 0.20 mW less. The sign-off
-command read 97.35 mW at 75 MHz (so-46), under the goal of 98.0 mW, and 99.43 mW at
-90 MHz (so-47).
+command read 97.35 mW at 75 MHz (so-52), under the goal of 98.0 mW, and 99.43 mW at
+90 MHz (so-53).
 
 ======================================= ============ ============ ============ ============
 unit, mW, tt (rt-30)                    workload 75  workload 90  idle 75      idle 90
@@ -392,7 +394,7 @@ IR drop
 
 The specification allows a static drop of 3% on each rail, with 8 mW for each SRAM.
 The block itself uses 0.040% of the supply at tt on the workload (0.714 mV on VSS and
-0.698 mV on VDD) in both grades (so-48 and so-49), an estimate like the power it rests
+0.698 mV on VDD) in both grades (so-50 and so-51), an estimate like the power it rests
 on. Both worst points lie at SRAMs of the far leg (``u_lb3/u_sram_odd`` on VSS and
 ``u_lb2/u_sram_odd`` on VDD). The figure is computed with every met5 pin held at the supply over its whole
 length, so it covers the drop from the met5 straps down to the cells and nothing above
@@ -410,7 +412,7 @@ are 1, every domain runs from ``test_clk`` and every clock gate, the SRAM port g
 included, is transparent.
 
 =========== ========= ======================================== ========================================
-clock       period    root mux (rt-31)                         tree
+clock       period    root mux (rt-32)                         tree
 =========== ========= ======================================== ========================================
 core_clk    13.333 ns ``u_clock_reset/u_core_clk_mux``,        gate bank at the pin with 17 regional
             (75 MHz), ``mux2_8`` at the pin                    gates, pre-placed trunks to 17 regions
@@ -472,7 +474,7 @@ release 1.3 they are clocked through two delay cells (``clock_enable_delay_0`` a
 ``clock_enable_delay_1``, ``clkdlybuf4s50_2``) and the buffer ``clock_enable``, so that
 they are clocked shortly before the leaves whose registers feed their terms. At the
 root they lost about 2.7 ns of each path, which the 90 MHz period cannot spare. The
-tree step of rt-31 brought them to 2.866 ns at ss against a target of 3.103 ns, as
+tree step of rt-32 brought them to 2.866 ns at ss against a target of 3.103 ns, as
 estimated from the placement.
 
 Insertion delay
@@ -487,31 +489,31 @@ The clock trees are part of the layout, so every figure of this section holds fo
 grades.
 
 ====================================== ============= ============= ============= =========
-figure (rt-31, so-48), ns              ss            tt            ff            limit
+figure (rt-32, so-50), ns              ss            tt            ff            limit
 ====================================== ============= ============= ============= =========
-core_clk insertion, latest clock pin   3.511         2.012         1.328         3.5
-core_clk skew over both legs           0.535         0.329         0.205         0.6
-core_clk at gates 0 to 8               0.479         0.274         0.189         1.2
-core_clk at bank gates 9 to 16         0.815         0.458         0.311         1.2
+core_clk insertion, latest clock pin   3.439         1.933         1.295         3.5
+core_clk skew over both legs           0.463         0.263         0.183         0.6
+core_clk at gates 0 to 8               0.479         0.272         0.188         1.2
+core_clk at bank gates 9 to 16         0.815         0.456         0.310         1.2
 core flops behind a regional gate      98.61%        98.61%        98.61%        90% min
-core_clk mean arrival                  3.322         1.847         1.233
-fwd_clk insertion / skew               2.178 / 0.073 1.227 / 0.047 0.819 / 0.034 3.0 / 0.5
+core_clk mean arrival                  3.318         1.845         1.231
+fwd_clk insertion / skew               2.178 / 0.073 1.228 / 0.045 0.821 / 0.033 3.0 / 0.5
 fwd_clk mean arrival                   2.147         1.209         0.806
-bc_clk insertion / skew                1.690 / 0.075 0.948 / 0.049 0.634 / 0.036
+bc_clk insertion / skew                1.690 / 0.075 0.946 / 0.049 0.633 / 0.035
 bc_clk mean arrival                    1.656         0.923         0.616
-hclk insertion / skew                  1.631 / 0.091 0.903 / 0.056 0.610 / 0.040
+hclk insertion / skew                  1.631 / 0.091 0.905 / 0.057 0.611 / 0.041
 hclk mean arrival                      1.588         0.877         0.590
-test_clk insertion / skew (shift)      3.839 / 1.412 2.168 / 0.822 1.433 / 0.526
-test_clk mean arrival (shift)          3.559         1.985         1.326
+test_clk insertion / skew (shift)      3.714 / 1.286 2.089 / 0.741 1.400 / 0.491
+test_clk mean arrival (shift)          3.556         1.983         1.324
 ====================================== ============= ============= ============= =========
 
 The insertion, skew, gate and share figures come from ``scripts/clock_report.tcl``. At
-ss they are those of the hand-off clock report of rt-31. The tt and ff columns and the
-test_clk row are still those of rt-29, as ``make signoff`` ran the report there, since
-rt-31's had not run. The mean arrivals come from the sign-off clock check of so-48
-(so-49 gives the same). Every target is met but one: at ss in rt-31 core_clk reaches its
-latest clock pin, ``u_decoder/u_delay_buffer/g_entry[6].stored_word[1]$_DFFE_PP_/CLK``
-in region 9, 3.511 ns after the block pin, against the 3.5 ns limit. The earliest is
+ss they are those of the hand-off clock report of rt-32, and at tt and ff and in the
+shift mode those of the same report that ``make signoff`` ran on rt-32. The gate rows
+give the latest gate of each group. The mean arrivals come from the sign-off clock check
+of so-50 (so-51 gives the same). Every target is met. At ss core_clk reaches its latest
+clock pin, ``u_lb2/queue_words_q[38]$_DFFE_PN0P_/CLK`` in region 4, 3.439 ns after the
+block pin, 0.061 ns inside the 3.5 ns limit. The earliest is
 ``u_output/skid_data_q[1][15]$_DFFE_PP_/CLK`` in region 6. The worst clock transition at
 ss is 0.650 ns, at the input of the tree buffer ``clkbuf_4_1_0_clock_tap_13`` in region
 13, against the 0.75 ns limit. Of the 7,694 core flops, 7,587 are behind a regional
@@ -519,7 +521,7 @@ gate. The others are the synchronizers and the counters' event sums, which are
 registered on the free root, and the 17 enable flops behind their delay cells.
 
 In the functional mode the port registers of each clock lie close to its mean. At ss the
-largest distance is 0.345 ns for core_clk (at
+largest distance is 0.341 ns for core_clk (at
 ``u_output/m_axis_tdata[28]$_DFFE_PN0P_/CLK``), 0.018 ns for fwd_clk, 0.012 ns for bc_clk
 and 0.048 ns for hclk, against 0.5, 0.5, 1.2
 and 0.6 ns allowed.
@@ -528,11 +530,11 @@ The test_clk skew spans all four trees. It is smaller than in release 1.2 (2.631
 at ss in rt-15), because the enable flops of the gate bank, which were the earliest
 sinks at the root, are now clocked through their delay cells. The scan chains cross
 between the trees only through lockup latches, and shift timing was met at every
-corner in so-48 and so-49. At the 130 port registers of the shift mode test_clk
-arrives at most 1.131 ns away from the mean at ss (``port_skew_ns`` of so-48),
-against the 1.2 ns allowed (0.637 ns at tt and 0.417 ns at ff). The hclk port
+corner in so-50 and so-51. At the 130 port registers of the shift mode test_clk
+arrives at most 1.128 ns away from the mean at ss (``port_skew_ns`` of so-50),
+against the 1.2 ns allowed (0.635 ns at tt and 0.416 ns at ff). The hclk port
 registers see it earliest, for example ``u_ahb/hrdata[18]$_DFF_PN0_/CLK`` at 2.428 ns
-against a mean of 3.559 ns. The shift budgets count from the mean, so at those
+against a mean of 3.556 ns. The shift budgets count from the mean, so at those
 registers they are off by up to that amount.
 
 Core clock trunk latency
@@ -546,30 +548,30 @@ a region, add the region's register arrival to the arrival of core_clk at the bl
 pin.
 
 ============== ==================================== ======== ======== ======== ============== ============== ==============
-region (rt-31) contents                             trunk ss trunk tt trunk ff registers ss   registers tt   registers ff
+region (rt-32) contents                             trunk ss trunk tt trunk ff registers ss   registers tt   registers ff
 ============== ==================================== ======== ======== ======== ============== ============== ==============
-0              forward FIFO read side, RS decoder   1.909    1.021    0.680    3.227 to 3.394 1.765 to 1.871 1.179 to 1.247
-1              packet demux                         2.204    1.194    0.799    3.180 to 3.398 1.746 to 1.875 1.175 to 1.266
-2              line buffer 0 logic                  2.105    1.139    0.763    3.211 to 3.406 1.774 to 1.880 1.193 to 1.259
-3              line buffer 1 logic                  2.649    1.469    0.986    3.334 to 3.389 1.857 to 1.895 1.250 to 1.278
-4              line buffer 2 logic                  1.933    1.049    0.702    3.088 to 3.439 1.684 to 1.910 1.123 to 1.266
-5              line buffer 3 logic                  2.504    1.348    0.902    3.290 to 3.395 1.803 to 1.870 1.206 to 1.252
-6              output port                          1.735    1.087    0.726    2.977 to 3.284 1.817 to 2.012 1.202 to 1.328
-7              command queue, slot control          1.622    0.888    0.593    3.254 to 3.358 1.807 to 1.877 1.205 to 1.254
-8              counters                             1.969    1.084    0.725    3.312 to 3.377 1.848 to 1.890 1.235 to 1.265
-9              delay buffer bank 0                  2.029    1.040    0.697    3.411 to 3.511 1.787 to 1.849 1.187 to 1.232
-10             delay buffer bank 1                  2.144    1.159    0.776    3.323 to 3.393 1.816 to 1.858 1.210 to 1.241
-11             delay buffer bank 2                  1.890    1.034    0.693    3.315 to 3.385 1.820 to 1.863 1.208 to 1.239
-12             delay buffer bank 3                  1.909    1.021    0.683    3.339 to 3.412 1.802 to 1.849 1.196 to 1.229
-13             delay buffer bank 4                  1.867    1.011    0.676    3.320 to 3.390 1.811 to 1.855 1.200 to 1.230
-14             delay buffer bank 5                  1.835    1.026    0.686    3.270 to 3.330 1.824 to 1.861 1.209 to 1.236
-15             delay buffer bank 6                  1.972    1.153    0.772    3.251 to 3.328 1.842 to 1.891 1.225 to 1.257
-16             delay buffer bank 7 (4 entries)      2.208    1.218    0.819    3.278 to 3.365 1.812 to 1.866 1.206 to 1.243
-2, SRAMs       line buffer 0 SRAMs                  2.316    1.268    0.852    3.250 to 3.282 1.756 to 1.780 1.163 to 1.177
-3, SRAMs       line buffer 1 SRAMs                  2.315    1.287    0.864    3.227 to 3.283 1.791 to 1.814 1.182 to 1.199
-4, SRAMs       line buffer 2 SRAMs                  2.202    1.233    0.829    3.220 to 3.317 1.750 to 1.802 1.151 to 1.182
-5, SRAMs       line buffer 3 SRAMs                  2.152    1.235    0.831    3.134 to 3.149 1.743 to 1.779 1.146 to 1.169
-ungated        synchronizers, counters' event sums  2.199    1.194    0.809    3.189 to 3.393 1.760 to 1.881 1.189 to 1.271
+0              forward FIFO read side, RS decoder   1.909    1.048    0.698    3.227 to 3.394 1.797 to 1.896 1.201 to 1.264
+1              packet demux                         2.204    1.213    0.813    3.180 to 3.398 1.764 to 1.895 1.189 to 1.281
+2              line buffer 0 logic                  2.105    1.162    0.777    3.211 to 3.406 1.791 to 1.903 1.203 to 1.274
+3              line buffer 1 logic                  2.649    1.463    0.980    3.334 to 3.389 1.852 to 1.890 1.244 to 1.272
+4              line buffer 2 logic                  1.933    1.075    0.721    3.088 to 3.439 1.727 to 1.933 1.148 to 1.281
+5              line buffer 3 logic                  2.504    1.392    0.929    3.290 to 3.395 1.838 to 1.906 1.228 to 1.276
+6              output port                          1.735    0.959    0.642    2.977 to 3.284 1.670 to 1.842 1.112 to 1.223
+7              command queue, slot control          1.622    0.887    0.593    3.254 to 3.358 1.810 to 1.875 1.206 to 1.252
+8              counters                             1.969    1.083    0.725    3.312 to 3.377 1.844 to 1.884 1.233 to 1.261
+9              delay buffer bank 0                  1.952    1.080    0.727    3.335 to 3.434 1.845 to 1.907 1.228 to 1.273
+10             delay buffer bank 1                  2.144    1.179    0.791    3.323 to 3.393 1.840 to 1.885 1.227 to 1.259
+11             delay buffer bank 2                  1.890    1.042    0.698    3.315 to 3.385 1.830 to 1.872 1.214 to 1.245
+12             delay buffer bank 3                  1.909    1.052    0.704    3.339 to 3.412 1.840 to 1.888 1.222 to 1.256
+13             delay buffer bank 4                  1.867    1.025    0.685    3.320 to 3.390 1.830 to 1.872 1.212 to 1.240
+14             delay buffer bank 5                  1.835    1.008    0.673    3.270 to 3.330 1.801 to 1.838 1.193 to 1.219
+15             delay buffer bank 6                  1.972    1.093    0.736    3.251 to 3.328 1.805 to 1.853 1.201 to 1.233
+16             delay buffer bank 7 (4 entries)      2.208    1.216    0.818    3.278 to 3.365 1.809 to 1.863 1.204 to 1.242
+2, SRAMs       line buffer 0 SRAMs                  2.316    1.294    0.868    3.250 to 3.282 1.790 to 1.813 1.183 to 1.196
+3, SRAMs       line buffer 1 SRAMs                  2.315    1.288    0.864    3.227 to 3.283 1.772 to 1.812 1.170 to 1.196
+4, SRAMs       line buffer 2 SRAMs                  2.202    1.244    0.838    3.220 to 3.317 1.767 to 1.817 1.162 to 1.192
+5, SRAMs       line buffer 3 SRAMs                  2.152    1.217    0.820    3.134 to 3.149 1.724 to 1.731 1.132 to 1.138
+ungated        synchronizers, counters' event sums  2.199    1.236    0.834    3.189 to 3.393 1.796 to 1.919 1.211 to 1.295
 ============== ==================================== ======== ======== ======== ============== ============== ==============
 
 All figures are in ns. The 17 regional gates sit in a bank at the core_clk pin and are
@@ -582,18 +584,32 @@ rt-29 (``flow/trunk_l.tcl``): region 6 by 0.18 ns longer, the banks, regions 9 t
 sinks by 0.05 ns shorter. Regions 2 and 5 measured 0.00 ns and keep none, as do the SRAM
 branches. The banks are no longer built to arrive early. At the end of global route, a
 region whose tap arrives later against the placement estimate than the median region's
-by more than 0.04 ns gives up trunk padding. In rt-31 region 15's tap was 0.089 ns late,
-and 5 of its 6 padding cells were taken off. The latest registers of the banks arrive at
-3.328 to 3.511 ns at ss. Region 9, the first bank, arrives latest, at 3.511 ns
-(``u_decoder/u_delay_buffer/g_entry[6].stored_word[1]``), over the 3.5 ns limit. Region
-6, the output port, reaches its latest register at 3.284 ns. The figures come from
+by more than 0.04 ns gives up trunk padding. In rt-32, which keeps the global route of
+rt-31, region 15's tap was 0.089 ns late, and 5 of its 6 padding cells were taken off.
+
+An allowance measured on one layout can still be off by about 0.1 ns on the next, which
+is as much as the margin under the 3.5 ns limit. The L's ``make route`` therefore trims
+the trunks once more between detailed routing and the fill cells
+(``flow/route_trunk_trim.sh``). It extracts the routed wires, reads each region's latest
+register at ss and takes padding cells off every region that is more than 0.06 ns later
+than the median region, one cell for each 0.071 ns, rounded up. A padding cell only
+loads its trunk net, so no router runs. The wire branches that served only the removed
+cells are cut from the routed wire, and every other shape of the net stays as it was.
+In rt-32 the step found region 9 late by 0.121 ns against the median region and took 2
+of its 4 padding cells (``clock_padding_9_3`` and ``clock_padding_9_2``, ``clkinv_8``)
+off ``clock_trunk_9_0_out``. Its own figures lie about 0.17 ns above those of the table,
+which read the hand-off SPEF, so only the differences between regions are used.
+
+At ss the banks reach their latest registers at 3.328 to 3.434 ns, and region 9, the
+first bank, is the latest of them. The latest register of the block is
+``u_lb2/queue_words_q[38]`` in region 4, at 3.439 ns. Region 6, the output port,
+reaches its latest register at 3.284 ns. The figures come from
 ``scripts/clock_report.tcl`` with the SPEF that ``make handoff`` extracts for each
-corner. The ss columns are those of rt-31, from
-``build/handoff/trunk_latency_ss_100C_1v60.txt``, which ``make handoff`` writes. The tt
-and ff columns are still those of rt-29, as ``make signoff`` ran the report there. The
-SRAM rows give the SRAMs' ``clk0`` and ``clk1`` pins (four in each region), each behind
-its port gate. The latest of them arrives at 3.317 ns at ss, in region 4. The trunk
-latencies do not depend on the grade.
+corner. The ss columns are those of ``build/handoff/trunk_latency_ss_100C_1v60.txt``,
+which ``make handoff`` writes, and the tt and ff columns those of the same report that
+``make signoff`` ran, both on rt-32. The SRAM rows give the SRAMs' ``clk0`` and ``clk1``
+pins (four in each region), each behind its port gate. The latest of them arrives at
+3.317 ns at ss, in region 4. The trunk latencies do not depend on the grade.
 
 Port timing
 -----------
@@ -601,7 +617,7 @@ Port timing
 The port budgets in ns are the same in both grades, and only the bounds of one
 core_clk period inside the block change with the grade. Every input was timed with a
 ``sky130_fd_sc_hd__buf_4`` driving it and every output with a 10 fF load, under a
-0.75 ns limit on transitions. In so-48 and so-49 no pin is over that limit, and the
+0.75 ns limit on transitions. In so-50 and so-51 no pin is over that limit, and the
 worst is 0.611 ns at ss (an SRAM address pin). The PHY budgets count from the clock at
 the block's clock pin. The AXI4-Stream, AHB-Lite and scan budgets count from the mean
 clock arrival at the block's registers (see Insertion delay), so they hold at the chip
@@ -677,25 +693,25 @@ route of a PHY clock and that of its data comes out of the PHY's own window. Rou
 ``fwd_clk`` with ``phy_rx_*`` and ``bc_clk`` with ``phy_tx_*`` as matched groups.
 
 The hand-off SDC places the mean-arrival budgets on a reference register, the one
-nearest the mean at ss. In rt-31 these are
-``u_decoder/u_delay_buffer/g_entry[60].stored_word[33]$_DFFE_PP_/CLK`` for core_clk,
+nearest the mean at ss. In rt-32 these are
+``u_cmd_queue/entry_q[24][55]$_DFFE_PP_/CLK`` for core_clk,
 ``u_ahb/push_entry[49]$_DFFE_PP_/CLK`` for hclk and
-``u_cmd_queue/entry_q[1][49]$_DFFE_PP_/CLK`` for test_clk, the same in both grades.
+``u_fwd_fifo/storage_q[12][7]$_DFFE_PP_/CLK`` for test_clk, the same in both grades.
 They follow the layout, so take them from the SDC of the views you use.
 
-In so-48 and so-49 every budget above was met at the three corners in both modes. The
+In so-50 and so-51 every budget above was met at the three corners in both modes. The
 worst slack of each check is:
 
 ========================================== ============================ ============================
-figure, ns                                 75 MHz (so-48)               90 MHz (so-49)
+figure, ns                                 75 MHz (so-50)               90 MHz (so-51)
 ========================================== ============================ ============================
-setup, func, ss / tt / ff                  +1.367 / +3.475 / +4.340     +0.322 / +2.418 / +3.251
-hold, func, ss / tt / ff                   +0.038 / +0.160 / +0.065     +0.038 / +0.160 / +0.065
+setup, func, ss / tt / ff                  +1.367 / +3.475 / +4.340     +0.322 / +2.420 / +3.252
+hold, func, ss / tt / ff                   +0.038 / +0.160 / +0.095     +0.038 / +0.160 / +0.095
 setup, shift, ss / tt / ff                 +7.994 / +10.430 / +11.438   +5.772 / +8.208 / +9.216
-hold, shift, ss / tt / ff                  +0.454 / +0.167 / +0.065     +0.454 / +0.167 / +0.065
+hold, shift, ss / tt / ff                  +0.516 / +0.199 / +0.095     +0.516 / +0.199 / +0.095
 slot marker to first back-channel word,    250.2 (bench 235.9)          242.1 (bench 227.8)
 pin to pin, with routed delays (at most
-360 ns), rt-29
+360 ns), rt-32
 ========================================== ============================ ============================
 
 The setup figures include the recovery checks. In the shift mode the worst of them is
@@ -703,7 +719,7 @@ the recovery of ``core_rst_n``, which the shift mode holds inactive and bounds t
 core_clk period of the grade. At 90 MHz the worst functional setup path at ss is an
 SRAM read, from ``u_lb0/u_sram_odd`` into ``u_output/m_axis_tdata[59]`` (+0.322 ns, on
 the typical-only SRAM view). Of the next nine, eight are inputs, ``m_axis_tready`` into
-the output port's count and entry registers (+0.353 ns at worst, into
+the output port's count and entry registers (+0.356 ns at worst, into
 ``u_output/entries_left_q[4]``), and one is another SRAM read into the output port
 (+0.400 ns). TREADY now only enables the output register, and in release 1.2
 the same input failed by 1.451 ns when timed at 11.111 ns. Give ``m_axis_tready`` no
@@ -711,11 +727,11 @@ more than its 6.0 ns budget at 90 MHz. At 75 MHz the ten worst functional setup 
 ss are SRAM reads into the output port (+1.367 ns at worst, on the typical-only SRAM
 view). ``hresetn`` no longer crosses into core_clk from its pin, so it has left the list
 of worst paths. The worst hold slack of the block is at ss, at a PHY input
-(``phy_rx_data[13]``, +0.038 ns). The worst at ff, +0.065 ns, is a path inside the block
-into a scan data input (``u_decoder/u_delay_buffer/g_entry[45].stored_word[17]`` into
-the SCD pin of ``u_decoder/u_delay_buffer/g_entry[6].stored_word[17]``). The shift
+(``phy_rx_data[13]``, +0.038 ns). The worst at ff, +0.095 ns, is a path inside the block
+into a scan data input (``u_decoder/u_delay_buffer/g_entry[58].stored_word[11]`` into
+the SCD pin of ``u_decoder/u_delay_buffer/g_entry[17].stored_word[8]``). The shift
 budgets count from the mean test_clk arrival, which the port registers miss by up to
-1.131 ns at ss (see Insertion delay).
+1.128 ns at ss (see Insertion delay).
 
 Resets
 ------
@@ -769,13 +785,14 @@ Scan
 Eight chains were stitched by location after placement. A chain passes from one clock
 domain into another only through a lockup latch, and no chain ends on the first stage of
 a synchronizer. The latches are inserted as ``sky130_fd_sc_hd__dlxtn_1`` and may be
-resized by repair. In rt-31, as in rt-29, ``scan_lockup_0_0`` is a ``dlxtn_1``,
-``scan_lockup_0_1`` a ``dlxtn_2`` and ``scan_lockup_0_2`` a ``dlxtn_4``. ``scan_out`` is
-held at 0 while ``scan_mode`` is 0. The chains and their shift timing are the same in
-both grades, since the shift mode does not depend on the core_clk period.
+resized by repair. In rt-32, as in rt-31 and rt-29, ``scan_lockup_0_0`` is a
+``dlxtn_1``, ``scan_lockup_0_1`` a ``dlxtn_2`` and ``scan_lockup_0_2`` a ``dlxtn_4``.
+``scan_out`` is held at 0 while ``scan_mode`` is 0. The chains and their shift timing
+are the same in both grades, since the shift mode does not depend on the core_clk
+period.
 
 ========= =============== ================ ========== ============================= ====================================
-chain     in              out              length     domains, in chain order       lockup latches (rt-31)
+chain     in              out              length     domains, in chain order       lockup latches (rt-32)
 ========= =============== ================ ========== ============================= ====================================
 0         ``scan_in[0]``  ``scan_out[0]``  1,089      hclk, bc_clk, fwd_clk,        ``scan_lockup_0_0`` (hclk to bc),
                                                       core_clk                      ``scan_lockup_0_1`` (bc to fwd),
@@ -785,7 +802,7 @@ chain     in              out              length     domains, in chain order   
 7         ``scan_in[7]``  ``scan_out[7]``  1,089      core_clk                      none
 ========= =============== ================ ========== ============================= ====================================
 
-The chains hold 8,714 scan cells in rt-31 (chains 1 and 5 have 1,090), five fewer than
+The chains hold 8,714 scan cells in rt-32 (chains 1 and 5 have 1,090), five fewer than
 in release 1.4.1, since the RTL of release 1.5 changed registers. The hclk register that
 starts the core copy of ``hresetn`` (``u_clock_reset/hresetn_hclk_q``) is one of them.
 Shift runs at 25 MHz on ``test_clk`` with ``scan_mode`` and ``scan_en`` at 1. The block
@@ -793,9 +810,9 @@ is timed in the modes func and shift only, so scan capture (``scan_mode`` 1, ``s
 0) has no timing of its own. The flow writes the chain order to ``scan_chains.json``
 beside the routed database, which ``make handoff`` does not copy. Take it from there for
 pattern generation, since the order follows the placement and changes with every layout
-(rt-31 kept the order of rt-29 and rt-27, since its placement is the same). In rt-29 the
-scan shift simulation of ``make signoff`` passed through all eight chains of the final
-netlist. That of rt-31 had not run when this guide was written.
+(rt-32 keeps the order of rt-31, rt-29 and rt-27, since its placement is the same). In
+rt-32 the scan shift simulation of ``make signoff`` passed through all eight chains of
+the final netlist.
 
 Views
 -----
@@ -844,23 +861,23 @@ sign-off configuration  ``signoff/valemount_des.toml``               ``signoff/v
 
 CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95. The constraints of the two grades
 differ only in the core_clk period, its setup uncertainty and the bounds of one core_clk
-period (the crossings and, in the shift mode, the held reset inputs). In rt-31 the
-timing models of the two grades differ only in the name of the library, because a
-model's arcs are measured from its clock pins and do not depend on the period. A
-difference of rounding can remain: in rt-29 the ff models also differed by 0.01 ps, in
-the ``cell_fall`` of core_clk's ``max_clock_tree_path``.
+period (the crossings and, in the shift mode, the held reset inputs). In rt-32 the
+timing models of the two grades differ only in the name of the library, at every
+corner, because a model's arcs are measured from its clock pins and do not depend on
+the period. A difference of rounding can remain on another layout. In rt-29 the ff
+models differed by 0.01 ps, in the ``cell_fall`` of core_clk's ``max_clock_tree_path``.
 
 ======================= ======================================= ========================================= =========================================
 view                    file                                    built from                                checked against
 ======================= ======================================= ========================================= =========================================
-layout                  ``valemount_des.gds``                   the flow's final GDS with the SRAM GDS    sign-off DRC and LVS (so-48, so-49:
+layout                  ``valemount_des.gds``                   the flow's final GDS with the SRAM GDS    sign-off DRC and LVS (so-50, so-51:
                                                                 merged in                                 clean)
 abstract                ``valemount_des.lef``                   ``write_abstract_lef`` on a copy of the   checked by ``make handoff``
                                                                 routed database, with the L polygon in
                                                                 place of each whole-box obstruction
 netlist                 ``valemount_des.v``,                    ``write_verilog``, without the cells that sign-off runs the testbench on the
                         ``valemount_des.pg.v``                  have only supply pins, and with supply    routed netlist at each grade's period
-                                                                pins                                      (so-48, so-49: pass)
+                                                                pins                                      (so-50, so-51: pass)
 parasitics              ``valemount_des_CORNER.spef``           ``extract_parasitics`` with the corner's  every loaded net annotated, else
                                                                 RC rules (max, nom, min) and the kit's    ``make handoff`` fails. Also checked by
                                                                 via resistances                           ``make handoff``.
@@ -876,10 +893,10 @@ trunk latency           ``trunk_latency_ss_100C_1v60.txt``,     ``scripts/clock_
 
 Before the views are listed in ``SHA256SUMS``, ``make handoff`` checks each against
 the routed database and stops on a failure. Each check was seen to fail on a doctored
-copy of its view. The results below are those of ``make handoff`` on the views of rt-31.
+copy of its view. The results below are those of ``make handoff`` on the views of rt-32.
 
 ============= ====================================================== =====================================
-view          compared with                                          result on rt-31
+view          compared with                                          result on rt-32
 ============= ====================================================== =====================================
 abstract      read back: its outline against the die polygon, the    pass. Outline on 8 layers, 0 of 458
               notch free on every layer, every pin's name, edge,     shapes in the notch, 250 of 250 pins
@@ -900,10 +917,10 @@ constraints   each mode's SDC of each grade read back onto           pass. No wa
 The timing model check also times the block with ``sky130_fd_sc_hd__buf_4`` port
 drivers and fails if the model, which has no drivers, follows a figure that the
 drivers move by more than 0.010 ns. A figure counts as followed when the model lies
-nearer the driven value. In rt-31 the drivers moved 357 (ss), 312 (tt) and 223 (ff) of
+nearer the driven value. In rt-32 the drivers moved 357 (ss), 312 (tt) and 223 (ff) of
 659 figures in each grade, and the model followed none of them.
 
-In rt-31 ``make handoff`` ran every check through for both grades, compared the abstract
+In rt-32 ``make handoff`` ran every check through for both grades, compared the abstract
 with the reference of the L's met5 lines and PHY pins, copied the GDS and wrote
 ``SHA256SUMS``, and it ended with ``handoff: PASS``.
 
@@ -913,7 +930,7 @@ The timing model needs care at the top:
   own driving cells and wire loads.
 * Setup and hold carry the block's own derates (5%, and 10% on paths through an
   SRAM), because ``write_timing_model`` leaves derates out and ``make handoff`` writes
-  them back into setup and hold (by up to 0.318 ns at ss in rt-31). The delay arcs
+  them back into setup and hold (by up to 0.318 ns at ss in rt-32). The delay arcs
   carry none, so derate the instance like a cell at the top.
 * Setup and hold are single values, taken at 0 ns input transition.
 * An output pin's capacitance in the model is the block's own wire, which the arcs
@@ -936,32 +953,25 @@ Caveats
   block's derates put back (see Views).
 * The timing models cover the functional mode only. For scan shift at the chip level,
   use the netlist with the SPEF and the shift constraints of the grade.
-* Power is measured at ss, tt and ff by the power runs of rt-29 (L) and rt-30 (compact),
+* Power is measured at ss, tt and ff by the power runs of rt-32 (L) and rt-30 (compact),
   and at tt only by the sign-off command. 64 mW of every total is the 8 mW for each SRAM
   that the sign-off limits add whatever the activity. Both take their activity from
   simulations without cell delays, so glitch power is left out. Only the 75 MHz grade
   has a power target.
 * The fwd_clk side (the aligner and the write side of the forward FIFO) has no clock
   gate. It runs whenever fwd_clk runs, in both grades, and draws 2.24 mW at tt at idle
-  (the power run of rt-29 at 75 MHz).
+  (the power run of rt-32 at 75 MHz).
 * The IR drop is computed with every met5 strap fed along its whole length, since no
   bump positions are known (see Supply).
-* The L's trunk allowances (see Core clock trunk latency) were measured on the routed
-  layout of rt-29, which has the same placement. They do not hold in rt-31 either:
-  core_clk arrives at 3.511 ns at ss against the 3.5 ns limit, at
-  ``u_decoder/u_delay_buffer/g_entry[6].stored_word[1]`` in region 9, so the L of
-  release 1.5 is not signed off. Against the tree step's estimates, region 6 routed
-  0.246 ns early (0.139 ns in rt-29) and region 9 0.145 ns early (0.243 ns in rt-29), so
-  an allowance measured on one layout can be off by about 0.1 ns on the next.
 * The placer keeps the decoder, the forward FIFO and the aligner in the upper left leg,
   not in the decoder band under the PHY receive pins that the plan gives them. With
-  this placement every timing target holds in rt-31 in both grades (so-48, so-49), and
-  at ss every clock target but core_clk insertion.
+  this placement every timing target holds in rt-32 in both grades (so-50, so-51), and
+  so does every clock target at ss, tt and ff.
 * No orientation of the abstract has been checked by placing it in a test top.
 * The compact outline's margins are thin. In rt-30 setup at 90 MHz is +0.064 ns at ss
-  (so-47, an SRAM read from ``u_lb2/u_sram_odd`` into ``u_output/m_axis_tdata[47]``, on
+  (so-53, an SRAM read from ``u_lb2/u_sram_odd`` into ``u_output/m_axis_tdata[47]``, on
   the typical-only SRAM view), and core_clk reaches its latest register 3.495 ns after
-  the block pin at ss, against the 3.5 ns limit. Runs so-46 and so-47 ended ``SIGNOFF
+  the block pin at ss, against the 3.5 ns limit. Runs so-52 and so-53 ended ``SIGNOFF
   PASS``.
 * The compact outline's trunk allowances were measured on the routed layout of rt-28
   (``flow/trunk_compact.tcl``), and regions 2, 4, 6 and the ungated sinks keep none, as

@@ -841,12 +841,20 @@ at global route, so the region ended early (``runs/rt-31.rst``).
 The allowances themselves are good to about 0.1 ns: measured against their estimates, the
 L's regions moved by up to 0.11 ns between rt-29 and rt-31, and a padding cell is worth
 about twice as much routed as in the tree step's estimate. That is as much as the margin
-under the insertion limit, and rt-31 missed it by 0.011 ns in region 9. A trim of the
-padding on the extracted routes after detailed routing was tried and is not part of the
-flow (``runs/rt-31.rst``).
+under the insertion limit, and rt-31 missed it by 0.011 ns in region 9. So the L's
+routing ends with a trim on the routed layout (``flow/route_trunk_trim.sh``, between
+detailed routing and the fill cells): each region's latest sink is read on the extracted
+routes at ss, and a region later than the median region by more than 0.06 ns gives up
+padding cells, 0.071 ns a cell, rounded up. The cells only load the trunk, so no router
+runs: the wire branches that serve only their inputs are cut from the trunk net's routed
+wire, and every other shape is written back as it was. On rt-31's routes it took two of
+region 9's four cells off, worth 0.040 ns each, and rt-32 meets core_clk insertion at
+3.439 ns (``runs/rt-32.rst``). The detailed router was tried for the cut and not kept: on
+the routed layout it read the double-spacing clock nets' own jogs as spacing faults and
+routed those nets again.
 
-The compact outline does not run the global-route trim, since it would rerun the global
-route of the signed-off layout rt-30. On rt-30 its taps lie within 0.017 ns of the median,
+The compact outline runs neither trim, since either would change its signed-off layout
+rt-30. On rt-30 its taps lie within 0.017 ns of the median,
 so it would take nothing off. A new layout of the compact outline should run it.
 
 Two routing settings differ from the L's. Global route keeps no track reserve, since

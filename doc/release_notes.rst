@@ -5,7 +5,7 @@ Release 1.5
 -----------
 
 Release 1.5 mends four defects of the RTL (commit 5455c9b) and lays both outlines out again
-with a mended flow, at commit df068c7. The outlines, pins, SRAMs, interface,
+with a mended flow, at commit 8ee4978. The outlines, pins, SRAMs, interface,
 clocks, modes and speed grades are those of release 1.4.1.
 
 * The demux reads a first_header of 128 to 254 as 255 in the in-step pointer check too, so
@@ -27,7 +27,7 @@ defects). The closure ECO script of runs eco-1 and eco-2 leaves the build for ``
 The first layouts of this RTL, rt-27 and rt-28 (``runs/rt-27.rst``), missed setup at
 90 MHz on the SRAM read into the output register, core_clk insertion (and skew on the L)
 and, on the compact outline, clock-pin slew at tt. The flow mends each at its cause
-(``runs/rt-29.rst``, ``runs/rt-31.rst``):
+(``runs/rt-29.rst``, ``runs/rt-31.rst``, ``runs/rt-32.rst``):
 
 * A branch net of the clock tree builder whose loads lie in groups more than 200 um apart
   gets a clone of its buffer for each group, and the leaf nets of every tree, those of
@@ -37,8 +37,14 @@ and, on the compact outline, clock-pin slew at tt. The flow mends each at its ca
 * Global route reads the constraints again and repairs setup to a margin of 0.4 ns, and the
   router gets 100 rounds to remove overflow. On the L it ends by taking trunk padding off a
   region whose trunk the router took round a crowded channel.
+* On the L, a trim on the routed layout takes trunk padding off a region whose sinks route
+  more than 0.06 ns later than the median region's, and cuts the padding cells' wire
+  branches without routing again (``flow/route_trunk_trim.sh``).
 
-The compact outline (rt-30, judged again at df068c7) is signed off at both grades (so-46, so-47). The L (rt-31) passes the sign-off command at both grades (so-48, so-49) but misses core_clk insertion, 3.511 ns against 3.5 ns in region 9, which stands in ``signoff/pending``. The L of release 1.5 is therefore not signed off, and release 1.4.1 stays the signed-off release of the L.
+Both outlines are signed off at both grades, at commit 8ee4978. The L's layout rt-32 (the
+routed layout rt-31 with two padding cells of region 9 trimmed) meets core_clk insertion at
+3.439 ns (so-50, so-51). The compact outline keeps rt-30, judged again (so-52, so-53). The
+first layout rt-31 of the L had missed insertion by 0.011 ns in region 9.
 
 Release 1.4.1
 -------------

@@ -145,6 +145,13 @@ so-46     5455c9b (rt-30)  compact 75   +1.109   0      +0.071   0          0   
 so-47     5455c9b (rt-30)  compact 90   +0.064   0      +0.071   0          0     0.543 mm2
 so-48     5455c9b (rt-31)  L 75         +1.367   0      +0.038   0          0     0.542 mm2
 so-49     5455c9b (rt-31)  L 90         +0.322   0      +0.038   0          0     0.542 mm2
+rt-32a    5455c9b (rt-31)  L, trim      n/a      n/a    n/a      n/a        0     n/a
+rt-32b    5455c9b (rt-31)  L, trim      n/a      n/a    n/a      n/a        0     n/a
+rt-32     5455c9b (rt-31)  L, trim      n/a      n/a    n/a      0          0     n/a
+so-50     5455c9b (rt-32)  L 75         +1.367   0      +0.038   0          0     0.542 mm2
+so-51     5455c9b (rt-32)  L 90         +0.322   0      +0.038   0          0     0.542 mm2
+so-52     5455c9b (rt-30)  compact 75   +1.109   0      +0.071   0          0     0.543 mm2
+so-53     5455c9b (rt-30)  compact 90   +0.064   0      +0.071   0          0     0.543 mm2
 ========= ================ ============ ======== ====== ======== ========== ===== ==========
 
 Records:
@@ -228,8 +235,11 @@ Records:
   region 15's trunk at global route (rt-31a) and the trim that mends it (trial rt-31b, and
   grt-30e on the compact outline), region 9's miss of core_clk insertion, the routed trim
   trial rt-31c (not adopted), and the sign-off runs so-46 to so-49.
+* ``runs/rt-32.rst``: the routed trunk trim of the L (commit 8ee4978), its trials with the
+  detailed router rt-32a and rt-32b (not kept), the layout rt-32, and the sign-off runs so-50
+  to so-53.
 
-``runs/signoff.csv`` holds the main figures of so-42 (rows ``valemount_des``), so-43
-(rows ``valemount_des_90``), so-44 (rows ``valemount_des_compact``) and so-45 (rows
+``runs/signoff.csv`` holds the main figures of so-50 (rows ``valemount_des``), so-51
+(rows ``valemount_des_90``), so-52 (rows ``valemount_des_compact``) and so-53 (rows
 ``valemount_des_compact_90``), written by ``signoff run --record``; the sign-off command's
 record check compares later runs with it.

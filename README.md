@@ -11,7 +11,7 @@ hardened flat on sky130hd (about 37,000 cells and eight SRAMs) on an L-shaped ou
 closing at 75 MHz and, as a faster grade of the same layout, at 90 MHz, at ss, 1.60 V,
 100 C.
 
-![Routed design of the L (rt-31, release 1.5): units coloured by clock region, SRAMs named, core_clk trunk in red](doc/valemount_des_layout.png)
+![Routed design of the L (rt-32, release 1.5): units coloured by clock region, SRAMs named, core_clk trunk in red](doc/valemount_des_layout.png)
 
 The block comes on two outlines, each with its own layout and views: the L of release 1.3
 (3,100 x 2,655 um, the picture above) and the compact derivative of release 1.4, the same L
@@ -29,38 +29,34 @@ the shadows that the AHB slave samples have no reset. The bench has a test for e
 `+test=mends +seed=13`), which fails on the RTL before the mends; for the two reset-crossing
 defects only the probe bench, which adds the skew, shows the fault.
 
-Release 1.5's layouts are rt-31 (L) and rt-30 (compact outline). Both were judged by `make
-signoff SIGNOFF_RECORD=1` on clean checkouts of commit df068c7, one outline's sign-off runs
-at a time: the L at 8 threads, the compact outline at 4 threads with rt-30's flow results in
-its build folder, which the content stamps left as they were (its flow inputs are those of
-the commit de839f9 that built it). The flow of these layouts mends the misses of the first
-layouts of this RTL (rt-27 and rt-28) at their causes (`runs/rt-29.rst`, `runs/rt-31.rst`).
-Every figure below comes from these runs:
+Release 1.5's layouts are rt-32 (L) and rt-30 (compact outline), both judged by `make
+signoff SIGNOFF_RECORD=1 THREADS=8` on clean checkouts of commit 8ee4978. rt-32 is the
+routed database of rt-31 (commit df068c7, whose flow inputs up to detailed routing are
+unchanged) taken through the L's new routed trunk trim, which took two padding cells off
+region 9's trunk (`runs/rt-32.rst`). rt-30's flow inputs are those of the commit de839f9
+that built it, so the content stamps left its layout as it was. The flow of these layouts
+mends the misses of the first layouts of this RTL (rt-27 and rt-28) at their causes
+(`runs/rt-29.rst`, `runs/rt-31.rst`, `runs/rt-32.rst`). Every figure below comes from these
+runs:
 
-* so-46, the compact outline at 75 MHz: `SIGNOFF PASS valemount_des_compact: 29 passed`
-* so-47, the compact outline at 90 MHz: `SIGNOFF PASS valemount_des_compact_90: 29 passed`
-* so-48, the L at 75 MHz: `SIGNOFF PASS valemount_des: 29 passed`
-* so-49, the L at 90 MHz: `SIGNOFF PASS valemount_des_90: 29 passed`
+* so-50, the L at 75 MHz: `SIGNOFF PASS valemount_des: 29 passed`
+* so-51, the L at 90 MHz: `SIGNOFF PASS valemount_des_90: 29 passed`
+* so-52, the compact outline at 75 MHz: `SIGNOFF PASS valemount_des_compact: 29 passed`
+* so-53, the compact outline at 90 MHz: `SIGNOFF PASS valemount_des_compact_90: 29 passed`
 
-**The compact outline of release 1.5 is signed off** at both grades: both sign-off runs end
-`SIGNOFF PASS`, and its `make signoff` ended `signoff: 21 passed, 0 failed`.
+**Both outlines of release 1.5 are signed off** at both grades: every sign-off run ends
+`SIGNOFF PASS`, the L's `make signoff` ended `signoff: 21 passed, 0 failed` and the
+compact outline's `signoff: 21 passed, 0 failed`. The figures come from commit 8ee4978.
 
-**The L of release 1.5 is not signed off.** It passes every check of the sign-off command in
-both grades, but its `make signoff` ended `signoff: 20 passed, 1 failed`: the project's own
-clock report misses core_clk insertion, 3.511 ns at ss against 3.5 ns, at
-`u_decoder/u_delay_buffer/g_entry[6].stored_word[1]` in region 9, the first delay buffer
-bank (`signoff/pending`). The last signed-off release of the L is 1.4.1 (commit f6565a6, RTL
-before the mends, `runs/rt-25.rst`).
-
-| target | limit | L, 75 MHz (so-48) | L, 90 MHz (so-49) | compact, 75 MHz (so-46) | compact, 90 MHz (so-47) |
+| target | limit | L, 75 MHz (so-50) | L, 90 MHz (so-51) | compact, 75 MHz (so-52) | compact, 90 MHz (so-53) |
 |---|---|---|---|---|---|
-| setup slack, func, ss / tt / ff | >= 0 | +1.367 / +3.475 / +4.340 ns | +0.322 / +2.418 / +3.251 ns | +1.109 / +3.250 / +4.221 ns | +0.064 / +2.205 / +3.176 ns |
-| hold slack, func, ss / tt / ff | >= 0 | +0.038 / +0.160 / +0.065 ns | +0.038 / +0.160 / +0.065 ns | +0.220 / +0.163 / +0.071 ns | +0.220 / +0.163 / +0.071 ns |
-| setup slack, shift, ss / tt / ff | >= 0 | +7.994 / +10.430 / +11.438 ns | +5.772 / +8.208 / +9.216 ns | +7.126 / +9.958 / +11.153 ns | +4.904 / +7.736 / +8.931 ns |
-| hold slack, shift, ss / tt / ff | >= 0 | +0.454 / +0.167 / +0.065 ns | +0.454 / +0.167 / +0.065 ns | +0.483 / +0.172 / +0.071 ns | +0.483 / +0.172 / +0.071 ns |
-| port skew at the port registers, shift, ss | <= 1.2 ns | 1.131 ns | same layout | 1.011 ns | same layout |
-| core_clk insertion, ss / tt / ff (SRAM pins included) | <= 3.5 ns | **3.511** / 1.951 / 1.304 ns | same layout | 3.495 / 1.951 / 1.305 ns | same layout |
-| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | 0.535 / 0.281 / 0.193 ns | same layout | 0.476 / 0.262 / 0.184 ns | same layout |
+| setup slack, func, ss / tt / ff | >= 0 | +1.367 / +3.475 / +4.340 ns | +0.322 / +2.420 / +3.252 ns | +1.109 / +3.250 / +4.221 ns | +0.064 / +2.205 / +3.176 ns |
+| hold slack, func, ss / tt / ff | >= 0 | +0.038 / +0.199 / +0.095 ns | +0.038 / +0.199 / +0.095 ns | +0.220 / +0.172 / +0.071 ns | +0.220 / +0.172 / +0.071 ns |
+| setup slack, shift, ss / tt / ff | >= 0 | +8.802 / +10.886 / +11.750 ns | +6.580 / +8.664 / +9.528 ns | +7.480 / +10.169 / +11.295 ns | +5.258 / +7.947 / +9.073 ns |
+| hold slack, shift, ss / tt / ff | >= 0 | +0.516 / +0.199 / +0.095 ns | +0.516 / +0.199 / +0.095 ns | +0.483 / +0.172 / +0.071 ns | +0.483 / +0.172 / +0.071 ns |
+| port skew at the port registers, shift, ss | <= 1.2 ns | 1.128 ns | same layout | 1.011 ns | same layout |
+| core_clk insertion, ss / tt / ff (SRAM pins included) | <= 3.5 ns | 3.439 / 1.933 / 1.295 ns | same layout | 3.495 / 1.951 / 1.305 ns | same layout |
+| core_clk skew over both legs, ss / tt / ff | <= 0.6 ns | 0.463 / 0.263 / 0.183 ns | same layout | 0.476 / 0.262 / 0.184 ns | same layout |
 | clock arrival at every regional gate (17), ss | <= 1.2 ns | 0.815 ns at most | same layout | 0.815 ns at most | same layout |
 | core flops behind a regional gate | >= 90% | 98.61% | same layout | 98.61% | same layout |
 | fwd_clk insertion / skew, ss | <= 3.0 / 0.5 ns | 2.178 / 0.073 ns | same layout | 2.183 / 0.089 ns | same layout |
@@ -73,7 +69,7 @@ before the mends, `runs/rt-25.rst`).
 | DRC, LVS, antenna | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
 | router check (rules, opens, shorts) | pass | pass | pass | pass | pass |
 | die area (bounding box) | <= 8,230,500 um2 (L), <= 7,400,000 um2 (compact) | 8,230,500 um2 | same | 7,387,300 um2 | same |
-| placed cells, cell area |  | 44,904 cells, 0.542 mm2 | same | 44,886 cells, 0.543 mm2 | same |
+| placed cells, cell area |  | 44,902 cells, 0.542 mm2 | same | 44,886 cells, 0.543 mm2 | same |
 | scan chains, shift through every chain (final netlist) | 8 chains | 8 of 8 pass | same | 8 of 8 pass | same |
 | no control output unknown after reset (final netlist) | none | none | same | none | same |
 | RTL coverage, lines / branches | >= 90% | 100% / 100% (one listed exclusion) | same RTL | same RTL | same RTL |
@@ -82,31 +78,33 @@ before the mends, `runs/rt-25.rst`).
 Timing uses parasitics extracted from the routed layout, 5% OCV and the specification's
 uncertainty. The SRAMs have a typical Liberty view only, so every figure on a path through
 them, and the power, are estimates. Valemount-DES is one flat level, so flat timing across a
-hierarchy does not apply. The clock figures come from `scripts/clock_report.tcl` in `make
+hierarchy does not apply. The slack and port skew rows come from the sign-off reports (the
+shift setup row of earlier README versions came from the project's path tables, which time
+the reset path delays alone), the clock figures from `scripts/clock_report.tcl` in `make
 signoff`, the power from `make power-report`.
 
 What is closed:
 
 * The four RTL defects, each with its test in the bench (`doc/verification.rst`, Mended
   defects), and the reference model's two shared faults.
-* On the compact outline: every target, in both grades, of the sign-off command and of the project's own checks.
-* On the L: every check of the sign-off command in both grades, core_clk skew, fwd_clk, the clock-pin slew, the 75 MHz power goal, slot latency, drain, the scan shift and the four-state reset check.
+* On both outlines: every target, in both grades, of the sign-off command and of the
+  project's own checks. core_clk insertion on the L, which rt-31 missed by 0.011 ns, holds
+  in rt-32 at 3.439 ns after the routed trunk trim (`runs/rt-32.rst`).
 
 What is open, or known and left as it is:
 
-* core_clk insertion on the L, 0.011 ns over its limit in region 9 (`signoff/pending`). The
-  trunk allowances are good to about 0.1 ns, as much as the margin under the limit, and a
-  routed trim of the padding (`eco/route_trunk_trim/`, commit f37fee0) left spacing violations, so it is not
-  part of the flow (`runs/rt-31.rst`).
+* The L meets core_clk insertion by 0.061 ns. The trunk allowances are good to about
+  0.1 ns, and the routed trim levels the regions against their median only, so a later
+  layout whose median region routes late can still miss insertion.
 * The compact outline meets core_clk insertion by 5 ps, its 90 MHz setup by 0.064 ns on the
   SRAM read into the output register (an estimate on the typical-only SRAM view), and its
   core_clk slew limit by 9 ps at ss (`clock_sram_4_0`). It runs neither trunk trim of the L,
   since either would change its signed-off layout.
 * The plain bench, and so the sign-off command's bench check, passes on the RTL before the
   mends for the two reset-crossing defects; only the probe bench (`make probes`, in CI)
-  fails there. Mutant 104 cannot be made visible at the ports. In so-46 to so-49, as in
-  so-42 to so-45, the proof of mutant 97 (a zero increment in the
-  counters) did not finish, so it counts as a survivor.
+  fails there. Mutant 104 cannot be made visible at the ports. In so-50 to so-53, as in
+  so-42 to so-49, the proof of mutant 97 (a zero increment in the counters) did not finish,
+  so it counts as a survivor.
 
 ## RTL freeze
 
@@ -196,11 +194,11 @@ which takes trunk padding off a region whose trunk the router took round a crowd
 
 ## Releases
 
-Release 1.5 (RTL commit 5455c9b, layouts of commit df068c7) mends four RTL defects. Its
-layouts are rt-31 (L) and rt-30 (compact outline), judged by the sign-off runs so-46 to
-so-49 (`runs/rt-31.rst`). The compact outline is signed off at both grades; the L is not (core_clk insertion, listed under Status). The earlier layouts of this RTL, rt-27 and rt-28
-(`runs/rt-27.rst`) and rt-29 (`runs/rt-29.rst`), missed targets that the flow of df068c7
-mends.
+Release 1.5 (RTL commit 5455c9b, layouts of commit 8ee4978) mends four RTL defects. Its
+layouts are rt-32 (L) and rt-30 (compact outline), judged by the sign-off runs so-50 to
+so-53 (`runs/rt-32.rst`); both are signed off at both grades. The earlier layouts of this
+RTL, rt-27 and rt-28 (`runs/rt-27.rst`), rt-29 (`runs/rt-29.rst`) and rt-31
+(`runs/rt-31.rst`), missed targets that the flow of 8ee4978 mends.
 
 Release 1.4.1 (commit f6565a6): both outlines rebuilt with the repeated weak-driver screen,
 the L as rt-26 (so-30, so-31) and the compact outline as rt-25 (so-32, so-33), and the
