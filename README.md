@@ -198,7 +198,8 @@ Release 1.5 (RTL commit 5455c9b, layouts of commit 8ee4978) mends four RTL defec
 layouts are rt-32 (L) and rt-30 (compact outline), judged by the sign-off runs so-50 to
 so-53 (`runs/rt-32.rst`); both are signed off at both grades. The earlier layouts of this
 RTL, rt-27 and rt-28 (`runs/rt-27.rst`), rt-29 (`runs/rt-29.rst`) and rt-31
-(`runs/rt-31.rst`), missed targets that the flow of 8ee4978 mends.
+(`runs/rt-31.rst`), missed targets that the flow of 8ee4978 mends. Release 1.5 is tagged
+`v1.5` (commit 8ee4978).
 
 Release 1.4.1 (commit f6565a6): both outlines rebuilt with the repeated weak-driver screen,
 the L as rt-26 (so-30, so-31) and the compact outline as rt-25 (so-32, so-33), and the
